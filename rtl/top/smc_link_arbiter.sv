@@ -1,0 +1,94 @@
+module smc_link_arbiter
+  import smc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [TILES-1:0] tile_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  // the tiles drive the tile and reserved fields as zero
+  input  logic [TILES*QPROBE_BITS-1:0] tile_data,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [TILES-1:0] tile_ready,
+
+  output logic quad_probe_valid,
+  output logic [QPROBE_BITS-1:0] quad_probe_data,
+  input  logic quad_probe_credit
+);
+
+  // the tiles are identical and send a zero tile field, so the tile number is added here
+  logic [TILES*72-1:0] tile_fields;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_fields
+    assign tile_fields[72*t +: 72] = {tile_data[QPROBE_BITS*t+63 +: 12], tile_data[QPROBE_BITS*t +: 60]};
+  end
+
+  // pre-arbiters, tiles 0-3 and 4-7
+  logic [1:0] stage_valid;
+  logic [1:0] stage_tile [2];
+  logic [71:0] stage_fields [2];
+  logic [1:0] stage_taken;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    smc_probe_prearb u_prearb (
+      .clk(clk),
+      .rst_n(rst_n),
+      .tile_valid(tile_valid[4*h +: 4]),
+      .tile_fields(tile_fields[4*72*h +: 4*72]),
+      .tile_ready(tile_ready[4*h +: 4]),
+      .stage_valid(stage_valid[h]),
+      .stage_tile(stage_tile[h]),
+      .stage_fields(stage_fields[h]),
+      .stage_taken(stage_taken[h])
+    );
+  end
+
+  // link arbiter and credits
+  logic [3:0] credits_q;
+  logic credit_held;
+  logic [1:0] grant;
+  logic send;
+
+  assign credit_held = credits_q != 4'd0;
+
+  smc_rr_arbiter #(.N(2)) u_rr (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(stage_valid & {2{credit_held}}),
+    .advance(1'b1),
+    .grant(grant)
+  );
+
+  assign stage_taken = grant;
+  assign send = |grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits_q <= 4'(PROBE_CREDITS);
+    else
+      credits_q <= credits_q + {3'd0, quad_probe_credit} - {3'd0, send};
+  end
+
+  // output register
+  logic out_valid_q;
+  logic [74:0] out_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_valid_q <= 1'b0;
+    else
+      out_valid_q <= send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send)
+      out_q <= grant[1] ? {stage_fields[1][71:60], 1'b1, stage_tile[1], stage_fields[1][59:0]}
+                        : {stage_fields[0][71:60], 1'b0, stage_tile[0], stage_fields[0][59:0]};
+  end
+
+  assign quad_probe_valid = out_valid_q & rst_n;
+  assign quad_probe_data = {5'd0, out_q};
+
+  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) credits_q <= 4'(PROBE_CREDITS));
+
+endmodule
