@@ -171,11 +171,13 @@ Bits         Field                   Contents
 ``sharers[16q+15:16q]`` of the combined response (bits ``[16q+27:16q+12]``)
 holds the ``sub_vector`` of quadrant *q*'s merged response, unchanged, and is
 0 for a quadrant that was not probed. ``data`` is 1 when the entry holds a
-slot and at least one merged response had its data bit set. Only the first
-such response counts, and a data bit from any later quadrant of the same entry
-is dropped and sets ``err_data_repeat``. For an entry without a slot every data
-bit is dropped and sets ``err_data_no_slot``. ``err_quadrant`` is the OR of the
-error bits of the merged responses.
+slot and at least one merged response had its data bit set. The line that
+follows is made of the first beats written for the slot, so when two
+quadrants set the data bit only one of them is returned, and
+``err_data_repeat`` is set. ``err_data_repeat`` is set whenever more than one
+merged response had its data bit set, whether or not the entry holds a slot.
+``err_data_no_slot`` is set when at least one did and the entry holds no slot.
+``err_quadrant`` is the OR of the error bits of the merged responses.
 
 Data beat tag (9 bits)
 ----------------------
@@ -238,8 +240,8 @@ There is no ready. The engine holds a credit count per link, which is
 ``PROBE_CREDITS`` (8) after every core reset. A send takes a credit and a
 pulse on ``quad_probe_credit[q]`` returns one, so no more than eight probes
 are outstanding on a link. A send and a return at the same edge leave the
-count unchanged. The quadrant must return no more credits than it received. A
-surplus return is lost, because the count stops at eight.
+count unchanged. The quadrant must return no more credits than it received,
+which the engine does not check.
 
 On each link the tiles are served round robin. A tile that has a probe for
 link *q* waits for at most eight sends on that link while credits are
@@ -340,7 +342,7 @@ Case                                           Outcome                          
 =============================================  ================================  ===============
 data bit for an entry without a slot           merged, data bit dropped,         ``ERR_STATUS[3]``
                                                ``err_data_no_slot`` set
-data bit from a second quadrant                merged, data bit dropped,         ``ERR_STATUS[4]``
+data bits from two or more quadrants           merged, one line returned,        ``ERR_STATUS[4]``
                                                ``err_data_repeat`` set
 error bit                                      merged, ``err_quadrant`` set      ``ERR_STATUS[2]``
 =============================================  ================================  ===============
@@ -388,9 +390,11 @@ AXI4-Lite registers
 ===================
 
 The slave runs on ``axi_clk`` and holds one write and one read at a time. It
-takes the address and data of a write at the same edge, and raises
-``s_axi_bvalid`` in the cycle after that edge. It raises ``s_axi_rvalid`` in
-the cycle after it takes a read address. A response is held until its ready.
+takes the address and the data of a write in either order or together, and
+raises ``s_axi_bvalid`` at the first edge after it holds both. It raises
+``s_axi_rvalid`` at the edge at which it takes a read address. A response is
+held until its ready, and no new request of the same kind is taken before
+then.
 Reads and writes run independently. Every response is OKAY. Address bits
 ``[1:0]`` are ignored. A read of an unmapped address returns 0, and a write to
 one, or to a read-only register, is ignored. Write strobes apply to
@@ -449,11 +453,17 @@ Timing of register accesses
 
 The counters, error bits, ``STATUS`` and the BIST results live in the core
 domain and are read over the related-clock path. A read taken at an
-``axi_clk`` edge *A* returns every register as it stood just before *A*. A
-write taken at edge *A* acts at the first ``core_clk`` edge after *A*, and so
-acts on the events of the core cycle that begins at *A*. As a result a read and
-a write of one register taken at the same edge return the value from before
-the write, and a read taken at any later edge sees the write.
+``axi_clk`` edge *A* returns every register as it stood just before *A*.
+
+A write acts in the core domain in the core cycle that begins at the edge *B*
+at which ``s_axi_bvalid`` rises. A BIST start reaches the BIST controller at the
+end of that cycle (core edge *B* + 1). A counter clear applies to the events
+that reach the counter in that cycle, and the cleared counter and error bits
+are seen from core edge *B* + 2. So a read taken at or before the first
+``axi_clk`` edge after *B* returns a counter or ``ERR_STATUS`` from before the
+write, and a later read sees it. In particular a read and a write of one
+register taken at the same edge return the value from before the write, and a
+read taken after the write response has been taken sees the write.
 
 The counters lag the ports by a few core cycles. Their values are exact once no
 transfer has occurred at any ``home_`` or ``quad_`` port for 16 core cycles and
@@ -466,13 +476,14 @@ Memory BIST
 A run tests all eight banks in parallel with March C- (ten operations per
 word, 640 cycles). It is started in one of two ways:
 
-* by the TAP: an Update-DR of ``BIST_CTRL`` that changes its bit from 0 to 1.
-  The bit is synchronized into the core domain by two flops, and a run starts
-  on its rising edge, within four core cycles of the update. A second run from
-  the TAP needs the bit written to 0 first. A bit that is already 1 when a
-  core reset ends starts nothing.
+* by the TAP: an Update-DR of ``BIST_CTRL`` with 1. The TAP raises a start
+  signal for one ``tap_tck`` period from the falling edge in Update-DR. It is
+  synchronized into the core domain by two flops, and its rising edge reaches
+  the BIST controller within four core cycles. A start signal that is already
+  high when a core reset ends starts nothing.
 * by AXI4-Lite: a write of 1 to ``BIST_CTRL`` bit 0 with ``wstrb[0]`` set. It
-  reaches the core at the first core edge after the write is taken.
+  reaches the controller at core edge *B* + 1 (see `Timing of register
+  accesses`_).
 
 The core edge at which a start reaches the BIST controller is called the start
 edge below. Starts from both sources with the same start edge start one run. A
@@ -491,9 +502,10 @@ A run goes through these steps:
    owes a response or a beat.
 2. Test. The banks run March C-. The data path leaves them alone, beats that
    arrive wait in the link buffers and no beat credit is returned.
-3. End. Beats held in the link buffers are processed, which drops them since
-   no slot is reserved, and their credits are returned. Probes are taken
-   again once the buffers are empty.
+3. End. Probes are taken again from the cycle after the test ends. Beats held
+   in the link buffers are processed as usual and their credits returned.
+   Since no slot was reserved during the test, they are dropped unless a new
+   probe has reserved their slot by the time they are checked.
 
 The results that a reader sees keep the last run's values while a new run is
 under way. They change only at the end of a run, one core cycle before
@@ -521,13 +533,13 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
 register. Capture-IR loads 0001. Test-Logic-Reset, entered by ``tap_trst_n`` or
 by TMS, selects ``IDCODE``. Data registers shift from ``tap_tdi`` to ``tap_tdo``
 least significant bit first. ``tap_tdo`` changes on the falling edge of
-``tap_tck`` and is defined only in Shift-IR and Shift-DR.
+``tap_tck`` and is 0 outside Shift-IR and Shift-DR.
 
 =====  ===============  ======  ===============================================
 IR     Instruction      Length  Data register
 =====  ===============  ======  ===============================================
 0001   ``IDCODE``       32      captures 0x1534_3001
-1000   ``BIST_CTRL``    1       captures the current bit, Update-DR sets it
+1000   ``BIST_CTRL``    1       captures 0, Update-DR with 1 starts a run
 1001   ``BIST_STATUS``  17      captures the BIST results, no update
 1111   ``BYPASS``       1       captures 0
 other  ``BYPASS``       1       captures 0
@@ -554,10 +566,11 @@ Bits     Contents
 [16:9]   done per bank
 =======  ===================================================================
 
-Bits [16:1] are captured without synchronization. They hold still from the
-end of a run, when they change, until the end of the next one, so they are
-consistent whenever the captured ``done`` is 1, even while a new run is
-draining or testing.
+Bits [16:1] are captured without synchronization and read 0 when the captured
+``done`` is 0. They hold still from the end of a run, when they change, until
+the end of the next one, so they are consistent whenever the captured
+``done`` is 1, even when the synchronized ``done`` is stale because a new run
+has just started.
 
 Resets
 ======
@@ -604,15 +617,15 @@ Reset             Effect
                   returns), BIST state and results, counters and error bits.
                   Lost probes get no combined response and lost lines are not
                   returned. The AXI slave keeps running and reads the core
-                  registers as 0. A BIST start or register write that reaches
+                  registers as 0 from the edge after *E2*. A BIST start or register write that reaches
                   the core during the reset is lost.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
-                  response. A write taken at or before *E2* still acts in the
-                  core domain (a BIST start starts a run), and none is taken
-                  later. Core traffic, BIST, counters and the TAP carry on.
-``tap_trst_n``    the TAP only (Test-Logic-Reset, IR = ``IDCODE``, ``BIST_CTRL``
-                  bit 0). A run in progress continues, and the bit's fall does
-                  not start one.
+                  response. A write whose address and data were both taken at
+                  *E1* or earlier still acts in the core domain (a BIST start
+                  starts a run), and any other is lost. Core traffic, BIST,
+                  counters and the TAP carry on.
+``tap_trst_n``    the TAP only (Test-Logic-Reset, IR = ``IDCODE``, start signal
+                  low). A run in progress continues.
 ================  ================================================================
 
 ``core_rst_n`` is shared with the home slices and the quadrant link partners,
@@ -665,7 +678,7 @@ bank, register or control.
    * - beat meeting the release of its slot
      - The slot ends free and the beat is lost without being counted.
    * - beat meeting the reservation of its slot
-     - The beat is either written or dropped. The order is free.
+     - The beat is checked against the slot before the reservation (not reserved), so it is dropped.
    * - two links writing one bank
      - One write per cycle. Which beat goes first is free, and the other waits in its link buffer.
    * - two beats with one slot and beat index
@@ -754,7 +767,8 @@ Slot commands:
   frees the slot at the edge that ends that cycle, and the top clears the
   slot's state (written beats included) at the same edge.
 * A combined response with ``data`` = 1 puts its slot into the return-order
-  queue at the edge that ends its cycle. ``slot_ret_valid`` and
+  queue no later than the edge that ends the cycle in which ``cresp_valid``
+  carries it. ``slot_ret_valid`` and
   ``slot_ret_index`` show the head of the queue. The head is removed at an edge
   at which ``slot_ret_valid`` and ``slot_ret_ready`` are both high.
 * A pulse on ``slot_free_valid`` frees ``slot_free_index`` at that edge.
