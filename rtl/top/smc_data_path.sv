@@ -1,0 +1,214 @@
+module smc_data_path
+  import smc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic [QUADS-1:0] quad_data_valid,
+  input  logic [QUADS*BEAT_BITS-1:0] quad_data_data,
+  input  logic [QUADS*TAG_BITS-1:0] quad_data_tag,
+  output logic [QUADS-1:0] quad_data_credit,
+
+  input  logic [TILES-1:0] slot_rsv_valid,
+  input  logic [TILES*SLOT_BITS-1:0] slot_rsv_index,
+  input  logic [TILES-1:0] slot_rel_valid,
+  input  logic [TILES*SLOT_BITS-1:0] slot_rel_index,
+  input  logic [TILES-1:0] slot_ret_valid,
+  input  logic [TILES*SLOT_BITS-1:0] slot_ret_index,
+  output logic [TILES-1:0] slot_ret_ready,
+  output logic [TILES-1:0] slot_free_valid,
+  output logic [TILES*SLOT_BITS-1:0] slot_free_index,
+
+  output logic [TILES-1:0] home_ret_valid,
+  input  logic [TILES-1:0] home_ret_ready,
+  output logic [TILES*BEAT_BITS-1:0] home_ret_data,
+
+  input  logic bist_owns_banks,
+  input  logic bist_ce,
+  input  logic bist_we,
+  input  logic [5:0] bist_addr,
+  input  logic bist_data,
+  output logic [TILES-1:0] bist_mismatch,
+
+  output logic datapath_idle,
+  output logic [QUADS-1:0] evt_beat_drop,
+  output logic [TILES-1:0] evt_line
+);
+
+  // link buffers
+  logic [QUADS*LINK_BEATS-1:0] held_valid;
+  logic [QUADS*LINK_BEATS*TILE_BITS-1:0] held_tile;
+  logic [QUADS*LINK_BEATS-1:0] pick;
+  logic [QUADS-1:0] link_valid;
+  logic [TILE_BITS-1:0] link_bank [QUADS];
+  logic [SLOT_BITS-1:0] link_slot [QUADS];
+  logic [QUADS-1:0] link_beat;
+  logic [BEAT_BITS-1:0] link_data [QUADS];
+  logic [QUADS-1:0] link_empty;
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_link
+    smc_link_buffer u_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .in_valid(quad_data_valid[q]),
+      .in_data(quad_data_data[BEAT_BITS*q +: BEAT_BITS]),
+      .in_tag(quad_data_tag[TAG_BITS*q +: TAG_BITS]),
+      .held_valid(held_valid[LINK_BEATS*q +: LINK_BEATS]),
+      .held_tile(held_tile[LINK_BEATS*TILE_BITS*q +: LINK_BEATS*TILE_BITS]),
+      .pick(pick[LINK_BEATS*q +: LINK_BEATS]),
+      .out_valid(link_valid[q]),
+      .out_bank(link_bank[q]),
+      .out_slot(link_slot[q]),
+      .out_beat(link_beat[q]),
+      .out_data(link_data[q]),
+      .credit(quad_data_credit[q]),
+      .empty(link_empty[q])
+    );
+  end
+
+  // pick stage
+  logic [TILES-1:0] bank_blocked;
+
+  smc_bank_sched u_sched (
+    .clk(clk),
+    .rst_n(rst_n),
+    .held_valid(held_valid),
+    .held_tile(held_tile),
+    .bank_blocked(bank_blocked),
+    .pick(pick)
+  );
+
+  // bank stage, one slice per tile
+  logic [QUADS-1:0] select [TILES];
+  logic [TILES-1:0] writing;
+  logic [TILES-1:0] write_ok;
+  logic [TILES-1:0] line_waiting;
+  logic [TILES-1:0] any_reserved;
+  logic [TILES-1:0] return_busy;
+
+  for (genvar b = 0; b < TILES; b++) begin : g_slice
+    logic [SLOT_BITS-1:0] write_slot;
+    logic write_beat;
+    logic [BEAT_BITS-1:0] write_data;
+    logic write_valid;
+    logic [SLOT_BITS-1:0] line_index;
+    logic line_written;
+    logic read;
+    logic [5:0] read_addr;
+    logic [BEAT_BITS-1:0] bank_rdata;
+
+    always_comb begin
+      write_slot = '0;
+      write_beat = 1'b0;
+      write_data = '0;
+      for (int q = 0; q < QUADS; q++) begin
+        select[b][q] = link_valid[q] & (link_bank[q] == TILE_BITS'(b));
+        write_slot = write_slot | (link_slot[q] & {SLOT_BITS{select[b][q]}});
+        write_beat = write_beat | (link_beat[q] & select[b][q]);
+        write_data = write_data | (link_data[q] & {BEAT_BITS{select[b][q]}});
+      end
+    end
+
+    assign writing[b] = |select[b];
+    assign write_valid = writing[b] & ~bist_owns_banks;
+
+    // a slice with a line ready keeps the pick stage off its bank in the cycle after a write,
+    // which gives its reads at least every other cycle
+    assign bank_blocked[b] = bist_owns_banks | (line_waiting[b] & writing[b]);
+
+    smc_slot_table u_slots (
+      .clk(clk),
+      .rst_n(rst_n),
+      .rsv_valid(slot_rsv_valid[b]),
+      .rsv_index(slot_rsv_index[SLOT_BITS*b +: SLOT_BITS]),
+      .rel_valid(slot_rel_valid[b]),
+      .rel_index(slot_rel_index[SLOT_BITS*b +: SLOT_BITS]),
+      .free_valid(slot_free_valid[b]),
+      .free_index(slot_free_index[SLOT_BITS*b +: SLOT_BITS]),
+      .write_valid(write_valid),
+      .write_index(write_slot),
+      .write_beat(write_beat),
+      .write_ok(write_ok[b]),
+      .line_index(line_index),
+      .line_written(line_written),
+      .any_reserved(any_reserved[b])
+    );
+
+    smc_return u_return (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .ret_valid(slot_ret_valid[b]),
+      .ret_index(slot_ret_index[SLOT_BITS*b +: SLOT_BITS]),
+      .ret_ready(slot_ret_ready[b]),
+      .line_index(line_index),
+      .line_written(line_written),
+      .line_waiting(line_waiting[b]),
+      .bank_free(~writing[b] & ~bist_owns_banks),
+      .read(read),
+      .read_addr(read_addr),
+      .bank_rdata(bank_rdata),
+      .home_valid(home_ret_valid[b]),
+      .home_data(home_ret_data[BEAT_BITS*b +: BEAT_BITS]),
+      .home_ready(home_ret_ready[b]),
+      .free_valid(slot_free_valid[b]),
+      .free_index(slot_free_index[SLOT_BITS*b +: SLOT_BITS]),
+      .busy(return_busy[b])
+    );
+
+    smc_bank u_bank (
+      .clk(clk),
+      .rst_n(rst_n),
+      .ce((write_valid & write_ok[b]) | read),
+      .we(writing[b]),
+      .addr(writing[b] ? {write_slot, write_beat} : read_addr),
+      .wdata(write_data),
+      .rdata(bank_rdata),
+      .bist_mode(bist_owns_banks),
+      .bist_ce(bist_ce),
+      .bist_we(bist_we),
+      .bist_addr(bist_addr),
+      .bist_data(bist_data),
+      .bist_mismatch(bist_mismatch[b])
+    );
+  end
+
+  // drops and lines
+  logic [QUADS-1:0] drop;
+  logic [QUADS-1:0] drop_q;
+
+  always_comb begin
+    for (int q = 0; q < QUADS; q++) begin
+      drop[q] = 1'b0;
+      for (int b = 0; b < TILES; b++) begin
+        drop[q] = drop[q] | (select[b][q] & ~(write_ok[b] & ~bist_owns_banks));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop_q <= '0;
+    else
+      drop_q <= drop;
+  end
+
+  assign evt_beat_drop = drop_q;
+  assign evt_line = slot_free_valid;
+
+  // idle for the memory test drain
+  logic idle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      idle_q <= 1'b0;
+    else
+      idle_q <= (any_reserved == '0) & (&link_empty) & (quad_data_valid == '0) & (link_valid == '0)
+                & (return_busy == '0);
+  end
+
+  assign datapath_idle = idle_q;
+
+endmodule

@@ -1,0 +1,103 @@
+module smc_link_buffer
+  import smc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic in_valid,
+  input  logic [BEAT_BITS-1:0] in_data,
+  input  logic [TAG_BITS-1:0] in_tag,
+
+  output logic [LINK_BEATS-1:0] held_valid,
+  output logic [LINK_BEATS*TILE_BITS-1:0] held_tile,
+  input  logic [LINK_BEATS-1:0] pick,
+
+  output logic out_valid,
+  output logic [TILE_BITS-1:0] out_bank,
+  output logic [SLOT_BITS-1:0] out_slot,
+  output logic out_beat,
+  output logic [BEAT_BITS-1:0] out_data,
+
+  output logic credit,
+  output logic empty
+);
+
+  logic [LINK_BEATS-1:0] valid_q;
+  logic [LINK_BEATS-1:0] out_entry_q;
+  logic [TAG_BITS-1:0] entry_tag [LINK_BEATS];
+  logic [BEAT_BITS-1:0] entry_data [LINK_BEATS];
+
+  // arrival into the lowest free entry
+  // the quadrant sends only against a credit, so a free entry always exists
+  logic [LINK_BEATS-1:0] free;
+  logic [LINK_BEATS-1:0] fill;
+
+  assign free = ~valid_q;
+  assign fill = (free & (~free + LINK_BEATS'(1))) & {LINK_BEATS{in_valid & rst_n}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_q <= '0;
+    else
+      valid_q <= (valid_q & ~pick) | fill;
+  end
+
+  for (genvar e = 0; e < LINK_BEATS; e++) begin : g_entry
+    logic entry_clk;
+    logic [TAG_BITS-1:0] tag_q;
+    logic [BEAT_BITS-1:0] data_q;
+
+    smc_clock_gate u_gate (
+      .clk(clk),
+      .enable(fill[e]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag_q <= in_tag;
+      data_q <= in_data;
+    end
+
+    assign entry_tag[e] = tag_q;
+    assign entry_data[e] = data_q;
+    assign held_tile[TILE_BITS*e +: TILE_BITS] = tag_q[TILE_BITS-1:0];
+  end
+
+  assign held_valid = valid_q;
+
+  // bank stage
+  // a picked entry is free from the next edge, but its flops still hold the beat during the bank
+  // stage because a new beat can only be written into it at the end of that cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      out_entry_q <= '0;
+    else
+      out_entry_q <= pick;
+  end
+
+  logic [TAG_BITS-1:0] out_tag;
+
+  always_comb begin
+    out_tag = '0;
+    out_data = '0;
+    for (int e = 0; e < LINK_BEATS; e++) begin
+      out_tag = out_tag | (entry_tag[e] & {TAG_BITS{out_entry_q[e]}});
+      out_data = out_data | (entry_data[e] & {BEAT_BITS{out_entry_q[e]}});
+    end
+  end
+
+  assign out_valid = |out_entry_q;
+  assign out_bank = out_tag[TILE_BITS-1:0];
+  assign out_slot = out_tag[TILE_BITS +: SLOT_BITS];
+  assign out_beat = out_tag[TAG_BITS-1];
+
+  // every beat that leaves the buffer, written or dropped, returns its credit
+  assign credit = out_valid & rst_n;
+  assign empty = valid_q == '0;
+
+  arrival_has_room: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (valid_q != '1));
+  single_pick: assert property (@(posedge clk) disable iff (!rst_n) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~valid_q) == '0));
+
+endmodule
