@@ -78,9 +78,9 @@ module smc_axi_regs #(
   assign unused_wstrb = s_axi_wstrb[3:1];
   assign unused_addr_low = {s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
-  // writes
-  // address and data are taken together at one edge, so each ready waits for both valids
-  logic write_accept;
+  // write address and data
+  logic aw_held;
+  logic w_held;
   logic select_bist;
   logic select_error;
   logic [4:0] select_count;
@@ -90,25 +90,36 @@ module smc_axi_regs #(
   logic write_pulse;
   logic [9:0] aw_word;
 
-  assign write_accept = axi_rst_n && s_axi_awvalid && s_axi_wvalid && !bvalid;
   assign aw_word = s_axi_awaddr[11:2];
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
+      aw_held <= 1'b0;
+      w_held <= 1'b0;
       bvalid <= 1'b0;
       write_pulse <= 1'b0;
     end else begin
-      write_pulse <= write_accept;
-      if (write_accept) begin
+      write_pulse <= aw_held && w_held;
+      if (aw_held && w_held) begin
+        aw_held <= 1'b0;
+        w_held <= 1'b0;
         bvalid <= 1'b1;
-      end else if (s_axi_bready) begin
-        bvalid <= 1'b0;
+      end else begin
+        if (s_axi_awvalid && s_axi_awready) begin
+          aw_held <= 1'b1;
+        end
+        if (s_axi_wvalid && s_axi_wready) begin
+          w_held <= 1'b1;
+        end
+        if (s_axi_bready) begin
+          bvalid <= 1'b0;
+        end
       end
     end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_accept) begin
+    if (s_axi_awvalid && s_axi_awready) begin
       select_bist <= aw_word == ADDR_BIST_CTRL;
       select_error <= aw_word == ADDR_ERR_STATUS;
       select_count[0] <= aw_word == ADDR_CNT_PROBES;
@@ -116,19 +127,21 @@ module smc_axi_regs #(
       select_count[2] <= aw_word == ADDR_CNT_RESP_DROP;
       select_count[3] <= aw_word == ADDR_CNT_BEAT_DROP;
       select_count[4] <= aw_word == ADDR_CNT_LINES;
+    end
+    if (s_axi_wvalid && s_axi_wready) begin
       write_bits <= s_axi_wdata[4:0];
       write_lane0 <= s_axi_wstrb[0];
     end
   end
 
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
+  assign s_axi_awready = axi_rst_n && !aw_held && !bvalid;
+  assign s_axi_wready = axi_rst_n && !w_held && !bvalid;
   assign s_axi_bvalid = axi_rst_n && bvalid;
   assign s_axi_bresp = 2'b00;
 
   // write actions into the core clock
   // write_pulse is high for one axi_clk period, which covers two core edges, so only its first
-  // core cycle acts. The selects and data hold until the next write, at least two axi_clk cycles on.
+  // core cycle acts. The selects and data stay put until the response has been taken.
   logic write_seen;
   logic core_write;
 

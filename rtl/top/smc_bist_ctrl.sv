@@ -41,8 +41,6 @@ module smc_bist_ctrl (
   logic engine_idle;
   logic [1:0] quiet_count;
   logic drained;
-  logic releasing;
-  logic released;
   logic finishing;
   logic accept;
 
@@ -59,23 +57,17 @@ module smc_bist_ctrl (
   assign accept = (tap_pulse || axi_start) && !busy;
   assign drained = draining && engine_idle && (quiet_count == 2'd3);
 
-  // beats that waited in the link buffers during the test are dropped before probes resume, so
-  // none of them can meet a slot reserved by a new probe
-  assign released = releasing && datapath_idle;
-
   // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       draining <= 1'b0;
       testing <= 1'b0;
-      releasing <= 1'b0;
       finishing <= 1'b0;
       quiet_count <= 2'd0;
     end else begin
       draining <= accept || (draining && !drained);
       testing <= drained || (testing && !march_finish);
-      releasing <= (testing && march_finish) || (releasing && !released);
-      finishing <= released;
+      finishing <= testing && march_finish;
       if (accept || !engine_idle) begin
         quiet_count <= 2'd0;
       end else begin
@@ -84,8 +76,8 @@ module smc_bist_ctrl (
     end
   end
 
-  assign busy = draining || testing || releasing || finishing;
-  assign probe_hold = draining || testing || releasing;
+  assign busy = draining || testing || finishing;
+  assign probe_hold = draining || testing;
   assign bist_owns_banks = testing;
   assign march_start = drained;
 
@@ -98,7 +90,7 @@ module smc_bist_ctrl (
       tested <= 1'b0;
       result_done <= 1'b0;
     end else begin
-      if (released) begin
+      if (testing && march_finish) begin
         result_fail <= march_fail;
         tested <= 1'b1;
       end

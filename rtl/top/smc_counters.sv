@@ -21,7 +21,7 @@ module smc_counters (
 
   // event sums
   // the tile events arrive from across the tile row, so they are summed and registered before the
-  // adders. Clears are not delayed, because a read on the next axi_clk edge must see them.
+  // adders, and the clears are delayed by the same stage to keep clear-then-add within one cycle
   logic [3:0] probe_ones;
   logic [3:0] cresp_ones;
   logic [5:0] resp_drop_ones;
@@ -33,6 +33,8 @@ module smc_counters (
   logic [2:0] beat_drop_sum;
   logic [3:0] line_sum;
   logic [4:0] error_event;
+  logic [4:0] clear_count_delayed;
+  logic [4:0] clear_error_delayed;
 
   always_comb begin
     probe_ones = '0;
@@ -67,6 +69,8 @@ module smc_counters (
       beat_drop_sum <= '0;
       line_sum <= '0;
       error_event <= '0;
+      clear_count_delayed <= '0;
+      clear_error_delayed <= '0;
     end else begin
       probe_sum <= probe_ones;
       cresp_sum <= cresp_ones;
@@ -78,6 +82,8 @@ module smc_counters (
       error_event[2] <= |cresp_err_quadrant;
       error_event[3] <= |cresp_err_no_slot;
       error_event[4] <= |cresp_err_repeat;
+      clear_count_delayed <= clear_count;
+      clear_error_delayed <= clear_error;
     end
   end
 
@@ -90,11 +96,11 @@ module smc_counters (
       count_beat_drop <= '0;
       count_lines <= '0;
     end else begin
-      count_probes <= clear_count[0] ? {28'd0, probe_sum} : count_probes + {28'd0, probe_sum};
-      count_cresp <= clear_count[1] ? {28'd0, cresp_sum} : count_cresp + {28'd0, cresp_sum};
-      count_resp_drop <= clear_count[2] ? {26'd0, resp_drop_sum} : count_resp_drop + {26'd0, resp_drop_sum};
-      count_beat_drop <= clear_count[3] ? {29'd0, beat_drop_sum} : count_beat_drop + {29'd0, beat_drop_sum};
-      count_lines <= clear_count[4] ? {28'd0, line_sum} : count_lines + {28'd0, line_sum};
+      count_probes <= (clear_count_delayed[0] ? 32'd0 : count_probes) + {28'd0, probe_sum};
+      count_cresp <= (clear_count_delayed[1] ? 32'd0 : count_cresp) + {28'd0, cresp_sum};
+      count_resp_drop <= (clear_count_delayed[2] ? 32'd0 : count_resp_drop) + {26'd0, resp_drop_sum};
+      count_beat_drop <= (clear_count_delayed[3] ? 32'd0 : count_beat_drop) + {29'd0, beat_drop_sum};
+      count_lines <= (clear_count_delayed[4] ? 32'd0 : count_lines) + {28'd0, line_sum};
     end
   end
 
@@ -103,7 +109,7 @@ module smc_counters (
     if (!rst_n) begin
       error <= '0;
     end else begin
-      error <= (error & ~clear_error) | error_event;
+      error <= (error & ~clear_error_delayed) | error_event;
     end
   end
 

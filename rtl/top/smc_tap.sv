@@ -112,7 +112,6 @@ module smc_tap (
       case (ir)
         IR_IDCODE: dr <= IDCODE_VALUE;
         IR_BIST_STATUS: dr[16:0] <= status;
-        IR_BIST_CTRL: dr[0] <= bist_start;
         default: dr[0] <= 1'b0;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -130,9 +129,7 @@ module smc_tap (
       bist_start <= 1'b0;
       tdo <= 1'b0;
     end else begin
-      if ((state == UPDATE_DR) && (ir == IR_BIST_CTRL)) begin
-        bist_start <= dr[0];
-      end
+      bist_start <= (state == UPDATE_DR) && (ir == IR_BIST_CTRL) && dr[0];
       if (state == SHIFT_IR) begin
         tdo <= ir_shift[0];
       end else if (state == SHIFT_DR) begin
