@@ -24,11 +24,12 @@ module smc_counters (
   // adders, and the clears are delayed by the same stage to keep clear-then-add within one cycle
   logic [3:0] probe_ones;
   logic [3:0] cresp_ones;
-  logic [5:0] resp_drop_ones;
+  logic [3:0] quad_drop_ones [4];
   logic [2:0] beat_drop_ones;
   logic [3:0] line_ones;
   logic [3:0] probe_sum;
   logic [3:0] cresp_sum;
+  logic [3:0] quad_drop_sum [4];
   logic [5:0] resp_drop_sum;
   logic [2:0] beat_drop_sum;
   logic [3:0] line_sum;
@@ -47,10 +48,13 @@ module smc_counters (
     end
   end
 
+  // drops per quadrant
   always_comb begin
-    resp_drop_ones = '0;
-    for (int i = 0; i < 32; i++) begin
-      resp_drop_ones = resp_drop_ones + {5'd0, evt_resp_drop[i]};
+    for (int q = 0; q < 4; q++) begin
+      quad_drop_ones[q] = '0;
+      for (int t = 0; t < 8; t++) begin
+        quad_drop_ones[q] = quad_drop_ones[q] + {3'd0, evt_resp_drop[4*t + q]};
+      end
     end
   end
 
@@ -65,7 +69,7 @@ module smc_counters (
     if (!rst_n) begin
       probe_sum <= '0;
       cresp_sum <= '0;
-      resp_drop_sum <= '0;
+      quad_drop_sum <= '{default: '0};
       beat_drop_sum <= '0;
       line_sum <= '0;
       error_event <= '0;
@@ -74,7 +78,7 @@ module smc_counters (
     end else begin
       probe_sum <= probe_ones;
       cresp_sum <= cresp_ones;
-      resp_drop_sum <= resp_drop_ones;
+      quad_drop_sum <= quad_drop_ones;
       beat_drop_sum <= beat_drop_ones;
       line_sum <= line_ones;
       error_event[0] <= |evt_resp_drop;
@@ -87,6 +91,8 @@ module smc_counters (
     end
   end
 
+  assign resp_drop_sum = {2'd0, quad_drop_sum[0]} + {2'd0, quad_drop_sum[1]} + {2'd0, quad_drop_sum[2]} + {2'd0, quad_drop_sum[3]};
+
   // counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,11 +102,11 @@ module smc_counters (
       count_beat_drop <= '0;
       count_lines <= '0;
     end else begin
-      count_probes <= (clear_count_delayed[0] ? 32'd0 : count_probes) + {28'd0, probe_sum};
-      count_cresp <= (clear_count_delayed[1] ? 32'd0 : count_cresp) + {28'd0, cresp_sum};
-      count_resp_drop <= (clear_count_delayed[2] ? 32'd0 : count_resp_drop) + {26'd0, resp_drop_sum};
-      count_beat_drop <= (clear_count_delayed[3] ? 32'd0 : count_beat_drop) + {29'd0, beat_drop_sum};
-      count_lines <= (clear_count_delayed[4] ? 32'd0 : count_lines) + {28'd0, line_sum};
+      count_probes <= clear_count_delayed[0] ? {28'd0, probe_sum} : count_probes + {28'd0, probe_sum};
+      count_cresp <= clear_count_delayed[1] ? {28'd0, cresp_sum} : count_cresp + {28'd0, cresp_sum};
+      count_resp_drop <= clear_count_delayed[2] ? {26'd0, resp_drop_sum} : count_resp_drop + {26'd0, resp_drop_sum};
+      count_beat_drop <= clear_count_delayed[3] ? {29'd0, beat_drop_sum} : count_beat_drop + {29'd0, beat_drop_sum};
+      count_lines <= clear_count_delayed[4] ? {28'd0, line_sum} : count_lines + {28'd0, line_sum};
     end
   end
 
