@@ -129,8 +129,7 @@ time.
 
 From the TAP:
 
-1. Load IR 1000 (``BIST_CTRL``), shift in 1 and pass Update-DR. If the bit was
-   left at 1 by an earlier run, shift in 0 first.
+1. Load IR 1000 (``BIST_CTRL``), shift in 1 and pass Update-DR.
 2. Load IR 1001 (``BIST_STATUS``) and capture until bit 0 (``done``) is 1.
 3. Bits [8:1] are the fail bits of banks 0 to 7 and bits [16:9] their done
    bits. Every bank passed when bits [8:1] are 0 and bits [16:9] are 1.

@@ -390,11 +390,11 @@ AXI4-Lite registers
 ===================
 
 The slave runs on ``axi_clk`` and holds one write and one read at a time. It
-takes the address and the data of a write together, at an edge at which both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and raises ``s_axi_bvalid``
-at that edge. It raises ``s_axi_rvalid`` at the edge at which it takes a read
-address. A response is held until its ready, and no new request of the same
-kind is taken before then.
+takes the address and the data of a write in either order or together, and
+raises ``s_axi_bvalid`` at the first edge after it holds both. It raises
+``s_axi_rvalid`` at the edge at which it takes a read address. A response is
+held until its ready, and no new request of the same kind is taken before
+then.
 Reads and writes run independently. Every response is OKAY. Address bits
 ``[1:0]`` are ignored. A read of an unmapped address returns 0, and a write to
 one, or to a read-only register, is ignored. Write strobes apply to
@@ -455,12 +455,16 @@ The counters, error bits, ``STATUS`` and the BIST results live in the core
 domain and are read over the related-clock path. A read taken at an
 ``axi_clk`` edge *A* returns every register as it stood just before *A*.
 
-A write taken at ``axi_clk`` edge *A* acts at the first ``core_clk`` edge
-after *A*. A cleared counter then holds the events that reach the counter in
-the core cycle that begins at *A*, and a BIST start reaches the BIST
-controller at that edge. As a result a read and a write of one register taken
-at the same edge return the value from before the write, and a read taken at
-any later edge sees the write.
+A write acts in the core domain in the core cycle that begins at the edge *B*
+at which ``s_axi_bvalid`` rises. A BIST start reaches the BIST controller at
+the end of that cycle (core edge *B* + 1). A counter clear applies to the
+events that reach the counter in that cycle, and the cleared counter and
+error bits are seen from core edge *B* + 2. So a read taken at or before the
+first ``axi_clk`` edge after *B* returns a counter or ``ERR_STATUS`` from
+before the write, and a later read sees it. In particular a read and a write
+of one register taken at the same edge return the value from before the
+write, and a read taken after the write response has been taken sees the
+write.
 
 The counters lag the ports by a few core cycles. Their values are exact once no
 transfer has occurred at any ``home_`` or ``quad_`` port for 16 core cycles and
@@ -473,14 +477,14 @@ Memory BIST
 A run tests all eight banks in parallel with March C- (ten operations per
 word, 640 cycles). It is started in one of two ways:
 
-* by the TAP: an Update-DR of ``BIST_CTRL`` that changes its bit from 0 to 1.
-  The bit is synchronized into the core domain by two flops, and its rising
-  edge reaches the BIST controller within four core cycles. A second run from
-  the TAP needs the bit written to 0 first. A bit that is already 1 when a
-  core reset ends starts nothing, and neither does a TAP reset that clears it.
+* by the TAP: an Update-DR of ``BIST_CTRL`` with 1. The TAP raises a start
+  signal for one ``tap_tck`` period from the falling edge in Update-DR. It is
+  synchronized into the core domain by two flops, and its rising edge reaches
+  the BIST controller within four core cycles. A start signal that is already
+  high when a core reset ends starts nothing.
 * by AXI4-Lite: a write of 1 to ``BIST_CTRL`` bit 0 with ``wstrb[0]`` set. It
-  reaches the controller at the first core edge after the write is taken (see
-  `Timing of register accesses`_).
+  reaches the controller at core edge *B* + 1 (see `Timing of register
+  accesses`_).
 
 The core edge at which a start reaches the BIST controller is called the start
 edge below. Starts from both sources with the same start edge start one run. A
@@ -499,13 +503,15 @@ A run goes through these steps:
    owes a response or a beat.
 2. Test. The banks run March C-. The data path leaves them alone, beats that
    arrive wait in the link buffers and no beat credit is returned.
-3. Release. Beats held in the link buffers are processed, which drops them
-   since no slot is reserved, and their credits are returned. Once the buffers
-   are empty the results are updated and probes are taken again from the next
-   cycle. ``done`` rises one cycle after the results change.
+3. End. The results are updated at the edge that ends the test, and
+   ``done`` rises one cycle later. Probes are taken again from the cycle after
+   the test ends. Beats held in the link buffers are processed as usual and
+   their credits returned. Since no slot was reserved during the test they are
+   dropped, unless a new probe has reserved their slot by the time they are
+   checked.
 
 The results that a reader sees keep the last run's values while a new run is
-under way, and change only in step 3.
+under way, and change only at the end of a run.
 
 =======================  ==================================================
 Result                   Behaviour
@@ -535,7 +541,7 @@ least significant bit first. ``tap_tdo`` changes on the falling edge of
 IR     Instruction      Length  Data register
 =====  ===============  ======  ===============================================
 0001   ``IDCODE``       32      captures 0x1534_3001
-1000   ``BIST_CTRL``    1       captures the current bit, Update-DR sets it
+1000   ``BIST_CTRL``    1       captures 0, Update-DR with 1 starts a run
 1001   ``BIST_STATUS``  17      captures the BIST results, no update
 1111   ``BYPASS``       1       captures 0
 other  ``BYPASS``       1       captures 0
@@ -616,12 +622,12 @@ Reset             Effect
                   registers as 0 from the edge after *E2*. A BIST start or register write that reaches
                   the core during the reset is lost.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
-                  response. A write taken at *E2* or earlier still acts in the
-                  core domain (a BIST start starts a run), and none is taken
-                  later. Core traffic, BIST,
+                  response. A write whose address and data were both taken at
+                  *E1* or earlier still acts in the core domain (a BIST start
+                  starts a run), and any other is lost. Core traffic, BIST,
                   counters and the TAP carry on.
-``tap_trst_n``    the TAP only (Test-Logic-Reset, IR = ``IDCODE``, ``BIST_CTRL``
-                  bit 0). A run in progress continues.
+``tap_trst_n``    the TAP only (Test-Logic-Reset, IR = ``IDCODE``, start signal
+                  low). A run in progress continues.
 ================  ================================================================
 
 ``core_rst_n`` is shared with the home slices and the quadrant link partners,

@@ -411,10 +411,8 @@ still take. During the test, March C- runs on all eight banks in parallel:
 That is ten operations per word, 640 cycles. The banks' collars select the
 engine's address and data, and each bank's comparator sets its fail bit on a
 wrong read. The data path leaves the banks alone and returns no beat credits.
-In the release step the beats that arrived during the test are dropped, since
-no slot is reserved, and once the link buffers are empty the results are
-updated and probes are taken again. ``done`` rises one cycle after the
-results change.
+At the end of the test the results are updated, probes are taken again, and
+``done`` rises one cycle later.
 
 The results that a reader sees stay those of the last run until the next run
 ends. A TAP capture that sees a stale synchronized ``done`` of 1 just after a
@@ -470,8 +468,8 @@ The requirements leave the following open. The engine behaves as below.
      - The tiles are identical hardened blocks with no index input.
    * - The data path keeps writing beats, returning lines and returning beat credits during the BIST drain. Only the test step keeps it off the banks.
      - A reserved slot is freed only by returning its line, so a data path stopped during the drain could never let the drain end.
-   * - After the test, probes stay held until the link buffers are empty.
-     - A beat that arrived during the test is then dropped before any new probe can reserve its slot.
+   * - Probes are taken again as soon as the test ends, while beats that arrived during the test may still wait in the link buffers.
+     - No slot is reserved during the test, so only a quadrant that breaks the protocol sends such a beat. It is dropped unless a new probe has reserved its slot first.
    * - ``err_data_repeat`` is set whenever more than one merged response has its data bit set, whether or not the entry holds a slot.
      - One rule for both cases, and the home sees every repeated data bit.
    * - The retained sub-vector of each quadrant is passed to the combined response unchanged.
@@ -482,14 +480,14 @@ The requirements leave the following open. The engine behaves as below.
      - Both ends restart their counts at every core reset, and the bench bounds the count by assertion.
    * - The engine does not check on which link a beat arrives.
      - The tag names tile and slot, which is all the data path needs.
-   * - The TAP's ``BIST_CTRL`` is a one-bit register. A run starts when it changes from 0 to 1, and Capture-DR reads it back.
-     - A level crosses into ``core_clk`` safely through a two-flop synchronizer, and a TAP reset that clears it starts nothing.
+   * - An Update-DR of the TAP's ``BIST_CTRL`` with 1 raises a start signal for one ``tck`` period, and Capture-DR reads 0.
+     - Each update with 1 starts one run. A pulse of 40 ns crosses into ``core_clk`` safely through a two-flop synchronizer and an edge detector.
    * - The TAP's ``BIST_STATUS`` reads the per-bank bits as 0 until the synchronized ``done`` is 1.
      - The bits are captured without synchronization and are only stable while ``done`` is seen.
    * - ``tap_tdo`` is 0 outside Shift-IR and Shift-DR.
      - The block has no output enable for it.
-   * - The AXI4-Lite slave takes a write's address and data at one edge, answers every request with OKAY and reads unmapped addresses as 0. ``BIST_CTRL`` and ``ERR_STATUS`` honour the byte-0 strobe, and any write clears a counter.
-     - This is the simplest slave that meets the protocol, and it makes the edge at which a write acts well defined.
+   * - The AXI4-Lite slave takes a write's address and data in either order, acts once it holds both, answers every request with OKAY and reads unmapped addresses as 0. ``BIST_CTRL`` and ``ERR_STATUS`` honour the byte-0 strobe, and any write clears a counter.
+     - A small slave that meets the protocol. The clears pass one register stage in the core domain, which keeps the counter adders within the clock.
    * - The home may withdraw a probe's valid before it is taken.
      - The skid buffer with a registered ready does not need valid to be held.
 
