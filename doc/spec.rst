@@ -171,8 +171,8 @@ four links therefore needs
 
    N \ge \frac{4 (96 + L)}{8} = \frac{48 (96 + L)}{96}
 
-which gives N = 53 at L = 10. Without the engine's own cycles, 48 entries
-would carry only 8 x 48 / 106 = 3.62 probes per cycle (90.6% per link).
+which gives N = 53 at L = 10. At that L, 48 entries carry only
+8 x 48 / 106 = 3.62 probes per cycle (90.6% per link).
 
 ``MERGE_ENTRIES`` is accepted from 24 to 56, and the entry field is 6 bits
 wide at every size. It is set to the smallest value in that range at which the
@@ -243,10 +243,11 @@ would add 1,060 flops and leave almost none, and the return-order queues
 Tile flops, area and chains
 ---------------------------
 
-At N = 56 a tile holds about 8,100 flops: 110 per entry (38 common, 72 in
-the four columns), 1,150 in the fan-out queues, 380 in the probe input and
-about 400 in the allocator, completion and return-order queue. Its 8 chains
-are then about 1,010 flops long, within the 1,400 limit.
+At N = 56 a tile holds about 8,300 flops. The entries take 110 each (38 in
+the common fields, 72 in the four columns), the fan-out queues 1,150, the
+probe input 380, and the response register, allocator, completion and
+return-order queue about 650. Its 8 chains are then about 1,040 flops long,
+within the 1,400 limit.
 
 The cell estimate is 37,000 cells per tile. At an average of about
 0.16 um\ :sup:`2` per cell (a ``DFFHQNx1`` is 0.29 um\ :sup:`2`, a ``NAND2xp5``
@@ -331,7 +332,7 @@ Clock          Port          Period                                 Contents
 port. The two are related, timed together, and their trees are balanced. Core
 registers read by the AXI slave and its write strobes into the core are
 single-cycle related-clock paths. ``tck`` is crossed only through two-flop
-synchronizers: the TAP's ``BIST_CTRL`` bit into ``core_clk``, and BIST
+synchronizers: the TAP's BIST start into ``core_clk``, and BIST
 ``done`` into ``tck``, which qualifies the result bits captured with it.
 
 ===========  ===========  =============  ===========================================  =================================
@@ -425,9 +426,10 @@ The following is the plan for the first placement. Its figures are derived
 under `Sizing`_ and are replaced by those of the flow.
 
 The home cluster's directory array sits in the notch of the L. Standard cells
-cannot be turned by 90 degrees, so every tile faces the same way: the eight
-tiles stand in one row along the horizontal notch edge, home side up. The probe and combined-response pins of slice *s* lie on
-that edge above tile *s*. The banks stand around the inner corner in the left
+cannot be turned by 90 degrees, so every tile faces the same way. The eight
+tiles stand in one row along the horizontal notch edge, home side up, and the
+probe and combined-response pins of slice *s* lie on that edge above tile
+*s*. The banks stand around the inner corner in the left
 arm, one bump cell apart, and the data return pins of all eight slices lie on
 the vertical notch edge beside them. Each bank's pin edge (M4) faces the
 logic that drives it. Links 0 and 1 enter on the bottom edge below the corner
