@@ -21,14 +21,13 @@ module smc_completion
   input  logic [QUADS-1:0] read_error,
 
   output logic cresp_valid,
+  output logic cresp_sent,
   output logic [CRESP_BITS-1:0] cresp_data,
 
   output logic slot_rel_valid,
   output logic [SLOT_BITS-1:0] slot_rel_index,
   output logic return_push,
-  output logic [SLOT_BITS-1:0] return_index,
-
-  output logic busy
+  output logic [SLOT_BITS-1:0] return_index
 );
 
   localparam int N = MERGE_ENTRIES;
@@ -48,10 +47,12 @@ module smc_completion
   end
 
   // round robin pick, entries above the last pick first
+  // the low half of the request holds only the entries above the pointer, so the lowest set bit
+  // of the whole is the next entry in round robin order
   logic [2*N-1:0] request;
   logic [2*N-1:0] request_prefix;
   logic [2*N-1:0] grant;
-  logic [N-2:0] pick_prefix;
+  logic [N-1:0] above_next;
 
   assign request = {complete_q, complete_q & above_q};
 
@@ -65,12 +66,8 @@ module smc_completion
   assign grant = request & ~{request_prefix[2*N-2:0], 1'b0};
   assign pick = grant[N-1:0] | grant[2*N-1:N];
 
-  smc_prefix_or #(
-    .WIDTH(N-1)
-  ) u_pick_prefix (
-    .value(pick[N-2:0]),
-    .prefix(pick_prefix)
-  );
+  // entries above the pick, read from the prefix of the half that held it
+  assign above_next = request_prefix[N-1] ? {request_prefix[N-2:0], 1'b0} : {request_prefix[2*N-2:N], 1'b0};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -79,14 +76,13 @@ module smc_completion
       pick_valid_q <= 1'b0;
     end else begin
       if (request_prefix[2*N-1])
-        above_q <= {pick_prefix, 1'b0};
+        above_q <= above_next;
       pick_q <= pick;
       pick_valid_q <= request_prefix[2*N-1];
     end
   end
 
   assign read_select = pick_q;
-  assign busy = pick_valid_q;
 
   // combined response
   logic [QUADS-1:0] data_bits;
@@ -135,6 +131,7 @@ module smc_completion
   end
 
   assign cresp_valid = cresp_valid_q & rst_n;
+  assign cresp_sent = cresp_valid_q;
   assign cresp_data = {6'b0, cresp_q};
   assign slot_rel_valid = slot_rel_valid_q & rst_n;
   assign slot_rel_index = slot_rel_index_q;

@@ -33,7 +33,8 @@ module smc_fanout_queue
 
   wire [STORED_BITS-1:0] push_stored = {push_slot, push_generation, push_entry, push_sub_vector, push_opcode, push_address};
   wire pop = out_valid_q & qprobe_ready;
-  wire move = (held_count_q != 2'd0) & (~out_valid_q | pop);
+  wire out_open = ~out_valid_q | qprobe_ready;
+  wire move = (held_count_q != 2'd0) & out_open;
 
   function automatic logic [1:0] next_index(input logic [1:0] index);
     return (index == 2'(HELD - 1)) ? 2'd0 : index + 2'd1;
@@ -61,11 +62,23 @@ module smc_fanout_queue
     end
   end
 
+  logic [STORED_BITS-1:0] held_head;
+
+  always_comb begin
+    case (read_q)
+      2'd1: held_head = held_q[1];
+      2'd2: held_head = held_q[2];
+      default: held_head = held_q[0];
+    endcase
+  end
+
   always_ff @(posedge core_clk) begin
-    if (push)
-      held_q[write_q] <= push_stored;
-    if (move)
-      out_q <= held_q[read_q];
+    for (int index = 0; index < HELD; index++)
+      if (push && write_q == 2'(index))
+        held_q[index] <= push_stored;
+    // the output register may load a stale held entry when it empties, since valid stays low then
+    if (out_open)
+      out_q <= held_head;
   end
 
   // the occupancy check ignores a pop in the same cycle, so it needs no path from qprobe_ready

@@ -33,7 +33,8 @@ module smc_probe_input
 
   // a probe goes straight into the input register when the skid buffer is empty and the register
   // is free or taken at this edge, and waits in the skid buffer otherwise
-  wire arrive = probe_valid & probe_ready;
+  // the reset term of probe_ready is left out here because every register below is reset at that edge
+  wire arrive = probe_valid & ready_q;
   wire skid_any = skid_count_q != 2'd0;
   wire in_open = ~in_valid_q | take;
   wire in_load = in_open & (skid_any | arrive);
@@ -59,7 +60,7 @@ module smc_probe_input
       skid_read_q <= 1'b0;
       evt_probe_q <= 1'b0;
     end else begin
-      ready_q <= skid_count_d != 2'd2;
+      ready_q <= (skid_count_d != 2'd2) & ~probe_hold;
       skid_count_q <= skid_count_d;
       skid_write_q <= skid_write_q ^ skid_push;
       skid_read_q <= skid_read_q ^ skid_pop;
@@ -72,7 +73,7 @@ module smc_probe_input
       skid_q[skid_write_q] <= probe_data;
   end
 
-  assign probe_ready = ready_q & rst_n & ~probe_hold;
+  assign probe_ready = ready_q & rst_n;
   assign evt_probe = evt_probe_q;
 
   // input register

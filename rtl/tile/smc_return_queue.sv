@@ -13,60 +13,58 @@ module smc_return_queue
   input  logic slot_ret_ready
 );
 
-  // a slot is queued at most once, so the head register and 31 held entries cover all 32 slots
-  localparam int HELD = SLOTS - 1;
-
-  logic [SLOT_BITS-1:0] held_q [HELD];
+  // a slot is queued at most once, so 32 entries never overflow
+  logic [SLOT_BITS-1:0] held_q [SLOTS];
   logic [SLOT_BITS-1:0] write_q;
   logic [SLOT_BITS-1:0] read_q;
-  logic [SLOT_BITS-1:0] held_count_q;
-  logic head_valid_q;
+  logic [SLOT_BITS:0] count_q;
+  logic valid_q;
   logic [SLOT_BITS-1:0] head_q;
 
-  wire pop = head_valid_q & slot_ret_ready;
-  wire held_any = held_count_q != '0;
-  wire head_open = ~head_valid_q | pop;
-  wire push_to_head = push & ~held_any & head_open;
-  wire push_to_held = push & ~push_to_head;
-  wire move = held_any & head_open;
+  wire pop = valid_q & slot_ret_ready;
 
-  function automatic logic [SLOT_BITS-1:0] next_index(input logic [SLOT_BITS-1:0] index);
-    return (index == SLOT_BITS'(HELD - 1)) ? '0 : index + 1'b1;
-  endfunction
+  logic [SLOT_BITS:0] count_d;
+
+  always_comb begin
+    count_d = count_q;
+    if (push & ~pop)
+      count_d = count_q + 1'b1;
+    else if (~push & pop)
+      count_d = count_q - 1'b1;
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       write_q <= '0;
       read_q <= '0;
-      held_count_q <= '0;
-      head_valid_q <= 1'b0;
+      count_q <= '0;
+      valid_q <= 1'b0;
     end else begin
-      if (push_to_held)
-        write_q <= next_index(write_q);
-      if (move)
-        read_q <= next_index(read_q);
-      if (push_to_held & ~move)
-        held_count_q <= held_count_q + 1'b1;
-      else if (~push_to_held & move)
-        held_count_q <= held_count_q - 1'b1;
-      if (move | push_to_head)
-        head_valid_q <= 1'b1;
-      else if (pop)
-        head_valid_q <= 1'b0;
+      if (push)
+        write_q <= write_q + 1'b1;
+      if (pop)
+        read_q <= read_q + 1'b1;
+      count_q <= count_d;
+      valid_q <= count_d != '0;
     end
   end
 
+  // the head is kept in its own register so that the output leaves a flop
+  // a push into a queue that is empty, or about to be, goes straight to the head
+  wire head_bypass = push & ((count_q == '0) | ((count_q == 1) & pop));
+  wire [SLOT_BITS-1:0] head_next = held_q[read_q + 1'b1];
+
   always_ff @(posedge core_clk) begin
-    if (push_to_held)
+    if (push)
       held_q[write_q] <= push_index;
-    if (move)
-      head_q <= held_q[read_q];
-    else if (push_to_head)
+    if (head_bypass)
       head_q <= push_index;
+    else if (pop)
+      head_q <= head_next;
   end
 
-  assign empty = ~head_valid_q & ~held_any;
-  assign slot_ret_valid = head_valid_q & rst_n;
+  assign empty = ~valid_q;
+  assign slot_ret_valid = valid_q & rst_n;
   assign slot_ret_index = head_q;
 
 endmodule

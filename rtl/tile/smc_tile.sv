@@ -164,7 +164,6 @@ module smc_tile
   // completion
   logic return_push;
   logic [SLOT_BITS-1:0] return_index;
-  logic completion_busy;
 
   smc_completion #(
     .MERGE_ENTRIES(N)
@@ -184,15 +183,13 @@ module smc_tile
     .read_data(read_data),
     .read_error(read_error),
     .cresp_valid(cresp_valid),
+    .cresp_sent(evt_cresp),
     .cresp_data(cresp_data),
     .slot_rel_valid(slot_rel_valid),
     .slot_rel_index(slot_rel_index),
     .return_push(return_push),
-    .return_index(return_index),
-    .busy(completion_busy)
+    .return_index(return_index)
   );
-
-  assign evt_cresp = cresp_valid;
 
   // fan-out
   for (genvar quad = 0; quad < QUADS; quad++) begin : g_fanout
@@ -235,7 +232,7 @@ module smc_tile
     if (!rst_n)
       tile_idle_q <= 1'b0;
     else
-      tile_idle_q <= input_empty & ~|entry_in_use & slots_all_free & (&queue_empty) & return_empty & ~completion_busy;
+      tile_idle_q <= input_empty & ~|entry_in_use & slots_all_free & (&queue_empty) & return_empty;
   end
 
   assign tile_idle = tile_idle_q;
