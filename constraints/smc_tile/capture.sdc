@@ -1,0 +1,13 @@
+set core_period 952
+source [file join [file dirname [info script]] clocks.sdc]
+
+# launch and capture at speed with the chains idle
+set_case_analysis 0 [get_ports scan_en]
+
+# the top holds the synchronized reset released while scan_mode is high
+set_case_analysis 1 [get_ports rst_n]
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# the chain outputs are only observed while shifting, which the shift mode times
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,7 @@
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05

@@ -1,0 +1,45 @@
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# home slice, through the top's port buffers
+set home_in [get_ports {probe_valid probe_data[*]}]
+set home_out [get_ports {probe_ready cresp_valid cresp_data[*]}]
+set_input_delay {*}$core -max 440 $home_in
+set_input_delay {*}$core -min 0 $home_in
+set_output_delay {*}$core -max 440 $home_out
+set_output_delay {*}$core -min 0 $home_out
+
+# quadrant probes, a handshake with the pre-arbiter within one cycle
+set qprobe_out [get_ports {qprobe_valid[*] qprobe_data[*]}]
+set_output_delay {*}$core -max 775 $qprobe_out
+set_output_delay {*}$core -min 0 $qprobe_out
+set_input_delay {*}$core -max 540 [get_ports {qprobe_ready[*]}]
+set_input_delay {*}$core -min 0 [get_ports {qprobe_ready[*]}]
+
+# partial responses from the response router
+set presp_in [get_ports {presp_valid[*] presp_data[*]}]
+set_input_delay {*}$core -max 510 $presp_in
+set_input_delay {*}$core -min 0 $presp_in
+
+# slot commands to and from the data path
+set slot_out [get_ports {slot_rsv_valid slot_rsv_index[*] slot_rel_valid slot_rel_index[*] slot_ret_valid slot_ret_index[*]}]
+set slot_in [get_ports {slot_ret_ready slot_free_valid slot_free_index[*]}]
+set_output_delay {*}$core -max 600 $slot_out
+set_output_delay {*}$core -min 0 $slot_out
+set_input_delay {*}$core -max 530 $slot_in
+set_input_delay {*}$core -min 0 $slot_in
+
+# synchronized reset and probe hold, from registers in the middle of the tile row
+set_input_delay {*}$core -max 380 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -max 300 [get_ports probe_hold]
+set_input_delay {*}$core -min 0 [get_ports probe_hold]
+
+# idle and events, to the bist controller and counters in the left arm
+set control_out [get_ports {tile_idle evt_probe evt_cresp evt_resp_drop[*]}]
+set_output_delay {*}$core -max 630 $control_out
+set_output_delay {*}$core -min 0 $control_out

@@ -1,0 +1,16 @@
+set core_period 10000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# chains shift, clock gates held open
+set_case_analysis 1 [get_ports scan_en]
+
+# the top holds the synchronized reset released while scan_mode is high
+set_case_analysis 1 [get_ports rst_n]
+
+source [file join [file dirname [info script]] ports.sdc]
+
+# chains, through the top's scan ports and its wires across the die
+set_input_delay {*}$core -max 5200 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 5200 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
