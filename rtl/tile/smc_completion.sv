@@ -33,7 +33,7 @@ module smc_completion
   localparam int N = MERGE_ENTRIES;
 
   logic [N-1:0] complete_q;
-  logic [N-1:0] above_q;
+  logic [N-1:1] above_q;
   logic [N-1:0] pick_q;
   logic pick_valid_q;
 
@@ -52,9 +52,9 @@ module smc_completion
   logic [2*N-1:0] request;
   logic [2*N-1:0] request_prefix;
   logic [2*N-1:0] grant;
-  logic [N-1:0] above_next;
+  logic [N-1:1] above_next;
 
-  assign request = {complete_q, complete_q & above_q};
+  assign request = {complete_q, complete_q & {above_q, 1'b0}};
 
   smc_prefix_or #(
     .WIDTH(2*N)
@@ -67,7 +67,7 @@ module smc_completion
   assign pick = grant[N-1:0] | grant[2*N-1:N];
 
   // entries above the pick, read from the prefix of the half that held it
-  assign above_next = request_prefix[N-1] ? {request_prefix[N-2:0], 1'b0} : {request_prefix[2*N-2:N], 1'b0};
+  assign above_next = request_prefix[N-1] ? request_prefix[N-2:0] : request_prefix[2*N-2:N];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
