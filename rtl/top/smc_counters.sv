@@ -19,6 +19,15 @@ module smc_counters (
   output logic [4:0] error
 );
 
+  // the upper 24 bits take a precomputed increment, so the carry chain ends after the low byte
+  function automatic logic [31:0] advance(input logic [31:0] count, input logic [5:0] amount, input logic clear);
+    logic [8:0] low;
+    logic [23:0] high;
+    low = {1'b0, count[7:0]} + {3'd0, amount};
+    high = low[8] ? count[31:8] + 24'd1 : count[31:8];
+    return clear ? {26'd0, amount} : {high, low[7:0]};
+  endfunction
+
   // event sums
   // the tile events arrive from across the tile row, so they are summed and registered before the
   // adders, and the clears are delayed by the same stage to keep clear-then-add within one cycle
@@ -91,7 +100,14 @@ module smc_counters (
     end
   end
 
-  assign resp_drop_sum = {2'd0, quad_drop_sum[0]} + {2'd0, quad_drop_sum[1]} + {2'd0, quad_drop_sum[2]} + {2'd0, quad_drop_sum[3]};
+  // drops take one more stage, so they reach their counter a cycle after the other events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_drop_sum <= '0;
+    end else begin
+      resp_drop_sum <= {2'd0, quad_drop_sum[0]} + {2'd0, quad_drop_sum[1]} + {2'd0, quad_drop_sum[2]} + {2'd0, quad_drop_sum[3]};
+    end
+  end
 
   // counters
   always_ff @(posedge clk) begin
@@ -102,11 +118,11 @@ module smc_counters (
       count_beat_drop <= '0;
       count_lines <= '0;
     end else begin
-      count_probes <= clear_count_delayed[0] ? {28'd0, probe_sum} : count_probes + {28'd0, probe_sum};
-      count_cresp <= clear_count_delayed[1] ? {28'd0, cresp_sum} : count_cresp + {28'd0, cresp_sum};
-      count_resp_drop <= clear_count_delayed[2] ? {26'd0, resp_drop_sum} : count_resp_drop + {26'd0, resp_drop_sum};
-      count_beat_drop <= clear_count_delayed[3] ? {29'd0, beat_drop_sum} : count_beat_drop + {29'd0, beat_drop_sum};
-      count_lines <= clear_count_delayed[4] ? {28'd0, line_sum} : count_lines + {28'd0, line_sum};
+      count_probes <= advance(count_probes, {2'd0, probe_sum}, clear_count_delayed[0]);
+      count_cresp <= advance(count_cresp, {2'd0, cresp_sum}, clear_count_delayed[1]);
+      count_resp_drop <= advance(count_resp_drop, resp_drop_sum, clear_count_delayed[2]);
+      count_beat_drop <= advance(count_beat_drop, {3'd0, beat_drop_sum}, clear_count_delayed[3]);
+      count_lines <= advance(count_lines, {2'd0, line_sum}, clear_count_delayed[4]);
     end
   end
 
