@@ -1,0 +1,80 @@
+THREADS := 4
+BUILD := build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# RVT first, since the clock gate wrapper names the RVT gate and the first
+# flavour also gives the taps
+CELL_FLAVOURS := RVT LVT
+
+# cells that no step may use: crowded small drives, flops without a scan twin,
+# latches, and clock gates other than the one the RTL names
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQx4* DFFLQNx2* DFFLQNx3* \
+  DHL* DLLx2* DLLx3* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+DONT_USE_smc_tile := DFFLQN* DFFASRHQNx1* DLL*
+DONT_USE_smc_top :=
+
+# the constraints use the sign-off command's helper for port budgets
+SDC_HELPER_DIR := /opt/signoff
+
+SYNTH_EFFORT := medium
+SYNTH_PARAMETERS :=
+
+LIBERTY_RELEASES := INVBUF_%_220122.lib.gz SIMPLE_%_211120.lib.gz AO_%_211120.lib.gz OA_%_211120.lib.gz SEQ_%_220123.lib
+liberty = $(foreach flavour,$(CELL_FLAVOURS),$(foreach release,$(LIBERTY_RELEASES),\
+  $(LIBERTY_DIR)/asap7sc7p5t_$(subst %,$(flavour)_$(1)_nldm,$(release))))
+cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(CELL_FLAVOURS)))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+TILE_RTL := rtl/common/smc_pkg.sv rtl/common/smc_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := constraints/smc_tile/flow.sdc
+TILE_SDC_FILES := $(wildcard constraints/smc_tile/*.sdc)
+TILE := $(BUILD)/smc_tile
+TILE_FLOW := flow/smc_tile/setup.tcl $(FLOW_COMMON)
+
+include tools/tools.mk
+
+.PHONY: all
+all: tile
+
+# implementation of the tile
+.PHONY: tile tile-synth tile-floorplan tile-place tile-views tile-check tile-check-selftest
+tile: tile-place tile-views tile-check
+
+tile-synth: $(TILE)/synth/smc_tile.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-place: $(TILE)/3_place.odb $(TILE)/3_place.png
+tile-views: $(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_tt.lib
+
+$(TILE)/synth/smc_tile.v: $(TILE_RTL) $(TILE_SDC_FILES) tools/synth.tcl
+	$(call synthesize,smc_tile,$(TILE_RTL),$(TILE_SDC),$(call liberty,SS),$(DONT_USE_CELLS) $(DONT_USE_smc_tile),)
+	tclsh scripts/cell_counts.tcl $@ > $(TILE)/synth/counts.rpt
+	cat $(TILE)/synth/counts.rpt
+
+$(TILE)/2_floorplan.odb $(TILE)/2_floorplan.def &: $(TILE)/synth/smc_tile.v $(TILE_SDC_FILES) $(TILE_FLOW) flow/smc_tile/floorplan.tcl flow/smc_tile/pdn.tcl
+	$(call layout,smc_tile,floorplan,2_floorplan,$(TILE_SDC))
+
+$(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/scan_chains.tsv &: $(TILE)/2_floorplan.odb $(TILE_FLOW) flow/smc_tile/place.tcl
+	$(call layout,smc_tile,place,3_place,$(TILE_SDC))
+
+$(TILE)/3_place.png: $(TILE)/3_place.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs))
+
+$(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib &: $(TILE)/3_place.odb flow/smc_tile/views.tcl
+	$(call layout_view,smc_tile,views,SS,$(TILE_SDC),3_place)
+
+$(TILE)/views/smc_tile_ff.lib: $(TILE)/3_place.odb flow/smc_tile/views.tcl
+	$(call layout_view,smc_tile,views,FF,$(TILE_SDC),3_place)
+
+$(TILE)/views/smc_tile_tt.lib: $(TILE)/3_place.odb flow/smc_tile/views.tcl
+	$(call layout_view,smc_tile,views,TT,$(TILE_SDC),3_place)
+
+tile-check: $(TILE)/3_place.def
+	$(call floorplan_check,smc_tile,$(TILE)/3_place.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)
+
+# the check must refuse a placed tile with one probe pin moved to the bottom edge
+tile-check-selftest: $(TILE)/3_place.def
+	$(call mutate,tests/cases/tile_pin_wrong_side.tcl,$(TILE)/3_place.def,$(TILE)/selftest/pin_wrong_side.def,$(call cell_lefs))
+	! $(call floorplan_check,smc_tile,$(TILE)/selftest/pin_wrong_side.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)

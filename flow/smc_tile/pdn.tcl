@@ -1,0 +1,18 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M6 straps are the tile's supply pins, which the top reaches from M7.
+# A pitch of 20 rows keeps the rail drop far below the tile's share of IR.
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.216 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.224 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+
+pdngen

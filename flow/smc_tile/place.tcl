@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+tile_open 2_floorplan
+
+global_placement -timing_driven -density 0.75
+
+# chains in placement order, then legal places for what stitching and repair add
+scan_stitch [scan_order [scan_flops] $scan_chains] scan_in scan_out $build/scan_chains.tsv
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+tile_save 3_place
+report_stage 3_place
