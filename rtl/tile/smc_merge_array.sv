@@ -40,7 +40,7 @@ module smc_merge_array
   localparam int N = MERGE_ENTRIES;
 
   // response register
-  // only the fields that the merge uses are kept; the tile field was already used by the router
+  // the tile field and the reserved bits are not kept, because the router has already used the tile
   logic [QUADS-1:0] response_valid_q;
   logic [ENTRY_BITS-1:0] response_entry_q [QUADS];
   logic [QUADS-1:0] response_generation_q;
