@@ -9,7 +9,7 @@ set targets {
       top {probe_valid probe_ready probe_data* cresp_*}
       bottom {qprobe_* presp_* slot_* probe_hold tile_idle evt_* scan_* core_clk rst_n}
     }
-    utilization {65.0 71.0}
+    utilization {66.0 72.0}
     chains {8 1400 0.02}
   }
 }

@@ -7,6 +7,9 @@ global_placement -timing_driven -density 0.75
 # chains in placement order, then legal places for what stitching and repair add
 scan_stitch [scan_order [scan_flops] $scan_chains] scan_in scan_out $build/scan_chains.tsv
 
+# every port meets a buffer of its own, which the top's budgets assume
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
