@@ -8,7 +8,8 @@ module smc_bank_sched
   input  logic [QUADS*LINK_BEATS*TILE_BITS-1:0] held_tile,
   input  logic [TILES-1:0] bank_blocked,
 
-  output logic [QUADS*LINK_BEATS-1:0] pick
+  output logic [QUADS*LINK_BEATS-1:0] pick,
+  output logic [QUADS-1:0] bank_link [TILES]
 );
 
   // each bank offers itself to one link, and each link takes one offer, both round robin
@@ -78,15 +79,34 @@ module smc_bank_sched
     end
   end
 
+  // link of each bank's write in the bank stage
+  logic [QUADS-1:0] bank_link_q [TILES];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < TILES; b++) begin
+      for (int q = 0; q < QUADS; q++) begin
+        if (!rst_n)
+          bank_link_q[b][q] <= 1'b0;
+        else
+          bank_link_q[b][q] <= accept[q][b];
+      end
+    end
+  end
+
+  assign bank_link = bank_link_q;
+
   // the lowest entry of the link that holds a beat for the accepted bank
   logic [LINK_BEATS-1:0] candidate [QUADS];
+  logic [QUADS-1:0] candidate_seen;
 
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
+      candidate_seen[q] = 1'b0;
       for (int e = 0; e < LINK_BEATS; e++) begin
         candidate[q][e] = |(wants[q][e] & accept[q]);
+        pick[LINK_BEATS*q+e] = candidate[q][e] & ~candidate_seen[q];
+        candidate_seen[q] = candidate_seen[q] | candidate[q][e];
       end
-      pick[LINK_BEATS*q +: LINK_BEATS] = candidate[q] & (~candidate[q] + LINK_BEATS'(1));
     end
   end
 

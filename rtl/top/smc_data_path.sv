@@ -40,8 +40,6 @@ module smc_data_path
   logic [QUADS*LINK_BEATS-1:0] held_valid;
   logic [QUADS*LINK_BEATS*TILE_BITS-1:0] held_tile;
   logic [QUADS*LINK_BEATS-1:0] pick;
-  logic [QUADS-1:0] link_valid;
-  logic [TILE_BITS-1:0] link_bank [QUADS];
   logic [SLOT_BITS-1:0] link_slot [QUADS];
   logic [QUADS-1:0] link_beat;
   logic [BEAT_BITS-1:0] link_data [QUADS];
@@ -58,8 +56,6 @@ module smc_data_path
       .held_valid(held_valid[LINK_BEATS*q +: LINK_BEATS]),
       .held_tile(held_tile[LINK_BEATS*TILE_BITS*q +: LINK_BEATS*TILE_BITS]),
       .pick(pick[LINK_BEATS*q +: LINK_BEATS]),
-      .out_valid(link_valid[q]),
-      .out_bank(link_bank[q]),
       .out_slot(link_slot[q]),
       .out_beat(link_beat[q]),
       .out_data(link_data[q]),
@@ -70,6 +66,7 @@ module smc_data_path
 
   // pick stage
   logic [TILES-1:0] bank_blocked;
+  logic [QUADS-1:0] select [TILES];
 
   smc_bank_sched u_sched (
     .clk(clk),
@@ -77,11 +74,11 @@ module smc_data_path
     .held_valid(held_valid),
     .held_tile(held_tile),
     .bank_blocked(bank_blocked),
-    .pick(pick)
+    .pick(pick),
+    .bank_link(select)
   );
 
   // bank stage, one slice per tile
-  logic [QUADS-1:0] select [TILES];
   logic [TILES-1:0] writing;
   logic [TILES-1:0] write_ok;
   logic [TILES-1:0] line_waiting;
@@ -93,8 +90,10 @@ module smc_data_path
     logic write_beat;
     logic [BEAT_BITS-1:0] write_data;
     logic write_valid;
-    logic [SLOT_BITS-1:0] line_index;
-    logic line_written;
+    logic [SLOT_BITS-1:0] current_index;
+    logic current_written;
+    logic [SLOT_BITS-1:0] following_index;
+    logic following_written;
     logic read;
     logic [5:0] read_addr;
     logic [BEAT_BITS-1:0] bank_rdata;
@@ -104,7 +103,6 @@ module smc_data_path
       write_beat = 1'b0;
       write_data = '0;
       for (int q = 0; q < QUADS; q++) begin
-        select[b][q] = link_valid[q] & (link_bank[q] == TILE_BITS'(b));
         write_slot = write_slot | (link_slot[q] & {SLOT_BITS{select[b][q]}});
         write_beat = write_beat | (link_beat[q] & select[b][q]);
         write_data = write_data | (link_data[q] & {BEAT_BITS{select[b][q]}});
@@ -131,8 +129,10 @@ module smc_data_path
       .write_index(write_slot),
       .write_beat(write_beat),
       .write_ok(write_ok[b]),
-      .line_index(line_index),
-      .line_written(line_written),
+      .current_index(current_index),
+      .current_written(current_written),
+      .following_index(following_index),
+      .following_written(following_written),
       .any_reserved(any_reserved[b])
     );
 
@@ -143,8 +143,10 @@ module smc_data_path
       .ret_valid(slot_ret_valid[b]),
       .ret_index(slot_ret_index[SLOT_BITS*b +: SLOT_BITS]),
       .ret_ready(slot_ret_ready[b]),
-      .line_index(line_index),
-      .line_written(line_written),
+      .current_index(current_index),
+      .current_written(current_written),
+      .following_index(following_index),
+      .following_written(following_written),
       .line_waiting(line_waiting[b]),
       .bank_free(~writing[b] & ~bist_owns_banks),
       .read(read),
@@ -205,7 +207,7 @@ module smc_data_path
     if (!rst_n)
       idle_q <= 1'b0;
     else
-      idle_q <= (any_reserved == '0) & (&link_empty) & (quad_data_valid == '0) & (link_valid == '0)
+      idle_q <= (any_reserved == '0) & (&link_empty) & (quad_data_valid == '0) & (writing == '0)
                 & (return_busy == '0);
   end
 

@@ -13,8 +13,6 @@ module smc_link_buffer
   output logic [LINK_BEATS*TILE_BITS-1:0] held_tile,
   input  logic [LINK_BEATS-1:0] pick,
 
-  output logic out_valid,
-  output logic [TILE_BITS-1:0] out_bank,
   output logic [SLOT_BITS-1:0] out_slot,
   output logic out_beat,
   output logic [BEAT_BITS-1:0] out_data,
@@ -25,16 +23,22 @@ module smc_link_buffer
 
   logic [LINK_BEATS-1:0] valid_q;
   logic [LINK_BEATS-1:0] out_entry_q;
+  logic credit_q;
   logic [TAG_BITS-1:0] entry_tag [LINK_BEATS];
   logic [BEAT_BITS-1:0] entry_data [LINK_BEATS];
 
   // arrival into the lowest free entry
   // the quadrant sends only against a credit, so a free entry always exists
-  logic [LINK_BEATS-1:0] free;
   logic [LINK_BEATS-1:0] fill;
+  logic held_seen;
 
-  assign free = ~valid_q;
-  assign fill = (free & (~free + LINK_BEATS'(1))) & {LINK_BEATS{in_valid & rst_n}};
+  always_comb begin
+    held_seen = 1'b1;
+    for (int e = 0; e < LINK_BEATS; e++) begin
+      fill[e] = in_valid & rst_n & ~valid_q[e] & held_seen;
+      held_seen = held_seen & valid_q[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -71,10 +75,13 @@ module smc_link_buffer
   // a picked entry is free from the next edge, but its flops still hold the beat during the bank
   // stage because a new beat can only be written into it at the end of that cycle
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       out_entry_q <= '0;
-    else
+      credit_q <= 1'b0;
+    end else begin
       out_entry_q <= pick;
+      credit_q <= |pick;
+    end
   end
 
   logic [TAG_BITS-1:0] out_tag;
@@ -88,13 +95,11 @@ module smc_link_buffer
     end
   end
 
-  assign out_valid = |out_entry_q;
-  assign out_bank = out_tag[TILE_BITS-1:0];
   assign out_slot = out_tag[TILE_BITS +: SLOT_BITS];
   assign out_beat = out_tag[TAG_BITS-1];
 
   // every beat that leaves the buffer, written or dropped, returns its credit
-  assign credit = out_valid & rst_n;
+  assign credit = credit_q & rst_n;
   assign empty = valid_q == '0;
 
   arrival_has_room: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (valid_q != '1));

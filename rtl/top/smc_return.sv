@@ -9,8 +9,10 @@ module smc_return
   input  logic [SLOT_BITS-1:0] ret_index,
   output logic ret_ready,
 
-  output logic [SLOT_BITS-1:0] line_index,
-  input  logic line_written,
+  output logic [SLOT_BITS-1:0] current_index,
+  input  logic current_written,
+  output logic [SLOT_BITS-1:0] following_index,
+  input  logic following_written,
   output logic line_waiting,
 
   input  logic bank_free,
@@ -30,6 +32,7 @@ module smc_return
   // line under way and the one taken behind it
   logic current_valid_q;
   logic [SLOT_BITS-1:0] current_index_q;
+  logic waiting_q;
   logic current_beat_q;
   logic next_valid_q;
   logic [SLOT_BITS-1:0] next_index_q;
@@ -52,8 +55,17 @@ module smc_return
   logic current_open;
   logic take;
 
-  assign line_index = current_index_q;
-  assign line_waiting = current_valid_q & line_written;
+  // a line is waiting once both of its beats are written
+  // this is kept in a flop so that the pick stage can use it early in the cycle, and both
+  // candidates for the next line are looked up before the late choice between them
+  logic following_valid;
+  logic waiting_next;
+
+  assign current_index = current_index_q;
+  assign following_valid = next_valid_q | take;
+  assign following_index = next_valid_q ? next_index_q : ret_index;
+  assign waiting_next = current_open ? (following_valid & following_written) : (current_valid_q & current_written);
+  assign line_waiting = waiting_q;
 
   // a read is issued only when the port's beat moves on at the same edge, or the port is empty
   assign return_room = ~return_valid_q | home_ready;
@@ -71,13 +83,16 @@ module smc_return
     if (!rst_n) begin
       current_valid_q <= 1'b0;
       current_beat_q <= 1'b0;
+      waiting_q <= 1'b0;
       next_valid_q <= 1'b0;
       port_valid_q <= 1'b0;
       return_valid_q <= 1'b0;
       free_valid_q <= 1'b0;
     end else begin
+      if (current_open)
+        current_valid_q <= following_valid;
+      waiting_q <= waiting_next;
       if (current_open) begin
-        current_valid_q <= next_valid_q | take;
         current_beat_q <= 1'b0;
       end else if (read) begin
         current_beat_q <= 1'b1;
@@ -94,7 +109,7 @@ module smc_return
 
   always_ff @(posedge clk) begin
     if (current_open)
-      current_index_q <= next_valid_q ? next_index_q : ret_index;
+      current_index_q <= following_index;
     if (take && !current_open)
       next_index_q <= ret_index;
     if (read) begin

@@ -11,19 +11,36 @@ module smc_rr_arbiter #(
   // requesters above the last winner go first
   logic [N-1:0] above_q;
   logic [N-1:0] masked;
-  logic [N-1:0] masked_first;
-  logic [N-1:0] request_first;
+  logic [N-1:0] above_next;
+  logic masked_seen;
+  logic request_seen;
+  logic granted_seen;
 
   assign masked = request & above_q;
-  assign masked_first = masked & (~masked + N'(1));
-  assign request_first = request & (~request + N'(1));
-  assign grant = (masked != '0) ? masked_first : request_first;
+
+  always_comb begin
+    masked_seen = 1'b0;
+    request_seen = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      grant[i] = (masked != '0) ? (masked[i] & ~masked_seen) : (request[i] & ~request_seen);
+      masked_seen = masked_seen | masked[i];
+      request_seen = request_seen | request[i];
+    end
+  end
+
+  always_comb begin
+    granted_seen = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      above_next[i] = granted_seen;
+      granted_seen = granted_seen | grant[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       above_q <= '1;
     else if (advance && (grant != '0))
-      above_q <= ~((grant << 1) - N'(1));
+      above_q <= above_next;
   end
 
 endmodule
