@@ -19,12 +19,15 @@ package smc_pkg;
   localparam int LINK_BEATS = 5;
 
   // opcodes
+  // the whole table is kept, although the RTL decodes only the range that reserves a slot
+  // verilator lint_off UNUSEDPARAM
   localparam logic [3:0] OP_QUERY = 4'd0;
   localparam logic [3:0] OP_MAKE_INVALID = 4'd1;
   localparam logic [3:0] OP_SHARED = 4'd2;
   localparam logic [3:0] OP_CLEAN = 4'd3;
   localparam logic [3:0] OP_UNIQUE = 4'd4;
   localparam logic [3:0] OP_CLEAN_INVALID = 4'd5;
+  // verilator lint_on UNUSEDPARAM
 
   function automatic logic reserves_slot(input logic [3:0] opcode);
     return (opcode >= OP_SHARED) && (opcode <= OP_CLEAN_INVALID);

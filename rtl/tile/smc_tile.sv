@@ -47,6 +47,16 @@ module smc_tile
 
   localparam int N = MERGE_ENTRIES;
 
+  // local reset stage
+  // The reset is registered once inside the tile, so the gating of valid and ready outputs
+  // starts from a nearby flop rather than from the top's synchronizer across the die. This
+  // flop stays off the scan chains like the synchronizer that feeds it.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // probe input
   logic in_valid;
   logic [63:0] in_sharers;
@@ -61,7 +71,7 @@ module smc_tile
 
   smc_probe_input u_probe_input (
     .core_clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .probe_valid(probe_valid),
     .probe_ready(probe_ready),
     .probe_data(probe_data),
@@ -94,7 +104,7 @@ module smc_tile
     .MERGE_ENTRIES(N)
   ) u_allocator (
     .core_clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .in_valid(in_valid),
     .in_expected(in_expected),
     .in_needs_slot(in_needs_slot),
@@ -133,7 +143,7 @@ module smc_tile
     .MERGE_ENTRIES(N)
   ) u_merge_array (
     .core_clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .alloc_entry(alloc_entry),
     .alloc_txn_id(in_txn_id),
@@ -169,7 +179,7 @@ module smc_tile
     .MERGE_ENTRIES(N)
   ) u_completion (
     .core_clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .entry_done(entry_done),
     .pick(pick),
     .read_select(read_select),
@@ -195,7 +205,7 @@ module smc_tile
   for (genvar quad = 0; quad < QUADS; quad++) begin : g_fanout
     smc_fanout_queue u_queue (
       .core_clk(core_clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n),
       .push(fire & in_expected[quad]),
       .push_address(in_address),
       .push_opcode(in_opcode),
@@ -216,7 +226,7 @@ module smc_tile
 
   smc_return_queue u_return_queue (
     .core_clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .push(return_push),
     .push_index(return_index),
     .empty(return_empty),
@@ -229,7 +239,7 @@ module smc_tile
   logic tile_idle_q;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n)
+    if (!reset_n)
       tile_idle_q <= 1'b0;
     else
       tile_idle_q <= input_empty & ~|entry_in_use & slots_all_free & (&queue_empty) & return_empty;

@@ -70,6 +70,14 @@ module smc_top
     .rst_n(core_rst_sync_n)
   );
 
+  // local reset stage of the top's own core logic, matching the stage inside each tile,
+  // so that the whole core domain takes the reset at the same edge
+  logic core_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_sync_n;
+  end
+
   smc_reset_sync u_axi_reset (
     .clk(axi_clk),
     .rst_port_n(axi_rst_n),
@@ -155,7 +163,7 @@ module smc_top
 
     smc_link_arbiter u_link_arbiter (
       .clk(core_clk),
-      .rst_n(core_rst_sync_n),
+      .rst_n(core_reset_n),
       .tile_valid(link_valid),
       .tile_data(link_data),
       .tile_ready(link_ready),
@@ -167,7 +175,7 @@ module smc_top
 
   smc_resp_router u_resp_router (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_reset_n),
     .quad_resp_valid(quad_resp_valid),
     .quad_resp_data(quad_resp_data),
     .presp_valid(presp_valid),
@@ -187,7 +195,7 @@ module smc_top
 
   smc_data_path u_data_path (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_reset_n),
     .scan_en(scan_en),
     .quad_data_valid(quad_data_valid),
     .quad_data_data(quad_data_data),
@@ -232,7 +240,7 @@ module smc_top
 
   smc_mbist u_mbist (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_reset_n),
     .start(march_start),
     .bist_ce(bist_ce),
     .bist_we(bist_we),
@@ -245,7 +253,7 @@ module smc_top
 
   smc_bist_ctrl u_bist_ctrl (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_reset_n),
     .tap_start(tap_bist_start),
     .axi_start(axi_bist_start),
     .tile_idle(tile_idle),
@@ -288,7 +296,7 @@ module smc_top
 
   smc_counters u_counters (
     .clk(core_clk),
-    .rst_n(core_rst_sync_n),
+    .rst_n(core_reset_n),
     .evt_probe(evt_probe),
     .evt_cresp(evt_cresp),
     .evt_resp_drop(evt_resp_drop),
@@ -313,7 +321,7 @@ module smc_top
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_sync_n),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_sync_n),
+    .core_rst_n(core_reset_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
