@@ -6,5 +6,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ports.sdc]
 
-# the chain outputs are only observed while shifting, which the shift mode times
+# the chain ports carry data only while shifting, which the shift mode times
+set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

@@ -43,3 +43,9 @@ set_input_delay {*}$core -min 0 [get_ports probe_hold]
 set control_out [get_ports {tile_idle evt_probe evt_cresp evt_resp_drop[*]}]
 set_output_delay {*}$core -max 630 $control_out
 set_output_delay {*}$core -min 0 $control_out
+
+# chains, through the top's scan ports and its wires across the die
+set_input_delay {*}$core -max 5200 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 5200 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

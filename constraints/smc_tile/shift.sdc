@@ -8,9 +8,3 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] ports.sdc]
-
-# chains, through the top's scan ports and its wires across the die
-set_input_delay {*}$core -max 5200 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5200 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
