@@ -1,7 +1,7 @@
 module smc_tile
   import smc_pkg::*;
 #(
-  parameter int MERGE_ENTRIES = 56
+  parameter int MERGE_ENTRIES = smc_pkg::ENTRIES_PER_TILE
 ) (
   input  logic core_clk,
   input  logic rst_n,

@@ -1,8 +1,6 @@
 module smc_top
   import smc_pkg::*;
-#(
-  parameter int MERGE_ENTRIES = 56
-) (
+(
   input  logic core_clk,
   input  logic axi_clk,
   input  logic core_rst_n,
@@ -110,9 +108,7 @@ module smc_top
   logic probe_hold;
 
   for (genvar t = 0; t < TILES; t++) begin : g_tile
-    smc_tile #(
-      .MERGE_ENTRIES(MERGE_ENTRIES)
-    ) u_tile (
+    smc_tile u_tile (
       .core_clk(core_clk),
       .rst_n(core_rst_sync_n),
       .probe_valid(home_probe_valid[t]),
@@ -316,7 +312,7 @@ module smc_top
   );
 
   smc_axi_regs #(
-    .MERGE_ENTRIES(MERGE_ENTRIES)
+    .MERGE_ENTRIES(ENTRIES_PER_TILE)
   ) u_axi_regs (
     .axi_clk(axi_clk),
     .axi_rst_n(axi_rst_sync_n),
