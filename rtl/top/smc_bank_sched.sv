@@ -12,14 +12,15 @@ module smc_bank_sched
   output logic [QUADS-1:0] bank_link [TILES]
 );
 
-  // each bank offers itself to one link, and each link takes one offer, both round robin
-  // a bank pointer moves only when its offer is taken, so no link waits forever on a bank
+  // each link offers one held beat whose bank is not blocked, in turn, and each bank takes one
+  // offer, also in turn
+  // a link that loses keeps its choice, so the bank's turn reaches it
   logic [TILES-1:0] wants [QUADS][LINK_BEATS];
+  logic [LINK_BEATS-1:0] eligible [QUADS];
+  logic [LINK_BEATS-1:0] choice [QUADS];
   logic [QUADS-1:0] request [TILES];
   logic [QUADS-1:0] offer [TILES];
-  logic [TILES-1:0] offered [QUADS];
-  logic [TILES-1:0] accept [QUADS];
-  logic [TILES-1:0] taken;
+  logic [QUADS-1:0] won;
 
   always_comb begin
     for (int q = 0; q < QUADS; q++) begin
@@ -28,8 +29,19 @@ module smc_bank_sched
           wants[q][e][b] = held_valid[LINK_BEATS*q+e]
                            & (held_tile[TILE_BITS*(LINK_BEATS*q+e) +: TILE_BITS] == TILE_BITS'(b));
         end
+        eligible[q][e] = |(wants[q][e] & ~bank_blocked);
       end
     end
+  end
+
+  for (genvar q = 0; q < QUADS; q++) begin : g_link
+    smc_rr_arbiter #(.N(LINK_BEATS)) u_choice (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(eligible[q]),
+      .advance(won[q]),
+      .grant(choice[q])
+    );
   end
 
   always_comb begin
@@ -37,9 +49,8 @@ module smc_bank_sched
       for (int q = 0; q < QUADS; q++) begin
         request[b][q] = 1'b0;
         for (int e = 0; e < LINK_BEATS; e++) begin
-          request[b][q] = request[b][q] | wants[q][e][b];
+          request[b][q] = request[b][q] | (choice[q][e] & wants[q][e][b]);
         end
-        request[b][q] = request[b][q] & ~bank_blocked[b];
       end
     end
   end
@@ -49,33 +60,18 @@ module smc_bank_sched
       .clk(clk),
       .rst_n(rst_n),
       .request(request[b]),
-      .advance(taken[b]),
+      .advance(1'b1),
       .grant(offer[b])
     );
   end
 
   always_comb begin
-    for (int q = 0; q < QUADS; q++) begin
-      for (int b = 0; b < TILES; b++) begin
-        offered[q][b] = offer[b][q];
-      end
+    won = '0;
+    for (int b = 0; b < TILES; b++) begin
+      won = won | offer[b];
     end
-  end
-
-  for (genvar q = 0; q < QUADS; q++) begin : g_link
-    smc_rr_arbiter #(.N(TILES)) u_accept (
-      .clk(clk),
-      .rst_n(rst_n),
-      .request(offered[q]),
-      .advance(1'b1),
-      .grant(accept[q])
-    );
-  end
-
-  always_comb begin
-    taken = '0;
     for (int q = 0; q < QUADS; q++) begin
-      taken = taken | accept[q];
+      pick[LINK_BEATS*q +: LINK_BEATS] = choice[q] & {LINK_BEATS{won[q]}};
     end
   end
 
@@ -84,30 +80,13 @@ module smc_bank_sched
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < TILES; b++) begin
-      for (int q = 0; q < QUADS; q++) begin
-        if (!rst_n)
-          bank_link_q[b][q] <= 1'b0;
-        else
-          bank_link_q[b][q] <= accept[q][b];
-      end
+      if (!rst_n)
+        bank_link_q[b] <= '0;
+      else
+        bank_link_q[b] <= offer[b];
     end
   end
 
   assign bank_link = bank_link_q;
-
-  // the lowest entry of the link that holds a beat for the accepted bank
-  logic [LINK_BEATS-1:0] candidate [QUADS];
-  logic [QUADS-1:0] candidate_seen;
-
-  always_comb begin
-    for (int q = 0; q < QUADS; q++) begin
-      candidate_seen[q] = 1'b0;
-      for (int e = 0; e < LINK_BEATS; e++) begin
-        candidate[q][e] = |(wants[q][e] & accept[q]);
-        pick[LINK_BEATS*q+e] = candidate[q][e] & ~candidate_seen[q];
-        candidate_seen[q] = candidate_seen[q] | candidate[q][e];
-      end
-    end
-  end
 
 endmodule
