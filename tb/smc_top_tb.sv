@@ -1,0 +1,2075 @@
+`timescale 1ns/1ps
+
+module smc_top_tb;
+
+  import smc_pkg::*;
+  import smc_ref_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONFIG = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h010;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h014;
+  localparam logic [11:0] REG_ERR_STATUS = 12'h020;
+  localparam logic [11:0] REG_CNT_PROBES = 12'h040;
+  localparam logic [11:0] REG_CNT_CRESP = 12'h044;
+  localparam logic [11:0] REG_CNT_RESP_DROP = 12'h048;
+  localparam logic [11:0] REG_CNT_BEAT_DROP = 12'h04C;
+  localparam logic [11:0] REG_CNT_LINES = 12'h050;
+
+  localparam logic [31:0] ID_VALUE = 32'h534D_4301;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1534_3001;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam int UNUSED_ENTRY = 63;
+
+  // clocks and resets
+  real period_ns;
+  real tck_half_ns;
+  logic core_clk;
+  logic axi_clk;
+  logic tap_tck;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic tap_trst_n;
+
+  // engine ports
+  logic [7:0] home_probe_valid;
+  logic [7:0] home_probe_ready;
+  logic [1023:0] home_probe_data;
+  logic [7:0] home_cresp_valid;
+  logic [767:0] home_cresp_data;
+  logic [7:0] home_ret_valid;
+  logic [7:0] home_ret_ready;
+  logic [2047:0] home_ret_data;
+  logic [3:0] quad_probe_valid;
+  logic [319:0] quad_probe_data;
+  logic [3:0] quad_probe_credit;
+  logic [3:0] quad_resp_valid;
+  logic [191:0] quad_resp_data;
+  logic [3:0] quad_data_valid;
+  logic [1023:0] quad_data_data;
+  logic [35:0] quad_data_tag;
+  logic [3:0] quad_data_credit;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic tap_tms;
+  logic tap_tdi;
+  logic tap_tdo;
+  logic [71:0] scan_in;
+  logic [71:0] scan_out;
+  logic scan_en;
+  logic scan_mode;
+
+  smc_top dut (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .home_probe_valid(home_probe_valid),
+    .home_probe_ready(home_probe_ready),
+    .home_probe_data(home_probe_data),
+    .home_cresp_valid(home_cresp_valid),
+    .home_cresp_data(home_cresp_data),
+    .home_ret_valid(home_ret_valid),
+    .home_ret_ready(home_ret_ready),
+    .home_ret_data(home_ret_data),
+    .quad_probe_valid(quad_probe_valid),
+    .quad_probe_data(quad_probe_data),
+    .quad_probe_credit(quad_probe_credit),
+    .quad_resp_valid(quad_resp_valid),
+    .quad_resp_data(quad_resp_data),
+    .quad_data_valid(quad_data_valid),
+    .quad_data_data(quad_data_data),
+    .quad_data_tag(quad_data_tag),
+    .quad_data_credit(quad_data_credit),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .tap_tck(tap_tck),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_trst_n(tap_trst_n),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode)
+  );
+
+  assign scan_in = '0;
+  assign scan_en = 1'b0;
+  assign scan_mode = 1'b0;
+
+  // run state
+  string test_name;
+  int seed;
+  smc_random rng;
+  smc_ref_model model;
+  int errors;
+  int merge_entries;
+  longint cycle;
+  longint axi_cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0t] ERROR %s", $time, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("run %s stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(string message);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  // clocks: axi_clk rises with every other core_clk rising edge, tck runs on its own
+  initial begin
+    core_clk = 1'b0;
+    axi_clk = 1'b0;
+    period_ns = 0.952;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    tap_tck = 1'b0;
+    tck_half_ns = 20.0;
+    #13.37;
+    forever begin
+      tap_tck = 1'b1;
+      #(tck_half_ns);
+      tap_tck = 1'b0;
+      #(tck_half_ns);
+    end
+  end
+
+  always @(posedge axi_clk)
+    axi_cycle <= axi_cycle + 1;
+
+  // home slices and quadrant meshes
+
+  typedef struct {
+    int dirty_quad;
+    bit [3:0] error_quads;
+    bit manual;
+    bit [3:0] duplicate_quads;
+    int duplicate_delay;
+    int beat_min;
+    int beat_max;
+  } intent_t;
+
+  typedef struct {
+    longint ready;
+    beat_tag_t tag;
+    logic [255:0] data;
+  } pending_beat_t;
+
+  typedef struct {
+    int quad;
+    qprobe_t qprobe;
+    int handle;
+    longint at_edge;
+  } received_t;
+
+  // traffic settings, changed by each run
+  int round_trip;
+  int credit_delay_min;
+  int credit_delay_max;
+  int ret_ready_pct;
+  int gen_mode;
+  bit [7:0] gen_slices;
+  int gen_depth;
+  int gen_load_pct;
+  int gen_reserve_pct;
+  int gen_dirty_pct;
+  int gen_multi_pct;
+  int gen_zero_pct;
+  int gen_error_pct;
+  int gen_duplicate_pct;
+  int gen_beat_min;
+  int gen_beat_max;
+  longint gen_start;
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_RANDOM = 1;
+  localparam int GEN_FLOOD = 2;
+  localparam int GEN_PEAK = 3;
+
+  // home side
+  probe_t home_queue [8][$];
+  probe_t probe_drive [8];
+  logic [7:0] probe_valid_q;
+  logic [7:0] ret_ready_q;
+  bit [7:0] home_pause;
+  longint taken_edge [8];
+  longint taken_count [8];
+  int taken_handle [8];
+  longint last_taken_edge;
+  longint cresp_edge [8];
+  logic [11:0] cresp_txn [8];
+  longint address_counter;
+  logic [11:0] txn_counter [8];
+  intent_t intent [logic [39:0]];
+
+  // quadrant side
+  presp_t resp_at [4][longint];
+  pending_beat_t beat_queue [4][$];
+  longint credit_at [4][$];
+  int probe_outstanding [4];
+  int beat_credits [4];
+  received_t manual_rx [8][$];
+  longint qprobe_edge [int];
+  logic [3:0] resp_valid_q;
+  presp_t resp_drive [4];
+  logic [3:0] data_valid_q;
+  logic [255:0] data_drive [4];
+  beat_tag_t tag_drive [4];
+  logic [3:0] probe_credit_q;
+  longint last_credit_edge;
+  longint credit_marker;
+  longint first_credit_after;
+  bit taken_log_on;
+  longint taken_log [$];
+
+  // measurement
+  longint window_start;
+  longint window_end;
+  longint window_probes;
+  longint window_beats;
+  longint last_activity_edge;
+
+  // partners drive nothing while the core reset port is low
+  for (genvar s = 0; s < 8; s++) begin : g_home
+    assign home_probe_valid[s] = probe_valid_q[s] & core_rst_n;
+    assign home_probe_data[128*s +: 128] = probe_drive[s];
+    assign home_ret_ready[s] = ret_ready_q[s] & core_rst_n;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_quad
+    assign quad_resp_valid[q] = resp_valid_q[q] & core_rst_n;
+    assign quad_resp_data[48*q +: 48] = resp_drive[q];
+    assign quad_data_valid[q] = data_valid_q[q] & core_rst_n;
+    assign quad_data_data[256*q +: 256] = data_drive[q];
+    assign quad_data_tag[9*q +: 9] = tag_drive[q];
+    assign quad_probe_credit[q] = probe_credit_q[q] & core_rst_n;
+  end
+
+  function automatic intent_t clean_intent();
+    intent_t value;
+    value.dirty_quad = -1;
+    value.error_quads = '0;
+    value.manual = 1'b0;
+    value.duplicate_quads = '0;
+    value.duplicate_delay = 0;
+    value.beat_min = 0;
+    value.beat_max = 0;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] nonzero_sub_vector();
+    logic [15:0] value;
+    value = rng.word();
+    if (value == 0)
+      value = 16'h0001 << rng.range(0, 15);
+    return value;
+  endfunction
+
+  function automatic logic [3:0] other_opcode(bit with_slot);
+    if (with_slot)
+      return 4'(rng.range(2, 5));
+    case (rng.range(0, 3))
+      0: return 4'd0;
+      1: return 4'd1;
+      default: return 4'(rng.range(6, 15));
+    endcase
+  endfunction
+
+  // build a probe with a fresh address and txn_id, and record what the mesh does with it
+  function automatic probe_t new_probe(int slice, logic [3:0] quads, logic [3:0] opcode, intent_t plan);
+    probe_t probe;
+    probe = '0;
+    for (int q = 0; q < 4; q++)
+      if (quads[q])
+        probe.sharers[16*q +: 16] = nonzero_sub_vector();
+    probe.address = {3'(slice), 37'(address_counter)};
+    address_counter++;
+    probe.txn_id = txn_counter[slice];
+    txn_counter[slice]++;
+    probe.opcode = opcode;
+    probe.requester = 6'(rng.range(0, 63));
+    intent[probe.address] = plan;
+    return probe;
+  endfunction
+
+  function automatic probe_t random_probe(int slice);
+    logic [3:0] quads;
+    logic [3:0] opcode;
+    bit with_slot;
+    intent_t plan;
+    int count;
+    quads = '0;
+    if (!rng.chance(gen_zero_pct)) begin
+      count = rng.chance(gen_multi_pct) ? rng.range(2, 4) : 1;
+      while ($countones(quads) < count)
+        quads[rng.range(0, 3)] = 1'b1;
+    end
+    with_slot = rng.chance(gen_reserve_pct);
+    opcode = other_opcode(with_slot);
+    plan = clean_intent();
+    plan.beat_min = gen_beat_min;
+    plan.beat_max = gen_beat_max;
+    if (quads != 0 && with_slot && rng.chance(gen_dirty_pct)) begin
+      plan.dirty_quad = rng.range(0, 3);
+      while (!quads[plan.dirty_quad])
+        plan.dirty_quad = rng.range(0, 3);
+    end
+    for (int q = 0; q < 4; q++)
+      if (quads[q] && rng.chance(gen_error_pct))
+        plan.error_quads[q] = 1'b1;
+    if (quads != 0 && rng.chance(gen_duplicate_pct)) begin
+      plan.duplicate_quads = quads & 4'(rng.range(1, 15));
+      plan.duplicate_delay = rng.range(1, 20);
+    end
+    return new_probe(slice, quads, opcode, plan);
+  endfunction
+
+  // probes each cycle, by the run's pattern
+  function automatic void generate_probes(longint now);
+    int group;
+    longint step;
+    int quad;
+    bit dirty;
+    intent_t plan;
+    case (gen_mode)
+      GEN_RANDOM: begin
+        for (int s = 0; s < 8; s++)
+          if (gen_slices[s] && home_queue[s].size() < gen_depth && rng.chance(gen_load_pct))
+            home_queue[s].push_back(random_probe(s));
+      end
+      GEN_FLOOD: begin
+        for (int s = 0; s < 8; s++)
+          if (gen_slices[s] && home_queue[s].size() < gen_depth)
+            home_queue[s].push_back(new_probe(s, 4'b0001 << rng.range(0, 3), other_opcode(1'b0), clean_intent()));
+      end
+      GEN_PEAK: begin
+        // slices 0-3 offer on even cycles and 4-7 on odd ones, the four of a cycle on four
+        // different links, and each link gets a dirty probe every other cycle
+        group = int'((now - gen_start) % 2);
+        step = (now - gen_start) / 2;
+        for (int i = 0; i < 4; i++) begin
+          quad = int'((i + step) % 4);
+          dirty = ((i + step + group) % 2) == 0;
+          plan = clean_intent();
+          if (dirty)
+            plan.dirty_quad = quad;
+          home_queue[4*group + i].push_back(new_probe(4*group + i, 4'b0001 << quad, other_opcode(dirty), plan));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic longint schedule_resp(int quad, presp_t response, longint at_edge);
+    while (resp_at[quad].exists(at_edge))
+      at_edge++;
+    resp_at[quad][at_edge] = response;
+    return at_edge;
+  endfunction
+
+  function automatic void schedule_beat(int quad, beat_tag_t tag, logic [255:0] data, longint ready);
+    pending_beat_t beat;
+    beat.ready = ready;
+    beat.tag = tag;
+    beat.data = data;
+    beat_queue[quad].push_back(beat);
+  endfunction
+
+  // the quadrant takes a probe: credit back soon, response one round trip later
+  function automatic void quadrant_receive(int quad, qprobe_t qprobe, int handle, longint now);
+    longint target;
+    longint at_edge;
+    intent_t plan;
+    presp_t response;
+    beat_tag_t tag;
+    received_t record;
+
+    target = now + rng.range(credit_delay_min, credit_delay_max);
+    if (credit_at[quad].size() > 0 && credit_at[quad][$] >= target)
+      target = credit_at[quad][$] + 1;
+    credit_at[quad].push_back(target);
+
+    if (handle >= 0 && !qprobe_edge.exists(handle))
+      qprobe_edge[handle] = now;
+
+    plan = clean_intent();
+    if (intent.exists(qprobe.address))
+      plan = intent[qprobe.address];
+
+    if (plan.manual) begin
+      record.quad = quad;
+      record.qprobe = qprobe;
+      record.handle = handle;
+      record.at_edge = now;
+      manual_rx[qprobe.tile].push_back(record);
+      return;
+    end
+
+    response = '0;
+    response.tile = qprobe.tile;
+    response.entry = qprobe.entry;
+    response.generation = qprobe.generation;
+    response.sub_vector = qprobe.sub_vector & 16'(rng.word());
+    response.data = (plan.dirty_quad == quad);
+    response.error = plan.error_quads[quad];
+    at_edge = schedule_resp(quad, response, now + round_trip);
+
+    if (response.data) begin
+      for (int b = 0; b < 2; b++) begin
+        tag.tile = qprobe.tile;
+        tag.slot = qprobe.slot;
+        tag.beat = 1'(b);
+        schedule_beat(quad, tag, rng.line_half(), at_edge + rng.range(plan.beat_min, plan.beat_max));
+      end
+    end
+
+    if (plan.duplicate_quads[quad])
+      void'(schedule_resp(quad, response, at_edge + plan.duplicate_delay));
+  endfunction
+
+  function automatic void partner_reset();
+    for (int s = 0; s < 8; s++)
+      home_queue[s].delete();
+    for (int q = 0; q < 4; q++) begin
+      resp_at[q].delete();
+      beat_queue[q].delete();
+      credit_at[q].delete();
+      probe_outstanding[q] = 0;
+      beat_credits[q] = LINK_BEATS;
+    end
+    for (int t = 0; t < 8; t++)
+      manual_rx[t].delete();
+    model.reset();
+    probe_valid_q <= '0;
+    ret_ready_q <= '0;
+    resp_valid_q <= '0;
+    data_valid_q <= '0;
+    probe_credit_q <= '0;
+  endfunction
+
+  function automatic bit in_window(longint now);
+    return now >= window_start && now < window_end;
+  endfunction
+
+  always @(posedge core_clk) begin : partners
+    longint now;
+    longint pick_ready;
+    int pick;
+    int handle;
+    cresp_t cresp;
+    qprobe_t qprobe;
+    bit active;
+
+    now = cycle;
+    cycle <= cycle + 1;
+    active = 1'b0;
+
+    if (!core_rst_n) begin
+      partner_reset();
+    end else begin
+      // combined responses, checked before this edge's responses so that an early one is caught
+      for (int s = 0; s < 8; s++) begin
+        if (home_cresp_valid[s]) begin
+          cresp = home_cresp_data[96*s +: 96];
+          check(model.cresp_seen(s, cresp));
+          cresp_edge[s] = now;
+          cresp_txn[s] = cresp.txn_id;
+          active = 1'b1;
+        end
+      end
+
+      // data return
+      for (int s = 0; s < 8; s++) begin
+        if (home_ret_valid[s] && ret_ready_q[s]) begin
+          check(model.return_beat_seen(s, home_ret_data[256*s +: 256]));
+          active = 1'b1;
+        end
+      end
+
+      // probes taken
+      for (int s = 0; s < 8; s++) begin
+        if (probe_valid_q[s] && home_probe_ready[s]) begin
+          taken_handle[s] = model.probe_taken(s, probe_drive[s]);
+          taken_edge[s] = now;
+          taken_count[s]++;
+          last_taken_edge = now;
+          if (taken_log_on)
+            taken_log.push_back(now);
+          active = 1'b1;
+        end
+      end
+
+      // quadrant probes, within the credits
+      for (int q = 0; q < 4; q++) begin
+        if (quad_probe_valid[q]) begin
+          qprobe = quad_probe_data[80*q +: 80];
+          probe_outstanding[q]++;
+          if (probe_outstanding[q] > PROBE_CREDITS)
+            fail($sformatf("link %0d: probe sent with %0d already outstanding", q, PROBE_CREDITS));
+          check(model.qprobe_seen(qprobe.tile, q, qprobe, handle));
+          quadrant_receive(q, qprobe, handle, now);
+          if (in_window(now))
+            window_probes++;
+          active = 1'b1;
+        end
+        if (probe_credit_q[q]) begin
+          probe_outstanding[q]--;
+          active = 1'b1;
+        end
+        if (quad_data_credit[q]) begin
+          beat_credits[q]++;
+          last_credit_edge = now;
+          if (credit_marker > 0 && now > credit_marker && first_credit_after == 0)
+            first_credit_after = now;
+          if (beat_credits[q] > LINK_BEATS)
+            fail($sformatf("link %0d: beat credit returned with none owed", q));
+          active = 1'b1;
+        end
+      end
+
+      // what the quadrants sent at this edge
+      for (int q = 0; q < 4; q++) begin
+        if (resp_valid_q[q]) begin
+          void'(model.presp_sent(resp_drive[q].tile, q, resp_drive[q]));
+          active = 1'b1;
+        end
+        if (data_valid_q[q]) begin
+          void'(model.beat_sent(tag_drive[q], data_drive[q]));
+          if (in_window(now))
+            window_beats++;
+          active = 1'b1;
+        end
+      end
+
+      if (active)
+        last_activity_edge = now;
+
+      generate_probes(now);
+
+      // home drive for the next edge; valid is held until the probe is taken
+      for (int s = 0; s < 8; s++) begin
+        if (probe_valid_q[s] && !home_probe_ready[s]) begin
+          // a paused slice withdraws its probe, which the interface allows
+          if (home_pause[s]) begin
+            home_queue[s].push_front(probe_drive[s]);
+            probe_valid_q[s] <= 1'b0;
+          end else begin
+            probe_valid_q[s] <= 1'b1;
+          end
+        end else if (home_queue[s].size() > 0 && !home_pause[s]) begin
+          probe_drive[s] <= home_queue[s].pop_front();
+          probe_valid_q[s] <= 1'b1;
+        end else begin
+          probe_valid_q[s] <= 1'b0;
+        end
+        ret_ready_q[s] <= rng.chance(ret_ready_pct);
+      end
+
+      // quadrant drive for the next edge
+      for (int q = 0; q < 4; q++) begin
+        if (resp_at[q].exists(now + 1)) begin
+          resp_drive[q] <= resp_at[q][now + 1];
+          resp_valid_q[q] <= 1'b1;
+          resp_at[q].delete(now + 1);
+        end else begin
+          resp_valid_q[q] <= 1'b0;
+        end
+
+        if (credit_at[q].size() > 0 && credit_at[q][0] <= now + 1) begin
+          void'(credit_at[q].pop_front());
+          probe_credit_q[q] <= 1'b1;
+        end else begin
+          probe_credit_q[q] <= 1'b0;
+        end
+
+        pick = -1;
+        pick_ready = 0;
+        foreach (beat_queue[q][i]) begin
+          if (beat_queue[q][i].ready <= now + 1 && (pick < 0 || beat_queue[q][i].ready < pick_ready)) begin
+            pick = i;
+            pick_ready = beat_queue[q][i].ready;
+          end
+        end
+        if (pick >= 0 && beat_credits[q] > 0) begin
+          data_drive[q] <= beat_queue[q][pick].data;
+          tag_drive[q] <= beat_queue[q][pick].tag;
+          data_valid_q[q] <= 1'b1;
+          beat_credits[q]--;
+          beat_queue[q].delete(pick);
+        end else begin
+          data_valid_q[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // reset checks: no transfer from the edge after E2 up to R2
+
+  int core_low_edges;
+  int core_high_edges;
+  int axi_low_edges;
+  int axi_high_edges;
+  longint core_release_edge;
+  longint axi_release_edge;
+
+  always @(posedge core_clk) begin : core_reset_check
+    bit check_now;
+    check_now = 1'b0;
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      check_now = core_low_edges >= 3;
+    end else if (core_low_edges > 0) begin
+      core_high_edges++;
+      check_now = core_low_edges >= 2;
+      if (core_high_edges == 2) begin
+        core_release_edge = cycle;
+        core_low_edges = 0;
+      end
+    end
+    if (check_now && (home_probe_ready != 0 || home_cresp_valid != 0 || home_ret_valid != 0 ||
+                      quad_probe_valid != 0 || quad_data_credit != 0))
+      fail($sformatf("core reset: output high at edge %0d, %0d edges after the fall and %0d after the rise (ready %h cresp %h ret %h qprobe %h credit %h)",
+                     cycle, core_low_edges, core_high_edges, home_probe_ready, home_cresp_valid, home_ret_valid,
+                     quad_probe_valid, quad_data_credit));
+  end
+
+  always @(posedge axi_clk) begin : axi_reset_check
+    bit check_now;
+    check_now = 1'b0;
+    if (!axi_rst_n) begin
+      axi_low_edges++;
+      axi_high_edges = 0;
+      check_now = axi_low_edges >= 3;
+    end else if (axi_low_edges > 0) begin
+      axi_high_edges++;
+      check_now = axi_low_edges >= 2;
+      if (axi_high_edges == 2) begin
+        axi_release_edge = axi_cycle;
+        axi_low_edges = 0;
+      end
+    end
+    if (check_now && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
+      fail($sformatf("AXI reset: output high at axi edge %0d, %0d edges after the fall and %0d after the rise (aw %b w %b b %b ar %b r %b)",
+                     axi_cycle, axi_low_edges, axi_high_edges, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                     s_axi_arready, s_axi_rvalid));
+  end
+
+  // AXI4-Lite master, one request at a time
+
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int id;
+  } axi_request_t;
+
+  axi_request_t axi_requests [$];
+  axi_request_t axi_current;
+  int axi_next_id;
+  int axi_state;
+  bit axi_aw_done;
+  bit axi_w_done;
+  int axi_ready_pct;
+  logic [31:0] axi_result_data [int];
+  bit axi_result_ok [int];
+  longint axi_result_edge [int];
+  longint axi_result_core_edge [int];
+  longint axi_start_edge [int];
+  realtime axi_start_time [int];
+  logic axi_awvalid_q;
+  logic axi_wvalid_q;
+  logic axi_arvalid_q;
+  logic axi_bready_q;
+  logic axi_rready_q;
+  logic [11:0] axi_awaddr_q;
+  logic [31:0] axi_wdata_q;
+  logic [3:0] axi_wstrb_q;
+  logic [11:0] axi_araddr_q;
+
+  assign s_axi_awvalid = axi_awvalid_q & axi_rst_n;
+  assign s_axi_wvalid = axi_wvalid_q & axi_rst_n;
+  assign s_axi_arvalid = axi_arvalid_q & axi_rst_n;
+  assign s_axi_bready = axi_bready_q & axi_rst_n;
+  assign s_axi_rready = axi_rready_q & axi_rst_n;
+  assign s_axi_awaddr = axi_awaddr_q;
+  assign s_axi_wdata = axi_wdata_q;
+  assign s_axi_wstrb = axi_wstrb_q;
+  assign s_axi_araddr = axi_araddr_q;
+  assign s_axi_awprot = 3'b000;
+  assign s_axi_arprot = 3'b000;
+
+  localparam int AXI_IDLE = 0;
+  localparam int AXI_WRITE = 1;
+  localparam int AXI_READ = 2;
+
+  always @(posedge axi_clk) begin : axi_master
+    if (!axi_rst_n) begin
+      // the request in progress is lost with the slave's reset
+      if (axi_state != AXI_IDLE) begin
+        axi_result_ok[axi_current.id] = 1'b0;
+        axi_result_data[axi_current.id] = '0;
+      end
+      axi_requests.delete();
+      axi_state = AXI_IDLE;
+      axi_awvalid_q <= 1'b0;
+      axi_wvalid_q <= 1'b0;
+      axi_arvalid_q <= 1'b0;
+      axi_bready_q <= 1'b0;
+      axi_rready_q <= 1'b0;
+    end else begin
+      case (axi_state)
+        AXI_WRITE: begin
+          if (s_axi_bvalid && !(axi_aw_done && axi_w_done))
+            fail("AXI: write response before the address and data were taken");
+          // bvalid rose at the axi edge before this one, and the write acts at the core edge after that
+          if (s_axi_bvalid && !axi_start_edge.exists(axi_current.id)) begin
+            axi_start_edge[axi_current.id] = cycle - 1;
+            axi_start_time[axi_current.id] = $realtime - period_ns;
+          end
+          if (axi_awvalid_q && s_axi_awready) begin
+            axi_aw_done = 1'b1;
+            axi_awvalid_q <= 1'b0;
+            axi_result_edge[axi_current.id] = axi_cycle;
+            axi_result_core_edge[axi_current.id] = cycle;
+          end
+          if (axi_wvalid_q && s_axi_wready) begin
+            axi_w_done = 1'b1;
+            axi_wvalid_q <= 1'b0;
+          end
+          if (s_axi_bvalid && axi_bready_q) begin
+            if (s_axi_bresp != 2'b00)
+              fail($sformatf("AXI: write to %03h answered %0d", axi_current.addr, s_axi_bresp));
+            axi_result_ok[axi_current.id] = 1'b1;
+            axi_result_data[axi_current.id] = '0;
+            axi_state = AXI_IDLE;
+          end
+          axi_bready_q <= rng.chance(axi_ready_pct);
+        end
+        AXI_READ: begin
+          if (s_axi_rvalid && axi_arvalid_q && !s_axi_arready)
+            fail("AXI: read data before the address was taken");
+          if (axi_arvalid_q && s_axi_arready) begin
+            axi_arvalid_q <= 1'b0;
+            axi_result_edge[axi_current.id] = axi_cycle;
+            axi_result_core_edge[axi_current.id] = cycle;
+          end
+          if (s_axi_rvalid && axi_rready_q) begin
+            if (s_axi_rresp != 2'b00)
+              fail($sformatf("AXI: read of %03h answered %0d", axi_current.addr, s_axi_rresp));
+            axi_result_ok[axi_current.id] = 1'b1;
+            axi_result_data[axi_current.id] = s_axi_rdata;
+            axi_state = AXI_IDLE;
+          end
+          axi_rready_q <= rng.chance(axi_ready_pct);
+        end
+        default: ;
+      endcase
+
+      if (axi_state == AXI_IDLE) begin
+        axi_bready_q <= 1'b0;
+        axi_rready_q <= 1'b0;
+        if (axi_requests.size() > 0) begin
+          axi_current = axi_requests.pop_front();
+          if (axi_current.write) begin
+            axi_awvalid_q <= 1'b1;
+            axi_wvalid_q <= 1'b1;
+            axi_awaddr_q <= axi_current.addr;
+            axi_wdata_q <= axi_current.data;
+            axi_wstrb_q <= axi_current.strobe;
+            axi_bready_q <= rng.chance(axi_ready_pct);
+            axi_aw_done = 1'b0;
+            axi_w_done = 1'b0;
+            axi_state = AXI_WRITE;
+          end else begin
+            axi_arvalid_q <= 1'b1;
+            axi_araddr_q <= axi_current.addr;
+            axi_rready_q <= rng.chance(axi_ready_pct);
+            axi_state = AXI_READ;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic int axi_push(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    axi_request_t request;
+    request.write = write;
+    request.addr = addr;
+    request.data = data;
+    request.strobe = strobe;
+    request.id = axi_next_id++;
+    axi_requests.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic axi_wait(int id, output logic [31:0] data, output bit ok);
+    while (!axi_result_ok.exists(id))
+      @(posedge axi_clk);
+    data = axi_result_data[id];
+    ok = axi_result_ok[id];
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+    bit ok;
+    axi_wait(axi_push(1'b0, addr, '0, 4'hF), data, ok);
+    if (!ok)
+      fail($sformatf("AXI: read of %03h got no answer", addr));
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    axi_wait(axi_push(1'b1, addr, data, 4'hF), unused, ok);
+    if (!ok)
+      fail($sformatf("AXI: write to %03h got no answer", addr));
+  endtask
+
+  task automatic axi_expect(logic [11:0] addr, logic [31:0] want, string what);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if (data !== want)
+      fail($sformatf("%s: read %08h, expected %08h", what, data, want));
+  endtask
+
+  // JTAG driver: TMS and TDI change on the falling edge, TDO is taken on the rising one
+
+  bit jtag_abort;
+  int capture_start_id;
+  event jtag_update_edge;
+
+  task automatic tck_step(bit tms, bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic jtag_ir(logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tck_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic jtag_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      if (jtag_abort)
+        return;
+      tck_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    -> jtag_update_edge;
+    tck_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic jtag_select(logic [3:0] code);
+    logic [3:0] captured;
+    jtag_ir(code, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("TAP: Capture-IR gave %b, expected 0001", captured));
+  endtask
+
+  task automatic jtag_idcode(string when);
+    logic [63:0] value;
+    jtag_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("TAP: IDCODE %s read %08h", when, value[31:0]));
+  endtask
+
+  // TRST low for a while, then release in the low phase of tck; the first rising edge after
+  // release already moves the TAP to Run-Test/Idle
+  task automatic jtag_trst(real low_ns, real release_offset_ns);
+    tap_tms = 1'b0;
+    tap_trst_n = 1'b0;
+    #(low_ns);
+    @(negedge tap_tck);
+    #(release_offset_ns);
+    tap_trst_n = 1'b1;
+    @(posedge tap_tck);
+  endtask
+
+  task automatic jtag_bist_status(output logic [16:0] status);
+    logic [63:0] value;
+    jtag_dr(17, 64'h0, value);
+    status = value[16:0];
+    check_bist_capture(status);
+  endtask
+
+  // the per-bank bits read 0 unless the captured done is 1
+  function automatic void check_bist_capture(logic [16:0] status);
+    if (!status[0] && status[16:1] !== 16'h0)
+      fail($sformatf("TAP: BIST_STATUS %05h has results with done 0", status));
+  endfunction
+
+  // BIST_STATUS captured half a tck period after an AXI start is pushed, so that the start
+  // reaches the core just before the capture edge
+  task automatic jtag_capture_after_start(output logic [16:0] status, output realtime capture_time,
+                                          output int id);
+    bit tdo;
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+    @(negedge tap_tck);
+    tap_tms = 1'b0;
+    id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
+    capture_start_id = id;
+    @(posedge tap_tck);
+    capture_time = $realtime;
+    for (int i = 0; i < 17; i++) begin
+      tck_step(i == 16, 1'b0, tdo);
+      status[i] = tdo;
+    end
+    tck_step(1'b1, 1'b0, tdo);
+    tck_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // common steps of the runs
+
+  // step to a quarter cycle after the next core edge, where the bench's tables can change safely
+  task automatic step(int count = 1);
+    repeat (count)
+      @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic bit bench_idle();
+    if (!model.idle())
+      return 1'b0;
+    for (int s = 0; s < 8; s++)
+      if (home_queue[s].size() != 0 || probe_valid_q[s])
+        return 1'b0;
+    for (int q = 0; q < 4; q++)
+      if (resp_at[q].num() != 0 || beat_queue[q].size() != 0 || beat_credits[q] != LINK_BEATS)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // wait until every probe has its answer and the ports have been quiet for a while
+  task automatic drain(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!(bench_idle() && cycle - last_activity_edge > 24)) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: still busy after %0d cycles (model idle %0b)", limit, model.idle()));
+        for (int t = 0; t < 8; t++)
+          if (!model.tile_idle(t))
+            $display("  tile %0d: %0d probes outstanding, %0d lines owed", t, model.outstanding(t), model.lines_owed(t));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_registers(string when, bit expect_idle = 1'b1);
+    $display("[%0t] %s: probes %0d, combined responses %0d, responses dropped %0d, beats dropped %0d, lines %0d, errors %b",
+             $time, when, model.probes, model.cresps, model.resp_drops, model.beat_drops, model.lines, model.err_status);
+    axi_expect(REG_CNT_PROBES, 32'(model.probes), {when, ": CNT_PROBES"});
+    axi_expect(REG_CNT_CRESP, 32'(model.cresps), {when, ": CNT_CRESP"});
+    axi_expect(REG_CNT_RESP_DROP, 32'(model.resp_drops), {when, ": CNT_RESP_DROP"});
+    axi_expect(REG_CNT_BEAT_DROP, 32'(model.beat_drops), {when, ": CNT_BEAT_DROP"});
+    axi_expect(REG_CNT_LINES, 32'(model.lines), {when, ": CNT_LINES"});
+    axi_expect(REG_ERR_STATUS, 32'(model.err_status), {when, ": ERR_STATUS"});
+    if (expect_idle)
+      axi_expect(REG_STATUS, 32'h1, {when, ": STATUS"});
+  endtask
+
+  task automatic clear_registers();
+    axi_write(REG_CNT_PROBES, '0);
+    axi_write(REG_CNT_CRESP, '0);
+    axi_write(REG_CNT_RESP_DROP, '0);
+    axi_write(REG_CNT_BEAT_DROP, '0);
+    axi_write(REG_CNT_LINES, '0);
+    axi_write(REG_ERR_STATUS, 32'h1F);
+    model.clear_counters();
+    model.err_status = '0;
+  endtask
+
+  task automatic set_traffic(int load, int reserve, int dirty, int multi, int beat_max);
+    gen_load_pct = load;
+    gen_reserve_pct = reserve;
+    gen_dirty_pct = dirty;
+    gen_multi_pct = multi;
+    gen_beat_min = 0;
+    gen_beat_max = beat_max;
+    gen_zero_pct = 3;
+    gen_error_pct = 3;
+    gen_duplicate_pct = 0;
+    gen_depth = 2;
+    gen_slices = 8'hFF;
+  endtask
+
+  // a response for a merge entry that no tile ever has, so it is dropped whatever the traffic
+  task automatic inject_unused_entry_resp(int quad, int tile);
+    presp_t response;
+    response = '0;
+    response.tile = 3'(tile);
+    response.entry = 6'(UNUSED_ENTRY);
+    response.generation = 1'(rng.range(0, 1));
+    response.sub_vector = 16'(rng.word());
+    response.data = 1'(rng.range(0, 1));
+    void'(schedule_resp(quad, response, cycle + 1));
+  endtask
+
+  // time within a core cycle for a reset edge: just after a clock edge, or anywhere inside
+  task automatic reset_moment();
+    @(posedge core_clk);
+    if (rng.chance(30))
+      #0.001;
+    else
+      #(period_ns * real'(rng.range(5, 95)) / 100.0);
+  endtask
+
+  task automatic axi_reset_moment();
+    @(posedge axi_clk);
+    if (rng.chance(30))
+      #0.001;
+    else
+      #(2.0 * period_ns * real'(rng.range(5, 95)) / 100.0);
+  endtask
+
+  task automatic bist_wait_done(string when, int limit_cycles = 6000);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      axi_read(REG_BIST_STATUS, status);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%s: BIST not done after %0d cycles, BIST_STATUS %08h", when, limit_cycles, status));
+        return;
+      end
+    end while (!status[16]);
+    if (status !== 32'h0001_FF00)
+      fail($sformatf("%s: BIST_STATUS %08h at the end of a run, expected 0001ff00", when, status));
+  endtask
+
+  task automatic start_run();
+    longint unsigned total;
+    logic [31:0] value;
+    axi_read(REG_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID reads %08h", value));
+    axi_read(REG_CONFIG, value);
+    merge_entries = int'(value[5:0]);
+    if (value[31:6] !== 26'h0002_014)
+      fail($sformatf("CONFIG reads %08h", value));
+    if (merge_entries < 24 || merge_entries > 56)
+      fail($sformatf("CONFIG gives %0d merge entries", merge_entries));
+    model.merge_entries = merge_entries;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int window;
+    real probe_pct;
+    real beat_pct;
+    window = 2000;
+    ret_ready_pct = 100;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    gen_start = cycle + 1;
+    gen_mode = GEN_PEAK;
+    window_start = cycle + 400;
+    window_end = window_start + window;
+    step(400 + window);
+    gen_mode = GEN_OFF;
+    drain();
+    probe_pct = 100.0 * real'(window_probes) / real'(4 * window);
+    beat_pct = 100.0 * real'(window_beats) / real'(4 * window);
+    $display("FIGURE peak_probe_pct %0.2f", probe_pct);
+    $display("FIGURE peak_beat_pct %0.2f", beat_pct);
+    check_registers("after the peak workload");
+  endtask
+
+  task automatic run_throughput();
+    int window;
+    window = 2000;
+    ret_ready_pct = 100;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    gen_depth = 2;
+    gen_slices = 8'hFF;
+    gen_mode = GEN_FLOOD;
+    window_start = cycle + 400;
+    window_end = window_start + window;
+    step(400 + window);
+    gen_mode = GEN_OFF;
+    drain();
+    $display("FIGURE link_probe_pct %0.2f", 100.0 * real'(window_probes) / real'(4 * window));
+    $display("FIGURE merge_entries %0d", merge_entries);
+    check_registers("after the throughput run");
+  endtask
+
+  task automatic run_latency();
+    longint probe_latency;
+    longint combine_latency;
+    intent_t plan;
+    probe_t probe;
+    logic [3:0] quads;
+    longint last_resp;
+    longint latency;
+    received_t record;
+    presp_t response;
+    int expected_count;
+
+    probe_latency = 0;
+    combine_latency = 0;
+    ret_ready_pct = 100;
+
+    for (int trial = 0; trial < 16; trial++) begin
+      int slice;
+      slice = trial % 8;
+      quads = (trial < 8) ? (4'b0001 << (trial % 4)) : 4'b1111;
+      plan = clean_intent();
+      plan.manual = 1'b1;
+      probe = new_probe(slice, quads, other_opcode(trial % 3 == 0), plan);
+      home_queue[slice].push_back(probe);
+      expected_count = $countones(quads);
+
+      while (manual_rx[slice].size() < expected_count)
+        step();
+      step(2);
+      if (manual_rx[slice].size() != expected_count)
+        fail($sformatf("latency: %0d quadrant probes for %0d quadrants", manual_rx[slice].size(), expected_count));
+      latency = 0;
+      foreach (manual_rx[slice][i])
+        if (manual_rx[slice][i].at_edge - taken_edge[slice] > latency)
+          latency = manual_rx[slice][i].at_edge - taken_edge[slice];
+      if (latency > probe_latency)
+        probe_latency = latency;
+
+      // answers on one edge, or spread out with the last one on link 3
+      last_resp = 0;
+      foreach (manual_rx[slice][i]) begin
+        record = manual_rx[slice][i];
+        response = '0;
+        response.tile = record.qprobe.tile;
+        response.entry = record.qprobe.entry;
+        response.generation = record.qprobe.generation;
+        response.sub_vector = record.qprobe.sub_vector;
+        latency = (trial >= 12) ? cycle + 2 + 3 * record.quad : cycle + 4;
+        latency = schedule_resp(record.quad, response, latency);
+        if (latency > last_resp)
+          last_resp = latency;
+      end
+      manual_rx[slice].delete();
+
+      while (!(cresp_txn[slice] == probe.txn_id && cresp_edge[slice] > last_resp)) begin
+        step();
+        if (cycle > last_resp + 50) begin
+          fail($sformatf("latency: no combined response for slice %0d", slice));
+          break;
+        end
+      end
+      latency = cresp_edge[slice] - last_resp;
+      if (latency > combine_latency)
+        combine_latency = latency;
+      step(10);
+    end
+
+    drain();
+    $display("FIGURE probe_latency_cycles %0d", probe_latency);
+    $display("FIGURE combine_latency_cycles %0d", combine_latency);
+    if (probe_latency > 6)
+      fail($sformatf("probe latency %0d cycles, at most 6 allowed", probe_latency));
+    if (combine_latency > 6)
+      fail($sformatf("combine latency %0d cycles, at most 6 allowed", combine_latency));
+  endtask
+
+  // first access after a core reset: a probe on every slice offered in the cycle after R2
+  task automatic core_reset_pulse(int low_cycles, bit stale_responses);
+    longint r2;
+    reset_moment();
+    core_rst_n = 1'b0;
+    gen_mode = GEN_OFF;
+    repeat (low_cycles)
+      @(posedge core_clk);
+    reset_moment();
+    core_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    for (int s = 0; s < 8; s++)
+      if (!stale_responses || s < 4)
+        home_queue[s].push_back(random_probe(s));
+    @(posedge core_clk);
+    r2 = cycle;
+    #(period_ns / 4.0);
+    if (stale_responses) begin
+      // responses from before the reset, for tiles that take no probe yet
+      for (int q = 0; q < 4; q++) begin
+        presp_t response;
+        response = '0;
+        response.tile = 3'(4 + q);
+        response.entry = 6'(rng.range(0, merge_entries - 1));
+        response.generation = 1'(rng.range(0, 1));
+        response.sub_vector = 16'(rng.word());
+        void'(schedule_resp(q, response, cycle + 1 + q));
+      end
+    end
+    step(4);
+    for (int s = 0; s < 8; s++) begin
+      if (!stale_responses || s < 4) begin
+        if (taken_edge[s] < r2 + 1 || taken_edge[s] > r2 + 2)
+          fail($sformatf("core reset: slice %0d took its first probe at edge %0d, R2 was %0d",
+                         s, taken_edge[s], r2));
+      end
+    end
+    step(10);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    int read_id;
+    bit ok;
+
+    // results and error bits that the reset must clear
+    axi_write(REG_BIST_CTRL, 32'h1);
+    bist_wait_done("before the core resets");
+    ret_ready_pct = 70;
+    set_traffic(60, 50, 60, 40, 40);
+    gen_mode = GEN_RANDOM;
+    step(50);
+    inject_unused_entry_resp(0, 2);
+
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      gen_mode = GEN_RANDOM;
+      step(rng.range(200, 500));
+
+      // the AXI slave keeps answering while the core domain is in reset
+      fork
+        core_reset_pulse(rng.range(12, 24), pulse == 1);
+        begin
+          step(7);
+          axi_expect(REG_ID, ID_VALUE, "ID during a core reset");
+          axi_expect(REG_CNT_PROBES, 32'h0, "CNT_PROBES during a core reset");
+        end
+      join
+
+      gen_mode = GEN_RANDOM;
+      step(rng.range(200, 400));
+      gen_mode = GEN_OFF;
+      drain();
+      check_registers($sformatf("after core reset %0d", pulse));
+      axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
+    end
+
+    // a core reset in the middle of a BIST run ends it
+    axi_write(REG_BIST_CTRL, 32'h1);
+    step(300);
+    reset_moment();
+    core_rst_n = 1'b0;
+    step(10);
+    reset_moment();
+    core_rst_n = 1'b1;
+    step(10);
+    axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset during a run");
+    axi_expect(REG_STATUS, 32'h1, "STATUS after a core reset during a run");
+    gen_mode = GEN_RANDOM;
+    step(300);
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after a core reset during BIST");
+  endtask
+
+  bit axi_traffic_on;
+
+  // reads everywhere, and writes that change nothing
+  task automatic axi_background();
+    logic [31:0] value;
+    logic [11:0] addr;
+    bit ok;
+    int kind;
+    while (axi_traffic_on) begin
+      kind = rng.range(0, 6);
+      case (kind)
+        0: addr = REG_ID;
+        1: addr = REG_CONFIG;
+        2: addr = REG_STATUS;
+        3: addr = 12'(REG_CNT_PROBES + 4 * rng.range(0, 4));
+        4: addr = 12'h100 + 12'(4 * rng.range(0, 31));
+        5: addr = REG_ERR_STATUS;
+        default: addr = 12'h200 + 12'(4 * rng.range(0, 100));
+      endcase
+      // writes go only where they change nothing
+      axi_wait(axi_push(kind == 4 || kind == 5, addr, (kind == 4) ? rng.word() : 32'h0, 4'hF), value, ok);
+      if (ok && kind == 0 && value !== ID_VALUE)
+        fail($sformatf("ID reads %08h", value));
+      if (ok && kind == 6 && value !== 0)
+        fail($sformatf("unmapped address %03h reads %08h", addr, value));
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    longint r2;
+    int id;
+    logic [31:0] value;
+    bit ok;
+
+    ret_ready_pct = 80;
+    set_traffic(50, 50, 60, 40, 30);
+    gen_slices = 8'h7F;
+    gen_mode = GEN_RANDOM;
+    axi_ready_pct = 70;
+    step(20);
+    inject_unused_entry_resp(1, 3);
+    step(5);
+    schedule_beat(2, 9'(7 | (rng.range(0, 31) << 3)), rng.line_half(), cycle + 1);
+
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      axi_traffic_on = 1'b1;
+      fork
+        axi_background();
+      join_none
+      step(rng.range(60, 200));
+
+      axi_reset_moment();
+      axi_rst_n = 1'b0;
+      repeat (rng.range(4, 10))
+        @(posedge axi_clk);
+      axi_traffic_on = 1'b0;
+      axi_reset_moment();
+      axi_rst_n = 1'b1;
+
+      // the first access is offered in the cycle after R2
+      @(posedge axi_clk);
+      #(period_ns / 2.0);
+      id = axi_push(pulse != 1, (pulse != 1) ? REG_ERR_STATUS : REG_ID, 32'h0, 4'hF);
+      @(posedge axi_clk);
+      r2 = axi_cycle;
+      axi_wait(id, value, ok);
+      if (!ok)
+        fail("AXI: first access after reset got no answer");
+      else if (axi_result_edge[id] < r2 + 1 || axi_result_edge[id] > r2 + 2)
+        fail($sformatf("AXI: first access after reset taken at edge %0d, R2 was %0d",
+                       axi_result_edge[id], r2));
+      if (pulse == 1 && value !== ID_VALUE)
+        fail($sformatf("AXI: first read after reset gave %08h", value));
+      step(50);
+    end
+
+    axi_ready_pct = 100;
+    gen_mode = GEN_OFF;
+    drain();
+    // counters and error bits live in the core domain, so the AXI resets left them alone
+    check_registers("after the AXI resets");
+  endtask
+
+  task automatic run_reset_tap();
+    logic [16:0] status;
+    logic [31:0] value;
+
+    ret_ready_pct = 80;
+    set_traffic(50, 50, 60, 40, 30);
+    gen_mode = GEN_RANDOM;
+
+    jtag_trst(50.0, 7.0);
+    jtag_idcode("after the first TRST");
+
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      jtag_select(IR_BIST_STATUS);
+      // TRST somewhere in the middle of a scan
+      fork
+        begin
+          jtag_abort = 1'b0;
+          jtag_bist_status(status);
+        end
+        begin
+          #(real'(rng.range(100, 700)) + real'(rng.range(0, 99)) / 10.0);
+          jtag_abort = 1'b1;
+          tap_trst_n = 1'b0;
+        end
+      join
+      jtag_abort = 1'b0;
+      jtag_trst(real'(rng.range(20, 120)), real'(rng.range(1, 18)));
+      jtag_idcode($sformatf("on the first edges after TRST %0d", pulse));
+    end
+
+    // a run started by the TAP carries on through a TAP reset
+    jtag_select(IR_BIST_CTRL);
+    begin
+      logic [63:0] unused;
+      jtag_dr(1, 64'h1, unused);
+    end
+    step(100);
+    tap_trst_n = 1'b0;
+    #(60.0);
+    tap_trst_n = 1'b1;
+    bist_wait_done("BIST through a TAP reset");
+    step(800);
+    axi_expect(REG_BIST_STATUS, 32'h0001_FF00, "BIST_STATUS after a TAP reset");
+
+    // and the TAP starts the next one as usual
+    jtag_select(IR_BIST_CTRL);
+    begin
+      logic [63:0] unused;
+      jtag_dr(1, 64'h1, unused);
+    end
+    step(20);
+    axi_read(REG_BIST_STATUS, value);
+    if (value[16] || !value[17])
+      fail($sformatf("TAP start after TRST: BIST_STATUS %08h, expected a run under way", value));
+    bist_wait_done("second TAP start");
+
+    jtag_select(IR_BIST_STATUS);
+    jtag_bist_status(status);
+    if (status !== 17'h1_FE01)
+      fail($sformatf("TAP: BIST_STATUS %05h after two runs", status));
+
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after the TAP resets");
+  endtask
+
+  // error drops
+
+  // wait for the quadrant probes of a manual probe
+  task automatic wait_manual(int slice, int count, output received_t records [$]);
+    longint start;
+    start = cycle;
+    while (manual_rx[slice].size() < count) begin
+      step();
+      if (cycle - start > 200) begin
+        fail($sformatf("slice %0d: no quadrant probe after 200 cycles (%0d of %0d)",
+                       slice, manual_rx[slice].size(), count));
+        break;
+      end
+    end
+    records = manual_rx[slice];
+    manual_rx[slice].delete();
+  endtask
+
+  function automatic presp_t answer(received_t record);
+    presp_t response;
+    response = '0;
+    response.tile = record.qprobe.tile;
+    response.entry = record.qprobe.entry;
+    response.generation = record.qprobe.generation;
+    response.sub_vector = record.qprobe.sub_vector & 16'(rng.word());
+    return response;
+  endfunction
+
+  task automatic send_resp(int quad, presp_t response, int delay = 1);
+    void'(schedule_resp(quad, response, cycle + delay));
+    step(delay + 1);
+  endtask
+
+  task automatic send_beat(int quad, int tile, int slot, int beat);
+    beat_tag_t tag;
+    tag.tile = 3'(tile);
+    tag.slot = 5'(slot);
+    tag.beat = 1'(beat);
+    schedule_beat(quad, tag, rng.line_half(), cycle + 1);
+    step(2);
+  endtask
+
+  task automatic wait_link_empty(int quad);
+    while (beat_queue[quad].size() != 0 || beat_credits[quad] != LINK_BEATS)
+      step();
+  endtask
+
+  task automatic settle_slice(int slice);
+    while (home_queue[slice].size() != 0 || probe_valid_q[slice] || !model.tile_settled(slice))
+      step();
+  endtask
+
+  task automatic manual_probe(int slice, logic [3:0] quads, logic [3:0] opcode, output received_t records [$]);
+    intent_t plan;
+    plan = clean_intent();
+    plan.manual = 1'b1;
+    home_queue[slice].push_back(new_probe(slice, quads, opcode, plan));
+    wait_manual(slice, $countones(quads), records);
+  endtask
+
+  function automatic int record_for(received_t records [$], int quad);
+    foreach (records[i])
+      if (records[i].quad == quad)
+        return i;
+    return 0;
+  endfunction
+
+  task automatic error_scenarios(int slice);
+    received_t records [$];
+    presp_t response;
+    int a;
+    int b;
+    int entry;
+    int slot;
+    int c;
+
+    settle_slice(slice);
+
+    // responses for free entries, one past the last entry included
+    for (int i = 0; i < 6; i++) begin
+      entry = (i == 0) ? merge_entries : rng.range(0, 63);
+      if (model.entry_free(slice, entry)) begin
+        response = '0;
+        response.tile = 3'(slice);
+        response.entry = 6'(entry);
+        response.generation = 1'(rng.range(0, 1));
+        response.data = 1'(rng.range(0, 1));
+        send_resp(rng.range(0, 3), response);
+      end
+    end
+
+    // wrong generation, a quadrant that was not probed, and a repeated quadrant
+    a = rng.range(0, 3);
+    b = (a + rng.range(1, 3)) % 4;
+    manual_probe(slice, (4'b1 << a) | (4'b1 << b), other_opcode(1'b0), records);
+    response = answer(records[record_for(records, a)]);
+    response.generation = ~response.generation;
+    send_resp(a, response);
+    c = 0;
+    while (c == a || c == b)
+      c++;
+    send_resp(c, answer(records[record_for(records, a)]));
+    send_resp(a, answer(records[record_for(records, a)]));
+    send_resp(a, answer(records[record_for(records, a)]), 3);
+    response = answer(records[record_for(records, b)]);
+    response.error = 1'b1;
+    send_resp(b, response);
+    // a late copy after the combined response
+    send_resp(b, response, 30);
+
+    // data from two quadrants: the second one's bit and beats are dropped
+    manual_probe(slice, (4'b1 << a) | (4'b1 << b), other_opcode(1'b1), records);
+    slot = records[0].qprobe.slot;
+    response = answer(records[record_for(records, a)]);
+    response.data = 1'b1;
+    send_resp(a, response);
+    send_beat(a, slice, slot, 1);
+    send_beat(a, slice, slot, 0);
+    wait_link_empty(a);
+    response = answer(records[record_for(records, b)]);
+    response.data = 1'b1;
+    send_resp(b, response);
+    send_beat(b, slice, slot, 0);
+    send_beat(b, slice, slot, 1);
+    wait_link_empty(b);
+    step(40);
+
+    // data bit for an opcode without a slot
+    manual_probe(slice, 4'b1 << a, other_opcode(1'b0), records);
+    response = answer(records[0]);
+    response.data = 1'b1;
+    send_resp(a, response);
+    step(30);
+
+    // repeated beat: the first one written is kept
+    manual_probe(slice, 4'b1 << b, other_opcode(1'b1), records);
+    slot = records[0].qprobe.slot;
+    response = answer(records[0]);
+    response.data = 1'b1;
+    send_beat(b, slice, slot, 0);
+    wait_link_empty(b);
+    send_beat(b, slice, slot, 0);
+    wait_link_empty(b);
+    send_resp(b, response);
+    send_beat(b, slice, slot, 1);
+    step(40);
+
+    // beats for slots that no probe holds
+    settle_slice(slice);
+    while (!model.tile_idle(slice))
+      step();
+    for (int i = 0; i < 4; i++)
+      send_beat(rng.range(0, 3), slice, rng.range(0, 31), rng.range(0, 1));
+    step(20);
+  endtask
+
+  task automatic run_errors();
+    presp_t response;
+    beat_tag_t tag;
+
+    // directed cases on slices 0-3 while slices 4-7 carry random traffic without beats, so
+    // that a link's buffer empties and a beat's turn is known
+    ret_ready_pct = 80;
+    set_traffic(40, 50, 0, 40, 0);
+    gen_error_pct = 10;
+    gen_duplicate_pct = 10;
+    gen_slices = 8'hF0;
+    gen_mode = GEN_RANDOM;
+    fork
+      error_scenarios(0);
+      error_scenarios(1);
+      error_scenarios(2);
+      error_scenarios(3);
+    join
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after the error cases");
+
+    // bits clear by writing 1, counters by any write
+    axi_write(REG_ERR_STATUS, 32'h05);
+    model.err_status &= ~5'h05;
+    axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after clearing bits 0 and 2");
+    clear_registers();
+    check_registers("after clearing");
+
+    // events on consecutive core cycles: four dropped responses and four dropped beats each cycle
+    for (int i = 0; i < 10; i++) begin
+      for (int q = 0; q < 4; q++) begin
+        response = '0;
+        response.tile = 3'(rng.range(0, 7));
+        response.entry = 6'(rng.range(0, 63));
+        response.generation = 1'(rng.range(0, 1));
+        void'(schedule_resp(q, response, cycle + 2 + i));
+      end
+    end
+    for (int i = 0; i < LINK_BEATS; i++) begin
+      for (int q = 0; q < 4; q++) begin
+        tag.tile = 3'(rng.range(0, 7));
+        tag.slot = 5'(rng.range(0, 31));
+        tag.beat = 1'(rng.range(0, 1));
+        schedule_beat(q, tag, rng.line_half(), cycle + 2);
+      end
+    end
+    drain();
+    // then every slice offers a probe on the same cycles
+    set_traffic(0, 50, 60, 40, 10);
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 3; i++)
+        home_queue[s].push_back(random_probe(s));
+    drain();
+    check_registers("after events on consecutive cycles");
+  endtask
+
+  task automatic run_late_beats();
+    ret_ready_pct = 60;
+    set_traffic(70, 80, 80, 50, 40);
+    gen_error_pct = 5;
+    gen_mode = GEN_RANDOM;
+    step(3000);
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after late beats");
+  endtask
+
+  // BIST
+
+  longint last_busy_edge;
+  bit bist_poll_on;
+
+  // keeps the last core edge at which a read showed a run under way
+  task automatic bist_poller();
+    logic [31:0] status;
+    int id;
+    bit ok;
+    while (bist_poll_on) begin
+      id = axi_push(1'b0, REG_BIST_STATUS, '0, 4'hF);
+      axi_wait(id, status, ok);
+      if (status[17])
+        last_busy_edge = axi_result_core_edge[id];
+    end
+  endtask
+
+  task automatic run_bist();
+    logic [16:0] status;
+    logic [31:0] value;
+    logic [63:0] unused;
+    realtime capture_time;
+    int id;
+    bit ok;
+    longint start_edge;
+    longint stray_edge;
+    longint at_start;
+    beat_tag_t tag;
+
+    // from the TAP
+    jtag_trst(45.0, 5.0);
+    jtag_select(IR_BIST_STATUS);
+    jtag_bist_status(status);
+    if (status !== 17'h0)
+      fail($sformatf("TAP: BIST_STATUS %05h before any run", status));
+    jtag_select(IR_BIST_CTRL);
+    jtag_dr(1, 64'h1, unused);
+    if (unused[0] !== 1'b0)
+      fail("TAP: BIST_CTRL captured 1");
+    jtag_select(IR_BIST_STATUS);
+    do
+      jtag_bist_status(status);
+    while (!status[0]);
+    if (status !== 17'h1_FE01)
+      fail($sformatf("TAP: BIST_STATUS %05h after a run started from the TAP", status));
+    axi_expect(REG_BIST_STATUS, 32'h0001_FF00, "BIST_STATUS after a TAP run");
+
+    // from AXI, with a TAP capture just after the start edge: its done is still the old one,
+    // so it must come with the last run's results
+    capture_start_id = -1;
+    fork
+      jtag_capture_after_start(status, capture_time, id);
+      begin
+        while (capture_start_id < 0)
+          step();
+        axi_wait(capture_start_id, value, ok);
+        axi_expect(REG_BIST_STATUS, 32'h0002_FF00, "BIST_STATUS during a run");
+      end
+    join
+    $display("[%0t] AXI start edge %0d at %0t, TAP capture at %0t: %05h", $time, axi_start_edge[id],
+             axi_start_time[id], capture_time, status);
+    if (axi_start_time[id] < capture_time && capture_time - axi_start_time[id] < 2.0 * tck_half_ns) begin
+      if (status !== 17'h1_FE01)
+        fail($sformatf("TAP: BIST_STATUS %05h captured right after an AXI start, expected 1fe01", status));
+    end else begin
+      check_bist_capture(status);
+    end
+    bist_wait_done("AXI start");
+
+    // TAP and AXI together; the AXI write is timed against the TAP's Update-DR
+    for (int offset = -2; offset <= 2; offset += 2) begin
+      jtag_select(IR_BIST_CTRL);
+      fork
+        jtag_dr(1, 64'h1, unused);
+        begin
+          @(jtag_update_edge);
+          #(tck_half_ns - 4.0 * period_ns + real'(offset) * period_ns);
+          id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
+        end
+      join
+      step(20);
+      bist_wait_done($sformatf("TAP and AXI start, offset %0d", offset));
+      $display("[%0t] double start: AXI start edge %0d at %0t", $time, axi_start_edge[id], axi_start_time[id]);
+      // one run only: nothing starts once it is done
+      repeat (8) begin
+        step(150);
+        axi_read(REG_BIST_STATUS, value);
+        if (value !== 32'h0001_FF00)
+          fail($sformatf("BIST_STATUS %08h after a double start, expected one finished run", value));
+      end
+    end
+
+    // during traffic: a burst of dirty probes on every slice spans the start edge
+    ret_ready_pct = 80;
+    set_traffic(25, 100, 80, 30, 40);
+    gen_zero_pct = 0;
+    gen_error_pct = 0;
+    gen_mode = GEN_RANDOM;
+    step(300);
+    gen_load_pct = 100;
+    gen_depth = 3;
+    step(6);
+    taken_log.delete();
+    taken_log_on = 1'b1;
+    last_busy_edge = 0;
+    id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
+    axi_wait(id, value, ok);
+    start_edge = axi_start_edge[id];
+    gen_load_pct = 25;
+    gen_depth = 2;
+
+    bist_poll_on = 1'b1;
+    fork
+      bist_poller();
+    join_none
+
+    // stray beats during the test wait in the link buffers and are dropped after it; their
+    // slices stay paused so that no new probe reserves a slot before the beats are checked
+    begin
+      logic [31:0] state;
+      do
+        axi_read(REG_STATUS, state);
+      while (!state[2] && cycle - start_edge < 8000);
+      if (!state[2])
+        fail("BIST never reached the test step during traffic");
+      home_pause[3:0] = 4'hF;
+      stray_edge = cycle + 1;
+      credit_marker = stray_edge;
+      first_credit_after = 0;
+      for (int q = 0; q < 4; q++) begin
+        tag.tile = 3'(q);
+        tag.slot = 5'(rng.range(0, 31));
+        tag.beat = 1'(rng.range(0, 1));
+        schedule_beat(q, tag, rng.line_half(), stray_edge);
+      end
+      step(4);
+      id = axi_push(1'b0, REG_STATUS, '0, 4'hF);
+      axi_wait(id, state, ok);
+      if (!state[2])
+        $display("[%0t] the test ended before the stray beats could be checked", $time);
+      else if (first_credit_after != 0 && first_credit_after < axi_result_core_edge[id])
+        fail($sformatf("beat credit returned at edge %0d while the banks were under test", first_credit_after));
+      credit_marker = 0;
+    end
+
+    while (bist_poll_on) begin
+      axi_read(REG_BIST_STATUS, value);
+      if (value[16])
+        bist_poll_on = 1'b0;
+    end
+    taken_log_on = 1'b0;
+    step(40);
+    home_pause = '0;
+    if (value !== 32'h0001_FF00)
+      fail($sformatf("BIST_STATUS %08h after a run during traffic", value));
+    at_start = 0;
+    foreach (taken_log[i]) begin
+      if (taken_log[i] == start_edge)
+        at_start++;
+      if (taken_log[i] > start_edge + 3 && taken_log[i] < last_busy_edge)
+        fail($sformatf("probe taken at edge %0d during a BIST drain or test (start edge %0d, busy until %0d)",
+                       taken_log[i], start_edge, last_busy_edge));
+    end
+    $display("[%0t] BIST start edge %0d: %0d probes taken at that edge", $time, start_edge, at_start);
+
+    // traffic resumes on the tested banks
+    set_traffic(60, 70, 80, 40, 30);
+    step(600);
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after BIST");
+  endtask
+
+  task automatic run_jtag();
+    logic [63:0] value;
+    logic [3:0] captured;
+    logic [63:0] pattern;
+
+    // IDCODE from the first edge after release
+    jtag_trst(30.0, 2.0);
+    jtag_idcode("from the first edge after TRST");
+    jtag_idcode("on a second scan");
+
+    // BYPASS, then other codes, which select it too
+    for (int i = 0; i < 5; i++) begin
+      logic [3:0] codes [5];
+      codes = '{IR_BYPASS, 4'b0000, 4'b0110, 4'b1010, 4'b0011};
+      jtag_select(codes[i]);
+      pattern = {rng.word(), rng.word()};
+      jtag_dr(40, pattern, value);
+      if (value[0] !== 1'b0 || value[39:1] !== pattern[38:0])
+        fail($sformatf("TAP: IR %b shifted %h for %h, expected a one-bit bypass",
+                       codes[i], value[39:0], pattern[39:0]));
+    end
+
+    // BYPASS from the first edge after another TRST
+    jtag_trst(40.0, 12.0);
+    jtag_select(IR_BYPASS);
+    pattern = {rng.word(), rng.word()};
+    jtag_dr(16, pattern, value);
+    if (value[0] !== 1'b0 || value[15:1] !== pattern[14:0])
+      fail($sformatf("TAP: BYPASS after TRST shifted %h", value[15:0]));
+
+    // Test-Logic-Reset through TMS selects IDCODE again
+    begin
+      bit tdo;
+      repeat (5)
+        tck_step(1'b1, 1'b0, tdo);
+      tck_step(1'b0, 1'b0, tdo);
+    end
+    jtag_idcode("after reset through TMS");
+  endtask
+
+  // tdo changes only on a falling edge of tck or with TRST
+  realtime tck_fall_time;
+  bit tdo_check_on;
+  always @(negedge tap_tck)
+    tck_fall_time = $realtime;
+  always @(tap_tdo) begin
+    if (tdo_check_on && tap_trst_n && $realtime != tck_fall_time)
+      fail("TAP: tdo changed away from a falling edge of tck");
+  end
+
+  // top of the run
+
+  real watchdog_us;
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    axi_cycle = 0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + longint'(test_name[0]));
+    model = new(56);
+    merge_entries = 56;
+
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    tap_tdi = 1'b0;
+    jtag_abort = 1'b0;
+    tdo_check_on = 1'b0;
+    tck_fall_time = 0;
+    probe_valid_q = '0;
+    ret_ready_q = '0;
+    resp_valid_q = '0;
+    data_valid_q = '0;
+    probe_credit_q = '0;
+    home_pause = '0;
+    for (int s = 0; s < 8; s++) begin
+      probe_drive[s] = '0;
+      taken_edge[s] = 0;
+      taken_count[s] = 0;
+      taken_handle[s] = -1;
+      cresp_edge[s] = 0;
+      cresp_txn[s] = '0;
+      txn_counter[s] = 12'(s * 512);
+    end
+    for (int q = 0; q < 4; q++) begin
+      resp_drive[q] = '0;
+      data_drive[q] = '0;
+      tag_drive[q] = '0;
+      probe_outstanding[q] = 0;
+      beat_credits[q] = LINK_BEATS;
+    end
+    address_counter = 0;
+    last_taken_edge = 0;
+    last_activity_edge = 0;
+    last_credit_edge = 0;
+    last_busy_edge = 0;
+    taken_log_on = 1'b0;
+    credit_marker = 0;
+    first_credit_after = 0;
+    bist_poll_on = 1'b0;
+    window_start = -1;
+    window_end = -1;
+    window_probes = 0;
+    window_beats = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    axi_low_edges = 0;
+    axi_high_edges = 0;
+    axi_next_id = 0;
+    axi_state = AXI_IDLE;
+    axi_ready_pct = 100;
+    axi_awvalid_q = 1'b0;
+    axi_wvalid_q = 1'b0;
+    axi_arvalid_q = 1'b0;
+    axi_bready_q = 1'b0;
+    axi_rready_q = 1'b0;
+    axi_awaddr_q = '0;
+    axi_wdata_q = '0;
+    axi_wstrb_q = '0;
+    axi_araddr_q = '0;
+    axi_traffic_on = 1'b0;
+    round_trip = 96;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    ret_ready_pct = 100;
+    gen_mode = GEN_OFF;
+    gen_start = 0;
+    set_traffic(0, 0, 0, 0, 0);
+
+    // every domain starts in reset
+    repeat (6)
+      @(posedge axi_clk);
+    #(period_ns / 3.0);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
+    step(4);
+    start_run();
+
+    case (test_name)
+      "workload": run_workload();
+      "throughput": run_throughput();
+      "latency": run_latency();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_tap": run_reset_tap();
+      "errors": run_errors();
+      "late_beats": run_late_beats();
+      "bist": run_bist();
+      "jtag": begin
+        tdo_check_on = 1'b1;
+        run_jtag();
+      end
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    if (errors == 0) begin
+      $display("run %s: %0d core cycles, %0d probes taken", test_name, cycle, model.probes);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    watchdog_us = 400.0;
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us, test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
