@@ -1,0 +1,968 @@
+`timescale 1ns/1ps
+
+module smc_tile_tb;
+
+  import smc_pkg::*;
+  import smc_ref_pkg::*;
+
+  real period_ns;
+  logic core_clk;
+  logic rst_n;
+
+  logic probe_valid;
+  logic probe_ready;
+  logic [127:0] probe_data;
+  logic cresp_valid;
+  logic [95:0] cresp_data;
+  logic [3:0] qprobe_valid;
+  logic [3:0] qprobe_ready;
+  logic [319:0] qprobe_data;
+  logic [3:0] presp_valid;
+  logic [191:0] presp_data;
+  logic slot_rsv_valid;
+  logic [4:0] slot_rsv_index;
+  logic slot_rel_valid;
+  logic [4:0] slot_rel_index;
+  logic slot_ret_valid;
+  logic [4:0] slot_ret_index;
+  logic slot_ret_ready;
+  logic slot_free_valid;
+  logic [4:0] slot_free_index;
+  logic probe_hold;
+  logic tile_idle;
+  logic evt_probe;
+  logic evt_cresp;
+  logic [3:0] evt_resp_drop;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  smc_tile dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .probe_valid(probe_valid),
+    .probe_ready(probe_ready),
+    .probe_data(probe_data),
+    .cresp_valid(cresp_valid),
+    .cresp_data(cresp_data),
+    .qprobe_valid(qprobe_valid),
+    .qprobe_ready(qprobe_ready),
+    .qprobe_data(qprobe_data),
+    .presp_valid(presp_valid),
+    .presp_data(presp_data),
+    .slot_rsv_valid(slot_rsv_valid),
+    .slot_rsv_index(slot_rsv_index),
+    .slot_rel_valid(slot_rel_valid),
+    .slot_rel_index(slot_rel_index),
+    .slot_ret_valid(slot_ret_valid),
+    .slot_ret_index(slot_ret_index),
+    .slot_ret_ready(slot_ret_ready),
+    .slot_free_valid(slot_free_valid),
+    .slot_free_index(slot_free_index),
+    .probe_hold(probe_hold),
+    .tile_idle(tile_idle),
+    .evt_probe(evt_probe),
+    .evt_cresp(evt_cresp),
+    .evt_resp_drop(evt_resp_drop),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  string test_name;
+  int seed;
+  smc_random rng;
+  smc_ref_model model;
+  int errors;
+  longint cycle;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%0t] ERROR %s", $time, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("run %s stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(string message);
+    if (message != "")
+      fail(message);
+  endfunction
+
+  initial begin
+    core_clk = 1'b0;
+    period_ns = 0.952;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // the top's side: grants, partial responses, slot state
+
+  typedef struct {
+    int dirty_quad;
+    bit [3:0] data_quads;
+    bit [3:0] error_quads;
+    bit manual;
+  } intent_t;
+
+  typedef struct {
+    int quad;
+    qprobe_t qprobe;
+    int handle;
+    longint at_edge;
+  } received_t;
+
+  localparam int SLOT_FREE = 0;
+  localparam int SLOT_RESERVED = 1;
+  localparam int SLOT_RETURNING = 2;
+
+  // settings of the run
+  int grant_pct;
+  int resp_min;
+  int resp_max;
+  int ret_ready_pct;
+  int free_delay_max;
+  int gen_load_pct;
+  int gen_reserve_pct;
+  int gen_dirty_pct;
+  int gen_multi_pct;
+  int gen_zero_pct;
+  int gen_error_pct;
+  bit gen_on;
+
+  probe_t probe_queue [$];
+  probe_t probe_drive;
+  logic probe_valid_q;
+  logic [3:0] grant_q;
+  logic ret_ready_q;
+  logic hold_q;
+  logic [3:0] resp_valid_q;
+  presp_t resp_drive [4];
+  logic free_valid_q;
+  logic [4:0] free_index_q;
+  presp_t resp_at [4][longint];
+  int free_at [longint];
+  received_t manual_rx [$];
+  intent_t intent [logic [39:0]];
+  longint address_counter;
+  logic [11:0] txn_counter;
+
+  int slot_state [32];
+  longint taken_edge [int];
+  longint taken_last;
+  int taken_handle;
+  longint taken_count;
+  longint cresp_last;
+  logic [11:0] cresp_last_txn;
+  longint qprobe_first [int];
+  longint evt_probes;
+  longint evt_cresps;
+  longint evt_drops [4];
+  bit hold_sampled;
+  longint quiet_edges;
+  bit slots_busy_before;
+  bit slots_busy_last;
+  longint last_activity_edge;
+
+  assign probe_valid = probe_valid_q;
+  assign probe_data = probe_drive;
+  assign qprobe_ready = grant_q;
+  assign slot_ret_ready = ret_ready_q;
+  assign probe_hold = hold_q;
+  assign presp_valid = resp_valid_q;
+  assign slot_free_valid = free_valid_q;
+  assign slot_free_index = free_index_q;
+  for (genvar q = 0; q < 4; q++) begin : g_resp
+    assign presp_data[48*q +: 48] = resp_drive[q];
+  end
+
+  function automatic intent_t plain_intent();
+    intent_t value;
+    value.dirty_quad = -1;
+    value.data_quads = '0;
+    value.error_quads = '0;
+    value.manual = 1'b0;
+    return value;
+  endfunction
+
+  function automatic logic [3:0] other_opcode(bit with_slot);
+    if (with_slot)
+      return 4'(rng.range(2, 5));
+    case (rng.range(0, 3))
+      0: return 4'd0;
+      1: return 4'd1;
+      default: return 4'(rng.range(6, 15));
+    endcase
+  endfunction
+
+  function automatic probe_t new_probe(logic [3:0] quads, logic [3:0] opcode, intent_t plan);
+    probe_t probe;
+    logic [15:0] sub_vector;
+    probe = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (quads[q]) begin
+        sub_vector = rng.word();
+        if (sub_vector == 0)
+          sub_vector = 16'h8000;
+        probe.sharers[16*q +: 16] = sub_vector;
+      end
+    end
+    probe.address = 40'(address_counter);
+    address_counter++;
+    probe.txn_id = txn_counter;
+    txn_counter++;
+    probe.opcode = opcode;
+    probe.requester = 6'(rng.range(0, 63));
+    intent[probe.address] = plan;
+    return probe;
+  endfunction
+
+  function automatic probe_t random_probe();
+    logic [3:0] quads;
+    bit with_slot;
+    intent_t plan;
+    int count;
+    quads = '0;
+    if (!rng.chance(gen_zero_pct)) begin
+      count = rng.chance(gen_multi_pct) ? rng.range(2, 4) : 1;
+      while ($countones(quads) < count)
+        quads[rng.range(0, 3)] = 1'b1;
+    end
+    with_slot = rng.chance(gen_reserve_pct);
+    plan = plain_intent();
+    for (int q = 0; q < 4; q++) begin
+      if (quads[q] && rng.chance(gen_dirty_pct))
+        plan.data_quads[q] = 1'b1;
+      if (quads[q] && rng.chance(gen_error_pct))
+        plan.error_quads[q] = 1'b1;
+    end
+    return new_probe(quads, other_opcode(with_slot), plan);
+  endfunction
+
+  function automatic longint schedule_resp(int quad, presp_t response, longint at_edge);
+    while (resp_at[quad].exists(at_edge))
+      at_edge++;
+    resp_at[quad][at_edge] = response;
+    return at_edge;
+  endfunction
+
+  function automatic void quadrant_receive(int quad, qprobe_t qprobe, int handle, longint now);
+    intent_t plan;
+    presp_t response;
+    received_t record;
+    plan = plain_intent();
+    if (intent.exists(qprobe.address))
+      plan = intent[qprobe.address];
+    if (plan.manual) begin
+      record.quad = quad;
+      record.qprobe = qprobe;
+      record.handle = handle;
+      record.at_edge = now;
+      manual_rx.push_back(record);
+      return;
+    end
+    response = '0;
+    // the tile ignores the tile field of a response
+    response.tile = 3'(rng.range(0, 7));
+    response.entry = qprobe.entry;
+    response.generation = qprobe.generation;
+    response.sub_vector = qprobe.sub_vector & 16'(rng.word());
+    response.data = plan.data_quads[quad];
+    response.error = plan.error_quads[quad];
+    void'(schedule_resp(quad, response, now + rng.range(resp_min, resp_max)));
+  endfunction
+
+  function automatic bit slots_busy();
+    for (int k = 0; k < 32; k++)
+      if (slot_state[k] != SLOT_FREE)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void partner_reset();
+    probe_queue.delete();
+    for (int q = 0; q < 4; q++)
+      resp_at[q].delete();
+    free_at.delete();
+    manual_rx.delete();
+    for (int k = 0; k < 32; k++)
+      slot_state[k] = SLOT_FREE;
+    model.reset();
+    probe_valid_q <= 1'b0;
+    resp_valid_q <= '0;
+    free_valid_q <= 1'b0;
+    ret_ready_q <= 1'b0;
+    grant_q <= '0;
+  endfunction
+
+  always @(posedge core_clk) begin : partners
+    longint now;
+    cresp_t cresp;
+    qprobe_t qprobe;
+    smc_txn txn;
+    bit has_slot;
+    bit busy;
+    bit active;
+    int handle;
+    longint target;
+
+    now = cycle;
+    cycle <= cycle + 1;
+    active = 1'b0;
+
+    if (!rst_n) begin
+      if (probe_ready || cresp_valid || qprobe_valid != 0 || slot_rsv_valid || slot_rel_valid || slot_ret_valid)
+        fail($sformatf("output high while rst_n is low (ready %b cresp %b qprobe %b rsv %b rel %b ret %b)",
+                       probe_ready, cresp_valid, qprobe_valid, slot_rsv_valid, slot_rel_valid, slot_ret_valid));
+      partner_reset();
+      slots_busy_before = 1'b0;
+      slots_busy_last = 1'b0;
+      hold_sampled = hold_q;
+    end else begin
+      // slot reservations, before the quadrant probes that carry them
+      if (slot_rsv_valid) begin
+        if (slot_state[slot_rsv_index] != SLOT_FREE)
+          fail($sformatf("slot %0d reserved while still in use", slot_rsv_index));
+        slot_state[slot_rsv_index] = SLOT_RESERVED;
+        active = 1'b1;
+      end
+
+      // combined response, with its release command in the same cycle
+      if (cresp_valid) begin
+        cresp = cresp_data;
+        txn = model.find_by_txn_id(0, cresp.txn_id);
+        has_slot = txn != null && txn.has_slot;
+        check(model.cresp_seen(0, cresp));
+        if (has_slot && !cresp.data) begin
+          if (!slot_rel_valid)
+            fail($sformatf("combined response for txn_id %03h without data gave no slot release", cresp.txn_id));
+          else if (txn.learned && slot_rel_index != txn.slot)
+            fail($sformatf("release of slot %0d, the probe held slot %0d", slot_rel_index, txn.slot));
+        end else if (slot_rel_valid) begin
+          fail($sformatf("slot release %0d with a combined response that needs none", slot_rel_index));
+        end
+        cresp_last = now;
+        cresp_last_txn = cresp.txn_id;
+        active = 1'b1;
+      end else if (slot_rel_valid) begin
+        fail($sformatf("slot release %0d without a combined response", slot_rel_index));
+      end
+      if (slot_rel_valid) begin
+        if (slot_state[slot_rel_index] != SLOT_RESERVED)
+          fail($sformatf("release of slot %0d, which is not reserved", slot_rel_index));
+        slot_state[slot_rel_index] = SLOT_FREE;
+      end
+
+      // the head of the return queue, taken when the top starts the line
+      if (slot_ret_valid && ret_ready_q) begin
+        check(model.return_slot_taken(0, slot_ret_index));
+        if (slot_state[slot_ret_index] != SLOT_RESERVED)
+          fail($sformatf("return of slot %0d, which is not reserved", slot_ret_index));
+        slot_state[slot_ret_index] = SLOT_RETURNING;
+        target = now + rng.range(1, free_delay_max);
+        while (free_at.exists(target))
+          target++;
+        free_at[target] = slot_ret_index;
+        active = 1'b1;
+      end
+      if (free_valid_q) begin
+        slot_state[free_index_q] = SLOT_FREE;
+        active = 1'b1;
+      end
+
+      // probe taken; none after an edge that sampled the hold
+      if (probe_valid_q && probe_ready) begin
+        if (hold_sampled)
+          fail("probe taken after the tile sampled probe_hold");
+        taken_handle = model.probe_taken(0, probe_drive);
+        taken_edge[taken_handle] = now;
+        taken_last = now;
+        taken_count++;
+        active = 1'b1;
+      end
+      hold_sampled = hold_q;
+
+      // quadrant probes; a slot is reserved whenever a probe that carries it is valid
+      for (int q = 0; q < 4; q++) begin
+        if (qprobe_valid[q]) begin
+          qprobe = qprobe_data[80*q +: 80];
+          if (reserves_slot(qprobe.opcode) && slot_state[qprobe.slot] != SLOT_RESERVED)
+            fail($sformatf("quadrant %0d probe carries slot %0d, which is not reserved", q, qprobe.slot));
+          if (grant_q[q]) begin
+            if (qprobe.tile !== 3'd0)
+              fail($sformatf("quadrant %0d probe with tile field %0d", q, qprobe.tile));
+            check(model.qprobe_seen(0, q, qprobe, handle));
+            if (handle >= 0 && !qprobe_first.exists(handle))
+              qprobe_first[handle] = now;
+            quadrant_receive(q, qprobe, handle, now);
+            active = 1'b1;
+          end
+        end
+      end
+
+      // partial responses delivered at this edge
+      for (int q = 0; q < 4; q++) begin
+        if (resp_valid_q[q]) begin
+          void'(model.presp_sent(0, q, resp_drive[q]));
+          active = 1'b1;
+        end
+      end
+
+      // events
+      if (evt_probe)
+        evt_probes++;
+      if (evt_cresp)
+        evt_cresps++;
+      for (int q = 0; q < 4; q++)
+        if (evt_resp_drop[q])
+          evt_drops[q]++;
+
+      // tile_idle is registered from the state that an edge leaves, so it shows the state
+      // after the edge before last
+      busy = 1'b0;
+      foreach (model.live[0][h])
+        if (taken_edge.exists(h) && taken_edge[h] < now - 1)
+          busy = 1'b1;
+      if ((busy || slots_busy_before) && tile_idle)
+        fail("tile_idle high while the tile holds a probe or a slot");
+      if (!busy && !slots_busy() && model.outstanding(0) == 0 && !probe_valid_q)
+        quiet_edges++;
+      else
+        quiet_edges = 0;
+      if (quiet_edges > 3 && !tile_idle)
+        fail("tile_idle low while the tile is empty");
+      slots_busy_before = slots_busy_last;
+      slots_busy_last = slots_busy();
+
+      if (active)
+        last_activity_edge = now;
+
+      // next cycle's inputs
+      if (gen_on && probe_queue.size() < 2 && rng.chance(gen_load_pct))
+        probe_queue.push_back(random_probe());
+      if (probe_valid_q && !probe_ready) begin
+        probe_valid_q <= 1'b1;
+      end else if (probe_queue.size() > 0) begin
+        probe_drive <= probe_queue.pop_front();
+        probe_valid_q <= 1'b1;
+      end else begin
+        probe_valid_q <= 1'b0;
+      end
+
+      for (int q = 0; q < 4; q++) begin
+        grant_q[q] <= rng.chance(grant_pct);
+        if (resp_at[q].exists(now + 1)) begin
+          resp_drive[q] <= resp_at[q][now + 1];
+          resp_valid_q[q] <= 1'b1;
+          resp_at[q].delete(now + 1);
+        end else begin
+          resp_valid_q[q] <= 1'b0;
+        end
+      end
+
+      // a line can start only once its combined response is out
+      ret_ready_q <= rng.chance(ret_ready_pct) && model.lines_owed(0) > 0;
+      if (free_at.exists(now + 1)) begin
+        free_valid_q <= 1'b1;
+        free_index_q <= 5'(free_at[now + 1]);
+        free_at.delete(now + 1);
+      end else begin
+        free_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // common steps
+
+  task automatic step(int count = 1);
+    repeat (count)
+      @(posedge core_clk);
+    #(period_ns / 4.0);
+  endtask
+
+  function automatic bit bench_idle();
+    if (!model.tile_idle(0) || probe_queue.size() != 0 || probe_valid_q || slots_busy() || free_at.num() != 0)
+      return 1'b0;
+    for (int q = 0; q < 4; q++)
+      if (resp_at[q].num() != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!(bench_idle() && cycle - last_activity_edge > 6 && quiet_edges > 4)) begin
+      step();
+      if (cycle - start > limit) begin
+        fail($sformatf("drain: still busy after %0d cycles, %0d probes open", limit, model.outstanding(0)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_events(string when);
+    $display("[%0t] %s: probes %0d, combined responses %0d, responses dropped %0d %0d %0d %0d",
+             $time, when, model.probes, model.cresps, model.resp_drops_per_quad[0],
+             model.resp_drops_per_quad[1], model.resp_drops_per_quad[2], model.resp_drops_per_quad[3]);
+    if (evt_probes != model.probes)
+      fail($sformatf("%s: %0d evt_probe pulses for %0d probes", when, evt_probes, model.probes));
+    if (evt_cresps != model.cresps)
+      fail($sformatf("%s: %0d evt_cresp pulses for %0d combined responses", when, evt_cresps, model.cresps));
+    for (int q = 0; q < 4; q++)
+      if (evt_drops[q] != model.resp_drops_per_quad[q])
+        fail($sformatf("%s: %0d evt_resp_drop[%0d] pulses for %0d drops", when, evt_drops[q], q,
+                       model.resp_drops_per_quad[q]));
+    if (!tile_idle)
+      fail($sformatf("%s: tile_idle low (quiet %0d, ret %b %0d, qprobe %b)", when, quiet_edges, slot_ret_valid, slot_ret_index, qprobe_valid));
+  endtask
+
+  task automatic wait_manual(int count, output received_t records [$]);
+    longint start;
+    start = cycle;
+    while (manual_rx.size() < count) begin
+      step();
+      if (cycle - start > 200) begin
+        fail($sformatf("no quadrant probe after 200 cycles (%0d of %0d)", manual_rx.size(), count));
+        break;
+      end
+    end
+    records = manual_rx;
+    manual_rx.delete();
+  endtask
+
+  task automatic manual_probe(logic [3:0] quads, logic [3:0] opcode, output received_t records [$]);
+    intent_t plan;
+    plan = plain_intent();
+    plan.manual = 1'b1;
+    probe_queue.push_back(new_probe(quads, opcode, plan));
+    wait_manual($countones(quads), records);
+  endtask
+
+  function automatic presp_t answer(received_t record);
+    presp_t response;
+    response = '0;
+    response.tile = 3'(rng.range(0, 7));
+    response.entry = record.qprobe.entry;
+    response.generation = record.qprobe.generation;
+    response.sub_vector = record.qprobe.sub_vector & 16'(rng.word());
+    return response;
+  endfunction
+
+  function automatic int record_for(received_t records [$], int quad);
+    foreach (records[i])
+      if (records[i].quad == quad)
+        return i;
+    return 0;
+  endfunction
+
+  task automatic send_resp(int quad, presp_t response, int delay = 1);
+    void'(schedule_resp(quad, response, cycle + delay));
+    step(delay + 1);
+  endtask
+
+  task automatic set_traffic(int load, int reserve, int dirty, int multi);
+    gen_load_pct = load;
+    gen_reserve_pct = reserve;
+    gen_dirty_pct = dirty;
+    gen_multi_pct = multi;
+    gen_zero_pct = 3;
+    gen_error_pct = 3;
+  endtask
+
+  // runs
+
+  task automatic run_basic();
+    received_t records [$];
+    presp_t response;
+    longint probe_latency;
+    longint combine_latency;
+    longint last_resp;
+    logic [3:0] quads;
+
+    // latency with no contention
+    grant_pct = 100;
+    probe_latency = 0;
+    combine_latency = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      quads = (trial < 4) ? (4'b1 << trial) : 4'(rng.range(1, 15));
+      manual_probe(quads, other_opcode(trial % 2 == 1), records);
+      foreach (records[i])
+        if (records[i].at_edge - taken_last > probe_latency)
+          probe_latency = records[i].at_edge - taken_last;
+      last_resp = 0;
+      foreach (records[i]) begin
+        response = answer(records[i]);
+        last_resp = schedule_resp(records[i].quad, response, cycle + 1 + ((trial >= 6) ? 2 * i : 0));
+      end
+      while (cresp_last <= last_resp)
+        step();
+      if (cresp_last - last_resp > combine_latency)
+        combine_latency = cresp_last - last_resp;
+      step(5);
+    end
+    $display("tile latency: probe to quadrant probe %0d cycles, last response to combined response %0d cycles",
+             probe_latency, combine_latency);
+    if (probe_latency > 4)
+      fail($sformatf("probe to quadrant probe takes %0d cycles, at most 4 allowed", probe_latency));
+    if (combine_latency > 5)
+      fail($sformatf("last response to combined response takes %0d cycles, at most 5 allowed", combine_latency));
+
+    // random traffic with stalled grants and returns
+    grant_pct = 70;
+    ret_ready_pct = 60;
+    set_traffic(80, 50, 30, 50);
+    gen_on = 1'b1;
+    step(1500);
+
+    // a reset in the middle of traffic clears the tile
+    @(posedge core_clk);
+    rst_n <= 1'b0;
+    gen_on = 1'b0;
+    step(5);
+    @(posedge core_clk);
+    rst_n <= 1'b1;
+    step(3);
+    evt_probes = 0;
+    evt_cresps = 0;
+    for (int q = 0; q < 4; q++)
+      evt_drops[q] = 0;
+    if (!tile_idle)
+      fail("tile_idle low after a reset");
+    gen_on = 1'b1;
+    step(1500);
+    gen_on = 1'b0;
+    drain();
+    check_events("after random traffic");
+  endtask
+
+  // entries filled, then one entry reused back to back
+  task automatic run_reuse();
+    received_t held [$];
+    received_t records [$];
+    received_t last;
+    presp_t response;
+    presp_t stale;
+    intent_t plan;
+    int entries;
+    int reused;
+    bit [63:0] seen_entries;
+
+    grant_pct = 100;
+    plan = plain_intent();
+    plan.manual = 1'b1;
+    seen_entries = '0;
+    entries = 0;
+    while (1) begin
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
+      while (probe_valid_q || probe_queue.size() != 0) begin
+        step();
+        if (cycle - taken_last > 60)
+          break;
+      end
+      if (probe_valid_q || probe_queue.size() != 0)
+        break;
+      entries++;
+      if (entries > 64) begin
+        fail("more than 64 probes taken with no response");
+        return;
+      end
+    end
+    // the input buffers hold a few probes beyond the entries
+    entries = manual_rx.size();
+    wait_manual(entries, held);
+    foreach (held[i]) begin
+      if (seen_entries[held[i].qprobe.entry])
+        fail($sformatf("entry %0d given to two probes", held[i].qprobe.entry));
+      seen_entries[held[i].qprobe.entry] = 1'b1;
+    end
+    $display("tile holds %0d merge entries", entries);
+    if (entries < 24 || entries > 56)
+      fail($sformatf("%0d merge entries, outside 24 to 56", entries));
+
+    // the waiting probe takes the freed entry; answering at once frees it again
+    last = held[0];
+    void'(schedule_resp(last.quad, answer(last), cycle + 1));
+    held.delete(0);
+    for (reused = 0; reused < 40; reused++) begin
+      wait_manual(1, records);
+      if (records[0].qprobe.entry != last.qprobe.entry)
+        fail($sformatf("entry %0d taken, only entry %0d was free", records[0].qprobe.entry, last.qprobe.entry));
+      if (records[0].qprobe.generation == last.qprobe.generation)
+        fail($sformatf("entry %0d reused with the same generation bit", last.qprobe.entry));
+      // the previous use's response again, which must be dropped
+      stale = answer(last);
+      void'(schedule_resp(last.quad, stale, cycle + 1));
+      void'(schedule_resp(records[0].quad, answer(records[0]), cycle + 1 + (reused % 3)));
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(reused % 2 == 0), plan));
+      last = records[0];
+    end
+
+    // all held entries answered, several in one cycle, then whatever waited in the input
+    foreach (held[i])
+      void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 2 + i / 4));
+    while (model.outstanding(0) != 0) begin
+      step();
+      while (manual_rx.size() != 0) begin
+        void'(schedule_resp(manual_rx[0].quad, answer(manual_rx[0]), cycle + 1));
+        manual_rx.delete(0);
+      end
+    end
+    drain();
+    check_events("after reuse");
+  endtask
+
+  task automatic run_errors();
+    received_t records [$];
+    presp_t response;
+    int a;
+    int b;
+    int c;
+
+    grant_pct = 100;
+    ret_ready_pct = 100;
+
+    for (int round = 0; round < 6; round++) begin
+      a = rng.range(0, 3);
+      b = (a + rng.range(1, 3)) % 4;
+      c = 0;
+      while (c == a || c == b)
+        c++;
+
+      // responses for entries that are free, one past the last included
+      response = '0;
+      response.entry = 6'(rng.range(56, 63));
+      send_resp(rng.range(0, 3), response);
+      response.entry = 6'(rng.range(0, 63));
+      response.generation = 1'(rng.range(0, 1));
+      if (model.entry_free(0, response.entry))
+        send_resp(rng.range(0, 3), response);
+
+      // wrong generation, a quadrant that was not probed, a repeated quadrant, error bits
+      manual_probe((4'b1 << a) | (4'b1 << b), other_opcode(round % 2 == 0), records);
+      response = answer(records[record_for(records, a)]);
+      response.generation = ~response.generation;
+      send_resp(a, response);
+      send_resp(c, answer(records[record_for(records, a)]));
+      response = answer(records[record_for(records, a)]);
+      response.error = 1'(round % 2);
+      send_resp(a, response);
+      send_resp(a, answer(records[record_for(records, a)]));
+      // the last response and a copy in the cycles around the pick
+      response = answer(records[record_for(records, b)]);
+      void'(schedule_resp(b, response, cycle + 1));
+      void'(schedule_resp(b, response, cycle + 2 + round % 3));
+      step(12);
+
+      // data bits: from two quadrants, on an entry with and without a slot, in one cycle or apart
+      manual_probe((4'b1 << a) | (4'b1 << b) | (4'b1 << c), other_opcode(round < 3), records);
+      foreach (records[i]) begin
+        response = answer(records[i]);
+        response.data = (records[i].quad != c);
+        void'(schedule_resp(records[i].quad, response, cycle + 1 + ((round % 2 == 0) ? 0 : i)));
+      end
+      step(12);
+
+      // four responses on one entry in one cycle, with a duplicate of each one cycle later
+      manual_probe(4'hF, other_opcode(1'b1), records);
+      foreach (records[i]) begin
+        response = answer(records[i]);
+        response.data = (i == round % 4);
+        response.error = (i == 3);
+        void'(schedule_resp(records[i].quad, response, cycle + 1));
+        void'(schedule_resp(records[i].quad, response, cycle + 2));
+      end
+      step(12);
+    end
+    drain();
+    check_events("after the error cases");
+  endtask
+
+  // clean probes that reserve a slot must give it back
+  task automatic run_slots();
+    longint start;
+    grant_pct = 90;
+    gen_on = 1'b0;
+    // answers come late enough that all 32 slots are taken before the first release
+    resp_min = 40;
+    resp_max = 60;
+    for (int i = 0; i < 40; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b1), plain_intent()));
+    start = cycle;
+    while (probe_queue.size() != 0 || probe_valid_q) begin
+      step();
+      if (cycle - start > 2000) begin
+        fail($sformatf("%0d of 40 clean slot-reserving probes taken", model.probes));
+        break;
+      end
+    end
+    drain();
+    resp_min = 2;
+    resp_max = 40;
+    start = cycle;
+    probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b1), plain_intent()));
+    while (probe_queue.size() != 0 || probe_valid_q) begin
+      step();
+      if (cycle - start > 100) begin
+        fail("probe after 40 clean slot-reserving probes not taken");
+        break;
+      end
+    end
+    drain();
+
+    // dirty ones come back through the return queue, whose head the top holds back at times
+    ret_ready_pct = 30;
+    free_delay_max = 30;
+    set_traffic(90, 100, 40, 30);
+    gen_zero_pct = 5;
+    gen_on = 1'b1;
+    step(1500);
+    gen_on = 1'b0;
+    drain();
+    check_events("after the slot cases");
+  endtask
+
+  // probe_hold stops intake, and tile_idle tells when every probe already taken is done
+  task automatic run_hold();
+    received_t records [$];
+    intent_t plan;
+    longint start;
+
+    grant_pct = 100;
+    plan = plain_intent();
+    plan.manual = 1'b1;
+
+    for (int round = 0; round < 4; round++) begin
+      // hold rises at the edge that takes a probe, which then sits in the input register
+      probe_queue.push_back(new_probe(4'b1 << round, other_opcode(round % 2 == 0), plan));
+      @(posedge core_clk);
+      while (!(probe_valid_q && probe_ready))
+        @(posedge core_clk);
+      hold_q <= 1'b1;
+      probe_queue.push_back(new_probe(4'b0011, other_opcode(1'b0), plain_intent()));
+      step(3);
+      wait_manual(1, records);
+      step(20);
+      if (tile_idle)
+        fail("tile_idle high while a probe taken with the hold is open");
+      if (probe_ready)
+        fail("probe_ready high while probe_hold is high");
+      void'(schedule_resp(records[0].quad, answer(records[0]), cycle + 1));
+      start = cycle;
+      while (!tile_idle && cycle - start < 100)
+        step();
+      if (!tile_idle)
+        fail("tile_idle stays low after the last probe completed under hold");
+      step(rng.range(1, 10));
+      if (probe_queue.size() == 0 && !probe_valid_q)
+        fail("the probe offered during the hold was taken");
+      @(posedge core_clk);
+      hold_q <= 1'b0;
+      drain();
+    end
+
+    // hold toggled at random under traffic
+    set_traffic(70, 50, 30, 40);
+    grant_pct = 80;
+    gen_on = 1'b1;
+    repeat (40) begin
+      step(rng.range(5, 40));
+      @(posedge core_clk);
+      hold_q <= ~hold_q;
+    end
+    @(posedge core_clk);
+    hold_q <= 1'b0;
+    gen_on = 1'b0;
+    drain();
+    check_events("after the hold cases");
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    seed = 1;
+    test_name = "basic";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + longint'(test_name[0]));
+    model = new(56);
+
+    rst_n = 1'b0;
+    probe_valid_q = 1'b0;
+    probe_drive = '0;
+    grant_q = '0;
+    ret_ready_q = 1'b0;
+    hold_q = 1'b0;
+    resp_valid_q = '0;
+    free_valid_q = 1'b0;
+    free_index_q = '0;
+    for (int q = 0; q < 4; q++) begin
+      resp_drive[q] = '0;
+      evt_drops[q] = 0;
+    end
+    for (int k = 0; k < 32; k++)
+      slot_state[k] = SLOT_FREE;
+    address_counter = 0;
+    txn_counter = '0;
+    taken_last = 0;
+    taken_handle = -1;
+    taken_count = 0;
+    cresp_last = 0;
+    cresp_last_txn = '0;
+    evt_probes = 0;
+    evt_cresps = 0;
+    hold_sampled = 1'b0;
+    quiet_edges = 0;
+    slots_busy_before = 1'b0;
+    slots_busy_last = 1'b0;
+    last_activity_edge = 0;
+    grant_pct = 100;
+    resp_min = 2;
+    resp_max = 40;
+    ret_ready_pct = 100;
+    free_delay_max = 8;
+    gen_on = 1'b0;
+    set_traffic(0, 0, 0, 0);
+
+    repeat (4)
+      @(posedge core_clk);
+    rst_n <= 1'b1;
+    step(3);
+
+    case (test_name)
+      "basic": run_basic();
+      "reuse": run_reuse();
+      "errors": run_errors();
+      "slots": run_slots();
+      "hold": run_hold();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+
+    if (errors == 0) begin
+      $display("run %s: %0d cycles, %0d probes taken", test_name, cycle, taken_count);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(100000.0);
+    $display("BENCH FAIL: watchdog in run %s", test_name);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
