@@ -153,15 +153,14 @@ package smc_ref_pkg;
 
     // the oldest live transaction of a tile that carries this txn_id
     function smc_txn find_by_txn_id(int tile, logic [11:0] txn_id);
-      smc_txn found;
-      found = null;
-      foreach (live[tile][handle]) begin
-        if (live[tile][handle].probe.txn_id == txn_id) begin
-          found = live[tile][handle];
-          break;
-        end
+      int handle;
+      if (live[tile].first(handle)) begin
+        do begin
+          if (live[tile][handle].probe.txn_id == txn_id)
+            return live[tile][handle];
+        end while (live[tile].next(handle));
       end
-      return found;
+      return null;
     endfunction
 
     function string cresp_seen(int tile, cresp_t seen);
@@ -253,14 +252,17 @@ package smc_ref_pkg;
     function string qprobe_seen(int tile, int quad, qprobe_t qprobe, output int handle);
       smc_txn txn;
       logic [15:0] sub_vector;
+      int h;
       handle = -1;
       txn = null;
-      foreach (live[tile][h]) begin
-        if (live[tile][h].probe.address == qprobe.address &&
-            live[tile][h].expected[quad] && !live[tile][h].seen[quad]) begin
-          txn = live[tile][h];
-          break;
-        end
+      if (live[tile].first(h)) begin
+        do begin
+          if (live[tile][h].probe.address == qprobe.address &&
+              live[tile][h].expected[quad] && !live[tile][h].seen[quad]) begin
+            txn = live[tile][h];
+            break;
+          end
+        end while (live[tile].next(h));
       end
       if (txn == null)
         return $sformatf("link %0d: quadrant probe for tile %0d address %h matches no probe",

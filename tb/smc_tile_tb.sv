@@ -173,6 +173,7 @@ module smc_tile_tb;
   bit slots_busy_before;
   bit slots_busy_last;
   longint last_activity_edge;
+  longint planned_edge;
 
   assign probe_valid = probe_valid_q;
   assign probe_data = probe_drive;
@@ -250,6 +251,8 @@ module smc_tile_tb;
   endfunction
 
   function automatic longint schedule_resp(int quad, presp_t response, longint at_edge);
+    if (at_edge <= planned_edge)
+      at_edge = planned_edge + 1;
     while (resp_at[quad].exists(at_edge))
       at_edge++;
     resp_at[quad][at_edge] = response;
@@ -430,9 +433,12 @@ module smc_tile_tb;
       // tile_idle is registered from the state that an edge leaves, so it shows the state
       // after the edge before last
       busy = 1'b0;
-      foreach (model.live[0][h])
-        if (taken_edge.exists(h) && taken_edge[h] < now - 1)
-          busy = 1'b1;
+      if (model.live[0].first(handle)) begin
+        do begin
+          if (taken_edge.exists(handle) && taken_edge[handle] < now - 1)
+            busy = 1'b1;
+        end while (model.live[0].next(handle));
+      end
       if ((busy || slots_busy_before) && tile_idle)
         fail("tile_idle high while the tile holds a probe or a slot");
       if (!busy && !slots_busy() && model.outstanding(0) == 0 && !probe_valid_q)
@@ -459,6 +465,7 @@ module smc_tile_tb;
         probe_valid_q <= 1'b0;
       end
 
+      planned_edge = now + 1;
       for (int q = 0; q < 4; q++) begin
         grant_q[q] <= rng.chance(grant_pct);
         if (resp_at[q].exists(now + 1)) begin
@@ -849,8 +856,9 @@ module smc_tile_tb;
       while (!(probe_valid_q && probe_ready))
         @(posedge core_clk);
       hold_q <= 1'b1;
+      // offered once the hold has been sampled, so it must wait
+      step(2);
       probe_queue.push_back(new_probe(4'b0011, other_opcode(1'b0), plain_intent()));
-      step(3);
       wait_manual(1, records);
       step(20);
       if (tile_idle)
@@ -926,6 +934,7 @@ module smc_tile_tb;
     slots_busy_before = 1'b0;
     slots_busy_last = 1'b0;
     last_activity_edge = 0;
+    planned_edge = 0;
     grant_pct = 100;
     resp_min = 2;
     resp_max = 40;

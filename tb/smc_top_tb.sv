@@ -286,6 +286,7 @@ module smc_top_tb;
   longint window_probes;
   longint window_beats;
   longint last_activity_edge;
+  longint planned_edge;
 
   // partners drive nothing while the core reset port is low
   for (genvar s = 0; s < 8; s++) begin : g_home
@@ -418,7 +419,11 @@ module smc_top_tb;
     endcase
   endfunction
 
+  // an edge that the partners have already planned is too late, whatever order the simulator
+  // runs the processes of one edge in
   function automatic longint schedule_resp(int quad, presp_t response, longint at_edge);
+    if (at_edge <= planned_edge)
+      at_edge = planned_edge + 1;
     while (resp_at[quad].exists(at_edge))
       at_edge++;
     resp_at[quad][at_edge] = response;
@@ -624,6 +629,7 @@ module smc_top_tb;
       end
 
       // quadrant drive for the next edge
+      planned_edge = now + 1;
       for (int q = 0; q < 4; q++) begin
         if (resp_at[q].exists(now + 1)) begin
           resp_drive[q] <= resp_at[q][now + 1];
@@ -1029,6 +1035,12 @@ module smc_top_tb;
         for (int t = 0; t < 8; t++)
           if (!model.tile_idle(t))
             $display("  tile %0d: %0d probes outstanding, %0d lines owed", t, model.outstanding(t), model.lines_owed(t));
+        for (int q = 0; q < 4; q++)
+          $display("  link %0d: %0d responses and %0d beats to send, %0d beat credits", q, resp_at[q].num(),
+                   beat_queue[q].size(), beat_credits[q]);
+        for (int s = 0; s < 8; s++)
+          if (home_queue[s].size() != 0 || probe_valid_q[s])
+            $display("  slice %0d: %0d probes queued, valid %b", s, home_queue[s].size(), probe_valid_q[s]);
         return;
       end
     end
@@ -1991,6 +2003,7 @@ module smc_top_tb;
     address_counter = 0;
     last_taken_edge = 0;
     last_activity_edge = 0;
+    planned_edge = 0;
     last_credit_edge = 0;
     last_busy_edge = 0;
     taken_log_on = 1'b0;
