@@ -110,7 +110,7 @@ Second review
    * - b
      - ``axi_rst_n`` falls near an ``axi_clk`` edge while a BIST-start write is in the slave. The asynchronous assertion can leave flops that feed the live core domain in a disturbed state.
      - high
-     - Both edges of each reset are synchronized, so the reset takes effect at the second edge after the port falls.
+     - Both edges of each reset are synchronized, so the reset takes effect two edges after the port falls (three in the core domain, which registers it once more locally).
      - top ``reset_axi`` and ``reset_core``
    * - c
      - With random quadrants, probes waiting in the fan-out queues also hold entries, so the throughput run may stay below 98% at every accepted entry count.

@@ -581,18 +581,23 @@ Core and AXI domains
 --------------------
 
 ``core_rst_n`` and ``axi_rst_n`` each pass through a two-flop synchronizer on
-their own clock, for both assertion and release. Let *E1* and *E2* be the
-first and second rising edges of the domain's clock after the port falls, and
-*R1* and *R2* those after it rises. When the port meets the synchronizer's
-setup time, the following holds. Otherwise every step moves one edge later.
+their own clock, for both assertion and release. The core domain registers the
+synchronized reset once more, inside each tile and in the top's core logic,
+because the synchronizer's output cannot reach the far tiles and their output
+gates within one cycle. Let *E1*, *E2* and *E3* be the first three rising edges
+of the domain's clock after the port falls, and *R1*, *R2* and *R3* those after
+it rises. The reset acts at *Ed* and is released at *Rd*, which are *E3* and
+*R3* in the core domain and *E2* and *R2* in the AXI domain. When the port
+meets the synchronizer's setup time, the following holds. Otherwise every step
+moves one edge later.
 
-* The synchronized reset falls at *E2*. From *E2* every ready, valid and credit
-  output of the domain is low, so no transfer completes at any edge after *E2*.
-  The domain's state is cleared at the edge after *E2*.
-* Transfers that complete at *E1* or *E2* are taken and then lost with the rest
-  of the state.
-* The synchronized reset rises at *R2*. The domain's outputs may rise from
-  *R2*, and the first transfer can complete at the edge after *R2*.
+* From *Ed* every ready, valid and credit output of the domain is low, so no
+  transfer completes at any edge after *Ed*. The domain's state is cleared at
+  the edge after *Ed*.
+* Transfers that complete at *Ed* or earlier are taken and then lost with the
+  rest of the state.
+* The domain's outputs may rise from *Rd*, and the first transfer can complete
+  at the edge after *Rd*.
 * A reset pulse must span at least two rising edges of its clock.
 
 In the scan modes (``scan_mode`` = 1) both synchronized resets are held
@@ -619,7 +624,7 @@ Reset             Effect
                   returns), BIST state and results, counters and error bits.
                   Lost probes get no combined response and lost lines are not
                   returned. The AXI slave keeps running and reads the core
-                  registers as 0 from the edge after *E2*. A BIST start or register write that reaches
+                  registers as 0 from the edge after *Ed*. A BIST start or register write that reaches
                   the core during the reset is lost.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
                   response. A write whose address and data were both taken at
@@ -638,13 +643,13 @@ initial credit counts.
 First access after a reset
 --------------------------
 
-A probe offered from the cycle after *R2* is taken at the first or second edge
-after *R2*, since nothing else can hold ``home_probe_ready`` low at that time. It is handled like any other
+A probe offered from the cycle after *Rd* is taken at the first or second edge
+after *Rd*, since nothing else can hold ``home_probe_ready`` low at that time. It is handled like any other
 probe. The entry that it takes may be one that was in use before the reset,
 and a stale response for it is dropped as described under `Error drops`_.
 
 After ``axi_rst_n`` the slave takes a read or write offered from the cycle
-after *R2* at the first or second edge after *R2*, and answers it normally.
+after *Rd* at the first or second edge after *Rd*, and answers it normally.
 
 ``tap_trst_n`` is applied and released asynchronously to the TAP's flops, with
 recovery and removal timed against ``tap_tck``. The TAP follows TMS from the
@@ -782,8 +787,12 @@ input register, no entry or slot in use, and nothing in its fan-out or
 return-order queues. Each ``evt_`` output is high for one cycle per event, at
 most two cycles after the event.
 
-While ``rst_n`` is low, ``probe_ready``, ``cresp_valid``, ``qprobe_valid``,
-``slot_rsv_valid``, ``slot_rel_valid`` and ``slot_ret_valid`` are low.
+The tile registers ``rst_n`` once before use. From the first rising edge at
+which ``rst_n`` is sampled low until the first at which it is sampled high
+again, ``probe_ready``, ``cresp_valid``, ``qprobe_valid``, ``slot_rsv_valid``,
+``slot_rel_valid`` and ``slot_ret_valid`` are low, so no transfer completes at
+the edge after that. The tile's state is cleared at the second edge at which
+``rst_n`` is sampled low.
 
 Tile latency, with no contention:
 

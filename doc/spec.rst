@@ -356,10 +356,13 @@ through a two-flop synchronizer of plain flops on its own clock, for both
 assertion and release, and the raw port reaches nothing else. The
 synchronized reset is the only reset that the domain's flops see, as a
 synchronous reset, because the kit's scan flops have no reset pin. It also
-forces every ready, valid and credit output of the domain low. A reset
-therefore takes effect at the second rising edge after the port falls and is
-released at the second edge after it rises, and no handshake completes while
-the domain is in reset. Synchronizing the assertion as well keeps a reset that
+forces every ready, valid and credit output of the domain low. In the core
+domain the synchronized reset is registered once more inside each tile and in
+the top's core logic, so that the output gating starts from a nearby flop. A
+reset therefore takes effect at the third rising edge after the port falls in
+the core domain and at the second in the AXI domain, is released after as many
+edges once the port rises, and no handshake completes while the domain is in
+reset. Synchronizing the assertion as well keeps a reset that
 falls near a clock edge from disturbing flops that feed a live related domain.
 In the scan modes both synchronized resets are held inactive, so the chains
 control every flop.
