@@ -33,11 +33,9 @@ set_output_delay {*}$core -min 0 $slot_out
 set_input_delay {*}$core -max 530 $slot_in
 set_input_delay {*}$core -min 0 $slot_in
 
-# synchronized reset and probe hold, from registers in the middle of the tile row
-set_input_delay {*}$core -max 380 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$core -max 300 [get_ports probe_hold]
-set_input_delay {*}$core -min 0 [get_ports probe_hold]
+# synchronized reset and probe hold, from registers in the left arm
+set_input_delay {*}$core -max 650 [get_ports {rst_n probe_hold}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n probe_hold}]
 
 # idle and events, to the bist controller and counters in the left arm
 set control_out [get_ports {tile_idle evt_probe evt_cresp evt_resp_drop[*]}]
