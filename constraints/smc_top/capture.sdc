@@ -1,0 +1,14 @@
+set core_period 952
+set axi_period 1904
+source [file join [file dirname [info script]] clocks.sdc]
+
+# launch and capture at speed with the chains idle and the reset synchronizers bypassed
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+
+# the chain ports carry data only while shifting, which the shift mode times
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

@@ -1,0 +1,18 @@
+set core_period 952
+set axi_period 1904
+source [file join [file dirname [info script]] clocks.sdc]
+
+# chains idle, clock gates follow their enables, reset synchronizers in use
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# the march is idle, so the banks see only the data path
+set owner [get_pins -of_objects [get_cells u_bist_ctrl.testing*] -filter "direction == output"]
+set_case_analysis [expr {[get_property $owner lib_pin_name] eq "QN" ? 1 : 0}] $owner
+
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+
+# the chain ports carry data only while shifting, which the shift mode times
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]

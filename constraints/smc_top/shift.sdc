@@ -1,0 +1,10 @@
+set core_period 10000
+set axi_period 10000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# chains shift, clock gates held open, reset synchronizers bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
