@@ -89,6 +89,6 @@ module smc_link_arbiter
   assign quad_probe_valid = out_valid_q & rst_n;
   assign quad_probe_data = {5'd0, out_q};
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!rst_n) credits_q <= 4'(PROBE_CREDITS));
+  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits_q <= 4'(PROBE_CREDITS));
 
 endmodule

@@ -102,7 +102,7 @@ module smc_link_buffer
   assign credit = credit_q & rst_n;
   assign empty = valid_q == '0;
 
-  arrival_has_room: assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> (valid_q != '1));
-  single_pick: assert property (@(posedge clk) disable iff (!rst_n) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~valid_q) == '0));
+  arrival_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (valid_q != '1));
+  single_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~valid_q) == '0));
 
 endmodule
