@@ -34,6 +34,17 @@ TILE_SDC_FILES := $(wildcard constraints/smc_tile/*.sdc)
 TILE := $(BUILD)/smc_tile
 TILE_FLOW := flow/smc_tile/setup.tcl $(FLOW_COMMON)
 
+TOP_RTL := $(filter-out $(TILE_RTL),$(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_SDC := constraints/smc_top/flow.sdc
+TOP_SDC_FILES := $(wildcard constraints/smc_top/*.sdc)
+TOP := $(BUILD)/smc_top
+TOP_FLOW := flow/smc_top/setup.tcl $(FLOW_COMMON)
+RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+RAM_LIB := $(LIBERTY_DIR)/fakeram7_64x256.lib
+TILE_VIEWS := $(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_tt.lib
+export RAM_LEF RAM_LIB
+export TILE_VIEW_DIR := $(abspath $(TILE)/views)
+
 include tools/tools.mk
 
 .PHONY: all
@@ -46,7 +57,7 @@ tile: tile-place tile-views tile-check
 tile-synth: $(TILE)/synth/smc_tile.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb $(TILE)/3_place.png
-tile-views: $(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_tt.lib
+tile-views: $(TILE_VIEWS)
 
 $(TILE)/synth/smc_tile.v: $(TILE_RTL) $(TILE_SDC_FILES) tools/synth.tcl
 	$(call synthesize,smc_tile,$(TILE_RTL),$(TILE_SDC),$(call liberty,SS),$(DONT_USE_CELLS) $(DONT_USE_smc_tile),)
@@ -78,3 +89,29 @@ tile-check: $(TILE)/3_place.def
 tile-check-selftest: $(TILE)/3_place.def
 	$(call mutate,tests/cases/tile_pin_wrong_side.tcl,$(TILE)/3_place.def,$(TILE)/selftest/pin_wrong_side.def,$(call cell_lefs))
 	! $(call floorplan_check,smc_tile,$(TILE)/selftest/pin_wrong_side.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)
+
+# implementation of the top, with the placed tile as a hardened block
+.PHONY: top top-synth top-floorplan top-place top-check
+top: top-place top-check
+
+top-synth: $(TOP)/synth/smc_top.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
+
+# the tile's sources are read for its ports alone, its timing comes from its view
+$(TOP)/synth/smc_top.v: $(TOP_RTL) $(TILE_RTL) $(TOP_SDC_FILES) $(TILE)/views/smc_tile_ss.lib tools/synth.tcl
+	$(call synthesize,smc_top,$(TILE_RTL) $(TOP_RTL),$(TOP_SDC),$(call liberty,SS) $(RAM_LIB) $(abspath $(TILE)/views/smc_tile_ss.lib),$(DONT_USE_CELLS) $(DONT_USE_smc_top),smc_tile)
+	tclsh scripts/cell_counts.tcl $@ > $(TOP)/synth/counts.rpt
+	cat $(TOP)/synth/counts.rpt
+
+$(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/synth/smc_top.v $(TILE_VIEWS) $(TOP_SDC_FILES) $(TOP_FLOW) flow/smc_top/floorplan.tcl flow/smc_top/pins.tcl flow/smc_top/pdn.tcl
+	$(call layout,smc_top,floorplan,2_floorplan,$(TOP_SDC))
+
+$(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/scan_chains.tsv &: $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/smc_top/place.tcl
+	$(call layout,smc_top,place,3_place,$(TOP_SDC))
+
+$(TOP)/3_place.png: $(TOP)/3_place.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)
+
+top-check: $(TOP)/3_place.def
+	$(call floorplan_check,smc_top,$(TOP)/3_place.def,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef,$(TOP)/scan_chains.tsv)

@@ -46,8 +46,9 @@ proc kit_tracks {} {
   source $::kit_dir/openRoad/make_tracks.tcl
 }
 
-# the well tap of the first flavour, every 25 um along each row
-proc kit_taps {} {
+# the well tap of the first flavour, every 25 um along each row, and rows
+# kept the halo away from macros
+proc kit_taps {{halo -1}} {
   set tap TAPCELL_ASAP7_75t_[kit_flavour_tag [lindex $::kit_flavours 0]]
-  tapcell -distance 25 -tapcell_master $tap -endcap_master $tap
+  tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $halo -halo_width_y $halo
 }

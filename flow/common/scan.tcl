@@ -58,27 +58,61 @@ proc scan_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Chains follow placement: the flops are cut into equal vertical strips, one a
-# chain, and each chain runs up the left half of its strip and down the right
-# half, so that it starts and ends at the bottom edge where the scan pins are.
-proc scan_order {flops chain_count} {
+# Flops in placement order: vertical strips of equal count, up the first,
+# down the next, so that a chain of two strips starts and ends at the bottom.
+proc scan_serpentine {flops strips} {
   set located {}
   foreach inst $flops {
     lappend located [list $inst {*}[scan_centre $inst]]
   }
   set located [lsort -integer -index 1 $located]
   set total [llength $located]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $total / $strips}]
+    set last [expr {($strip + 1) * $total / $strips - 1}]
+    set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer $direction -index 2 [lrange $located $first $last]] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+# chains of equal length, cut from one ordered list
+proc scan_cut {order chain_count} {
+  set total [llength $order]
   set chains {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set strip [lrange $located $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    lappend chains [lmap entry [concat $up $down] { lindex $entry 0 }]
+    lappend chains [lrange $order [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
   }
   return $chains
+}
+
+# the clock port behind a flop, through clock gates and buffers
+proc scan_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        foreach pin {CLK A} {
+          set input [$driver findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
 }
 
 # drivers left without loads, back to the tie cell
@@ -117,11 +151,28 @@ proc scan_release_port {bterm} {
   scan_sweep $net
 }
 
-proc scan_stitch {chains in_port out_port chain_file} {
+# A chain that passes from one clock to another gets a lockup latch, open
+# while the clock of the flop before it is low, so the next flop on the later
+# tree takes the value of the cycle before.
+proc scan_lockup {after previous chain} {
+  set block [ord::get_db_block]
+  set tag [lindex [regexp -inline {_ASAP7_75t_(R|L|SL)$} [[$after getMaster] getName]] 1]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$tag] "scan_lockup_$chain"]
+  set box [$after getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
+  [$latch findITerm D] connect $previous
+  set net [odb::dbNet_create $block "scan_lockup_$chain.q"]
+  [$latch findITerm Q] connect $net
+  return $net
+}
+
+proc scan_stitch {chains in_port out_port first_chain chain_file} {
   set block [ord::get_db_block]
   set out [open $chain_file w]
   puts $out "chain\tposition\tinstance"
-  set chain 0
+  set chain $first_chain
   foreach flops $chains {
     set scan_in [$block findBTerm "$in_port\[$chain\]"]
     set scan_out [$block findBTerm "$out_port\[$chain\]"]
@@ -131,7 +182,16 @@ proc scan_stitch {chains in_port out_port chain_file} {
       $scan_in connect $previous
     }
     set position 0
+    set root ""
+    set last NULL
     foreach inst $flops {
+      set clock [scan_clock_root $inst]
+      if {$last ne "NULL" && $clock ne $root} {
+        set previous [scan_lockup $last $previous $chain]
+        puts $out "$chain\t$position\tscan_lockup_$chain"
+        puts "scan: lockup latch in chain $chain from $root to $clock"
+        incr position
+      }
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
@@ -139,11 +199,13 @@ proc scan_stitch {chains in_port out_port chain_file} {
         [$inst findITerm QN] connect $previous
       }
       puts $out "$chain\t$position\t[$inst getName]"
+      set root $clock
+      set last $inst
       incr position
     }
     scan_release_port $scan_out
     $scan_out connect $previous
-    puts "scan: chain $chain holds $position flops"
+    puts "scan: chain $chain holds $position cells"
     incr chain
   }
   close $out

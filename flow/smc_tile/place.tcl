@@ -5,7 +5,7 @@ tile_open 2_floorplan
 global_placement -timing_driven -density 0.75
 
 # chains in placement order, then legal places for what stitching and repair add
-scan_stitch [scan_order [scan_flops] $scan_chains] scan_in scan_out $build/scan_chains.tsv
+scan_stitch [scan_cut [scan_serpentine [scan_flops] [expr {2 * $scan_chains}]] $scan_chains] scan_in scan_out 0 $build/scan_chains.tsv
 
 # every port meets a buffer of its own, which the top's budgets assume
 buffer_ports -inputs -outputs

@@ -1,0 +1,98 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source $flow_dir/common/kit.tcl
+source $flow_dir/common/pins.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/report.tcl
+
+set design smc_top
+set build $::env(BLOCK_BUILD)
+set sdc $::env(BLOCK_SDC)
+set_thread_count $::env(FLOW_THREADS)
+
+# the L: a left arm of full height and a bottom arm of full width, with the
+# home cluster's directory array in the notch at the top right
+set die_width 900.0
+set die_height 400.0
+set arm_width 216.0
+set core_margin 2.16
+
+# tile row under the horizontal notch edge, home side up
+set port_strip 8.64
+set probe_strip 60.48
+set corner_gap 8.0
+set tile_channel 4.0
+set macro_halo 2.0
+
+# Banks stand in two columns of four near the inner corner, a bump cell apart
+# across and two thirds of one apart up the arm. The left column is mirrored
+# so that both face the data path between them.
+set bank_columns {60.0 140.0}
+set bank_rows {12.0 92.0 172.0 252.0}
+
+# bumps at 50 um, one rail a column
+set bump_pitch 50.0
+set bump_pad 16.0
+
+set scan_chains 8
+set first_scan_chain 64
+set scan_excluded {u_core_reset.* u_axi_reset.* u_tap.* u_bist_ctrl.u_tap_sync.stage1*}
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+proc top_open {stage} {
+  kit_read_liberty SS
+  read_liberty $::env(RAM_LIB)
+  read_liberty $::env(TILE_VIEW_DIR)/smc_tile_ss.lib
+  read_db $::build/$stage.odb
+  read_sdc $::sdc
+  kit_settings
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc top_save {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+  write_verilog $::build/$stage.v
+}
+
+# macros by their master, in the order of the index in their name
+proc top_macros {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      regexp {\[(\d+)\\?\]} [$inst getName] -> index
+      lappend found [list $index $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+proc top_gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# least common multiple of the track steps of the vertical layers, in database units
+proc top_vertical_track_step {} {
+  set step 1
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL"} {
+      continue
+    }
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL" || [$layer getRoutingLevel] > [layer_level_of [lindex [split $::signal_layers -] 1]]} {
+      continue
+    }
+    set lines [$grid getGridX]
+    set pitch [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    set step [expr {$step * $pitch / [top_gcd $step $pitch]}]
+  }
+  return $step
+}
+
+proc layer_level_of {name} {
+  [[ord::get_db_tech] findLayer $name] getRoutingLevel
+}
