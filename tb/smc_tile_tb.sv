@@ -967,8 +967,9 @@ module smc_tile_tb;
     $finish;
   end
 
+  // watchdog, several times the longest run that passes
   initial begin
-    #(100000.0);
+    #(20000.0);
     $display("BENCH FAIL: watchdog in run %s", test_name);
     $error("watchdog");
     $finish;

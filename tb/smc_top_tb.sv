@@ -911,36 +911,44 @@ module smc_top_tb;
     tdo = tap_tdo;
   endtask
 
+  // tdo is 0 outside the shift states
+  task automatic tck_idle_step(bit tms);
+    bit tdo;
+    tck_step(tms, 1'b0, tdo);
+    if (tdo !== 1'b0 && tap_trst_n)
+      fail("TAP: tdo high outside Shift-IR and Shift-DR");
+  endtask
+
   task automatic jtag_ir(logic [3:0] code, output logic [3:0] captured);
     bit tdo;
-    tck_step(1'b1, 1'b0, tdo);
-    tck_step(1'b1, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+    tck_idle_step(1'b0);
     for (int i = 0; i < 4; i++) begin
       tck_step(i == 3, code[i], tdo);
       captured[i] = tdo;
     end
-    tck_step(1'b1, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
   endtask
 
   // from Run-Test/Idle back to Run-Test/Idle
   task automatic jtag_dr(int length, logic [63:0] data_in, output logic [63:0] data_out);
     bit tdo;
     data_out = '0;
-    tck_step(1'b1, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+    tck_idle_step(1'b0);
     for (int i = 0; i < length; i++) begin
       if (jtag_abort)
         return;
       tck_step(i == length - 1, data_in[i], tdo);
       data_out[i] = tdo;
     end
-    tck_step(1'b1, 1'b0, tdo);
+    tck_idle_step(1'b1);
     -> jtag_update_edge;
-    tck_step(1'b0, 1'b0, tdo);
+    tck_idle_step(1'b0);
   endtask
 
   task automatic jtag_select(logic [3:0] code);
@@ -987,8 +995,8 @@ module smc_top_tb;
   task automatic jtag_capture_after_start(output logic [16:0] status, output realtime capture_time,
                                           output int id);
     bit tdo;
-    tck_step(1'b1, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
     @(negedge tap_tck);
     tap_tms = 1'b0;
     id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
@@ -999,8 +1007,8 @@ module smc_top_tb;
       tck_step(i == 16, 1'b0, tdo);
       status[i] = tdo;
     end
-    tck_step(1'b1, 1'b0, tdo);
-    tck_step(1'b0, 1'b0, tdo);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
   endtask
 
   // common steps of the runs
@@ -1935,12 +1943,9 @@ module smc_top_tb;
       fail($sformatf("TAP: BYPASS after TRST shifted %h", value[15:0]));
 
     // Test-Logic-Reset through TMS selects IDCODE again
-    begin
-      bit tdo;
-      repeat (5)
-        tck_step(1'b1, 1'b0, tdo);
-      tck_step(1'b0, 1'b0, tdo);
-    end
+    repeat (5)
+      tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
     jtag_idcode("after reset through TMS");
   endtask
 
@@ -2076,10 +2081,13 @@ module smc_top_tb;
     $finish;
   end
 
-  // watchdog
+  // watchdog, about three times the longest run that passes
   initial begin
-    watchdog_us = 400.0;
-    #(watchdog_us * 1000.0);
+    watchdog_us = 15.0;
+    #1;
+    if (test_name == "jtag" || test_name == "bist" || test_name == "reset_tap")
+      watchdog_us = 50.0;
+    #(watchdog_us * 1000.0 - 1.0);
     $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us, test_name);
     $error("watchdog");
     $finish;
