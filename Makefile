@@ -51,13 +51,15 @@ include tools/tools.mk
 all: tile
 
 # implementation of the tile
-.PHONY: tile tile-synth tile-floorplan tile-place tile-views tile-check tile-check-selftest
+.PHONY: tile tile-synth tile-floorplan tile-place tile-views tile-check tile-check-selftest tile-cts tile-grt
 tile: tile-place tile-views tile-check
 
 tile-synth: $(TILE)/synth/smc_tile.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb $(TILE)/3_place.png
 tile-views: $(TILE_VIEWS)
+tile-cts: $(TILE)/4_cts.odb
+tile-grt: $(TILE)/5_grt.odb
 
 $(TILE)/synth/smc_tile.v: $(TILE_RTL) $(TILE_SDC_FILES) tools/synth.tcl
 	$(call synthesize,smc_tile,$(TILE_RTL),$(TILE_SDC),$(call liberty,SS),$(DONT_USE_CELLS) $(DONT_USE_smc_tile),)
@@ -69,6 +71,12 @@ $(TILE)/2_floorplan.odb $(TILE)/2_floorplan.def &: $(TILE)/synth/smc_tile.v $(TI
 
 $(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/scan_chains.tsv &: $(TILE)/2_floorplan.odb $(TILE_FLOW) flow/smc_tile/place.tcl
 	$(call layout,smc_tile,place,3_place,$(TILE_SDC))
+
+$(TILE)/4_cts.odb $(TILE)/4_cts.def &: $(TILE)/3_place.odb $(TILE_FLOW) flow/smc_tile/cts.tcl
+	$(call layout,smc_tile,cts,4_cts,$(TILE_SDC))
+
+$(TILE)/5_grt.odb $(TILE)/5_grt.def &: $(TILE)/4_cts.odb $(TILE_FLOW) flow/smc_tile/route.tcl
+	$(call layout,smc_tile,route,5_grt,$(TILE_SDC))
 
 $(TILE)/3_place.png: $(TILE)/3_place.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs))

@@ -22,10 +22,16 @@ set clock_layers M4-M6
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
-proc tile_open {stage} {
+# Once the tree stands, the constraints count port budgets from its mean
+# arrival, which they find only with clock_tree_built set before reading.
+proc tile_open {stage {tree_built 0}} {
   kit_read_liberty SS
   read_db $::build/$stage.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   kit_settings
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

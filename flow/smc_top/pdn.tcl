@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and a fine mesh on M5 to M7 for the cells, then M8 and M9 under the
 # bump array: M9 straps run along the bump columns, VDD under the even ones
-# and VSS under the odd ones, and M8 crosses them twice a bump pitch.
-set bump_offset [expr {$bump_pitch / 2}]
+# and VSS under the odd ones, and M8 crosses them twice a bump pitch. Strap
+# offsets count from the core to the strap's centre line.
+set bump_offset [expr {$bump_pitch / 2 - $core_margin}]
 set strap_width 1.6
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -16,9 +17,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.216 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$bump_pitch / 2 - $strap_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_offset - $strap_width / 2}]
+  -pitch $bump_pitch -offset $bump_offset
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$bump_pitch - $strap_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_offset - $strap_width / 2}]
+  -pitch [expr {2 * $bump_pitch}] -offset $bump_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
