@@ -78,3 +78,19 @@ names = ["cresp_data[90]", "cresp_data[91]", "cresp_data[92]", "cresp_data[93]",
          "qprobe_data[220]", "qprobe_data[221]", "qprobe_data[222]", "qprobe_data[235]", "qprobe_data[236]", "qprobe_data[237]", "qprobe_data[238]", "qprobe_data[239]",
          "qprobe_data[300]", "qprobe_data[301]", "qprobe_data[302]", "qprobe_data[315]", "qprobe_data[316]", "qprobe_data[317]", "qprobe_data[318]", "qprobe_data[319]"]
 reason = "reserved fields are sent as zero, and the tile field of a quadrant probe is filled in by the top's arbiter"
+
+[[allow]]
+what = "unread_input"
+names = ["presp_data[0]", "presp_data[1]", "presp_data[2]", "presp_data[28]", "presp_data[29]", "presp_data[30]", "presp_data[31]", "presp_data[32]",
+         "presp_data[33]", "presp_data[34]", "presp_data[35]", "presp_data[36]", "presp_data[37]", "presp_data[38]", "presp_data[39]", "presp_data[40]",
+         "presp_data[41]", "presp_data[42]", "presp_data[43]", "presp_data[44]", "presp_data[45]", "presp_data[46]", "presp_data[47]", "presp_data[48]",
+         "presp_data[49]", "presp_data[50]", "presp_data[76]", "presp_data[77]", "presp_data[78]", "presp_data[79]", "presp_data[80]", "presp_data[81]",
+         "presp_data[82]", "presp_data[83]", "presp_data[84]", "presp_data[85]", "presp_data[86]", "presp_data[87]", "presp_data[88]", "presp_data[89]",
+         "presp_data[90]", "presp_data[91]", "presp_data[92]", "presp_data[93]", "presp_data[94]", "presp_data[95]", "presp_data[96]", "presp_data[97]",
+         "presp_data[98]", "presp_data[124]", "presp_data[125]", "presp_data[126]", "presp_data[127]", "presp_data[128]", "presp_data[129]", "presp_data[130]",
+         "presp_data[131]", "presp_data[132]", "presp_data[133]", "presp_data[134]", "presp_data[135]", "presp_data[136]", "presp_data[137]", "presp_data[138]",
+         "presp_data[139]", "presp_data[140]", "presp_data[141]", "presp_data[142]", "presp_data[143]", "presp_data[144]", "presp_data[145]", "presp_data[146]",
+         "presp_data[172]", "presp_data[173]", "presp_data[174]", "presp_data[175]", "presp_data[176]", "presp_data[177]", "presp_data[178]", "presp_data[179]",
+         "presp_data[180]", "presp_data[181]", "presp_data[182]", "presp_data[183]", "presp_data[184]", "presp_data[185]", "presp_data[186]", "presp_data[187]",
+         "presp_data[188]", "presp_data[189]", "presp_data[190]", "presp_data[191]", "probe_data[126]", "probe_data[127]"]
+reason = "the tile field and the reserved bits of a partial response, and the reserved bits of a probe, carry nothing that the tile uses"
