@@ -41,6 +41,89 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched after placement, and both scan controls are low in functional operation"
 
+# supply bumps at 50 um in both directions, centred 25 um in from the die's lower left corner,
+# VSS over the even columns and VDD over the odd ones; each bump feeds its M9 strap over its
+# 16 um pad, given here as three points along the strap
+[power]
+sources.VDD = [
+  ["M9", 75.0, 18.0], ["M9", 75.0, 25.0], ["M9", 75.0, 32.0],
+  ["M9", 175.0, 18.0], ["M9", 175.0, 25.0], ["M9", 175.0, 32.0],
+  ["M9", 275.0, 18.0], ["M9", 275.0, 25.0], ["M9", 275.0, 32.0],
+  ["M9", 375.0, 18.0], ["M9", 375.0, 25.0], ["M9", 375.0, 32.0],
+  ["M9", 475.0, 18.0], ["M9", 475.0, 25.0], ["M9", 475.0, 32.0],
+  ["M9", 575.0, 18.0], ["M9", 575.0, 25.0], ["M9", 575.0, 32.0],
+  ["M9", 675.0, 18.0], ["M9", 675.0, 25.0], ["M9", 675.0, 32.0],
+  ["M9", 775.0, 18.0], ["M9", 775.0, 25.0], ["M9", 775.0, 32.0],
+  ["M9", 875.0, 18.0], ["M9", 875.0, 25.0], ["M9", 875.0, 32.0],
+  ["M9", 75.0, 68.0], ["M9", 75.0, 75.0], ["M9", 75.0, 82.0],
+  ["M9", 175.0, 68.0], ["M9", 175.0, 75.0], ["M9", 175.0, 82.0],
+  ["M9", 275.0, 68.0], ["M9", 275.0, 75.0], ["M9", 275.0, 82.0],
+  ["M9", 375.0, 68.0], ["M9", 375.0, 75.0], ["M9", 375.0, 82.0],
+  ["M9", 475.0, 68.0], ["M9", 475.0, 75.0], ["M9", 475.0, 82.0],
+  ["M9", 575.0, 68.0], ["M9", 575.0, 75.0], ["M9", 575.0, 82.0],
+  ["M9", 675.0, 68.0], ["M9", 675.0, 75.0], ["M9", 675.0, 82.0],
+  ["M9", 775.0, 68.0], ["M9", 775.0, 75.0], ["M9", 775.0, 82.0],
+  ["M9", 875.0, 68.0], ["M9", 875.0, 75.0], ["M9", 875.0, 82.0],
+  ["M9", 75.0, 118.0], ["M9", 75.0, 125.0], ["M9", 75.0, 132.0],
+  ["M9", 175.0, 118.0], ["M9", 175.0, 125.0], ["M9", 175.0, 132.0],
+  ["M9", 275.0, 118.0], ["M9", 275.0, 125.0], ["M9", 275.0, 132.0],
+  ["M9", 375.0, 118.0], ["M9", 375.0, 125.0], ["M9", 375.0, 132.0],
+  ["M9", 475.0, 118.0], ["M9", 475.0, 125.0], ["M9", 475.0, 132.0],
+  ["M9", 575.0, 118.0], ["M9", 575.0, 125.0], ["M9", 575.0, 132.0],
+  ["M9", 675.0, 118.0], ["M9", 675.0, 125.0], ["M9", 675.0, 132.0],
+  ["M9", 775.0, 118.0], ["M9", 775.0, 125.0], ["M9", 775.0, 132.0],
+  ["M9", 875.0, 118.0], ["M9", 875.0, 125.0], ["M9", 875.0, 132.0],
+  ["M9", 75.0, 168.0], ["M9", 75.0, 175.0], ["M9", 75.0, 182.0],
+  ["M9", 175.0, 168.0], ["M9", 175.0, 175.0], ["M9", 175.0, 182.0],
+  ["M9", 75.0, 218.0], ["M9", 75.0, 225.0], ["M9", 75.0, 232.0],
+  ["M9", 175.0, 218.0], ["M9", 175.0, 225.0], ["M9", 175.0, 232.0],
+  ["M9", 75.0, 268.0], ["M9", 75.0, 275.0], ["M9", 75.0, 282.0],
+  ["M9", 175.0, 268.0], ["M9", 175.0, 275.0], ["M9", 175.0, 282.0],
+  ["M9", 75.0, 318.0], ["M9", 75.0, 325.0], ["M9", 75.0, 332.0],
+  ["M9", 175.0, 318.0], ["M9", 175.0, 325.0], ["M9", 175.0, 332.0],
+  ["M9", 75.0, 368.0], ["M9", 75.0, 375.0], ["M9", 75.0, 382.0],
+  ["M9", 175.0, 368.0], ["M9", 175.0, 375.0], ["M9", 175.0, 382.0]
+]
+sources.VSS = [
+  ["M9", 25.0, 18.0], ["M9", 25.0, 25.0], ["M9", 25.0, 32.0],
+  ["M9", 125.0, 18.0], ["M9", 125.0, 25.0], ["M9", 125.0, 32.0],
+  ["M9", 225.0, 18.0], ["M9", 225.0, 25.0], ["M9", 225.0, 32.0],
+  ["M9", 325.0, 18.0], ["M9", 325.0, 25.0], ["M9", 325.0, 32.0],
+  ["M9", 425.0, 18.0], ["M9", 425.0, 25.0], ["M9", 425.0, 32.0],
+  ["M9", 525.0, 18.0], ["M9", 525.0, 25.0], ["M9", 525.0, 32.0],
+  ["M9", 625.0, 18.0], ["M9", 625.0, 25.0], ["M9", 625.0, 32.0],
+  ["M9", 725.0, 18.0], ["M9", 725.0, 25.0], ["M9", 725.0, 32.0],
+  ["M9", 825.0, 18.0], ["M9", 825.0, 25.0], ["M9", 825.0, 32.0],
+  ["M9", 25.0, 68.0], ["M9", 25.0, 75.0], ["M9", 25.0, 82.0],
+  ["M9", 125.0, 68.0], ["M9", 125.0, 75.0], ["M9", 125.0, 82.0],
+  ["M9", 225.0, 68.0], ["M9", 225.0, 75.0], ["M9", 225.0, 82.0],
+  ["M9", 325.0, 68.0], ["M9", 325.0, 75.0], ["M9", 325.0, 82.0],
+  ["M9", 425.0, 68.0], ["M9", 425.0, 75.0], ["M9", 425.0, 82.0],
+  ["M9", 525.0, 68.0], ["M9", 525.0, 75.0], ["M9", 525.0, 82.0],
+  ["M9", 625.0, 68.0], ["M9", 625.0, 75.0], ["M9", 625.0, 82.0],
+  ["M9", 725.0, 68.0], ["M9", 725.0, 75.0], ["M9", 725.0, 82.0],
+  ["M9", 825.0, 68.0], ["M9", 825.0, 75.0], ["M9", 825.0, 82.0],
+  ["M9", 25.0, 118.0], ["M9", 25.0, 125.0], ["M9", 25.0, 132.0],
+  ["M9", 125.0, 118.0], ["M9", 125.0, 125.0], ["M9", 125.0, 132.0],
+  ["M9", 225.0, 118.0], ["M9", 225.0, 125.0], ["M9", 225.0, 132.0],
+  ["M9", 325.0, 118.0], ["M9", 325.0, 125.0], ["M9", 325.0, 132.0],
+  ["M9", 425.0, 118.0], ["M9", 425.0, 125.0], ["M9", 425.0, 132.0],
+  ["M9", 525.0, 118.0], ["M9", 525.0, 125.0], ["M9", 525.0, 132.0],
+  ["M9", 625.0, 118.0], ["M9", 625.0, 125.0], ["M9", 625.0, 132.0],
+  ["M9", 725.0, 118.0], ["M9", 725.0, 125.0], ["M9", 725.0, 132.0],
+  ["M9", 825.0, 118.0], ["M9", 825.0, 125.0], ["M9", 825.0, 132.0],
+  ["M9", 25.0, 168.0], ["M9", 25.0, 175.0], ["M9", 25.0, 182.0],
+  ["M9", 125.0, 168.0], ["M9", 125.0, 175.0], ["M9", 125.0, 182.0],
+  ["M9", 25.0, 218.0], ["M9", 25.0, 225.0], ["M9", 25.0, 232.0],
+  ["M9", 125.0, 218.0], ["M9", 125.0, 225.0], ["M9", 125.0, 232.0],
+  ["M9", 25.0, 268.0], ["M9", 25.0, 275.0], ["M9", 25.0, 282.0],
+  ["M9", 125.0, 268.0], ["M9", 125.0, 275.0], ["M9", 125.0, 282.0],
+  ["M9", 25.0, 318.0], ["M9", 25.0, 325.0], ["M9", 25.0, 332.0],
+  ["M9", 125.0, 318.0], ["M9", 125.0, 325.0], ["M9", 125.0, 332.0],
+  ["M9", 25.0, 368.0], ["M9", 25.0, 375.0], ["M9", 25.0, 382.0],
+  ["M9", 125.0, 368.0], ["M9", 125.0, 375.0], ["M9", 125.0, 382.0]
+]
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
