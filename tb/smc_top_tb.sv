@@ -1831,78 +1831,83 @@ module smc_top_tb;
       end
     end
 
-    // during traffic: a burst of dirty probes on every slice spans the start edge
-    ret_ready_pct = 80;
-    set_traffic(25, 100, 80, 30, 40);
-    gen_zero_pct = 0;
-    gen_error_pct = 0;
-    gen_mode = GEN_RANDOM;
-    step(300);
-    gen_load_pct = 100;
-    gen_depth = 3;
-    step(6);
-    taken_log.delete();
-    taken_log_on = 1'b1;
-    last_busy_edge = 0;
-    id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
-    axi_wait(id, value, ok);
-    start_edge = axi_start_edge[id];
-    gen_load_pct = 25;
-    gen_depth = 2;
-
-    bist_poll_on = 1'b1;
-    fork
-      bist_poller();
-    join_none
-
-    // stray beats during the test wait in the link buffers and are dropped after it; their
-    // slices stay paused so that no new probe reserves a slot before the beats are checked
-    begin
-      logic [31:0] state;
-      do
-        axi_read(REG_STATUS, state);
-      while (!state[2] && cycle - start_edge < 8000);
-      if (!state[2])
-        fail("BIST never reached the test step during traffic");
-      home_pause[3:0] = 4'hF;
-      stray_edge = cycle + 1;
-      credit_marker = stray_edge;
-      first_credit_after = 0;
-      for (int q = 0; q < 4; q++) begin
-        tag.tile = 3'(q);
-        tag.slot = 5'(rng.range(0, 31));
-        tag.beat = 1'(rng.range(0, 1));
-        schedule_beat(q, tag, rng.line_half(), stray_edge);
-      end
-      step(4);
-      id = axi_push(1'b0, REG_STATUS, '0, 4'hF);
-      axi_wait(id, state, ok);
-      if (!state[2])
-        $display("[%0t] the test ended before the stray beats could be checked", $time);
-      else if (first_credit_after != 0 && first_credit_after < axi_result_core_edge[id])
-        fail($sformatf("beat credit returned at edge %0d while the banks were under test", first_credit_after));
-      credit_marker = 0;
-    end
-
-    while (bist_poll_on) begin
-      axi_read(REG_BIST_STATUS, value);
-      if (value[16])
-        bist_poll_on = 1'b0;
-    end
-    taken_log_on = 1'b0;
-    step(40);
-    home_pause = '0;
-    if (value !== 32'h0001_FF00)
-      fail($sformatf("BIST_STATUS %08h after a run during traffic", value));
+    // during traffic: a burst of dirty probes on every slice spans the start edge, until a
+    // start edge also takes one
     at_start = 0;
-    foreach (taken_log[i]) begin
-      if (taken_log[i] == start_edge)
-        at_start++;
-      if (taken_log[i] > start_edge + 3 && taken_log[i] < last_busy_edge)
-        fail($sformatf("probe taken at edge %0d during a BIST drain or test (start edge %0d, busy until %0d)",
-                       taken_log[i], start_edge, last_busy_edge));
+    for (int attempt = 0; attempt < 4 && at_start == 0; attempt++) begin
+      ret_ready_pct = 80;
+      set_traffic(25, 100, 80, 30, 40);
+      gen_zero_pct = 0;
+      gen_error_pct = 0;
+      gen_mode = GEN_RANDOM;
+      step(300);
+      gen_load_pct = 100;
+      gen_depth = 3;
+      step(6);
+      taken_log.delete();
+      taken_log_on = 1'b1;
+      last_busy_edge = 0;
+      id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
+      axi_wait(id, value, ok);
+      start_edge = axi_start_edge[id];
+      gen_load_pct = 25;
+      gen_depth = 2;
+
+      bist_poll_on = 1'b1;
+      fork
+        bist_poller();
+      join_none
+
+      // stray beats during the test wait in the link buffers and are dropped after it; their
+      // slices stay paused so that no new probe reserves a slot before the beats are checked
+      begin
+        logic [31:0] state;
+        do
+          axi_read(REG_STATUS, state);
+        while (!state[2] && cycle - start_edge < 8000);
+        if (!state[2])
+          fail("BIST never reached the test step during traffic");
+        home_pause[3:0] = 4'hF;
+        stray_edge = cycle + 1;
+        credit_marker = stray_edge;
+        first_credit_after = 0;
+        for (int q = 0; q < 4; q++) begin
+          tag.tile = 3'(q);
+          tag.slot = 5'(rng.range(0, 31));
+          tag.beat = 1'(rng.range(0, 1));
+          schedule_beat(q, tag, rng.line_half(), stray_edge);
+        end
+        step(4);
+        id = axi_push(1'b0, REG_STATUS, '0, 4'hF);
+        axi_wait(id, state, ok);
+        if (!state[2])
+          $display("[%0t] the test ended before the stray beats could be checked", $time);
+        else if (first_credit_after != 0 && first_credit_after < axi_result_core_edge[id])
+          fail($sformatf("beat credit returned at edge %0d while the banks were under test", first_credit_after));
+        credit_marker = 0;
+      end
+
+      while (bist_poll_on) begin
+        axi_read(REG_BIST_STATUS, value);
+        if (value[16])
+          bist_poll_on = 1'b0;
+      end
+      taken_log_on = 1'b0;
+      step(40);
+      home_pause = '0;
+      if (value !== 32'h0001_FF00)
+        fail($sformatf("BIST_STATUS %08h after a run during traffic", value));
+      foreach (taken_log[i]) begin
+        if (taken_log[i] == start_edge)
+          at_start++;
+        if (taken_log[i] > start_edge + 3 && taken_log[i] < last_busy_edge)
+          fail($sformatf("probe taken at edge %0d during a BIST drain or test (start edge %0d, busy until %0d)",
+                         taken_log[i], start_edge, last_busy_edge));
+      end
+      $display("[%0t] BIST start edge %0d: %0d probes taken at that edge", $time, start_edge, at_start);
     end
-    $display("[%0t] BIST start edge %0d: %0d probes taken at that edge", $time, start_edge, at_start);
+    if (at_start == 0)
+      fail("no start edge took a probe in four BIST starts during traffic");
 
     // traffic resumes on the tested banks
     set_traffic(60, 70, 80, 40, 30);
