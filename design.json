@@ -57,7 +57,7 @@
              "fast": "build/flow/smc_tile/views/smc_tile_ff.lib"}}
   ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/smc_top/flow.sdc"]},
+  "flow": {"config": "flow/smc_top/setup.tcl", "sdc": ["constraints/smc_top/flow.sdc"]},
   "goal": {"figure": "link_rate_vs_entries", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -27,7 +27,7 @@
   "model": "tb/smc_ref_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/smc_tile/flow.sdc"]},
+  "flow": {"config": "flow/smc_tile/setup.tcl", "sdc": ["constraints/smc_tile/flow.sdc"]},
   "goal": {"figure": "cells", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
