@@ -144,6 +144,7 @@ module smc_tile_tb;
   probe_t probe_drive;
   logic probe_valid_q;
   logic [3:0] grant_q;
+  bit [3:0] grant_block;
   logic ret_ready_q;
   logic hold_q;
   logic [3:0] resp_valid_q;
@@ -467,7 +468,7 @@ module smc_tile_tb;
 
       planned_edge = now + 1;
       for (int q = 0; q < 4; q++) begin
-        grant_q[q] <= rng.chance(grant_pct);
+        grant_q[q] <= rng.chance(grant_pct) && !grant_block[q];
         if (resp_at[q].exists(now + 1)) begin
           resp_drive[q] <= resp_at[q][now + 1];
           resp_valid_q[q] <= 1'b1;
@@ -572,6 +573,27 @@ module smc_tile_tb;
         return i;
     return 0;
   endfunction
+
+  // answer every manual quadrant probe, a few per cycle, until no probe is open
+  task automatic answer_all(int data_pct, int error_pct);
+    presp_t response;
+    longint start;
+    start = cycle;
+    while (model.outstanding(0) != 0 || manual_rx.size() != 0) begin
+      while (manual_rx.size() != 0) begin
+        response = answer(manual_rx[0]);
+        response.data = rng.chance(data_pct);
+        response.error = rng.chance(error_pct);
+        void'(schedule_resp(manual_rx[0].quad, response, cycle + rng.range(1, 6)));
+        manual_rx.delete(0);
+      end
+      step();
+      if (cycle - start > 5000) begin
+        fail($sformatf("%0d probes still open after 5000 cycles", model.outstanding(0)));
+        break;
+      end
+    end
+  endtask
 
   task automatic send_resp(int quad, presp_t response, int delay = 1);
     void'(schedule_resp(quad, response, cycle + delay));
@@ -724,6 +746,18 @@ module smc_tile_tb;
         void'(schedule_resp(manual_rx[0].quad, answer(manual_rx[0]), cycle + 1));
         manual_rx.delete(0);
       end
+    end
+    drain();
+
+    // every entry filled again with all quadrants, then with one quadrant in turn, so that
+    // each entry both expects and skips each quadrant
+    for (int fill = 0; fill < 4; fill++) begin
+      for (int i = 0; i < entries + 3; i++)
+        probe_queue.push_back(new_probe((fill == 0) ? 4'hF : (4'b1 << ((i + fill) % 4)), other_opcode(1'b0), plan));
+      while (probe_queue.size() != 0 || probe_valid_q)
+        step();
+      step(10);
+      answer_all(20, 20);
     end
     drain();
     check_events("after reuse");
@@ -879,6 +913,23 @@ module smc_tile_tb;
       drain();
     end
 
+    // with its grant withheld a quadrant fills its fan-out queue (four places), then the input
+    // register and the two places of the skid buffer
+    for (int q = 0; q < 4; q++) begin
+      longint first_count;
+      grant_block[q] = 1'b1;
+      first_count = taken_count;
+      for (int i = 0; i < 10; i++)
+        probe_queue.push_back(new_probe(4'b1 << q, other_opcode(1'b0), plan));
+      step(40);
+      $display("quadrant %0d with no grant: %0d probes taken", q, taken_count - first_count);
+      if (taken_count - first_count < 7)
+        fail($sformatf("quadrant %0d with no grant: %0d probes taken, at least 7 expected", q, taken_count - first_count));
+      grant_block[q] = 1'b0;
+      answer_all(0, 0);
+      drain();
+    end
+
     // hold toggled at random under traffic
     set_traffic(70, 50, 30, 40);
     grant_pct = 80;
@@ -909,6 +960,7 @@ module smc_tile_tb;
     probe_valid_q = 1'b0;
     probe_drive = '0;
     grant_q = '0;
+    grant_block = '0;
     ret_ready_q = 1'b0;
     hold_q = 1'b0;
     resp_valid_q = '0;
