@@ -215,9 +215,14 @@ arrives within one cycle wherever its synchronizer is placed. ``flow.sdc``
 cuts only the setup checks of the scan ports, which change at the 100 MHz
 shift rate, so that their hold is still repaired.
 
-Two of the mode settings rest on behaviour that the benches check:
+Three of the settings rest on behaviour that bench assertions check:
 
-- In the bist mode only the collar's test inputs are timed into the banks. The
-  data path must issue no bank access while ``bist_owns_banks`` is high.
-- In the tile's scan modes ``rst_n`` is held high. The top's synchronized core
-  reset must be high whenever ``scan_mode`` is high.
+- ``banks_idle_while_owned``: in the bist mode only the collar's test inputs
+  are timed into the banks, so the data path must issue no bank access while
+  ``bist_owns_banks`` is high.
+- ``reset_released_in_scan``: in the tile's scan modes ``rst_n`` is held high,
+  so the top's synchronized core reset must be high whenever ``scan_mode`` is
+  high.
+- ``bist_results_settled``: the TAP reads the fail and per-bank done bits under
+  its synchronized done, so they must change only while ``result_done`` is low
+  and never within 128 core cycles (three ``tck`` periods) after it falls.

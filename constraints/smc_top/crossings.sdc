@@ -4,10 +4,9 @@ set_max_delay -ignore_clock_latency 1904 -from [get_ports axi_rst_n]
 
 # bist start, a tck level into a two-flop synchronizer on core_clk
 set_max_delay -ignore_clock_latency 952 -from [get_clocks tck] -to [get_clocks core_clk]
-# bist start crossing has no hold relation to tck
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
 # bist done into a tck synchronizer, with fail and per-bank done held stable while the tap captures them
+# (bench assertion bist_results_settled)
 set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks tck]
-# bist results crossing has no hold relation to core_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
