@@ -574,17 +574,26 @@ module smc_tile_tb;
     return 0;
   endfunction
 
-  // answer every manual quadrant probe, a few per cycle, until no probe is open
-  task automatic answer_all(int data_pct, int error_pct);
+  // answer every manual quadrant probe, a few per cycle, until no probe is open; with bad set,
+  // each entry first gets a response from a quadrant it did not probe and one of the other
+  // generation, which must both be dropped
+  task automatic answer_all(int data_pct, int error_pct, bit bad = 1'b0);
     presp_t response;
     longint start;
     start = cycle;
     while (model.outstanding(0) != 0 || manual_rx.size() != 0) begin
       while (manual_rx.size() != 0) begin
         response = answer(manual_rx[0]);
+        if (bad && model.txn_of(0, manual_rx[0].handle) != null &&
+            $countones(model.txn_of(0, manual_rx[0].handle).expected) == 1) begin
+          void'(schedule_resp((manual_rx[0].quad + rng.range(1, 3)) % 4, response, cycle + 1));
+          response.generation = ~response.generation;
+          void'(schedule_resp(manual_rx[0].quad, response, cycle + 1));
+          response.generation = ~response.generation;
+        end
         response.data = rng.chance(data_pct);
         response.error = rng.chance(error_pct);
-        void'(schedule_resp(manual_rx[0].quad, response, cycle + rng.range(1, 6)));
+        void'(schedule_resp(manual_rx[0].quad, response, cycle + rng.range(4, 9)));
         manual_rx.delete(0);
       end
       step();
@@ -757,7 +766,7 @@ module smc_tile_tb;
       while (probe_queue.size() != 0 || probe_valid_q)
         step();
       step(10);
-      answer_all(20, 20);
+      answer_all(20, 20, fill != 0);
     end
     drain();
     check_events("after reuse");
