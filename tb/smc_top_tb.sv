@@ -890,6 +890,14 @@ module smc_top_tb;
       fail($sformatf("AXI: write to %03h got no answer", addr));
   endtask
 
+  task automatic axi_write_strobe(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] unused;
+    bit ok;
+    axi_wait(axi_push(1'b1, addr, data, strobe), unused, ok);
+    if (!ok)
+      fail($sformatf("AXI: write to %03h got no answer", addr));
+  endtask
+
   task automatic axi_expect(logic [11:0] addr, logic [31:0] want, string what);
     logic [31:0] data;
     axi_read(addr, data);
@@ -1692,10 +1700,30 @@ module smc_top_tb;
     drain();
     check_registers("after the error cases");
 
-    // bits clear by writing 1, counters by any write
+    // bits clear by writing 1 with byte 0 enabled, counters by any write; read-only registers
+    // ignore writes, and address bits 1:0 are ignored
+    axi_write_strobe(REG_ERR_STATUS, 32'h1F, 4'b1110);
+    axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after a write without byte 0");
     axi_write(REG_ERR_STATUS, 32'h05);
     model.err_status &= ~5'h05;
     axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after clearing bits 0 and 2");
+    axi_write_strobe(REG_CNT_RESP_DROP, 32'h0, 4'b0000);
+    model.resp_drops = 0;
+    axi_expect(REG_CNT_RESP_DROP, 32'h0, "CNT_RESP_DROP after a write without strobes");
+    axi_expect(REG_CNT_PROBES, 32'(model.probes), "CNT_PROBES after another counter was cleared");
+    axi_write(REG_ID, 32'hFFFF_FFFF);
+    axi_write(REG_CONFIG, 32'hFFFF_FFFF);
+    axi_write(REG_STATUS, 32'hFFFF_FFFF);
+    axi_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    axi_expect(REG_ID | 12'h3, ID_VALUE, "ID read with address bits 1:0 set");
+    axi_expect(REG_CONFIG | 12'h1, 32'h0008_0500 + 32'(merge_entries), "CONFIG after a write");
+    axi_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL");
+    axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
+    // a BIST start without byte 0 starts nothing
+    axi_write_strobe(REG_BIST_CTRL, 32'h1, 4'b1110);
+    step(10);
+    axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a start without byte 0");
+    axi_expect(REG_STATUS, 32'h1, "STATUS after a start without byte 0");
     clear_registers();
     check_registers("after clearing");
 
@@ -1732,7 +1760,10 @@ module smc_top_tb;
     set_traffic(70, 80, 80, 50, 40);
     gen_error_pct = 5;
     gen_mode = GEN_RANDOM;
-    step(3000);
+    step(1500);
+    // with this much traffic no tile is ever idle
+    axi_expect(REG_STATUS, 32'h0, "STATUS under traffic");
+    step(1500);
     gen_mode = GEN_OFF;
     drain();
     check_registers("after late beats");
