@@ -104,8 +104,9 @@ each half row) and the partial responses back from the corner. The corner at
 the left end of the row holds the response router and the data path. The BIST
 controller, counters and reset synchronizers sit in the left arm.
 
-The figures below are for the slow corner. They use the first floorplan (tile
-80 by 110 um, channels of 10 um, a row of 710 um) and these planning values:
+The figures below are for the slow corner. They use the floorplan's sizes (tile
+80 by 83 um, channels of 4 um, a row of about 670 um that starts beside the left
+arm), with distances rounded up, and these planning values:
 
 ====================================================  =========
 Item                                                  Value
@@ -136,14 +137,18 @@ capturing register, before the next edge.
      - home pins above the tile
      - 380 outside + 40 + 20
      - 440
-   * - ``qprobe_valid``, ``qprobe_data``
+   * - ``qprobe_valid``
      - pre-arbiter, up to 200 um
      - set by the ready loop below
-     - 775
+     - 750
    * - ``qprobe_ready``
      - pre-arbiter, up to 200 um
-     - 147 + 120 + 150 + 120
-     - 540
+     - 172 + 120 + 100 + 120
+     - 515
+   * - ``qprobe_data``
+     - grant multiplexer of the pre-arbiter
+     - at the multiplexer with its select (392 - 120)
+     - 650
    * - ``presp_valid``, ``presp_data``
      - response router, up to 720 um
      - 50 + 432 + 20
@@ -172,13 +177,15 @@ capturing register, before the next edge.
 All minimums are 0. The quadrant probe handshake closes within one cycle: the
 tile drives ``qprobe_valid`` from a register, the pre-arbiter grants
 combinationally, and ``qprobe_ready`` pops the tile's fan-out queue. The loop
-is shared as 147 ps in the tile to its pin, 390 ps in the top (120 ps of wire
-each way and 150 ps of arbitration), and 382 ps in the tile after the ready
-pin, which with the 30 ps uncertainty is 949 ps of the 952 ps period. The
-``qprobe_valid`` budget of 775 ps is 952 - 30 - 147. The tile keeps what the
-budgets leave of the period: 482 ps at the home side, 412 ps after the partial
-responses, 322 ps before the slot commands and 272 ps after ``rst_n`` and
-``probe_hold``. The reset and the hold each reach only a register inside the
+is shared as 172 ps in the tile to its pin, 343 ps in the top (120 ps of wire
+each way and 100 ps for the round-robin grant and the room check), and 407 ps
+in the tile after the ready pin, which with the 30 ps uncertainty fills the
+952 ps period. The ``qprobe_valid`` budget of 750 ps is 952 - 30 - 172. The
+grant reaches the pre-arbiter's multiplexer 392 ps after the edge, and the
+probe data, 120 ps of wire away, is given the same arrival. The tile keeps what
+the budgets leave of the period: 482 ps at the home side, 272 ps before the
+probe data, 412 ps after the partial responses, 322 ps before the slot commands
+and 272 ps after ``rst_n`` and ``probe_hold``. The reset and the hold each reach only a register inside the
 tile (the tile's own reset stage and the ready register), so no input of the
 tile passes to an output within the cycle.
 

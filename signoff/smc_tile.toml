@@ -25,12 +25,16 @@ input_ns = [0.0, 0.440]
 output_ns = [0.0, 0.440]
 
 [[timing.port]]
-name = ["qprobe_valid", "qprobe_data"]
-output_ns = [0.0, 0.775]
+name = ["qprobe_valid"]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["qprobe_ready"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["qprobe_data"]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["presp_valid", "presp_data"]

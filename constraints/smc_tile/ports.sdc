@@ -14,11 +14,14 @@ set_output_delay {*}$core -max 440 $home_out
 set_output_delay {*}$core -min 0 $home_out
 
 # quadrant probes, a handshake with the pre-arbiter within one cycle
-set qprobe_out [get_ports {qprobe_valid[*] qprobe_data[*]}]
-set_output_delay {*}$core -max 775 $qprobe_out
-set_output_delay {*}$core -min 0 $qprobe_out
-set_input_delay {*}$core -max 540 [get_ports {qprobe_ready[*]}]
+set_output_delay {*}$core -max 750 [get_ports {qprobe_valid[*]}]
+set_output_delay {*}$core -min 0 [get_ports {qprobe_valid[*]}]
+set_input_delay {*}$core -max 515 [get_ports {qprobe_ready[*]}]
 set_input_delay {*}$core -min 0 [get_ports {qprobe_ready[*]}]
+
+# probe data, at the pre-arbiter's grant multiplexer no later than its select
+set_output_delay {*}$core -max 650 [get_ports {qprobe_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {qprobe_data[*]}]
 
 # partial responses from the response router
 set presp_in [get_ports {presp_valid[*] presp_data[*]}]
