@@ -1,6 +1,9 @@
 # the raw resets reach only their synchronizers' first stages, within one cycle of the clock behind each
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 952 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1904 -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
 # bist start, a tck level into a two-flop synchronizer on core_clk
 set_max_delay -ignore_clock_latency 952 -from [get_clocks tck] -to [get_clocks core_clk]
