@@ -91,7 +91,8 @@ each interface.
 
 Every minimum is 0. ``tap_trst_n`` is timed as recovery and removal at the
 TAP's flops, which it resets directly. ``core_rst_n`` and ``axi_rst_n`` have no
-budget. They are asynchronous and are bounded instead (see Exceptions).
+budget. They are asynchronous, carry a zero delay on their own clock so that
+every timer sees them constrained, and are bounded instead (see Exceptions).
 
 Tile port budgets
 =================
@@ -198,10 +199,10 @@ Exceptions
    * - Exception
      - Modes
      - Reason
-   * - ``set_max_delay -ignore_clock_latency 952`` from ``core_rst_n``
+   * - ``set_max_delay -ignore_clock_latency 952`` and ``set_false_path -hold`` from ``core_rst_n``
      - all
      - the port reaches only the first stage of its synchronizer, which must see a change within one cycle
-   * - ``set_max_delay -ignore_clock_latency 1904`` from ``axi_rst_n``
+   * - ``set_max_delay -ignore_clock_latency 1904`` and ``set_false_path -hold`` from ``axi_rst_n``
      - all
      - the same for ``axi_rst_n`` and its synchronizer on ``axi_clk``
    * - ``set_max_delay -ignore_clock_latency 952`` and ``set_false_path -hold``, ``tck`` to ``core_clk``
