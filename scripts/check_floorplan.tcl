@@ -469,7 +469,7 @@ proc trace_back {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKBUF|CKINV)} $master]} {
       return [list pin $driver]
     }
     set input NULL
@@ -511,13 +511,18 @@ for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain}
   set flops [dict get $chains $chain]
   lappend lengths [llength $flops]
   set previous ""
+  set intact 1
   foreach name $flops {
     dict set listed $name 1
+    if {!$intact} {
+      continue
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       fail "chain $chain names $name, which the layout lacks"
       incr broken
-      break
+      set intact 0
+      continue
     }
     set input [$inst findITerm SI]
     if {$input eq "NULL"} {
@@ -528,12 +533,13 @@ for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain}
     if {!$ok} {
       fail "chain $chain breaks before $name"
       incr broken
-      break
+      set intact 0
+      continue
     }
     set previous $name
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  if {$previous ne "" && ![reaches_flop $out_net $previous]} {
+  if {$intact && $previous ne "" && ![reaches_flop $out_net $previous]} {
     fail "chain $chain does not end at scan_out\[$chain\]"
     incr broken
   }
