@@ -31,6 +31,10 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 TILE_RTL := rtl/common/smc_pkg.sv rtl/common/smc_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/smc_tile/flow.sdc
 TILE_SDC_FILES := $(wildcard constraints/smc_tile/*.sdc)
+# the views need every arc, so they read an SDC that cuts no scan path where there is one
+TILE_VIEW_SDC := $(firstword $(wildcard constraints/smc_tile/views.sdc) $(TILE_SDC))
+# the top's views come from the placed tile until a routed one stands
+TILE_VIEW_STAGE := 3_place
 TILE := $(BUILD)/smc_tile
 TILE_FLOW := flow/smc_tile/setup.tcl $(FLOW_COMMON)
 
@@ -81,14 +85,14 @@ $(TILE)/5_grt.odb $(TILE)/5_grt.def &: $(TILE)/4_cts.odb $(TILE_FLOW) flow/smc_t
 $(TILE)/3_place.png: $(TILE)/3_place.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs))
 
-$(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib &: $(TILE)/3_place.odb flow/smc_tile/views.tcl
-	$(call layout_view,smc_tile,views,SS,$(TILE_SDC),3_place)
+$(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_SDC_FILES) flow/smc_tile/views.tcl
+	$(call layout_view,smc_tile,views,SS,$(TILE_VIEW_SDC),$(TILE_VIEW_STAGE))
 
-$(TILE)/views/smc_tile_ff.lib: $(TILE)/3_place.odb flow/smc_tile/views.tcl
-	$(call layout_view,smc_tile,views,FF,$(TILE_SDC),3_place)
+$(TILE)/views/smc_tile_ff.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_SDC_FILES) flow/smc_tile/views.tcl
+	$(call layout_view,smc_tile,views,FF,$(TILE_VIEW_SDC),$(TILE_VIEW_STAGE))
 
-$(TILE)/views/smc_tile_tt.lib: $(TILE)/3_place.odb flow/smc_tile/views.tcl
-	$(call layout_view,smc_tile,views,TT,$(TILE_SDC),3_place)
+$(TILE)/views/smc_tile_tt.lib: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_SDC_FILES) flow/smc_tile/views.tcl
+	$(call layout_view,smc_tile,views,TT,$(TILE_VIEW_SDC),$(TILE_VIEW_STAGE))
 
 tile-check: $(TILE)/3_place.def
 	$(call floorplan_check,smc_tile,$(TILE)/3_place.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)

@@ -15,9 +15,13 @@ kit_settings
 # that they source, so the command is made to do nothing while they are read.
 rename set_driving_cell constraints_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $sdc
 rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 estimate_parasitics -placement
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
