@@ -220,8 +220,9 @@ Exceptions
 
 The bounds on the crossings are one period of the faster clock, so a crossing
 arrives within one cycle wherever its synchronizer is placed. ``flow.sdc``
-cuts only the setup checks of the scan ports, which change at the 100 MHz
-shift rate, so that their hold is still repaired.
+gives the setup checks of the scan ports, which change at the 100 MHz shift
+rate, eleven core cycles (10,472 ps) and keeps their hold at the usual edge, so
+that hold is still repaired and the tile's timing views keep their scan arcs.
 
 Three of the settings rest on behaviour that bench assertions check:
 

@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] ports.sdc]
 set_input_delay {*}$core -max 5200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
-# the scan ports change only at the 100 MHz shift rate, so at speed only their hold is repaired
-set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# the scan ports change only at the 100 MHz shift rate, so their setup gets eleven core cycles and their
+# hold stays at the usual edge; the timing views then keep the scan arcs that the top's shift mode needs
+set_multicycle_path -setup 11 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -hold 10 -from [get_ports {scan_en scan_in[*]}]
+set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
