@@ -215,6 +215,9 @@ foreach bterm [$block getBTerms] {
 
 # macros of a master, by the index in their name
 proc macros_of {master_name} {
+  if {[info exists ::macros_by_master($master_name)]} {
+    return $::macros_by_master($master_name)
+  }
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master_name} {
@@ -222,7 +225,7 @@ proc macros_of {master_name} {
       lappend found [list $index $inst]
     }
   }
-  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+  set ::macros_by_master($master_name) [lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }]
 }
 
 set wrong_side {}

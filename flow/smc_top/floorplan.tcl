@@ -20,7 +20,6 @@ set dbu [$tech getDbUnitsPerMicron]
 set tiles [top_macros smc_tile]
 set banks [top_macros fakeram7_64x256]
 set tile_master [[lindex $tiles 0] getMaster]
-set bank_master [[lindex $banks 0] getMaster]
 set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
 set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
 foreach inst [$block getInsts] {
@@ -51,7 +50,7 @@ set x_step [expr {double([top_vertical_track_step]) / $dbu}]
 # tiles in one row, all facing the same way
 set tile_pitch [expr {ceil(($tile_width + $tile_channel) / $x_step) * $x_step}]
 set tile_x [expr {ceil(($arm_width + $corner_gap) / $x_step) * $x_step}]
-set tile_row_end [expr {$tile_x + 7 * $tile_pitch + $tile_width}]
+set tile_row_end [expr {$tile_x + ([llength $tiles] - 1) * $tile_pitch + $tile_width}]
 if {$tile_row_end > $die_width - $core_margin} {
   error "the tile row ends at $tile_row_end, beyond the die"
 }
