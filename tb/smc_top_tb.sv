@@ -736,6 +736,9 @@ module smc_top_tb;
   bit axi_aw_done;
   bit axi_w_done;
   int axi_ready_pct;
+  int axi_skew_max;
+  int axi_aw_wait;
+  int axi_w_wait;
   logic [31:0] axi_result_data [int];
   bit axi_result_ok [int];
   longint axi_result_edge [int];
@@ -802,6 +805,22 @@ module smc_top_tb;
             axi_w_done = 1'b1;
             axi_wvalid_q <= 1'b0;
           end
+          // address or data held back for a few cycles, with other values on the bus meanwhile
+          if (axi_aw_wait > 0) begin
+            axi_aw_wait--;
+            if (axi_aw_wait == 0) begin
+              axi_awvalid_q <= 1'b1;
+              axi_awaddr_q <= axi_current.addr;
+            end
+          end
+          if (axi_w_wait > 0) begin
+            axi_w_wait--;
+            if (axi_w_wait == 0) begin
+              axi_wvalid_q <= 1'b1;
+              axi_wdata_q <= axi_current.data;
+              axi_wstrb_q <= axi_current.strobe;
+            end
+          end
           if (s_axi_bvalid && axi_bready_q) begin
             if (s_axi_bresp != 2'b00)
               fail($sformatf("AXI: write to %03h answered %0d", axi_current.addr, s_axi_bresp));
@@ -837,11 +856,13 @@ module smc_top_tb;
         if (axi_requests.size() > 0) begin
           axi_current = axi_requests.pop_front();
           if (axi_current.write) begin
-            axi_awvalid_q <= 1'b1;
-            axi_wvalid_q <= 1'b1;
-            axi_awaddr_q <= axi_current.addr;
-            axi_wdata_q <= axi_current.data;
-            axi_wstrb_q <= axi_current.strobe;
+            axi_aw_wait = rng.range(0, axi_skew_max);
+            axi_w_wait = rng.range(0, axi_skew_max);
+            axi_awvalid_q <= (axi_aw_wait == 0);
+            axi_wvalid_q <= (axi_w_wait == 0);
+            axi_awaddr_q <= (axi_aw_wait == 0) ? axi_current.addr : 12'(rng.word());
+            axi_wdata_q <= (axi_w_wait == 0) ? axi_current.data : rng.word();
+            axi_wstrb_q <= (axi_w_wait == 0) ? axi_current.strobe : 4'(rng.word());
             axi_bready_q <= rng.chance(axi_ready_pct);
             axi_aw_done = 1'b0;
             axi_w_done = 1'b0;
@@ -1418,6 +1439,7 @@ module smc_top_tb;
     schedule_beat(2, 9'(7 | (rng.range(0, 31) << 3)), rng.line_half(), cycle + 1);
 
     for (int pulse = 0; pulse < 3; pulse++) begin
+      axi_skew_max = 2;
       axi_traffic_on = 1'b1;
       fork
         axi_background();
@@ -1429,6 +1451,7 @@ module smc_top_tb;
       repeat (rng.range(4, 10))
         @(posedge axi_clk);
       axi_traffic_on = 1'b0;
+      axi_skew_max = 0;
       axi_reset_moment();
       axi_rst_n = 1'b1;
 
@@ -1669,6 +1692,25 @@ module smc_top_tb;
     send_beat(b, slice, slot, 1);
     step(40);
 
+    // a beat written into a slot whose combined response then has no data is cleared with the
+    // release, so the slot's next line is made of its own beats
+    manual_probe(slice, 4'b1 << a, other_opcode(1'b1), records);
+    slot = records[0].qprobe.slot;
+    send_beat(a, slice, slot, 0);
+    wait_link_empty(a);
+    send_resp(a, answer(records[0]));
+    step(10);
+    for (int i = 0; i < 2; i++) begin
+      manual_probe(slice, 4'b1 << b, other_opcode(1'b1), records);
+      slot = records[0].qprobe.slot;
+      response = answer(records[0]);
+      response.data = 1'b1;
+      send_resp(b, response);
+      send_beat(b, slice, slot, 1);
+      send_beat(b, slice, slot, 0);
+      step(20);
+    end
+
     // beats for slots that no probe holds
     settle_slice(slice);
     while (!model.tile_idle(slice))
@@ -1685,6 +1727,7 @@ module smc_top_tb;
     // directed cases on slices 0-3 while slices 4-7 carry random traffic without beats, so
     // that a link's buffer empties and a beat's turn is known
     ret_ready_pct = 80;
+    axi_skew_max = 3;
     set_traffic(40, 50, 0, 40, 0);
     gen_error_pct = 10;
     gen_duplicate_pct = 10;
@@ -1695,6 +1738,14 @@ module smc_top_tb;
       error_scenarios(1);
       error_scenarios(2);
       error_scenarios(3);
+    join
+    // and the other half of the slices
+    gen_slices = 8'h0F;
+    fork
+      error_scenarios(4);
+      error_scenarios(5);
+      error_scenarios(6);
+      error_scenarios(7);
     join
     gen_mode = GEN_OFF;
     drain();
@@ -1805,8 +1856,18 @@ module smc_top_tb;
     jtag_bist_status(status);
     if (status !== 17'h0)
       fail($sformatf("TAP: BIST_STATUS %05h before any run", status));
+    // the start reaches the core within four core cycles of the falling edge in Update-DR
     jtag_select(IR_BIST_CTRL);
-    jtag_dr(1, 64'h1, unused);
+    fork
+      jtag_dr(1, 64'h1, unused);
+      begin
+        @(jtag_update_edge);
+        #(tck_half_ns + 6.0 * period_ns);
+        axi_read(REG_BIST_STATUS, value);
+        if (!value[17])
+          fail($sformatf("BIST_STATUS %08h six core cycles after the TAP's Update-DR, expected a run", value));
+      end
+    join
     if (unused[0] !== 1'b0)
       fail("TAP: BIST_CTRL captured 1");
     jtag_select(IR_BIST_STATUS);
@@ -2062,6 +2123,9 @@ module smc_top_tb;
     axi_next_id = 0;
     axi_state = AXI_IDLE;
     axi_ready_pct = 100;
+    axi_skew_max = 0;
+    axi_aw_wait = 0;
+    axi_w_wait = 0;
     axi_awvalid_q = 1'b0;
     axi_wvalid_q = 1'b0;
     axi_arvalid_q = 1'b0;
