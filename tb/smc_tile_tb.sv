@@ -170,6 +170,7 @@ module smc_tile_tb;
   longint evt_cresps;
   longint evt_drops [4];
   bit hold_sampled;
+  bit reset_sampled;
   longint quiet_edges;
   bit slots_busy_before;
   bit slots_busy_last;
@@ -324,10 +325,15 @@ module smc_tile_tb;
     cycle <= cycle + 1;
     active = 1'b0;
 
+    // the tile registers rst_n once, so its outputs are low from the edge after the first one
+    // that samples rst_n low, up to the first one that samples it high
+    if (reset_sampled && (probe_ready || cresp_valid || qprobe_valid != 0 || slot_rsv_valid ||
+                          slot_rel_valid || slot_ret_valid))
+      fail($sformatf("output high in reset (ready %b cresp %b qprobe %b rsv %b rel %b ret %b)",
+                     probe_ready, cresp_valid, qprobe_valid, slot_rsv_valid, slot_rel_valid, slot_ret_valid));
+    reset_sampled = !rst_n;
+
     if (!rst_n) begin
-      if (probe_ready || cresp_valid || qprobe_valid != 0 || slot_rsv_valid || slot_rel_valid || slot_ret_valid)
-        fail($sformatf("output high while rst_n is low (ready %b cresp %b qprobe %b rsv %b rel %b ret %b)",
-                       probe_ready, cresp_valid, qprobe_valid, slot_rsv_valid, slot_rel_valid, slot_ret_valid));
       partner_reset();
       slots_busy_before = 1'b0;
       slots_busy_last = 1'b0;
@@ -991,6 +997,7 @@ module smc_tile_tb;
     evt_probes = 0;
     evt_cresps = 0;
     hold_sampled = 1'b0;
+    reset_sampled = 1'b0;
     quiet_edges = 0;
     slots_busy_before = 1'b0;
     slots_busy_last = 1'b0;

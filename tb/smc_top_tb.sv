@@ -29,6 +29,10 @@ module smc_top_tb;
 
   localparam int UNUSED_ENTRY = 63;
 
+  // edge after the port's fall (and rise) at which each domain's reset acts (and ends)
+  localparam int CORE_RESET_EDGE = 3;
+  localparam int AXI_RESET_EDGE = 2;
+
   // clocks and resets
   real period_ns;
   real tck_half_ns;
@@ -667,7 +671,7 @@ module smc_top_tb;
     end
   end
 
-  // reset checks: no transfer from the edge after E2 up to R2
+  // reset checks: no transfer from the edge after the reset acts up to the edge that releases it
 
   int core_low_edges;
   int core_high_edges;
@@ -682,11 +686,11 @@ module smc_top_tb;
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      check_now = core_low_edges >= 3;
+      check_now = core_low_edges > CORE_RESET_EDGE;
     end else if (core_low_edges > 0) begin
       core_high_edges++;
-      check_now = core_low_edges >= 2;
-      if (core_high_edges == 2) begin
+      check_now = core_low_edges >= CORE_RESET_EDGE;
+      if (core_high_edges == CORE_RESET_EDGE) begin
         core_release_edge = cycle;
         core_low_edges = 0;
       end
@@ -704,11 +708,11 @@ module smc_top_tb;
     if (!axi_rst_n) begin
       axi_low_edges++;
       axi_high_edges = 0;
-      check_now = axi_low_edges >= 3;
+      check_now = axi_low_edges > AXI_RESET_EDGE;
     end else if (axi_low_edges > 0) begin
       axi_high_edges++;
-      check_now = axi_low_edges >= 2;
-      if (axi_high_edges == 2) begin
+      check_now = axi_low_edges >= AXI_RESET_EDGE;
+      if (axi_high_edges == AXI_RESET_EDGE) begin
         axi_release_edge = axi_cycle;
         axi_low_edges = 0;
       end
@@ -1299,9 +1303,10 @@ module smc_top_tb;
       fail($sformatf("combine latency %0d cycles, at most 6 allowed", combine_latency));
   endtask
 
-  // first access after a core reset: a probe on every slice offered in the cycle after R2
+  // first access after a core reset: a probe on every slice offered in the cycle after the
+  // release edge
   task automatic core_reset_pulse(int low_cycles, bit stale_responses);
-    longint r2;
+    longint release_edge;
     reset_moment();
     core_rst_n = 1'b0;
     gen_mode = GEN_OFF;
@@ -1309,13 +1314,14 @@ module smc_top_tb;
       @(posedge core_clk);
     reset_moment();
     core_rst_n = 1'b1;
-    @(posedge core_clk);
+    repeat (CORE_RESET_EDGE - 1)
+      @(posedge core_clk);
     #(period_ns / 4.0);
     for (int s = 0; s < 8; s++)
       if (!stale_responses || s < 4)
         home_queue[s].push_back(random_probe(s));
     @(posedge core_clk);
-    r2 = cycle;
+    release_edge = cycle;
     #(period_ns / 4.0);
     if (stale_responses) begin
       // responses from before the reset, for tiles that take no probe yet
@@ -1332,9 +1338,9 @@ module smc_top_tb;
     step(4);
     for (int s = 0; s < 8; s++) begin
       if (!stale_responses || s < 4) begin
-        if (taken_edge[s] < r2 + 1 || taken_edge[s] > r2 + 2)
-          fail($sformatf("core reset: slice %0d took its first probe at edge %0d, R2 was %0d",
-                         s, taken_edge[s], r2));
+        if (taken_edge[s] < release_edge + 1 || taken_edge[s] > release_edge + 2)
+          fail($sformatf("core reset: slice %0d took its first probe at edge %0d, the release edge was %0d",
+                         s, taken_edge[s], release_edge));
       end
     end
     step(10);
@@ -1423,7 +1429,7 @@ module smc_top_tb;
   endtask
 
   task automatic run_reset_axi();
-    longint r2;
+    longint release_edge;
     int id;
     logic [31:0] value;
     bit ok;
@@ -1455,18 +1461,19 @@ module smc_top_tb;
       axi_reset_moment();
       axi_rst_n = 1'b1;
 
-      // the first access is offered in the cycle after R2
-      @(posedge axi_clk);
+      // the first access is offered in the cycle after the release edge
+      repeat (AXI_RESET_EDGE - 1)
+        @(posedge axi_clk);
       #(period_ns / 2.0);
       id = axi_push(pulse != 1, (pulse != 1) ? REG_ERR_STATUS : REG_ID, 32'h0, 4'hF);
       @(posedge axi_clk);
-      r2 = axi_cycle;
+      release_edge = axi_cycle;
       axi_wait(id, value, ok);
       if (!ok)
         fail("AXI: first access after reset got no answer");
-      else if (axi_result_edge[id] < r2 + 1 || axi_result_edge[id] > r2 + 2)
-        fail($sformatf("AXI: first access after reset taken at edge %0d, R2 was %0d",
-                       axi_result_edge[id], r2));
+      else if (axi_result_edge[id] < release_edge + 1 || axi_result_edge[id] > release_edge + 2)
+        fail($sformatf("AXI: first access after reset taken at edge %0d, the release edge was %0d",
+                       axi_result_edge[id], release_edge));
       if (pulse == 1 && value !== ID_VALUE)
         fail($sformatf("AXI: first read after reset gave %08h", value));
       step(50);
