@@ -106,7 +106,7 @@ module smc_tile_tb;
     end
   end
 
-  // the top's side: grants, partial responses, slot state
+  // the top's side of the tile
 
   typedef struct {
     int dirty_quad;
@@ -390,7 +390,7 @@ module smc_tile_tb;
         active = 1'b1;
       end
 
-      // probe taken; none after an edge that sampled the hold
+      // probe taken, never after an edge that sampled the hold
       if (probe_valid_q && probe_ready) begin
         if (hold_sampled)
           fail("probe taken after the tile sampled probe_hold");
@@ -402,7 +402,7 @@ module smc_tile_tb;
       end
       hold_sampled = hold_q;
 
-      // quadrant probes; a slot is reserved whenever a probe that carries it is valid
+      // quadrant probes, whose slot must be reserved while they are valid
       for (int q = 0; q < 4; q++) begin
         if (qprobe_valid[q]) begin
           qprobe = qprobe_data[80*q +: 80];
@@ -580,9 +580,9 @@ module smc_tile_tb;
     return 0;
   endfunction
 
-  // answer every manual quadrant probe, a few per cycle, until no probe is open; with bad set,
-  // each entry first gets a response from a quadrant it did not probe and one of the other
-  // generation, which must both be dropped
+  // answer every manual quadrant probe, a few per cycle, until no probe is open. With bad set,
+  // each entry first gets a response from every quadrant it did not probe and one of the other
+  // generation, which must all be dropped.
   task automatic answer_all(int data_pct, int error_pct, bit bad = 1'b0);
     presp_t response;
     longint start;
@@ -592,7 +592,8 @@ module smc_tile_tb;
         response = answer(manual_rx[0]);
         if (bad && model.txn_of(0, manual_rx[0].handle) != null &&
             $countones(model.txn_of(0, manual_rx[0].handle).expected) == 1) begin
-          void'(schedule_resp((manual_rx[0].quad + rng.range(1, 3)) % 4, response, cycle + 1));
+          for (int other = 1; other < 4; other++)
+            void'(schedule_resp((manual_rx[0].quad + other) % 4, response, cycle + 1));
           response.generation = ~response.generation;
           void'(schedule_resp(manual_rx[0].quad, response, cycle + 1));
           response.generation = ~response.generation;
@@ -734,7 +735,7 @@ module smc_tile_tb;
     if (entries < 24 || entries > 56)
       fail($sformatf("%0d merge entries, outside 24 to 56", entries));
 
-    // the waiting probe takes the freed entry; answering at once frees it again
+    // the waiting probe takes the freed entry, and answering at once frees it again
     last = held[0];
     void'(schedule_resp(last.quad, answer(last), cycle + 1));
     held.delete(0);

@@ -169,7 +169,7 @@ module smc_top_tb;
       fail(message);
   endfunction
 
-  // clocks: axi_clk rises with every other core_clk rising edge, tck runs on its own
+  // axi_clk rises with every other core_clk rising edge, and tck runs on its own
   initial begin
     core_clk = 1'b0;
     axi_clk = 1'b0;
@@ -613,7 +613,7 @@ module smc_top_tb;
 
       generate_probes(now);
 
-      // home drive for the next edge; valid is held until the probe is taken
+      // home drive for the next edge, with valid held until the probe is taken
       for (int s = 0; s < 8; s++) begin
         if (probe_valid_q[s] && !home_probe_ready[s]) begin
           // a paused slice withdraws its probe, which the interface allows
@@ -1662,7 +1662,7 @@ module smc_top_tb;
     // a late copy after the combined response
     send_resp(b, response, 30);
 
-    // data from two quadrants: the second one's bit and beats are dropped
+    // data from two quadrants returns one line, and the second quadrant's beats are dropped
     manual_probe(slice, (4'b1 << a) | (4'b1 << b), other_opcode(1'b1), records);
     slot = records[0].qprobe.slot;
     response = answer(records[record_for(records, a)]);
@@ -1758,8 +1758,8 @@ module smc_top_tb;
     drain();
     check_registers("after the error cases");
 
-    // bits clear by writing 1 with byte 0 enabled, counters by any write; read-only registers
-    // ignore writes, and address bits 1:0 are ignored
+    // bits clear by writing 1 with byte 0 enabled and counters by any write, while read-only
+    // registers ignore writes and address bits 1:0 are ignored
     axi_write_strobe(REG_ERR_STATUS, 32'h1F, 4'b1110);
     axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after a write without byte 0");
     axi_write(REG_ERR_STATUS, 32'h05);
@@ -1785,7 +1785,7 @@ module smc_top_tb;
     clear_registers();
     check_registers("after clearing");
 
-    // events on consecutive core cycles: four dropped responses and four dropped beats each cycle
+    // four dropped responses and four dropped beats on each of several consecutive cycles
     for (int i = 0; i < 10; i++) begin
       for (int q = 0; q < 4; q++) begin
         response = '0;
@@ -1885,8 +1885,8 @@ module smc_top_tb;
       fail($sformatf("TAP: BIST_STATUS %05h after a run started from the TAP", status));
     axi_expect(REG_BIST_STATUS, 32'h0001_FF00, "BIST_STATUS after a TAP run");
 
-    // from AXI, with a TAP capture just after the start edge: its done is still the old one,
-    // so it must come with the last run's results
+    // from AXI, with a TAP capture just after the start edge, whose done is still the old one
+    // and so must come with the last run's results
     capture_start_id = -1;
     fork
       jtag_capture_after_start(status, capture_time, id);
@@ -1957,8 +1957,8 @@ module smc_top_tb;
         bist_poller();
       join_none
 
-      // stray beats during the test wait in the link buffers and are dropped after it; their
-      // slices stay paused so that no new probe reserves a slot before the beats are checked
+      // stray beats during the test wait in the link buffers and are dropped after it. Their
+      // slices stay paused so that no new probe reserves a slot before the beats are checked.
       begin
         logic [31:0] state;
         do
