@@ -984,6 +984,60 @@ module smc_top_tb;
     tck_idle_step(1'b0);
   endtask
 
+  // a data scan that stops in Pause-DR after pause_at bits and goes on through Exit2-DR
+  task automatic jtag_dr_paused(int length, int pause_at, logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+    tck_idle_step(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tck_step(i == pause_at - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == pause_at - 1) begin
+        tck_idle_step(1'b0);
+        tck_idle_step(1'b0);
+        tck_idle_step(1'b0);
+        tck_idle_step(1'b1);
+        tck_idle_step(1'b0);
+      end
+    end
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+  endtask
+
+  // an instruction scan with a pause after two bits
+  task automatic jtag_ir_paused(logic [3:0] code, output logic [3:0] captured);
+    bit tdo;
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+    tck_idle_step(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tck_step(i == 1 || i == 3, code[i], tdo);
+      captured[i] = tdo;
+      if (i == 1) begin
+        tck_idle_step(1'b0);
+        tck_idle_step(1'b0);
+        tck_idle_step(1'b1);
+        tck_idle_step(1'b0);
+      end
+    end
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+  endtask
+
+  // Capture straight to Exit1 and Update, with no shift
+  task automatic jtag_capture_only(bit instruction);
+    tck_idle_step(1'b1);
+    if (instruction)
+      tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b1);
+    tck_idle_step(1'b0);
+  endtask
+
   task automatic jtag_select(logic [3:0] code);
     logic [3:0] captured;
     jtag_ir(code, captured);
@@ -2045,6 +2099,24 @@ module smc_top_tb;
     jtag_dr(16, pattern, value);
     if (value[0] !== 1'b0 || value[15:1] !== pattern[14:0])
       fail($sformatf("TAP: BYPASS after TRST shifted %h", value[15:0]));
+
+    // scans that pause in the middle, and ones that capture and update with no shift
+    jtag_select(IR_BIST_STATUS);
+    jtag_capture_only(1'b1);
+    jtag_dr_paused(32, 13, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      fail($sformatf("TAP: IDCODE read with a pause gave %08h, after an instruction update with no shift", value[31:0]));
+    jtag_ir_paused(IR_BYPASS, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("TAP: Capture-IR gave %b in a paused scan", captured));
+    pattern = {rng.word(), rng.word()};
+    jtag_dr_paused(24, 7, pattern, value);
+    if (value[0] !== 1'b0 || value[23:1] !== pattern[22:0])
+      fail($sformatf("TAP: BYPASS with a pause shifted %h", value[23:0]));
+    jtag_select(IR_BIST_CTRL);
+    jtag_capture_only(1'b0);
+    step(20);
+    axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after an update of BIST_CTRL with its captured 0");
 
     // Test-Logic-Reset through TMS selects IDCODE again
     repeat (5)
