@@ -741,6 +741,7 @@ module smc_top_tb;
   bit axi_w_done;
   int axi_ready_pct;
   int axi_skew_max;
+  bit axi_data_late;
   int axi_aw_wait;
   int axi_w_wait;
   logic [31:0] axi_result_data [int];
@@ -861,12 +862,12 @@ module smc_top_tb;
           axi_current = axi_requests.pop_front();
           if (axi_current.write) begin
             axi_aw_wait = rng.range(0, axi_skew_max);
-            axi_w_wait = rng.range(0, axi_skew_max);
+            axi_w_wait = axi_data_late ? 3 : rng.range(0, axi_skew_max);
             axi_awvalid_q <= (axi_aw_wait == 0);
             axi_wvalid_q <= (axi_w_wait == 0);
-            axi_awaddr_q <= (axi_aw_wait == 0) ? axi_current.addr : 12'(rng.word());
-            axi_wdata_q <= (axi_w_wait == 0) ? axi_current.data : rng.word();
-            axi_wstrb_q <= (axi_w_wait == 0) ? axi_current.strobe : 4'(rng.word());
+            axi_awaddr_q <= (axi_aw_wait == 0) ? axi_current.addr : ~axi_current.addr;
+            axi_wdata_q <= (axi_w_wait == 0) ? axi_current.data : ~axi_current.data;
+            axi_wstrb_q <= (axi_w_wait == 0) ? axi_current.strobe : ~axi_current.strobe;
             axi_bready_q <= rng.chance(axi_ready_pct);
             axi_aw_done = 1'b0;
             axi_w_done = 1'b0;
@@ -1436,6 +1437,24 @@ module smc_top_tb;
       axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
     end
 
+    // a core reset that ends while the TAP's start signal is still high starts nothing
+    jtag_trst(40.0, 5.0);
+    jtag_select(IR_BIST_CTRL);
+    fork
+      begin
+        logic [63:0] unused;
+        jtag_dr(1, 64'h1, unused);
+      end
+      begin
+        @(jtag_update_edge);
+        core_rst_n = 1'b0;
+        #(tck_half_ns + 10.0 * period_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    step(800);
+    axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset that ended during a TAP start");
+
     // a core reset in the middle of a BIST run ends it
     axi_write(REG_BIST_CTRL, 32'h1);
     step(300);
@@ -1816,7 +1835,10 @@ module smc_top_tb;
     // registers ignore writes and address bits 1:0 are ignored
     axi_write_strobe(REG_ERR_STATUS, 32'h1F, 4'b1110);
     axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after a write without byte 0");
+    // the data comes three cycles after the address, with its inverse on the bus until then
+    axi_data_late = 1'b1;
     axi_write(REG_ERR_STATUS, 32'h05);
+    axi_data_late = 1'b0;
     model.err_status &= ~5'h05;
     axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after clearing bits 0 and 2");
     axi_write_strobe(REG_CNT_RESP_DROP, 32'h0, 4'b0000);
@@ -2020,15 +2042,15 @@ module smc_top_tb;
         while (!state[2] && cycle - start_edge < 8000);
         if (!state[2])
           fail("BIST never reached the test step during traffic");
-        home_pause[3:0] = 4'hF;
+        home_pause = 8'hFF;
         stray_edge = cycle + 1;
         credit_marker = stray_edge;
         first_credit_after = 0;
-        for (int q = 0; q < 4; q++) begin
-          tag.tile = 3'(q);
+        for (int t = 0; t < 8; t++) begin
+          tag.tile = 3'(t);
           tag.slot = 5'(rng.range(0, 31));
           tag.beat = 1'(rng.range(0, 1));
-          schedule_beat(q, tag, rng.line_half(), stray_edge);
+          schedule_beat(t % 4, tag, rng.line_half(), stray_edge);
         end
         step(4);
         id = axi_push(1'b0, REG_STATUS, '0, 4'hF);
@@ -2203,6 +2225,7 @@ module smc_top_tb;
     axi_state = AXI_IDLE;
     axi_ready_pct = 100;
     axi_skew_max = 0;
+    axi_data_late = 1'b0;
     axi_aw_wait = 0;
     axi_w_wait = 0;
     axi_awvalid_q = 1'b0;
