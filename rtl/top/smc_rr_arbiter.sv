@@ -8,23 +8,25 @@ module smc_rr_arbiter #(
   output logic [N-1:0] grant
 );
 
-  // requesters above the last winner go first
+  // requesters above the last winner go first, then the rest, each group from the lowest index
+  // the order of every pair (ahead[i][j]: j goes before i) comes from the pointer alone, so a
+  // request passes two levels of logic on its way to a grant
   logic [N-1:0] above_q;
-  logic [N-1:0] masked;
+  logic [N-1:0] ahead [N];
   logic [N-1:0] above_next;
-  logic masked_seen;
-  logic request_seen;
   logic granted_seen;
 
-  assign masked = request & above_q;
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      for (int j = 0; j < N; j++) begin
+        ahead[i][j] = (j != i) & ((above_q[j] & ~above_q[i]) | ((above_q[j] == above_q[i]) & (j < i)));
+      end
+    end
+  end
 
   always_comb begin
-    masked_seen = 1'b0;
-    request_seen = 1'b0;
     for (int i = 0; i < N; i++) begin
-      grant[i] = (masked != '0) ? (masked[i] & ~masked_seen) : (request[i] & ~request_seen);
-      masked_seen = masked_seen | masked[i];
-      request_seen = request_seen | request[i];
+      grant[i] = request[i] & ((request & ahead[i]) == '0);
     end
   end
 
