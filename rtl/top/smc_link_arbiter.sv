@@ -3,6 +3,7 @@ module smc_link_arbiter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_sync_n,
 
   input  logic [TILES-1:0] tile_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -44,6 +45,9 @@ module smc_link_arbiter
   end
 
   // link arbiter and credits
+  // a returned credit is registered at the port before it is counted, so it can be spent one
+  // cycle later than it arrives
+  logic credit_return_q;
   logic [3:0] credits_q;
   logic credit_held;
   logic [1:0] grant;
@@ -64,12 +68,23 @@ module smc_link_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      credits_q <= 4'(PROBE_CREDITS);
+      credit_return_q <= 1'b0;
     else
-      credits_q <= credits_q + {3'd0, quad_probe_credit} - {3'd0, send};
+      credit_return_q <= quad_probe_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits_q <= 4'(PROBE_CREDITS);
+    else if (credit_return_q && !send)
+      credits_q <= credits_q + 4'd1;
+    else if (!credit_return_q && send)
+      credits_q <= credits_q - 4'd1;
   end
 
   // output register
+  // the valid flop takes the synchronizer's output, one edge ahead of rst_n, so it is low from
+  // the edge at which rst_n falls and drives the port without a gate
   logic out_valid_q;
   logic [74:0] out_q;
 
@@ -77,16 +92,16 @@ module smc_link_arbiter
     if (!rst_n)
       out_valid_q <= 1'b0;
     else
-      out_valid_q <= send;
+      out_valid_q <= send & rst_sync_n;
   end
 
+  // the data flops load in every cycle, so that each drives its port and nothing else
   always_ff @(posedge clk) begin
-    if (send)
-      out_q <= grant[1] ? {stage_fields[1][71:60], 1'b1, stage_tile[1], stage_fields[1][59:0]}
-                        : {stage_fields[0][71:60], 1'b0, stage_tile[0], stage_fields[0][59:0]};
+    out_q <= grant[1] ? {stage_fields[1][71:60], 1'b1, stage_tile[1], stage_fields[1][59:0]}
+                      : {stage_fields[0][71:60], 1'b0, stage_tile[0], stage_fields[0][59:0]};
   end
 
-  assign quad_probe_valid = out_valid_q & rst_n;
+  assign quad_probe_valid = out_valid_q;
   assign quad_probe_data = {5'd0, out_q};
 
   credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits_q <= 4'(PROBE_CREDITS));

@@ -160,6 +160,7 @@ module smc_top
     smc_link_arbiter u_link_arbiter (
       .clk(core_clk),
       .rst_n(core_reset_n),
+      .rst_sync_n(core_rst_sync_n),
       .tile_valid(link_valid),
       .tile_data(link_data),
       .tile_ready(link_ready),
