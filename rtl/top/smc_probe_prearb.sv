@@ -12,25 +12,32 @@ module smc_probe_prearb (
   input  logic stage_taken
 );
 
-  logic valid_q;
-  logic [1:0] tile_q;
-  logic [71:0] fields_q;
-  logic room;
+  // the stage holds two probes and its room is registered, so a tile's ready never waits for
+  // the link arbiter's grant across the die, and room is given only while a probe taken now
+  // would find a place with none leaving
+  logic head_valid_q;
+  logic [1:0] head_tile_q;
+  logic [71:0] head_fields_q;
+  logic tail_valid_q;
+  logic [1:0] tail_tile_q;
+  logic [71:0] tail_fields_q;
+  logic room_q;
+
   logic [3:0] grant;
   logic [1:0] grant_index;
   logic [71:0] grant_fields;
-
-  assign room = rst_n & (~valid_q | stage_taken);
+  logic load;
 
   smc_rr_arbiter #(.N(4)) u_rr (
     .clk(clk),
     .rst_n(rst_n),
     .request(tile_valid),
-    .advance(room),
+    .advance(room_q),
     .grant(grant)
   );
 
-  assign tile_ready = grant & {4{room}};
+  assign tile_ready = grant & {4{room_q}};
+  assign load = room_q & (tile_valid != 4'd0);
 
   always_comb begin
     grant_index = 2'd0;
@@ -43,22 +50,49 @@ module smc_probe_prearb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      valid_q <= 1'b0;
-    else if (room)
-      valid_q <= |tile_valid;
-  end
+  // places
+  logic head_from_tail;
+  logic head_load;
+  logic tail_load;
+  logic head_valid_next;
+  logic tail_valid_next;
+
+  assign head_from_tail = stage_taken & tail_valid_q;
+  assign head_load = load & (~head_valid_q | (stage_taken & ~tail_valid_q));
+  assign tail_load = load & head_valid_q & ~(stage_taken & ~tail_valid_q);
+  assign head_valid_next = head_load | head_from_tail | (head_valid_q & ~stage_taken);
+  assign tail_valid_next = tail_load | (tail_valid_q & ~stage_taken);
 
   always_ff @(posedge clk) begin
-    if (room && (tile_valid != 4'd0)) begin
-      tile_q <= grant_index;
-      fields_q <= grant_fields;
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
+      room_q <= 1'b1;
+    end else begin
+      head_valid_q <= head_valid_next;
+      tail_valid_q <= tail_valid_next;
+      room_q <= ~tail_valid_next;
     end
   end
 
-  assign stage_valid = valid_q;
-  assign stage_tile = tile_q;
-  assign stage_fields = fields_q;
+  always_ff @(posedge clk) begin
+    if (head_from_tail) begin
+      head_tile_q <= tail_tile_q;
+      head_fields_q <= tail_fields_q;
+    end else if (head_load) begin
+      head_tile_q <= grant_index;
+      head_fields_q <= grant_fields;
+    end
+    if (tail_load) begin
+      tail_tile_q <= grant_index;
+      tail_fields_q <= grant_fields;
+    end
+  end
+
+  assign stage_valid = head_valid_q;
+  assign stage_tile = head_tile_q;
+  assign stage_fields = head_fields_q;
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && tail_valid_q && !stage_taken));
 
 endmodule
