@@ -28,9 +28,24 @@ module smc_slot_table
   logic [SLOTS-1:0] beat0_q;
   logic [SLOTS-1:0] beat1_q;
 
+  // the tile's commands are registered on arrival with nothing in front, so the wire from the
+  // tile row has a whole cycle, and reservations and releases keep their order in the one stage
+  logic rsv_valid_q;
+  logic [SLOT_BITS-1:0] rsv_index_q;
+  logic rel_valid_q;
+  logic [SLOT_BITS-1:0] rel_index_q;
+
+  always_ff @(posedge clk) begin
+    rsv_valid_q <= rsv_valid;
+    rsv_index_q <= rsv_index;
+    rel_valid_q <= rel_valid;
+    rel_index_q <= rel_index;
+  end
+
   // lookups
+  // a reservation still in its register counts for the drain
   assign write_ok = reserved_q[write_index] & ~(write_beat ? beat1_q[write_index] : beat0_q[write_index]);
-  assign any_reserved = |reserved_q;
+  assign any_reserved = (reserved_q != '0) | rsv_valid_q;
 
   // a reservation starts a clean slot and wins over everything else in its cycle
   // a release or free clears the slot, even against a beat written in the same cycle
@@ -43,11 +58,11 @@ module smc_slot_table
       reserved_next[s] = reserved_q[s];
       beat0_next[s] = beat0_q[s];
       beat1_next[s] = beat1_q[s];
-      if (rsv_valid && (rsv_index == SLOT_BITS'(s))) begin
+      if (rsv_valid_q && (rsv_index_q == SLOT_BITS'(s))) begin
         reserved_next[s] = 1'b1;
         beat0_next[s] = 1'b0;
         beat1_next[s] = 1'b0;
-      end else if ((rel_valid && (rel_index == SLOT_BITS'(s))) || (free_valid && (free_index == SLOT_BITS'(s)))) begin
+      end else if ((rel_valid_q && (rel_index_q == SLOT_BITS'(s))) || (free_valid && (free_index == SLOT_BITS'(s)))) begin
         reserved_next[s] = 1'b0;
         beat0_next[s] = 1'b0;
         beat1_next[s] = 1'b0;
