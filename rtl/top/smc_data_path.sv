@@ -3,6 +3,7 @@ module smc_data_path
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_sync_n,
   input  logic scan_en,
 
   input  logic [QUADS-1:0] quad_data_valid,
@@ -49,6 +50,7 @@ module smc_data_path
     smc_link_buffer u_buffer (
       .clk(clk),
       .rst_n(rst_n),
+      .rst_sync_n(rst_sync_n),
       .scan_en(scan_en),
       .in_valid(quad_data_valid[q]),
       .in_data(quad_data_data[BEAT_BITS*q +: BEAT_BITS]),
@@ -78,12 +80,17 @@ module smc_data_path
     .bank_link(select)
   );
 
-  // bank stage, one slice per tile
+  // check stage and write stage, one slice per tile
+  // the check stage decides the bank's access of the next cycle, so the macro's control pins
+  // come from flops, and the beat reaches its data pins from the link buffer in the write stage
   logic [TILES-1:0] writing;
   logic [TILES-1:0] write_ok;
   logic [TILES-1:0] line_waiting;
   logic [TILES-1:0] any_reserved;
   logic [TILES-1:0] return_busy;
+  logic [TILES-1:0] bank_ce_q;
+  logic [TILES-1:0] dropped_q;
+  logic [QUADS-1:0] data_link_q [TILES];
 
   for (genvar b = 0; b < TILES; b++) begin : g_slice
     logic [SLOT_BITS-1:0] write_slot;
@@ -97,15 +104,15 @@ module smc_data_path
     logic read;
     logic [5:0] read_addr;
     logic [BEAT_BITS-1:0] bank_rdata;
+    logic bank_we_q;
+    logic [5:0] bank_addr_q;
 
     always_comb begin
       write_slot = '0;
       write_beat = 1'b0;
-      write_data = '0;
       for (int q = 0; q < QUADS; q++) begin
         write_slot = write_slot | (link_slot[q] & {SLOT_BITS{select[b][q]}});
         write_beat = write_beat | (link_beat[q] & select[b][q]);
-        write_data = write_data | (link_data[q] & {BEAT_BITS{select[b][q]}});
       end
     end
 
@@ -139,6 +146,7 @@ module smc_data_path
     smc_return u_return (
       .clk(clk),
       .rst_n(rst_n),
+      .rst_sync_n(rst_sync_n),
       .scan_en(scan_en),
       .ret_valid(slot_ret_valid[b]),
       .ret_index(slot_ret_index[SLOT_BITS*b +: SLOT_BITS]),
@@ -160,12 +168,36 @@ module smc_data_path
       .busy(return_busy[b])
     );
 
+    // access of the write stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_ce_q[b] <= 1'b0;
+        dropped_q[b] <= 1'b0;
+      end else begin
+        bank_ce_q[b] <= (write_valid & write_ok[b]) | read;
+        dropped_q[b] <= writing[b] & ~(write_valid & write_ok[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      bank_we_q <= writing[b];
+      bank_addr_q <= writing[b] ? {write_slot, write_beat} : read_addr;
+      data_link_q[b] <= select[b];
+    end
+
+    always_comb begin
+      write_data = '0;
+      for (int q = 0; q < QUADS; q++) begin
+        write_data = write_data | (link_data[q] & {BEAT_BITS{data_link_q[b][q]}});
+      end
+    end
+
     smc_bank u_bank (
       .clk(clk),
       .rst_n(rst_n),
-      .ce((write_valid & write_ok[b]) | read),
-      .we(writing[b]),
-      .addr(writing[b] ? {write_slot, write_beat} : read_addr),
+      .ce(bank_ce_q[b]),
+      .we(bank_we_q),
+      .addr(bank_addr_q),
       .wdata(write_data),
       .rdata(bank_rdata),
       .bist_mode(bist_owns_banks),
@@ -178,6 +210,7 @@ module smc_data_path
   end
 
   // drops and lines
+  // a drop is counted from the write stage, where the bank's link is held in a flop
   logic [QUADS-1:0] drop;
   logic [QUADS-1:0] drop_q;
 
@@ -185,7 +218,7 @@ module smc_data_path
     for (int q = 0; q < QUADS; q++) begin
       drop[q] = 1'b0;
       for (int b = 0; b < TILES; b++) begin
-        drop[q] = drop[q] | (select[b][q] & ~(write_ok[b] & ~bist_owns_banks));
+        drop[q] = drop[q] | (dropped_q[b] & data_link_q[b][q]);
       end
     end
   end
@@ -208,7 +241,7 @@ module smc_data_path
       idle_q <= 1'b0;
     else
       idle_q <= (any_reserved == '0) & (&link_empty) & (quad_data_valid == '0) & (writing == '0)
-                & (return_busy == '0);
+                & (bank_ce_q == '0) & (return_busy == '0);
   end
 
   assign datapath_idle = idle_q;

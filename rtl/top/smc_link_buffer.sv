@@ -3,6 +3,7 @@ module smc_link_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_sync_n,
   input  logic scan_en,
 
   input  logic in_valid,
@@ -21,8 +22,12 @@ module smc_link_buffer
   output logic empty
 );
 
-  logic [LINK_BEATS-1:0] valid_q;
+  // a pick clears the entry from pickable_q at once and from occupied_q after the check stage,
+  // so its flops still hold the beat in the write stage that follows
+  logic [LINK_BEATS-1:0] pickable_q;
+  logic [LINK_BEATS-1:0] occupied_q;
   logic [LINK_BEATS-1:0] out_entry_q;
+  logic [LINK_BEATS-1:0] write_entry_q;
   logic credit_q;
   logic [TAG_BITS-1:0] entry_tag [LINK_BEATS];
   logic [BEAT_BITS-1:0] entry_data [LINK_BEATS];
@@ -35,16 +40,19 @@ module smc_link_buffer
   always_comb begin
     held_seen = 1'b1;
     for (int e = 0; e < LINK_BEATS; e++) begin
-      fill[e] = in_valid & rst_n & ~valid_q[e] & held_seen;
-      held_seen = held_seen & valid_q[e];
+      fill[e] = in_valid & rst_n & ~occupied_q[e] & held_seen;
+      held_seen = held_seen & occupied_q[e];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      valid_q <= '0;
-    else
-      valid_q <= (valid_q & ~pick) | fill;
+    if (!rst_n) begin
+      pickable_q <= '0;
+      occupied_q <= '0;
+    end else begin
+      pickable_q <= (pickable_q & ~pick) | fill;
+      occupied_q <= (occupied_q & ~out_entry_q) | fill;
+    end
   end
 
   for (genvar e = 0; e < LINK_BEATS; e++) begin : g_entry
@@ -69,18 +77,21 @@ module smc_link_buffer
     assign held_tile[TILE_BITS*e +: TILE_BITS] = tag_q[TILE_BITS-1:0];
   end
 
-  assign held_valid = valid_q;
+  assign held_valid = pickable_q;
 
-  // bank stage
-  // a picked entry is free from the next edge, but its flops still hold the beat during the bank
-  // stage because a new beat can only be written into it at the end of that cycle
+  // check stage, then write stage
+  // the credit leaves in the check stage, so the next beat comes in the write stage at the
+  // earliest and is stored at the edge that ends it, after the bank has taken the old one
+  // the credit flop takes the synchronizer's output and drives the port without a gate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_entry_q <= '0;
+      write_entry_q <= '0;
       credit_q <= 1'b0;
     end else begin
       out_entry_q <= pick;
-      credit_q <= |pick;
+      write_entry_q <= out_entry_q;
+      credit_q <= (pick != '0) & rst_sync_n;
     end
   end
 
@@ -91,7 +102,7 @@ module smc_link_buffer
     out_data = '0;
     for (int e = 0; e < LINK_BEATS; e++) begin
       out_tag = out_tag | (entry_tag[e] & {TAG_BITS{out_entry_q[e]}});
-      out_data = out_data | (entry_data[e] & {BEAT_BITS{out_entry_q[e]}});
+      out_data = out_data | (entry_data[e] & {BEAT_BITS{write_entry_q[e]}});
     end
   end
 
@@ -99,10 +110,10 @@ module smc_link_buffer
   assign out_beat = out_tag[TAG_BITS-1];
 
   // every beat that leaves the buffer, written or dropped, returns its credit
-  assign credit = credit_q & rst_n;
-  assign empty = valid_q == '0;
+  assign credit = credit_q;
+  assign empty = occupied_q == '0;
 
-  arrival_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (valid_q != '1));
-  single_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~valid_q) == '0));
+  arrival_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (occupied_q != '1));
+  single_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~pickable_q) == '0));
 
 endmodule

@@ -3,6 +3,7 @@ module smc_return
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_sync_n,
   input  logic scan_en,
 
   input  logic ret_valid,
@@ -29,15 +30,74 @@ module smc_return
   output logic busy
 );
 
-  // line under way and the one taken behind it
+  // return order from the tile
+  // the head and the ready back to the tile both come from flops, so no logic sits on the wire
+  // across the die, and a transfer is seen one cycle late
+  // ready counts a transfer as made whenever it was high, so two places cover all in flight
+  logic ret_valid_q;
+  logic [SLOT_BITS-1:0] ret_index_q;
+  logic ret_ready_q;
+  logic ret_offered_q;
+  logic arrival;
+
+  always_ff @(posedge clk) begin
+    ret_valid_q <= ret_valid;
+    ret_index_q <= ret_index;
+  end
+
+  assign arrival = ret_valid_q & ret_offered_q;
+
+  logic [1:0] queue_valid_q;
+  logic [SLOT_BITS-1:0] queue_index_q [2];
+  logic [1:0] queue_valid_next;
+  logic [SLOT_BITS-1:0] queue_index_next [2];
+  logic take;
+
+  always_comb begin
+    queue_valid_next = queue_valid_q;
+    queue_index_next = queue_index_q;
+    if (take) begin
+      queue_valid_next[0] = queue_valid_q[1];
+      queue_index_next[0] = queue_index_q[1];
+      queue_valid_next[1] = 1'b0;
+    end
+    if (arrival && !queue_valid_next[0]) begin
+      queue_valid_next[0] = 1'b1;
+      queue_index_next[0] = ret_index_q;
+    end else if (arrival) begin
+      queue_valid_next[1] = 1'b1;
+      queue_index_next[1] = ret_index_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid_q <= '0;
+      ret_ready_q <= 1'b0;
+      ret_offered_q <= 1'b0;
+    end else begin
+      queue_valid_q <= queue_valid_next;
+      ret_ready_q <= ~queue_valid_next[1] & ~(queue_valid_next[0] & ret_ready_q);
+      ret_offered_q <= ret_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_index_q <= queue_index_next;
+  end
+
+  assign ret_ready = ret_ready_q;
+
+  // line under way
   logic current_valid_q;
   logic [SLOT_BITS-1:0] current_index_q;
   logic waiting_q;
   logic current_beat_q;
-  logic next_valid_q;
-  logic [SLOT_BITS-1:0] next_index_q;
 
-  // return stages: the macro's read port holds a beat until the return register has room
+  // return stages: read in the macro, beat on the read port, return register
+  logic issued_valid_q;
+  logic issued_last_q;
+  logic [SLOT_BITS-1:0] issued_slot_q;
   logic port_valid_q;
   logic port_last_q;
   logic [SLOT_BITS-1:0] port_slot_q;
@@ -49,72 +109,79 @@ module smc_return
   logic [SLOT_BITS-1:0] free_index_q;
 
   logic return_room;
-  logic port_room;
   logic move;
-  logic finishing;
+  logic port_valid_next;
+  logic return_valid_next;
+  logic read_if_ready;
+  logic read_if_held;
+  logic open_if_ready;
+  logic open_if_held;
   logic current_open;
-  logic take;
 
   // a line is waiting once both of its beats are written
   // this is kept in a flop so that the pick stage can use it early in the cycle, and both
   // candidates for the next line are looked up before the late choice between them
-  logic following_valid;
   logic waiting_next;
 
   assign current_index = current_index_q;
-  assign following_valid = next_valid_q | take;
-  assign following_index = next_valid_q ? next_index_q : ret_index;
-  assign waiting_next = current_open ? (following_valid & following_written) : (current_valid_q & current_written);
+  assign following_index = queue_index_q[0];
+  assign waiting_next = current_open ? (queue_valid_q[0] & following_written) : (current_valid_q & current_written);
   assign line_waiting = waiting_q;
 
-  // a read is issued only when the port's beat moves on at the same edge, or the port is empty
   assign return_room = ~return_valid_q | home_ready;
-  assign port_room = ~port_valid_q | return_room;
-  assign read = line_waiting & bank_free & port_room;
-  assign read_addr = {current_index_q, current_beat_q};
   assign move = port_valid_q & return_room;
+  assign port_valid_next = issued_valid_q | (port_valid_q & ~return_room);
+  assign return_valid_next = move | (return_valid_q & ~home_ready);
 
-  assign finishing = read & current_beat_q;
-  assign current_open = ~current_valid_q | finishing;
-  assign ret_ready = ~next_valid_q & rst_n;
-  assign take = ret_valid & ret_ready;
+  // a read issued now overwrites the read port at the end of the next cycle, so it is issued
+  // only if the port or the return register will then be empty and no beat is lost
+  // the home's ready comes late, so the read and the next line's start are worked out for both
+  // of its values and chosen at the end
+  assign read_if_ready = waiting_q & bank_free & ~(issued_valid_q & port_valid_q);
+  assign read_if_held = waiting_q & bank_free
+                        & ~((issued_valid_q | (port_valid_q & return_valid_q)) & (port_valid_q | return_valid_q));
+  assign open_if_ready = ~current_valid_q | (read_if_ready & current_beat_q);
+  assign open_if_held = ~current_valid_q | (read_if_held & current_beat_q);
+  assign read = home_ready ? read_if_ready : read_if_held;
+  assign current_open = home_ready ? open_if_ready : open_if_held;
+  assign read_addr = {current_index_q, current_beat_q};
+  assign take = current_open & queue_valid_q[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid_q <= 1'b0;
       current_beat_q <= 1'b0;
       waiting_q <= 1'b0;
-      next_valid_q <= 1'b0;
+      issued_valid_q <= 1'b0;
       port_valid_q <= 1'b0;
       return_valid_q <= 1'b0;
       free_valid_q <= 1'b0;
     end else begin
       if (current_open)
-        current_valid_q <= following_valid;
+        current_valid_q <= queue_valid_q[0];
       waiting_q <= waiting_next;
       if (current_open) begin
         current_beat_q <= 1'b0;
       end else if (read) begin
         current_beat_q <= 1'b1;
       end
-      if (current_open)
-        next_valid_q <= 1'b0;
-      else if (take)
-        next_valid_q <= 1'b1;
-      port_valid_q <= read | (port_valid_q & ~return_room);
-      return_valid_q <= move | (return_valid_q & ~home_ready);
+      issued_valid_q <= read;
+      port_valid_q <= port_valid_next;
+      return_valid_q <= return_valid_next & rst_sync_n;
       free_valid_q <= return_valid_q & home_ready & return_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (current_open)
-      current_index_q <= following_index;
-    if (take && !current_open)
-      next_index_q <= ret_index;
+      current_index_q <= queue_index_q[0];
     if (read) begin
-      port_last_q <= current_beat_q;
-      port_slot_q <= current_index_q;
+      issued_last_q <= current_beat_q;
+      issued_slot_q <= current_index_q;
+    end
+    if (issued_valid_q) begin
+      port_last_q <= issued_last_q;
+      port_slot_q <= issued_slot_q;
     end
     if (move) begin
       return_last_q <= port_last_q;
@@ -136,10 +203,16 @@ module smc_return
     return_data_q <= bank_rdata;
   end
 
-  assign home_valid = return_valid_q & rst_n;
+  // the return register's valid takes the synchronizer's output and drives the port without a
+  // gate
+  assign home_valid = return_valid_q;
   assign home_data = return_data_q;
   assign free_valid = free_valid_q;
   assign free_index = free_index_q;
-  assign busy = current_valid_q | next_valid_q | port_valid_q | return_valid_q | free_valid_q;
+  assign busy = arrival | (queue_valid_q != '0) | current_valid_q | issued_valid_q | port_valid_q
+                | return_valid_q | free_valid_q;
+
+  port_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issued_valid_q && port_valid_q && !return_room));
+  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrival && queue_valid_q[1] && !take));
 
 endmodule

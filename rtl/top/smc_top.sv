@@ -193,6 +193,7 @@ module smc_top
   smc_data_path u_data_path (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .rst_sync_n(core_rst_sync_n),
     .scan_en(scan_en),
     .quad_data_valid(quad_data_valid),
     .quad_data_data(quad_data_data),
