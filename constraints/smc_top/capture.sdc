@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] clocks.sdc]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 

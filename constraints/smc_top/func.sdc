@@ -6,10 +6,12 @@ source [file join [file dirname [info script]] clocks.sdc]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-# the march is idle, so the banks see only the data path
 set owner [get_pins -of_objects [get_cells u_bist_ctrl.testing*] -filter "direction == output"]
+# the march is idle, so the banks see only the data path
 set_case_analysis [expr {[get_property $owner lib_pin_name] eq "QN" ? 1 : 0}] $owner
 
+# drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
 

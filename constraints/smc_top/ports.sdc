@@ -1,5 +1,4 @@
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# loads
 set_load 5 [all_outputs]
 
 # each tile ties the reserved bits of its combined response low, and its timing view has no arc to them
