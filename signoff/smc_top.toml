@@ -127,7 +127,14 @@ sources.VSS = [
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
+modes = ["func", "bist"]
 reason = "each reset port reaches only its own two-flop synchronizer, for assertion and release alike"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift", "capture"]
+reason = "in the scan modes scan_mode holds each synchronized reset inactive after its synchronizer, whose flops stay off the chains, so a reset port reaches no flop that shifts or captures"
 
 [[crossing]]
 scheme = "synchroniser"
