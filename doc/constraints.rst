@@ -6,11 +6,19 @@ Both levels are timed in the slow and fast corners of ASAP7 from SDC files in
 ``constraints/smc_tile`` and ``constraints/smc_top``. Times are in ps and loads
 in fF. Each level has one file per mode that sets the periods and the case
 analysis of that mode and then reads the shared parts: ``clocks.sdc`` (clocks,
-uncertainty, derates), ``ports.sdc`` (drivers, loads and port budgets by
-interface) and, at the top, ``crossings.sdc`` (bounds between unrelated clocks
-and on the reset ports). ``flow.sdc`` is the file that synthesis and layout
-read. It times the functional clocks with ``scan_en`` left free, so that
-placement and hold repair see the shift paths as well.
+uncertainty, derates), ``ports.sdc`` (loads and port budgets by interface) and,
+at the top, ``crossings.sdc`` (bounds between unrelated clocks and on the reset
+ports). Each mode file sets the input drivers itself, ahead of ``ports.sdc``.
+``flow.sdc`` is the file that synthesis and layout read. It times the
+functional clocks with ``scan_en`` left free, so that placement and hold repair
+see the shift paths as well.
+
+The tile's timing views, which the top reads in place of the tile, are written
+from ``constraints/smc_tile/views.sdc``. It holds the functional clock and port
+budgets with ``scan_en`` free and no exception on the chain ports, so that each
+view has the functional arcs and the setup and hold arcs of the chains. It sets
+no driving cell, because the top's own cells drive the tile's inputs and a
+driver in the view would be counted a second time.
 
 Port budgets count from the mean clock arrival at the registers of the level,
 as the sign-off helper ``at_mean_arrival`` gives it once the clock tree is built.
@@ -219,10 +227,15 @@ Exceptions
      - the tile ties these reserved bits low, and its timing view has no arc to them
 
 The bounds on the crossings are one period of the faster clock, so a crossing
-arrives within one cycle wherever its synchronizer is placed. ``flow.sdc``
-gives the setup checks of the scan ports, which change at the 100 MHz shift
-rate, eleven core cycles (10,472 ps) and keeps their hold at the usual edge, so
-that hold is still repaired and the tile's timing views keep their scan arcs.
+arrives within one cycle wherever its synchronizer is placed.
+
+In ``flow.sdc`` the scan ports, which change at the 100 MHz shift rate, get
+multicycle paths counted in cycles of the capturing clock (``-end``). Setup
+gets eleven ``core_clk`` cycles (10,472 ps) or, at the top's ``axi_clk`` flops,
+six ``axi_clk`` cycles (11,424 ps). Hold is moved back by one cycle less than
+setup, so it is checked at the launch edge and the shift paths still get hold
+repair. A hold count in launch cycles, which is the default, would place the
+hold check into ``axi_clk`` flops 9,520 ps after the launch edge.
 
 Three of the settings rest on behaviour that bench assertions check:
 
