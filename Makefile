@@ -127,3 +127,23 @@ $(TOP)/3_place.png: $(TOP)/3_place.def flow/common/picture.tcl
 
 top-check: $(TOP)/3_place.def
 	$(call floorplan_check,smc_top,$(TOP)/3_place.def,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef,$(TOP)/scan_chains.tsv)
+
+# verification and sign-off; each partial run keeps its own folder, since a run empties it
+CHECKS := build/checks
+SIGNOFF_THREADS := 4
+
+.PHONY: bench early model ci
+bench:
+	signoff lock
+	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CHECKS)/smc_tile-bench
+	signoff run signoff/smc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CHECKS)/smc_top-bench
+
+early: $(TILE)/3_place.def $(TOP)/3_place.def
+	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --early $(TILE)/3_place.def --out $(CHECKS)/smc_tile-early
+	signoff run signoff/smc_top.toml -j $(SIGNOFF_THREADS) --early $(TOP)/3_place.def --out $(CHECKS)/smc_top-early
+
+# the protocol models run outside continuous integration
+model:
+	bash model/run.sh
+
+ci: bench tile tile-check-selftest tile-cts tile-grt top early
