@@ -64,8 +64,8 @@ SIGNOFF_THREADS := 4
 .PHONY: bench early model ci
 bench:
 	signoff lock
-	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CHECKS)/smc_tile-bench
-	signoff run signoff/smc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(CHECKS)/smc_top-bench
+	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CHECKS)/smc_tile-bench
+	signoff run signoff/smc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CHECKS)/smc_top-bench
 
 early: $(TILE)/3_place.def $(TOP)/3_place.def
 	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --early $(TILE)/3_place.def --out $(CHECKS)/smc_tile-early
