@@ -26,11 +26,15 @@ Sizes used below:
 =================  =====  ====================================================
 Name               Value  Meaning
 =================  =====  ====================================================
-``MERGE_ENTRIES``  24-56  merge entries per tile (parameter, entry field 6 bits)
+``MERGE_ENTRIES``  56     merge entries per tile (entry field 6 bits)
 slots              32     data slots per tile, one line each
 ``PROBE_CREDITS``  8      probe credits per quadrant link after reset
 ``LINK_BEATS``     5      beat credits per quadrant data link after reset
 =================  =====  ====================================================
+
+``MERGE_ENTRIES`` is the tile's parameter, accepted from 24 to 56. Its
+default is the package constant ``smc_pkg::ENTRIES_PER_TILE``, and the top
+instantiates the tile with that default.
 
 Ports of smc_top
 ================
@@ -237,14 +241,16 @@ Quadrant probe links
 Link *q* carries at most one probe per cycle, sent by pulsing
 ``quad_probe_valid[q]`` for one cycle with the probe on ``quad_probe_data``.
 There is no ready. The engine holds a credit count per link, which is
-``PROBE_CREDITS`` (8) after every core reset. A send takes a credit and a
+``PROBE_CREDITS`` (8) after every core reset. A send takes a credit, and a
 pulse on ``quad_probe_credit[q]`` returns one, so no more than eight probes
-are outstanding on a link. A send and a return at the same edge leave the
-count unchanged. The quadrant must return no more credits than it received,
-which the engine does not check.
+are outstanding on a link. A pulse sampled at edge *e* is registered and
+added to the count at edge *e* + 1, and can carry a send from *e* + 2. A send
+at the edge at which a returned credit is added leaves the count unchanged.
+The quadrant must return no more credits than it received, which the engine
+does not check.
 
 On each link the tiles are served round robin. A tile that has a probe for
-link *q* waits for at most eight sends on that link while credits are
+link *q* waits for at most nine sends on that link while credits are
 available. The quadrant probes of one tile to one quadrant leave in allocation
 order.
 
@@ -279,11 +285,11 @@ written to word 2k + b of that bank.
 Each link carries at most one beat per cycle, and the quadrant may send one
 only when it holds a beat credit. The quadrant starts with ``LINK_BEATS`` (5)
 credits after every core reset. The engine holds each beat in a link buffer of
-five places until it is written to its bank or dropped, and then pulses
-``quad_data_credit[q]`` for one cycle. At most one credit per link is returned
-per cycle, and a dropped beat returns its credit like any other. While a BIST
-run tests the banks no beat leaves the buffers and no credit is returned (see
-`Memory BIST`_).
+five places until it is taken for its bank, where it is then written or
+dropped, and pulses ``quad_data_credit[q]`` for one cycle when it is taken. At
+most one credit per link is returned per cycle, and a dropped beat returns its
+credit like any other. While a BIST run tests the banks no beat leaves the
+buffers and no credit is returned (see `Memory BIST`_).
 
 Data return
 -----------
@@ -423,7 +429,8 @@ Address  Name               Access      Contents
 0x050    ``CNT_LINES``      RO, W clr   lines returned (beat 1 taken)
 =======  =================  ==========  ===========================================
 
-Unlisted bits read 0. ``CONFIG`` reads 0x0008_0500 plus ``MERGE_ENTRIES``.
+Unlisted bits read 0. ``CONFIG`` reads 0x0008_0500 plus ``MERGE_ENTRIES``,
+which is 0x0008_0538.
 ``STATUS[0]`` is 1 when every tile reports itself idle (no probe in its
 input, no entry or slot in use, empty queues).
 
@@ -467,9 +474,9 @@ write, and a read taken after the write response has been taken sees the
 write.
 
 The counters lag the ports by a few core cycles. Their values are exact once no
-transfer has occurred at any ``home_`` or ``quad_`` port for 16 core cycles and
-no BIST run is under way. The clear-and-event rule applies to the events as
-they reach the counters.
+transfer and no credit pulse has occurred at any ``home_`` or ``quad_`` port
+for 16 core cycles and no BIST run is under way. The clear-and-event rule
+applies to the events as they reach the counters.
 
 Memory BIST
 ===========
@@ -614,6 +621,11 @@ AXI            ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
                ``s_axi_arready``, ``s_axi_rvalid``
 =============  ====================================================================
 
+``home_ret_valid``, ``quad_data_credit`` and ``quad_probe_valid`` are driven
+straight from flops that take the synchronizer's output, one edge ahead of the
+local stage, rather than through a gate with the local stage. They still go
+low at *Ed* with the other outputs.
+
 What each reset clears, when it is asserted alone:
 
 ================  ================================================================
@@ -624,8 +636,9 @@ Reset             Effect
                   returns), BIST state and results, counters and error bits.
                   Lost probes get no combined response and lost lines are not
                   returned. The AXI slave keeps running and reads the core
-                  registers as 0 from the edge after *Ed*. A BIST start or register write that reaches
-                  the core during the reset is lost.
+                  registers as 0 from the edge after *Ed*. A BIST start or
+                  register write that reaches the core during the reset is
+                  lost.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
                   response. A write whose address and data were both taken at
                   *E1* or earlier still acts in the core domain (a BIST start
@@ -692,7 +705,7 @@ bank, register or control.
      - The first written is kept and the other is dropped as already written. Which one is first is free.
    * - write and read on one bank
      - One access per cycle. While a line is ready to be read, reads get at least every other cycle. A read and a write never meet on one word, because a line is read only after both its beats are written.
-   * - probe credit returned in the cycle of a send
+   * - probe credit added at the edge of a send
      - The count is unchanged.
    * - probe taken at the edge at which the BIST hold starts
      - The probe is kept and completed before the banks are tested.
@@ -741,7 +754,8 @@ Port                   Dir  Width  Description
 ``slot_rel_index``     out  5
 ``slot_ret_valid``     out  1      head of the return-order queue
 ``slot_ret_index``     out  5
-``slot_ret_ready``     in   1      the top takes the head when it starts the line
+``slot_ret_ready``     in   1      from a flop in the top, which takes the head into
+                                   its return queue
 ``slot_free_valid``    in   1      the top has returned the line of a slot
 ``slot_free_index``    in   5
 ``probe_hold``         in   1      BIST drain, stop taking probes
@@ -768,16 +782,21 @@ sampled at edge *f* is checked and merged at edge *f* + 1.
 Slot commands:
 
 * ``slot_rsv_valid`` is high for one cycle per reserved slot, no later than the
-  cycle in which the first quadrant probe that carries the slot is valid.
+  cycle in which the first quadrant probe that carries the slot is valid. The
+  top registers ``slot_rsv_valid`` and ``slot_rsv_index``, and the slot is
+  reserved in the top from the edge after the one that ends that cycle.
 * ``slot_rel_valid`` is high in the cycle in which ``cresp_valid`` carries a
   combined response with ``data`` = 0 for an entry that holds a slot. The tile
-  frees the slot at the edge that ends that cycle, and the top clears the
-  slot's state (written beats included) at the same edge.
+  frees the slot at the edge that ends that cycle. The top registers the
+  command at that edge and clears the slot's state (written beats included)
+  at the next edge.
 * A combined response with ``data`` = 1 puts its slot into the return-order
   queue no later than the edge that ends the cycle in which ``cresp_valid``
   carries it. ``slot_ret_valid`` and
   ``slot_ret_index`` show the head of the queue. The head is removed at an edge
   at which ``slot_ret_valid`` and ``slot_ret_ready`` are both high.
+  ``slot_ret_ready`` comes from a flop in the top and never depends on
+  ``slot_ret_valid`` in the same cycle.
 * A pulse on ``slot_free_valid`` frees ``slot_free_index`` at that edge.
 
 No probe is taken at any edge after the first edge at which the tile samples
