@@ -91,17 +91,20 @@ Top
 ==================  =============================================================
 Unit                Function
 ==================  =============================================================
-link arbiters       per link, two round-robin pre-arbiters (tiles 0-3 and 4-7),
-                    a final 2:1 round robin into the output register, and the
-                    probe credit counter
-response router     registers each link's partial response and delivers it to
-                    the tile named in its tag
+link arbiters       per link, two round-robin pre-arbiters (tiles 0-3 and 4-7)
+                    of two places each, a final 2:1 round robin into the output
+                    register, and the probe credit counter, which takes
+                    returned credits through a register
+response router     registers each link's partial response at the port and
+                    decodes the tile named in its tag behind the register
 data path           per link a buffer of five beats from which any beat whose
-                    bank is free may be written, a pick stage, per-slice slot
-                    state (reserved, beat 0 written, beat 1 written), a bank
-                    scheduler that gives reads at least every other cycle while
-                    a line waits, and per slice the read sequencer and the data
-                    return register
+                    bank is free may be taken, then a pick, a check and a write
+                    stage per bank. Per slice it holds the slot state
+                    (reserved, beat 0 written, beat 1 written) behind
+                    registers for the tile's slot commands, a two-place queue
+                    for the tile's return order, the read sequencer and the
+                    data return register. A bank scheduler gives reads at
+                    least every other cycle while a line waits
 banks               eight ``fakeram7_64x256`` macros, each behind ``smc_bank``,
                     which also holds the BIST collar and the bank's comparator.
                     Slot *k* uses words 2k and 2k+1
@@ -139,8 +142,8 @@ Edge   Probe path (from the probe taken at home_probe)  Combine path (from the l
 =====  ===============================================  ===============================================
 
 Both paths are at 5 cycles by design against the specification's 6. The spare
-cycle is kept for a stage that timing closure may need. The measured figures
-come from the bench's latency run.
+cycle is kept for a stage that timing closure may need. The bench's latency
+run measures 5 cycles on both paths (seed 1, commit 8578f61).
 
 The completion compare folds in the responses written in the same cycle,
 which is the pipeline's only bypass. An entry freed at an edge is not
@@ -153,36 +156,78 @@ requests and the one-hot read of the picked entry, together with the write
 enables decoded from four response tags. These are split across the stages
 above so that none of them shares a cycle with another.
 
+Returned probe credits and partial responses are registered at the port.
+The top registers the tiles' slot reservations and releases on arrival and
+drives ``slot_ret_ready`` from a flop, so each of these wires across the die
+has a whole cycle. The quadrant probe handshake between a tile and its
+pre-arbiter is closed within a cycle. To keep it short, each pre-arbiter
+holds two probes and offers room from a flop, so a tile's ``qprobe_ready`` is
+the local round-robin grant of its valid alone.
+
+A beat goes through three stages in the data path:
+
+1. Pick. The bank scheduler takes at most one beat per link and per bank. A
+   beat sampled at edge *e* is picked at *e* + 1 at the earliest, and its
+   credit pulse is driven from that edge.
+2. Check. The slot state is looked up, the beat is marked written or dropped,
+   and the bank's chip enable, write enable and address are registered at
+   *e* + 2.
+3. Write. The macro takes the beat from the link buffer, which keeps it until
+   then, at *e* + 3.
+
+A read of a line is registered at the bank pins in the same way, and its beat
+passes the macro's read port and the data return register. Registering the
+bank pins and the return handshake costs two to three cycles in the return of
+a line, which has no latency bound at the ports. Drops are counted from the
+write stage.
+
 Sizing
 ======
+
+Unless a figure says otherwise, the measured figures in this section come
+from one build of both levels on the RTL of commit 8578f61: synthesis and
+placement (``make tile`` and ``make top``), and the top testbench's runs with
+seed 1.
 
 Merge entries
 -------------
 
 The round trip of the mesh is 96 cycles, counted from a probe leaving on
 ``quad_probe`` to its partial response arriving on ``quad_resp``. An entry is
-also held for the engine's own cycles on both sides of that trip, L in total
-(about 4 from allocation to the link and about 4 from the response to the
-pick, plus any wait for a link). With N entries per tile the eight tiles keep
-8N / (96 + L) probes in flight per cycle. One probe per link per cycle on all
-four links therefore needs
+also held for the engine's own cycles on both sides of that trip, L in total.
+It is in use from its allocation, 4 cycles before its quadrant probe is
+sampled at ``quad_probe``, until its pick, 3 cycles after its last partial
+response is sampled at ``quad_resp``, which makes L = 7 in use (the latency run
+measures 5 cycles on each path). A freed entry can be allocated again two
+edges after it was freed at the earliest, because the next free index is
+computed a cycle ahead, so L is 9 in effect, plus any wait for a link. With N
+entries per tile the eight tiles keep 8N / (96 + L) probes in flight per
+cycle. One probe per link per cycle on all four links therefore needs
 
 .. math::
 
    N \ge \frac{4 (96 + L)}{8} = \frac{48 (96 + L)}{96}
 
-which gives N = 53 at L = 10. At that L, 48 entries carry only
-8 x 48 / 106 = 3.62 probes per cycle (90.6% per link).
+which gives N = 53 at L = 9 (52.5). At that L, 48 entries carry only
+8 x 48 / 105 = 3.66 probes per cycle (91.4% per link).
 
 ``MERGE_ENTRIES`` is accepted from 24 to 56, and the entry field is 6 bits
-wide at every size. It is set to the smallest value in that range at which the
-bench's throughput run (clean single-quadrant probes on all four links,
-random quadrants) reaches at least 98% of min(1, N/48) probes per link per
-cycle. The value is set by the throughput run, and is planned between 48 and
-56. Until then the RTL default is 56. With random quadrants the probes that
-wait in the fan-out queues also hold entries, so L grows with the queueing,
-and at every accepted size the run may fall short. The run records give the
-measured ``link_probe_pct`` for each size tried.
+wide at every size. The rule above is for balanced traffic. With random
+quadrants the probes that wait in the fan-out queues and the pre-arbiters also
+hold entries, so L grows with the queueing. No accepted value then reaches
+the goal of 98% of min(1, N/48) probes per link per cycle in the bench's
+throughput run (clean single-quadrant probes on all four links, random
+quadrants), since the largest falls short and fewer entries carry no more.
+At N = 56 and seed 1 the run gave ``link_probe_pct`` 95.47 before the top's
+timing changes (commits aaed8f6 to 8578f61) and 94.76 after them, as the
+sign-off bench check runs it. The simulator gives 96.03 on the RTL of
+commit 8578f61 with the same seed.
+
+``MERGE_ENTRIES`` is therefore set to 56, the largest accepted value, which
+comes closest. It is the package constant ``smc_pkg::ENTRIES_PER_TILE``, which
+the tile's parameter takes as its default. The top instantiates the tile
+without overriding the parameter, because a hardened block is used with the
+defaults that it was built with. The throughput goal is still open.
 
 Data slots
 ----------
@@ -190,17 +235,20 @@ Data slots
 Each bank holds 64 words of 256 bits, which is 32 lines, so a tile has 32
 slots. At the peak workload (single-quadrant probes on all four links every
 cycle, half of them dirty) each tile reserves 0.25 slots per cycle. A slot is
-held for the round trip, the engine's own cycles and the return of the line
-(about 6 cycles more), which needs 0.25 x (96 + 10 + 6) = 28 slots on
-average. 32 slots leave four for uneven load.
+held for the round trip, the engine's own cycles (L = 9) and the return of
+the line (about 9 cycles more), which needs 0.25 x (96 + 9 + 9) = 28.5 slots
+on average. 32 slots leave three for uneven load, and the workload run reaches
+100% of the peak rates with them.
 
 Probe credits
 -------------
 
-A credit that the engine samples at edge *e* is used by a probe that the
-quadrant samples at *e* + 2 at the earliest. If the quadrant returns a credit
-*d* cycles after it takes the probe, one probe per cycle needs d + 2 credits.
-``PROBE_CREDITS`` = 8 sustains the full rate for any d up to 6.
+A credit that the engine samples at edge *e* is registered and added to the
+count at *e* + 1, and carries a send from *e* + 2, which the quadrant samples
+at *e* + 3. If the quadrant returns a credit *d* cycles after it takes the
+probe, one probe per cycle needs d + 3 credits. ``PROBE_CREDITS`` = 8 carries
+the full rate for any d up to 5. The bench's quadrants return credits 1 to 4
+cycles after a probe.
 
 Link buffers and beat credits
 -----------------------------
@@ -208,54 +256,64 @@ Link buffers and beat credits
 A beat sampled at edge *e* is picked at *e* + 1 at the earliest, its credit is
 sampled by the quadrant at *e* + 2, and the quadrant's next beat against it
 arrives at *e* + 3. Three places therefore carry one beat per cycle when every
-bank is free. The other two places absorb bank conflicts. Because any held
-beat whose bank is free may be written, a busy bank holds up only the beats
-that need it. A queue model of five places per link with this out-of-order
-drain carried 0.975 beats per link per cycle at the peak, against 0.75 to 0.78
-for in-order buffers. ``LINK_BEATS`` = 5 is also what the flop budget below
-allows.
+bank is free. A place is held until the check stage ends at *e* + 2, so that
+the write stage can still take the beat from it, and the next beat cannot be
+stored in it before *e* + 3, the edge at which the macro takes the old one. The
+other two places absorb bank conflicts. Because any held beat whose bank is
+free may be taken, a busy bank holds up only the beats that need it. A queue
+model of five places per link with this out-of-order drain carried 0.975 beats
+per link per cycle at the peak, against 0.75 to 0.78 for in-order buffers.
+``LINK_BEATS`` = 5 is also what the flop budget below allows.
 
 Top flop budget
 ---------------
 
 The top's flops are scanned in 8 chains of at most 1,400 flops, so all of
-them together must stay under 11,200. The estimate below is replaced by the
-count per module at each synthesis.
+them together must stay under 11,200. Synthesis counts 11,006, which leaves
+194.
 
-=========================================================  ===========
-Group                                                      Flops
-=========================================================  ===========
-link buffers, 4 links x 5 beats x (256 + 9)                5,300
-data return registers, 8 slices x (256 + control)          2,100
-pre-arbiter stages, 4 links x 2 x 75                       600
-link output registers and credit counters, 4 x 80          320
-response router, 4 x 49                                    196
-slot state, 8 slices x 32 slots x 3                        768
-counters, error bits and their event sums                  200
-AXI slave, BIST, read sequencers, synchronizers            about 300
-total                                                      about 9,800
-=========================================================  ===========
+=============================================================  ==========
+Group                                                          Flops
+=============================================================  ==========
+link buffers, 4 links x 5 beats x (256 + 9), with pick and      5,384
+credit state
+data return, per slice the two-place return-order queue, the    2,488
+read stages and the 256-bit return register
+pre-arbiters, 4 links x 2 x 2 places x 75, with room and        1,240
+pointers
+slot state, 8 slices x (32 slots x 3 + registered commands)     864
+link output registers, credit counters and 2:1 pointers         332
+bank access stage, scheduler and drain flag                     217
+counters, error bits and their event sums                       217
+response router, 4 x (1 + 28)                                   116
+AXI slave, BIST, TAP and reset stages                           148
+total                                                           11,006
+=============================================================  ==========
 
-The margin of about 1,400 flops is one chain's worth. Six places per link
-would add 1,060 flops and leave almost none, and the return-order queues
-(1,280 flops) are held in the tiles for the same reason.
+Six places per link would add about 1,060 flops and break the limit, and the
+return-order queues (1,280 flops) are held in the tiles for the same reason.
+The pre-arbiters' second places (about 600 flops) came out of the margin.
+They let a tile's ``qprobe_ready`` depend on the local grant alone.
 
 Tile flops, area and chains
 ---------------------------
 
-At N = 56 a tile holds about 8,300 flops. The entries take 110 each (38 in
-the common fields, 72 in the four columns), the fan-out queues 1,150, the
-probe input 380, and the response register, allocator, completion and
-return-order queue about 650. Its 8 chains are then about 1,040 flops long,
+At N = 56 a tile holds 8,427 flops. The entries take 110 each (38 in the
+common fields, 72 in the four columns), the fan-out queues about 1,150, the
+probe input about 380, and the response register, allocator, completion and
+return-order queue the rest. Its 8 chains hold 1,053 to 1,054 flops each,
 within the 1,400 limit.
 
-The cell estimate is 37,000 cells per tile. At an average of about
-0.16 um\ :sup:`2` per cell (a ``DFFHQNx1`` is 0.29 um\ :sup:`2`, a ``NAND2xp5``
-0.06 um\ :sup:`2`) this is about 5,900 um\ :sup:`2` of cells, or 8,700 um\ :sup:`2`
-at 68% utilization. The planned tile is 80 x 110 um (8,800 um\ :sup:`2`),
-taller than wide so that the eight tiles fit along the notch edge. The top's
-32,000 cells come to about 5,100 um\ :sup:`2`. Both are planned values until
-the first placement.
+Synthesis gives 19,943 cells per tile, 280 of them clock gates, and 37,442
+cells in the top. Both are well inside the sign-off size limits, which allow
+1.5 times the locked 49,333 and 42,667 cells.
+
+The tile's core is sized from its cell area after the scan flops are swapped
+in (4,303.9 um\ :sup:`2`) at 68% utilization, on the 80 um width that the tile
+row allows. That gives 1,461 sites by 298 rows and a die of
+79.974 x 82.620 um. After placement the tile holds 21,776 cells
+(4,469.4 um\ :sup:`2`) at 70.9% utilization. The top's placement holds
+54,507 cells (8,066.6 um\ :sup:`2`) outside the tiles and banks.
 
 Pins per edge
 -------------
@@ -273,29 +331,35 @@ left                 links 2 and 3 (796), AXI4-Lite (112),       1,063   M4, M6
 
 On M4 and M6, with one pin on every other track, an edge takes about 18 pins
 per um (pitches 48 and 64 nm). The 2,064 data return pins then need about
-115 um of the vertical notch edge, and the other edges need less than their
-length.
+115 um of the vertical notch edge, which is 248 um long, and the other edges
+need less than their length.
 
 Floorplan outline and channels
 ------------------------------
 
-The outline is an L with the notch at the top right. The tile row is
-8 x 80 um plus 7 channels of 10 um, 710 um long, along the horizontal notch
-edge. Above the tiles a strip of about 10 um holds the port buffers, and below
-them a strip of about 40 um carries the quadrant probes and responses between
-the tiles and the arbiters, which makes the lower arm about 160 um tall. The
-left arm holds the banks in two columns of four, each bank 33.25 x 46.8 um
-and spaced one bump pitch (50 um) from the next, so a column is
-4 x 46.8 + 3 x 50 = 337 um tall. With margins this sets the height at about
-400 um, and the two columns with the link buffers set the arm's width at
-about 190 um. The planned outline is therefore an L of about 900 x 400 um
-with a notch of about 710 x 240 um, until the first placement.
+The outline is an L in a box of 900 x 400 um, drawn as a polygon die, with
+the notch from (216, 151.74) to (900, 400) um. The height of the lower arm
+follows from the tile row. A strip of 60.48 um under the tiles carries the
+quadrant probes, responses and slot commands between the tiles and the
+arbiters, the tiles are 82.62 um tall, and a strip of 8.64 um above them holds
+the port buffers, 151.74 um in all.
 
-The tiles' signal pins face the notch edge (probe and combined response) and
-the strip below the row (quadrant probes, responses, slot commands), so the
-channels between tiles carry only the clock, reset, scan and hold nets. They
-are planned at 10 um, the specification's maximum, which leaves room for the
-tiles' halos and the top's clock buffers.
+The eight tiles stand in one row under the notch edge, all in R0, at a pitch
+of 84.096 um from x = 224.064 to 892.710 um. The pitch is a whole number of
+steps of the vertical layers' common track grid, so that each tile's pins line
+up with the top's tracks, and it leaves channels of 4.12 um. The tiles' signal
+pins face the notch edge (probe and combined response) and the strip below the
+row (quadrant probes, responses, slot commands), so the channels carry only
+the clock, reset, scan and hold nets.
+
+The left arm, 216 um wide, holds the banks (33.25 x 46.8 um each) in two
+columns of four at x = 60 and 140 um. The left column is mirrored, so that
+both columns face the data path between them, 46.75 um wide, about one bump
+cell. Up the arm the banks stand at y = 12, 92, 172 and 252 um, about 33 um
+apart, which is two thirds of a bump cell. In earlier placements of the top a
+wider gap up the arm placed worse, with a worst slack of -150.7 ps against
+-108 ps at this gap. The static IR drop has not yet been checked at this
+spacing.
 
 IR-drop share
 -------------
@@ -304,16 +368,17 @@ The specification limits the static IR drop to 3% per rail at 1.25 times the
 peak workload. Since the drop scales with the current, that is 2.4% at the
 peak workload. The drops of the top's grid and of a tile's grid add, so the
 2.4% is split as 2.0% for the top and 0.4% for the tile (2.5 mV at 0.63 V).
-The tile's share is small because its grid spans only 80 x 110 um under the
+The tile's share is small because its grid spans only 80 x 83 um under the
 top's straps.
 
 The peak workload is run by the bench's workload run, which prints the share
 of the peak probe and beat rates that it reached. A figure below one scales
-the IR result up by its inverse before it is held to the limit. A bank at
-2.5 mW over 33.25 x 46.8 um is 1.6 W/mm\ :sup:`2`, the densest load, so the
-banks are spread apart. The bank's Liberty gives about 2.9 mW when it is
-clocked every cycle, which already covers the 2.5 mW at full rate, so no
-macro power is added on top of it.
+the IR result up by its inverse before it is held to the limit. At commit
+8578f61 the run reaches 100% of both rates. A bank at 2.5 mW over
+33.25 x 46.8 um is 1.6 W/mm\ :sup:`2`, the densest load, so the banks are
+spread apart. The bank's Liberty gives about 2.9 mW when it is clocked every
+cycle, which already covers the 2.5 mW at full rate, so no macro power is
+added on top of it.
 
 Clocks and modes
 ================
@@ -358,14 +423,17 @@ synchronized reset is the only reset that the domain's flops see, as a
 synchronous reset, because the kit's scan flops have no reset pin. It also
 forces every ready, valid and credit output of the domain low. In the core
 domain the synchronized reset is registered once more inside each tile and in
-the top's core logic, so that the output gating starts from a nearby flop. A
-reset therefore takes effect at the third rising edge after the port falls in
-the core domain and at the second in the AXI domain, is released after as many
-edges once the port rises, and no handshake completes while the domain is in
-reset. Synchronizing the assertion as well keeps a reset that
-falls near a clock edge from disturbing flops that feed a live related domain.
-In the scan modes both synchronized resets are held inactive, so the chains
-control every flop.
+the top's core logic, so that the output gating starts from a nearby flop.
+Three outputs of the top (``quad_probe_valid``, ``quad_data_credit`` and
+``home_ret_valid``) instead leave flops that take the synchronizer's output,
+one edge ahead of the local stage, so they fall at the same edge with no gate
+behind the flop. A reset therefore takes effect at the third rising edge after
+the port falls in the core domain and at the second in the AXI domain, is
+released after as many edges once the port rises, and no handshake completes
+while the domain is in reset. Synchronizing the assertion as well keeps a
+reset that falls near a clock edge from disturbing flops that feed a live
+related domain. In the scan modes both synchronized resets are held inactive,
+so the chains control every flop.
 
 ``tap_trst_n`` resets the TAP's flops directly and asynchronously, for both
 edges, with recovery and removal timed against ``tck``. The TAP then follows
@@ -383,18 +451,24 @@ Test
 Scan chains
 -----------
 
-Every tile flop is on one of the tile's 8 chains, balanced within 2%. The
-top's own flops form 8 more chains with the same limits. At the top the
+Every scanned tile flop is on one of the tile's 8 chains, balanced within 2%.
+The top's own flops form 8 more chains with the same limits. At the top the
 chains are carried on ``scan_in[71:0]`` and ``scan_out[71:0]``, with tile *t*
 chain *c* at index 8t + c and the top's chains at 64 to 71. Chains are
 stitched in placement order after global placement.
 
-The TAP flops, the reset synchronizers and the first stage of every
-synchronizer are left off the chains, and no chain ends on a synchronizer's
-first stage. Where a chain passes from one clock tree to another (``core_clk``
-to ``axi_clk`` in the top) a ``DLLx1`` lockup latch is placed, so that
-shift-mode hold at FF is met across the trees. Every clock gate takes
-``scan_en`` on its test enable.
+The TAP flops, the reset synchronizers, the core domain's local reset stages
+(``reset_n`` in each tile, ``core_reset_n`` in the top) and the first stage of
+every synchronizer are left off the chains, and no chain ends on a
+synchronizer's first stage. Where a chain passes from one clock tree to
+another (``core_clk`` to ``axi_clk`` in the top) a ``DLLx1`` lockup latch is
+placed, so that shift-mode hold at FF is met across the trees. Every clock
+gate takes ``scan_en`` on its test enable.
+
+In the first placement the tile's chains hold 1,053 to 1,054 flops. The top's
+chains run through the ``core_clk`` flops first and hold 1,369 to 1,371 cells,
+with the one lockup latch, from ``core_clk`` into ``axi_clk``, in chain 71.
+In that build both local reset stages were still on chains.
 
 Memory BIST
 -----------
@@ -425,17 +499,14 @@ new start therefore still reads a consistent pass/fail.
 Floorplan and clocking
 ======================
 
-The following is the plan for the first placement. Its figures are derived
-under `Sizing`_ and are replaced by those of the flow.
-
 The home cluster's directory array sits in the notch of the L. Standard cells
 cannot be turned by 90 degrees, so every tile faces the same way. The eight
 tiles stand in one row along the horizontal notch edge, home side up, and the
 probe and combined-response pins of slice *s* lie on that edge above tile
-*s*. The banks stand around the inner corner in the left
-arm, one bump cell apart, and the data return pins of all eight slices lie on
-the vertical notch edge beside them. Each bank's pin edge (M4) faces the
-logic that drives it. Links 0 and 1 enter on the bottom edge below the corner
+*s*. The banks stand in two facing columns near the inner corner in the left
+arm, and the data return pins of all eight slices lie on the vertical notch
+edge beside them. The dimensions are derived under `Sizing`_. Each bank's pin
+edge (M4) faces the logic that drives it. Links 0 and 1 enter on the bottom edge below the corner
 and links 2 and 3 on the left edge beside it, so beats travel from the link
 buffers to the banks without crossing the tile row. The arbiters, response
 router and link buffers fill the corner. AXI4-Lite, the TAP, the scan ports
@@ -445,8 +516,8 @@ Tiles route M1 to M6, with their supply pins on M6. The top routes signals up
 to M7, which is vertical and the only layer that crosses a tile. M8 and M9
 carry power from a bump array at 50 um pitch over the whole block, VDD and
 VSS alternating. In sign-off the top's supplies are the bumps' pad footprints
-on the M9 straps. The M7 to M9 straps over the banks are sized from an IR run
-on the floorplan.
+on the M9 straps. The M7 to M9 straps over the banks are to be sized from an
+IR run on the floorplan, which has not been made yet.
 
 Each bank's clock pin is placed about 60 ps ahead of the registers that drive
 its inputs. The 264 inputs of each bank (2,112 in all) need 50 ps of hold at
@@ -457,6 +528,38 @@ hold with few buffers while the read path gains the same 60 ps. The offset is
 made by the clock tree, not in the RTL.
 
 Skew is held to 60 ps within a tile and 120 ps across the levels.
+
+First placement
+---------------
+
+Both levels have been synthesized and placed on the RTL of commit 8578f61
+(``make tile`` and ``make top``, the top around the placed tile's views).
+Neither level has been routed, the top has no clock tree yet, and no IR run
+has been made, so hold, routed timing and the drop are still open.
+
+==================================  =========================  ==================================
+Figure                              ``smc_tile``               ``smc_top``
+==================================  =========================  ==================================
+die                                 79.974 x 82.620 um         L in 900 x 400 um, notch from
+                                                               (216, 151.74) to (900, 400) um
+synthesized cells                   19,943                     37,442
+registers                           8,427                      11,006
+clock gates                         280                        28
+macros                                                         8 tiles in one row in R0 with
+                                                               4.12 um channels, 8 banks in two
+                                                               columns
+utilization                         68% at floorplan, 70.9%    no target
+                                    placed
+placed cells                        21,776                     54,507
+worst setup slack, placed, SS       +35.5 ps                   +0.2 ps
+scan chains                         8 of 1,053 to 1,054 flops  8 of 1,369 to 1,371 cells, one
+                                                               lockup latch
+==================================  =========================  ==================================
+
+The tile's utilization is that of its cells after the scan flops are swapped
+in, since they are larger than the plain flops that synthesis maps. The top's
+slack is an estimate, because the bank paths in it are timed with the bank's
+typical-only model.
 
 Decisions at the edges of the protocol
 ======================================
