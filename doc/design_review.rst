@@ -5,7 +5,9 @@ Mayon-SMC design review
 The plan was reviewed against the requirements before design work, and again
 after the reset scheme and the BIST drain were changed. Each fault below was
 shown with a failing case. Top bench runs, tile bench runs and the protocol
-models (``make model``) are named as in the testbench and the specification.
+models (``make model``) are named as in the testbenches, and sign-off checks
+by their names in the sign-off command. Where the covering check has not run
+yet, the table says so.
 
 First review
 ============
@@ -42,13 +44,13 @@ First review
    * - 5
      - With the engine's own hold time of about 10 cycles, 48 entries carry 3.62 probes per cycle, 90.6% per link, which the first throughput bar of 90% passed.
      - high
-     - ``MERGE_ENTRIES`` is set to the smallest accepted value that carries one probe per link per cycle (about 53). The goal is 98% of min(1, N/48).
-     - top ``throughput`` (``FIGURE link_probe_pct``) and its locked goal
+     - ``MERGE_ENTRIES`` is sized from the engine's own hold time, 9 cycles in effect, which needs 53 entries for balanced traffic. The goal is 98% of min(1, N/48). With random quadrants no accepted value reaches it (case c), so the value is 56.
+     - top ``throughput`` (``FIGURE link_probe_pct``) and the goal ``link_rate_vs_entries`` of the sign-off ``goals`` check
    * - 6
      - In-order link buffers block whenever two heads want one bank. A queue model carried 0.75 to 0.78 beats per link per cycle, so the workload ran below the peak and the IR check was made below its load.
      - high
      - Any held beat whose bank is free may be written (0.975 in the model at five places). Reads get at least every other cycle while a line waits. The clean half of the workload uses an opcode without a slot. The run prints the rates it reached, and the IR figure is scaled by any shortfall.
-     - top ``workload`` (``FIGURE peak_probe_pct``, ``FIGURE peak_beat_pct``), the IR target script
+     - top ``workload`` (``FIGURE peak_probe_pct`` and ``FIGURE peak_beat_pct``, both 100.00 at commit 8578f61), and the sign-off ``ir`` check at the workload's power, which has not run yet
    * - 7
      - ``core_rst_n`` pulses with probes and beats in the mesh. The credit counter restarts while old credits return, and entry 0, reused after release, is completed by a stale response.
      - high
@@ -63,27 +65,27 @@ First review
      - With ``tap_trst_n`` released through a synchronizer, the TAP is still in reset at the first two TCK edges, so a tester driving TMS from the first edge reads no IDCODE.
      - medium
      - The TAP's flops are reset directly by ``tap_trst_n``, with recovery and removal timed against ``tck``.
-     - top ``jtag`` and ``reset_tap`` (IDCODE and BYPASS from the first TCK edge after release), on RTL and on the final netlist
+     - top ``jtag`` and ``reset_tap`` (IDCODE and BYPASS from the first TCK edge after release) on RTL, and on the synthesized and final netlists by the sign-off ``gatesim`` check, which needs the final netlist and has not run yet
    * - 10
      - Eight packed banks at 1.6 W/mm\ :sup:`2` with point sources at the bumps give about 3% drop for the banks alone, over the top's 2.0% share.
      - medium
-     - The banks are spread one bump cell apart, each bump feeds its pad footprint, and the straps over the banks are sized from an IR run on the floorplan. The bank's Liberty power (about 2.9 mW) already covers the 2.5 mW, so nothing is added.
-     - IR run on the placed top with the tiles' estimated power, then the sign-off IR check
+     - The banks are spread apart, each bump feeds its pad footprint, and the straps over the banks are to be sized from an IR run on the floorplan. The bank's Liberty power (about 2.9 mW) already covers the 2.5 mW, so nothing is added. The first placement puts the banks one bump cell apart across the arm and about two thirds of one up it, because a wider gap placed worse.
+     - the sign-off ``ir`` check on the top, listed as pending because part of the bump pads lies off the M9 straps. No IR run has been made at the present bank spacing.
    * - 11
      - Link buffers six deep, data return registers and return queues come to 9,696 flops, and the arbiters, router, slot interface, AXI4-Lite and BIST add about 1,550, so one chain exceeds 1,400.
      - medium
-     - All top flops stay under 11,200. The link buffers are five places deep and the return-order queues sit in the tiles.
-     - flop count per module at the first synthesis, the chain-length script in CI
+     - All top flops stay under 11,200. The link buffers are five places deep and the return-order queues sit in the tiles. Synthesis of commit 8578f61 counts 11,006.
+     - the register count that ``make top-synth`` reports, and the chain limits of the floorplan check (``make tile-check`` and ``make top-check``, run by ``make ci``)
    * - 12
      - 2,112 bank input pins each need 50 ps of hold at every corner, about five buffers each, over 700 um\ :sup:`2` against about 5,000 um\ :sup:`2` of top cells, above the 7% limit.
      - medium
      - The banks are clocked about 60 ps ahead of the registers that drive them.
-     - top trial through clock tree and hold repair, the hold-buffer area script
+     - not covered yet. The top's flow stops at placement, and no script measures the hold buffers' share of the cell area yet.
    * - 13
      - The size check allows 1.5 times the locked cell count, so locking twice the estimate let synthesis reach three times it, more than one level fits on the machine.
      - low
      - ``cells`` is locked at 49,333 for the tile and 42,667 for the top, so the ceiling is twice each estimate.
-     - the sign-off size check on each level's first synthesis
+     - the sign-off ``size`` check (19,943 cells in the tile and 37,442 in the top at commit 8578f61)
    * - 14
      - A one-cycle core event between two ``axi_clk`` edges is never counted by a counter on the AXI clock.
      - low
@@ -115,8 +117,8 @@ Second review
    * - c
      - With random quadrants, probes waiting in the fan-out queues also hold entries, so the throughput run may stay below 98% at every accepted entry count.
      - high
-     - Open until measured. ``FIGURE link_probe_pct`` of the throughput run decides, and the result is kept in the run records.
-     - top ``throughput``
+     - Open. At N = 56 the throughput run gives ``FIGURE link_probe_pct`` 94.76 (seed 1, commit 8578f61), against 98%, and fewer entries carry no more. ``MERGE_ENTRIES`` is set to 56, the largest accepted value, to come closest. The throughput goal is not met.
+     - top ``throughput`` and the sign-off ``goals`` check
    * - d
      - A new run clears the BIST results while the TAP's synchronized ``done`` is still 1, so the TAP reads cleared results as a finished run.
      - medium

@@ -3,12 +3,14 @@ Mayon-SMC integration notes
 ===============================
 
 Mayon-SMC is delivered as one hard block (``smc_top``) with eight instances of
-one hard tile (``smc_tile``) inside it. Its outline is an L whose notch takes
-the home cluster's directory array. All home-side ports lie on the two notch
-edges, quadrant links 0 and 1 on the bottom edge, and links 2 and 3, control,
-test, clocks and resets on the left edge. Power comes from the chip's bump
-array at 50 um pitch through the block's M8 and M9 straps. The block's
-signals use M1 to M7. Port behaviour is defined in *Mayon-SMC interface*,
+one hard tile (``smc_tile``) inside it. Its outline is an L in a box of
+900 x 400 um, and the notch, from (216, 151.74) um to the top right corner,
+takes the home cluster's directory array. All home-side ports lie on the two
+notch edges, quadrant links 0 and 1 on the bottom edge, and links 2 and 3,
+control, test, clocks and resets on the left edge. Each tile is
+79.974 x 82.620 um, and the tiles stand in one row under the notch edge.
+Power comes from the chip's bump array at 50 um pitch through the block's M8
+and M9 straps. The block's signals use M1 to M7. Port behaviour is defined in *Mayon-SMC interface*,
 and the design in *Mayon-SMC specification*.
 
 Port timing budgets
@@ -60,10 +62,11 @@ Reset sequencing
 partners. They must be in reset together with the engine. While it is low they
 drive no valid and no credit, and after release both ends start from their
 initial credit counts. A partner that leaves reset must not send before the
-engine does, which is the edge after the second ``core_clk`` edge after the
-port rises (the engine synchronizes each reset through two flops). Using a
-two-flop synchronizer of the same kind on ``core_clk`` in each partner keeps
-both ends aligned.
+engine does, which is the edge after the third ``core_clk`` edge after the
+port rises (the engine synchronizes the core reset through two flops and
+registers it once more near its logic). Registering the reset through three
+flops on ``core_clk`` in each partner keeps both ends aligned. The AXI4-Lite
+slave leaves reset at the second ``axi_clk`` edge after ``axi_rst_n`` rises.
 
 =================  ==========================  ===========================================
 Reset              Partners                    At power-up
@@ -90,14 +93,16 @@ beat credit, link q    quadrant link partner      5 (``LINK_BEATS``)
 
 The engine returns one beat credit per beat that leaves its link buffer. The
 quadrant returns one probe credit per probe that it takes. Full probe rate
-needs each probe credit back within 6 cycles of the probe.
+needs each probe credit back within 5 cycles of the probe, because the engine
+registers a returned credit before it counts it.
 
 Scan
 ====
 
 The block has 72 chains, none longer than 1,400 flops, balanced within 2% at
-each level. Lockup latches are already placed where a chain crosses from
-``core_clk`` to ``axi_clk``. The TAP's flops are not scanned, so
+each level. In the first placement the tile's chains hold 1,053 to 1,054
+flops and the top's own chains 1,369 to 1,371 cells. Lockup latches are
+already placed where a chain crosses from ``core_clk`` to ``axi_clk``. The TAP's flops are not scanned, so
 ``tap_trst_n`` should be held low during scan test.
 
 ================  ===========================================================
@@ -172,7 +177,10 @@ Estimates
 The bank macro (``fakeram7_64x256``) has an abstract Liberty model for one
 typical corner only (0.7 V, 25 C), which is used at the SS and FF corners as
 well. Every figure that rests on it (bank power, the IR drop over the banks,
-bank setup and hold) is an estimate and is marked so in the run records. The bank's model gives about 2.9 mW when clocked every cycle, against
-2.5 mW assumed at full rate. Until the tiles are routed, the top's IR run uses
-an estimate of their power. The floorplan sizes in the specification are
-planned values until the first placement.
+bank setup and hold) is an estimate and is marked so wherever it is given.
+The bank's model gives about 2.9 mW when clocked every cycle, against 2.5 mW
+assumed at full rate. Until the tiles are routed, the top's IR run uses
+an estimate of their power. The sizes and cell counts in the specification
+come from the first placement of both levels (commit 8578f61), and neither
+level has been routed yet, so their routed timing, hold and IR figures are
+still to come.
