@@ -209,6 +209,7 @@ module smc_top_tb;
     int duplicate_delay;
     int beat_min;
     int beat_max;
+    bit early_beat;
   } intent_t;
 
   typedef struct {
@@ -239,6 +240,7 @@ module smc_top_tb;
   int gen_zero_pct;
   int gen_error_pct;
   int gen_duplicate_pct;
+  int gen_early_beat_pct;
   int gen_beat_min;
   int gen_beat_max;
   longint gen_start;
@@ -254,6 +256,8 @@ module smc_top_tb;
   logic [7:0] probe_valid_q;
   logic [7:0] ret_ready_q;
   bit [7:0] home_pause;
+  bit ret_bursty;
+  int ret_burst_left [8];
   longint taken_edge [8];
   longint taken_count [8];
   int taken_handle [8];
@@ -317,6 +321,7 @@ module smc_top_tb;
     value.duplicate_delay = 0;
     value.beat_min = 0;
     value.beat_max = 0;
+    value.early_beat = 1'b0;
     return value;
   endfunction
 
@@ -380,6 +385,10 @@ module smc_top_tb;
     for (int q = 0; q < 4; q++)
       if (quads[q] && rng.chance(gen_error_pct))
         plan.error_quads[q] = 1'b1;
+    // a quadrant that sends a beat soon after the probe and then answers clean, so the
+    // release must clear the written beat before the slot is used again
+    if (quads != 0 && with_slot && plan.dirty_quad < 0 && rng.chance(gen_early_beat_pct))
+      plan.early_beat = 1'b1;
     if (quads != 0 && rng.chance(gen_duplicate_pct)) begin
       plan.duplicate_quads = quads & 4'(rng.range(1, 15));
       plan.duplicate_delay = rng.range(1, 20);
@@ -492,6 +501,15 @@ module smc_top_tb;
 
     if (plan.duplicate_quads[quad])
       void'(schedule_resp(quad, response, at_edge + plan.duplicate_delay));
+
+    if (plan.early_beat && !plan.manual) begin
+      plan.early_beat = 1'b0;
+      intent[qprobe.address] = plan;
+      tag.tile = qprobe.tile;
+      tag.slot = qprobe.slot;
+      tag.beat = 1'(rng.range(0, 1));
+      schedule_beat(quad, tag, rng.line_half(), now + rng.range(1, 4));
+    end
   endfunction
 
   function automatic void partner_reset();
@@ -629,7 +647,15 @@ module smc_top_tb;
         end else begin
           probe_valid_q[s] <= 1'b0;
         end
-        ret_ready_q[s] <= rng.chance(ret_ready_pct);
+        // the home holds ready for random stretches, or draws it anew each cycle
+        if (ret_burst_left[s] > 0) begin
+          ret_burst_left[s]--;
+        end else if (ret_bursty) begin
+          ret_burst_left[s] = rng.range(1, 24);
+          ret_ready_q[s] <= rng.chance(ret_ready_pct);
+        end else begin
+          ret_ready_q[s] <= rng.chance(ret_ready_pct);
+        end
       end
 
       // quadrant drive for the next edge
@@ -742,6 +768,7 @@ module smc_top_tb;
   int axi_ready_pct;
   int axi_skew_max;
   bit axi_data_late;
+  bit axi_address_late;
   int axi_aw_wait;
   int axi_w_wait;
   logic [31:0] axi_result_data [int];
@@ -800,15 +827,19 @@ module smc_top_tb;
             axi_start_edge[axi_current.id] = cycle - 1;
             axi_start_time[axi_current.id] = $realtime - period_ns;
           end
+          // once taken, the address and data give way to their inverses
           if (axi_awvalid_q && s_axi_awready) begin
             axi_aw_done = 1'b1;
             axi_awvalid_q <= 1'b0;
+            axi_awaddr_q <= ~axi_current.addr;
             axi_result_edge[axi_current.id] = axi_cycle;
             axi_result_core_edge[axi_current.id] = cycle;
           end
           if (axi_wvalid_q && s_axi_wready) begin
             axi_w_done = 1'b1;
             axi_wvalid_q <= 1'b0;
+            axi_wdata_q <= ~axi_current.data;
+            axi_wstrb_q <= ~axi_current.strobe;
           end
           // address or data held back for a few cycles, with other values on the bus meanwhile
           if (axi_aw_wait > 0) begin
@@ -861,7 +892,7 @@ module smc_top_tb;
         if (axi_requests.size() > 0) begin
           axi_current = axi_requests.pop_front();
           if (axi_current.write) begin
-            axi_aw_wait = rng.range(0, axi_skew_max);
+            axi_aw_wait = axi_address_late ? 3 : rng.range(0, axi_skew_max);
             axi_w_wait = axi_data_late ? 3 : rng.range(0, axi_skew_max);
             axi_awvalid_q <= (axi_aw_wait == 0);
             axi_wvalid_q <= (axi_w_wait == 0);
@@ -1176,6 +1207,7 @@ module smc_top_tb;
     gen_zero_pct = 3;
     gen_error_pct = 3;
     gen_duplicate_pct = 0;
+    gen_early_beat_pct = 0;
     gen_depth = 2;
     gen_slices = 8'hFF;
   endtask
@@ -1835,12 +1867,18 @@ module smc_top_tb;
     // registers ignore writes and address bits 1:0 are ignored
     axi_write_strobe(REG_ERR_STATUS, 32'h1F, 4'b1110);
     axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after a write without byte 0");
-    // the data comes three cycles after the address, with its inverse on the bus until then
+    // the data comes three cycles after the address, then the address after the data, with
+    // inverses on the bus before and after each handshake
     axi_data_late = 1'b1;
-    axi_write(REG_ERR_STATUS, 32'h05);
+    axi_write(REG_ERR_STATUS, 32'h01);
     axi_data_late = 1'b0;
-    model.err_status &= ~5'h05;
-    axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after clearing bits 0 and 2");
+    model.err_status &= ~5'h01;
+    axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after clearing bit 0");
+    axi_address_late = 1'b1;
+    axi_write(REG_ERR_STATUS, 32'h04);
+    axi_address_late = 1'b0;
+    model.err_status &= ~5'h04;
+    axi_expect(REG_ERR_STATUS, 32'(model.err_status), "ERR_STATUS after clearing bit 2");
     axi_write_strobe(REG_CNT_RESP_DROP, 32'h0, 4'b0000);
     model.resp_drops = 0;
     axi_expect(REG_CNT_RESP_DROP, 32'h0, "CNT_RESP_DROP after a write without strobes");
@@ -1891,8 +1929,10 @@ module smc_top_tb;
 
   task automatic run_late_beats();
     ret_ready_pct = 60;
+    ret_bursty = 1'b1;
     set_traffic(70, 80, 80, 50, 40);
     gen_error_pct = 5;
+    gen_early_beat_pct = 30;
     gen_mode = GEN_RANDOM;
     step(1500);
     // with this much traffic no tile is ever idle
@@ -2187,7 +2227,9 @@ module smc_top_tb;
     data_valid_q = '0;
     probe_credit_q = '0;
     home_pause = '0;
+    ret_bursty = 1'b0;
     for (int s = 0; s < 8; s++) begin
+      ret_burst_left[s] = 0;
       probe_drive[s] = '0;
       taken_edge[s] = 0;
       taken_count[s] = 0;
@@ -2226,6 +2268,7 @@ module smc_top_tb;
     axi_ready_pct = 100;
     axi_skew_max = 0;
     axi_data_late = 1'b0;
+    axi_address_late = 1'b0;
     axi_aw_wait = 0;
     axi_w_wait = 0;
     axi_awvalid_q = 1'b0;
