@@ -5,8 +5,9 @@ kit_read_liberty SS
 read_verilog $build/synth/$design.v
 link_design $design
 
-# scan flops before sizing, since they are a quarter larger
-scan_swap_flops scan_en {}
+# Scan flops go in before sizing, since they are a quarter larger. The local
+# reset stage stays a plain flop and off the chains.
+scan_swap_flops scan_en {reset_n*}
 
 read_sdc $sdc
 kit_settings
