@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-tile_open 3_place
+tile_open 3_place 0 $repair_corners
 
 # Clock wires are estimated on M5, where the tree runs, in place of the
 # kit's mean of all layers, which makes them three times as resistive.
@@ -8,8 +8,7 @@ set_wire_rc -clock -layer M5
 
 # The skew is held well under the specification's 60 ps within a tile, since
 # the tree would otherwise spend it on data paths.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -root_buf BUFx12f_ASAP7_75t_R -max_skew 40
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the tree's mean arrival
@@ -17,9 +16,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# setup at the slow corner, hold at both, scan shift paths included
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
