@@ -10,20 +10,20 @@ kit_read_liberty $corner
 read_db $build/$stage.odb
 kit_settings
 
-# The top drives the tile's ports through its own cells, so a driving cell in
-# the views would count that drive twice. The constraints name one in a file
-# that they source, so the command is made to do nothing while they are read.
-rename set_driving_cell constraints_set_driving_cell
-proc set_driving_cell {args} {}
+# The view's constraints name no driving cell, since the top's own cells
+# drive the ports and its timing would count a second one.
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $sdc
-rename set_driving_cell {}
-rename constraints_set_driving_cell set_driving_cell
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-estimate_parasitics -placement
+# routed wires extracted, placed ones estimated
+if {[string index $stage 0] >= 5} {
+  tile_extract $views/${design}_[string tolower $corner].spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
   $views/${design}_[string tolower $corner].lib
 

@@ -1,0 +1,44 @@
+import os
+import sys
+
+import pya
+
+design_def = os.environ["STREAM_DEF"]
+stream_out = os.environ["STREAM_GDS"]
+lefs = os.environ["STREAM_LEFS"].split()
+cell_layouts = os.environ["STREAM_CELLS"].split()
+
+# Layer map and reader settings come from the kit's technology file. Its LEF
+# paths count from the DEF's folder, so absolute ones take their place, or the
+# signal vias would be lost with only a warning.
+technology = pya.Technology()
+technology.load(os.environ["STREAM_LYT"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(design_def, options)
+top = layout.top_cell()
+if top is None:
+    sys.exit(f"{design_def}: no single top cell")
+
+# The cells stand as empty placeholders until their own layouts fill them.
+placed = {layout.cell(index).name for index in top.called_cells()}
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.AddToCell
+for cell_layout in cell_layouts:
+    layout.read(cell_layout, merge)
+
+# library cells that the design does not place
+for cell in list(layout.top_cells()):
+    if cell.name != top.name:
+        cell.prune_cell()
+
+empty = sorted(name for name in placed if layout.cell(name).is_empty())
+if empty:
+    sys.exit(f"cells without a layout: {' '.join(empty[:20])}")
+
+layout.write(stream_out)
+print(f"stream: {stream_out}, {len(placed)} cell masters, top {top.name}")
