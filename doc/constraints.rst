@@ -158,17 +158,21 @@ capturing register, before the next edge.
      - grant multiplexer of the pre-arbiter
      - at the multiplexer with its select (392 - 120)
      - 650
-   * - ``presp_valid``, ``presp_data``
+   * - ``presp_valid``
+     - response router, up to 720 um
+     - 50 + 20 tile decode + 432 + 20
+     - 530
+   * - ``presp_data``
      - response router, up to 720 um
      - 50 + 432 + 20
      - 510
    * - ``slot_rsv_*``, ``slot_rel_*``, ``slot_ret_valid``, ``slot_ret_index``
-     - slot table, up to 720 um
-     - 432 + 120 decode + 25 + 20
+     - slot table and return registers, up to 720 um
+     - 432 + 25 + 20, and 123 of margin
      - 600
    * - ``slot_ret_ready``, ``slot_free_*``
      - data path registers, up to 720 um
-     - 50 + 20 gate + 432 + 20
+     - 50 + 432 + 20, and 28 of margin
      - 530
    * - ``rst_n``, ``probe_hold``
      - left arm, up to 950 um
@@ -193,10 +197,19 @@ in the tile after the ready pin, which with the 30 ps uncertainty fills the
 grant reaches the pre-arbiter's multiplexer 392 ps after the edge, and the
 probe data, 120 ps of wire away, is given the same arrival. The tile keeps what
 the budgets leave of the period: 482 ps at the home side, 272 ps before the
-probe data, 412 ps after the partial responses, 322 ps before the slot commands
-and 272 ps after ``rst_n`` and ``probe_hold``. The reset and the hold each reach only a register inside the
-tile (the tile's own reset stage and the ready register), so no input of the
-tile passes to an output within the cycle.
+probe data, 392 ps after ``presp_valid``, 322 ps before the slot commands and
+272 ps after ``rst_n`` and ``probe_hold``. The reset and the hold each reach
+only a register inside the tile (the tile's own reset stage and the ready
+register), so no input of the tile passes to an output within the cycle.
+
+The response router registers each link's response at the port and decodes the
+tile behind that register, so ``presp_valid`` carries one gate more than the
+response fields. The slot commands enter registers in the top with no logic in
+front, and ``slot_ret_ready`` and ``slot_free_*`` leave registers directly. The
+budgets of these slot ports were set when a decode and a gate stood in those
+paths, and are kept, since the placed top needs more than the planned wire
+delay to reach the far tiles (up to 431 ps of wire from tile 7 to its slot
+register, with ideal clocks and estimated parasitics).
 
 Exceptions
 ==========

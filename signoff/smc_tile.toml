@@ -37,7 +37,11 @@ name = ["qprobe_data"]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
-name = ["presp_valid", "presp_data"]
+name = ["presp_valid"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["presp_data"]
 input_ns = [0.0, 0.510]
 
 [[timing.port]]

@@ -22,10 +22,11 @@ set_input_delay {*}$core -min 0 [get_ports {qprobe_ready[*]}]
 set_output_delay {*}$core -max 650 [get_ports {qprobe_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {qprobe_data[*]}]
 
-# partial responses from the response router
-set presp_in [get_ports {presp_valid[*] presp_data[*]}]
-set_input_delay {*}$core -max 510 $presp_in
-set_input_delay {*}$core -min 0 $presp_in
+# partial responses from the response router, whose valid is decoded per tile behind its register
+set_input_delay {*}$core -max 530 [get_ports {presp_valid[*]}]
+set_input_delay {*}$core -min 0 [get_ports {presp_valid[*]}]
+set_input_delay {*}$core -max 510 [get_ports {presp_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {presp_data[*]}]
 
 # slot commands to and from the data path
 set slot_out [get_ports {slot_rsv_valid slot_rsv_index[*] slot_rel_valid slot_rel_index[*] slot_ret_valid slot_ret_index[*]}]
