@@ -1,6 +1,6 @@
 # implementation of the tile
 .PHONY: tile tile-synth tile-floorplan tile-place tile-views tile-check tile-check-selftest tile-cts tile-grt \
-  tile-route tile-final tile-gds tile-spef tile-route-check tile-signoff
+  tile-route tile-final tile-gds tile-spef tile-final-check tile-signoff
 tile: tile-place tile-views tile-check
 
 # layout reads the flow's constraints, the views their own
@@ -57,7 +57,7 @@ $(TILE)/5_route.odb $(TILE)/5_route.def &: $(TILE)/5_grt.odb $(TILE_FLOW) flow/s
 $(TILE)/5_eco.odb $(TILE)/5_eco.def &: $(TILE)/5_route.odb $(TILE_FLOW) flow/smc_tile/eco.tcl
 	$(call layout,smc_tile,eco,5_eco,$(TILE_SDC))
 
-$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v &: $(TILE)/5_eco.odb $(TILE_FLOW) flow/smc_tile/final.tcl
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef &: $(TILE)/5_eco.odb $(TILE_FLOW) flow/smc_tile/final.tcl
 	$(call layout,smc_tile,final,6_final,$(TILE_SDC))
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def flow/common/stream.py
@@ -85,6 +85,13 @@ tile-check: $(TILE)/3_place.def
 tile-check-selftest: $(TILE)/3_place.def
 	$(call mutate,tests/cases/tile_pin_wrong_side.tcl,$(TILE)/3_place.def,$(TILE)/selftest/pin_wrong_side.def,$(call cell_lefs))
 	! $(call floorplan_check,smc_tile,$(TILE)/selftest/pin_wrong_side.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)
+
+# skew, hold buffers and SLVT share of the routed tile, at the slow and the fast corner
+tile-final-check: $(TILE)/6_final.def $(TILE)/6_final.spef
+	$(foreach corner,SS FF,CHECK_DEF=$(abspath $(TILE)/6_final.def) CHECK_SPEF=$(abspath $(TILE)/6_final.spef) \
+	  CHECK_SDC=constraints/smc_tile/func.sdc CHECK_LEFS="$(call cell_lefs)" CHECK_LIBS="$(call liberty,$(corner))" \
+	  $(OPEN_LAYOUT) scripts/check_tile_final.tcl > $(TILE)/reports/final_check_$(corner).log 2>&1 \
+	  && grep -E '^(PASS|FAIL|registers)' $(TILE)/reports/final_check_$(corner).log &&) true
 
 # the whole sign-off of the tile, on the final database and its stream
 tile-signoff: $(TILE)/synth/smc_tile.v $(TILE)/6_final.def $(TILE)/6_final.gds
