@@ -105,4 +105,10 @@ module smc_bist_ctrl (
   // every bank runs the same sequence, so one flop serves all eight done bits
   assign result_bank_done = {8{tested}};
 
+  // the tap reads these bits under its synchronized done, up to three tck periods late
+  // verilator lint_off TICKCOUNT
+  bist_results_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($changed(result_fail) || $changed(tested)) |-> (!result_done && !$past(result_done, 128)));
+  // verilator lint_on TICKCOUNT
+
 endmodule

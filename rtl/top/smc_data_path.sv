@@ -246,4 +246,7 @@ module smc_data_path
 
   assign datapath_idle = idle_q;
 
+  // the bist mode times only the collar's inputs into the banks
+  banks_idle_while_owned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_owns_banks |-> (bank_ce_q == '0));
+
 endmodule

@@ -366,4 +366,7 @@ module smc_top
 
   assign unused_scan_in = scan_in[71:64];
 
+  // the tile's scan modes take its reset input as held inactive
+  reset_released_in_scan: assert property (@(posedge core_clk) scan_mode |-> core_rst_sync_n);
+
 endmodule
