@@ -250,7 +250,7 @@ setup, so it is checked at the launch edge and the shift paths still get hold
 repair. A hold count in launch cycles, which is the default, would place the
 hold check into ``axi_clk`` flops 9,520 ps after the launch edge.
 
-Three of the settings rest on behaviour that bench assertions check:
+Three of the settings rest on behaviour that assertions in the RTL check in every bench run:
 
 - ``banks_idle_while_owned``: in the bist mode only the collar's test inputs
   are timed into the banks, so the data path must issue no bank access while

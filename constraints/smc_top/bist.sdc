@@ -8,7 +8,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 set owner [get_pins -of_objects [get_cells u_bist_ctrl.testing*] -filter "direction == output"]
 # the march owns the banks, so they see only the collar's test inputs
-# (bench assertion banks_idle_while_owned: no functional bank access while bist_owns_banks is high)
+# (assertion banks_idle_while_owned: no functional bank access while bist_owns_banks is high)
 set_case_analysis [expr {[get_property $owner lib_pin_name] eq "QN" ? 0 : 1}] $owner
 
 # drivers

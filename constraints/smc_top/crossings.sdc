@@ -10,6 +10,6 @@ set_max_delay -ignore_clock_latency 952 -from [get_clocks tck] -to [get_clocks c
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
 # bist done into a tck synchronizer, with fail and per-bank done held stable while the tap captures them
-# (bench assertion bist_results_settled)
+# (assertion bist_results_settled)
 set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
