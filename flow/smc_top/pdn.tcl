@@ -36,3 +36,27 @@ define_pdn_grid -name banks -macro -cells fakeram7_64x256 -voltage_domains CORE 
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
+
+# pdngen ends each M9 strap at the last M8 crossing of its own net, which
+# leaves part of the bump pads over no metal. Each strap is drawn on over
+# every pad of its column that fits inside the core.
+set m9 [$tech findLayer M9]
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps [list $swire [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  foreach strap [lsort -unique -index 1 $straps] {
+    lassign $strap swire x_min x_max
+    set centre [expr {($x_min + $x_max) / 2.0 / $dbu}]
+    set top [expr {($centre < $arm_width ? $die_height : $arm_height) - $core_margin}]
+    set pad_rows [expr {int(floor(($top - $bump_pad / 2 - $bump_pitch / 2) / $bump_pitch)) + 1}]
+    set low [expr {round(($bump_pitch - $bump_pad) / 2 * $dbu)}]
+    set high [expr {round(($bump_pitch / 2 + ($pad_rows - 1) * $bump_pitch + $bump_pad / 2) * $dbu)}]
+    odb::dbSBox_create $swire $m9 $x_min $low $x_max $high STRIPE
+  }
+}
