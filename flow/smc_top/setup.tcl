@@ -3,6 +3,7 @@ source $flow_dir/common/kit.tcl
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/smc_top/report.tcl
 
 set design smc_top
 set build $::env(BLOCK_BUILD)
@@ -40,12 +41,40 @@ set scan_excluded {u_core_reset.* u_axi_reset.* u_tap.* u_bist_ctrl.u_tap_sync.s
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-proc top_open {stage} {
-  kit_read_liberty SS
-  read_liberty $::env(RAM_LIB)
-  read_liberty $::env(TILE_VIEW_DIR)/smc_tile_ss.lib
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_skew 40
+set delay_buffer BUFx2_ASAP7_75t_L
+set bank_lead 60
+set hold_margin 5
+
+# setup and hold are repaired at both ends of the kit's range once the tree stands
+set timing_corners {SS FF}
+
+# The bank macro has one view, which serves every corner. Once the tree
+# stands, the constraints count port budgets from its mean arrival, which
+# they find only with clock_tree_built set before reading.
+proc top_open {stage {corners SS} {tree_built 0}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [kit_liberty_files $corner]
+    lappend files $::env(RAM_LIB) $::env(TILE_VIEW_DIR)/smc_tile_[string tolower $corner].lib
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
   read_db $::build/$stage.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::sdc
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   kit_settings
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
