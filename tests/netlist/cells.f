@@ -1,0 +1,7 @@
+${PLATFORM_DIR}/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+${PLATFORM_DIR}/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+${PLATFORM_DIR}/verilog/stdcell/asap7sc7p5t_OA_RVT_TT_201020.v
+${PLATFORM_DIR}/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+${PLATFORM_DIR}/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+${PLATFORM_DIR}/verilog/stdcell/empty.v
+build/netsim/cells/asap7_lvt.v
