@@ -56,6 +56,7 @@ all: tile
 
 include flow/smc_tile/block.mk
 include flow/smc_top/block.mk
+include tests/netlist/netlist.mk
 
 # verification and sign-off; each partial run keeps its own folder, since a run empties it
 CHECKS := build/checks
@@ -75,4 +76,4 @@ early: $(TILE)/3_place.def $(TOP)/3_place.def
 model:
 	bash model/run.sh
 
-ci: bench tile tile-check-selftest tile-cts tile-grt top early
+ci: bench tile tile-check-selftest top early netsim netsim-cases
