@@ -4,10 +4,12 @@ Mayon-SMC design review
 
 The plan was reviewed against the requirements before design work, and again
 after the reset scheme and the BIST drain were changed. Each fault below was
-shown with a failing case. Top bench runs, tile bench runs and the protocol
-models (``make model``) are named as in the testbenches, and sign-off checks
-by their names in the sign-off command. Where the covering check has not run
-yet, the table says so.
+shown with a failing case. The protocol models (``make model``) later found
+the faults of the third table and found the first review's faults again. Top
+and tile bench runs are named as in the testbenches, model runs as
+``make model`` reports them, and sign-off checks by their names in the
+sign-off command. Where the covering check has not run yet, the table says
+so.
 
 First review
 ============
@@ -25,22 +27,22 @@ First review
      - A response with its data bit arrives while its beats wait behind a busy bank. The combined response leaves, the return starts, and the slice receives the slot's previous line.
      - high
      - The top keeps a reserved bit and a written bit per beat for each slot. A line starts only when both beats are written.
-     - top ``late_beats`` (beats 0 to 40 cycles after the response, all four links loaded), message model with unordered response and data channels
+     - top ``late_beats`` (beats 0 to 40 cycles after the response, all four links loaded), model ``messages`` with unordered response and data channels, and ``messages-return-before-written``, which finds the fault without the written bits
    * - 2
      - An entry is picked at *t* + 1, but its compare still sees it complete, so it is picked again at *t* + 2. Two combined responses carry one transaction ID and the entry is freed twice.
      - high
-     - The in-use bit is cleared at the edge that registers the pick, and an entry is complete only while in use.
-     - merge pipeline model, tile ``reuse`` (immediate reuse, combined responses counted per transaction ID)
+     - The in-use bit is cleared at the edge that registers the pick, and the same edge takes the entry out of the registered complete vector. Clearing the in-use bit alone is not enough, because the compare of the pick cycle still sees the entry in use.
+     - model ``merge``, and ``merge-picked-stays-complete``, which finds the double pick when the complete vector is loaded from the compare alone. Tile ``reuse`` (immediate reuse, combined responses counted per transaction ID)
    * - 3
      - A duplicate response lands after its entry was reallocated to a probe that does not expect that quadrant, so the entry never completes. A beat for an unreserved slot overwrites another line.
      - high
-     - Quadrant probes and responses carry the entry's generation bit. Responses for a free entry, of the wrong generation, from an unexpected quadrant or repeating a quadrant are dropped and counted, and so are beats for an unreserved slot or a beat already written.
-     - tile ``errors``, top ``errors`` (late duplicates, responses for free entries, data from two quadrants, data for an opcode without a slot)
+     - Quadrant probes and responses carry the entry's generation bit. Responses for a free entry, of the wrong generation, from an unexpected quadrant or repeating a quadrant are dropped and counted, and so are beats for an unreserved slot or a beat already written. The drops are best effort, since the generation bit covers one reuse and beats carry none (m1 and m2).
+     - tile ``errors``, top ``errors`` (late duplicates, responses for free entries, data from two quadrants, data for an opcode without a slot), and ``messages-no-generation-check`` and ``merge-no-generation-check``, which find the fault without the generation check
    * - 4
      - A slice sends 32 slot-reserving probes whose lines all come back clean. No slot is freed, the 33rd such probe stalls for good, and a BIST drain never ends.
      - high
      - A combined response without data releases its slot at once.
-     - tile ``slots`` (40 clean slot-reserving probes, then one more that must be taken)
+     - tile ``slots`` (40 clean slot-reserving probes, then one more that must be taken), and ``messages-no-release``, which finds the fault without the release
    * - 5
      - With the engine's own hold time of about 10 cycles, 48 entries carry 3.62 probes per cycle, 90.6% per link, which the first throughput bar of 90% passed.
      - high
@@ -54,8 +56,8 @@ First review
    * - 7
      - ``core_rst_n`` pulses with probes and beats in the mesh. The credit counter restarts while old credits return, and entry 0, reused after release, is completed by a stale response.
      - high
-     - ``core_rst_n`` is shared with the link partners and home slices, and both ends restart their credit counts. The generation bit and the drops of finding 3 catch what still arrives.
-     - top ``reset_core`` (reset under load on all four links, a probe in the first cycle after release, credit counts bounded by assertion)
+     - ``core_rst_n`` is shared with the link partners and home slices, which are in reset with the engine and deliver no message or credit from before the reset after it, and both ends restart their credit counts. Only this shared reset keeps old messages out. The generation bits restart at 0, so a response from before the reset can match the first allocation of its entry after it, and the drops of finding 3 give no protection across a reset.
+     - top ``reset_core`` (reset under load on all four links, a probe in the first cycle after release, credit counts bounded by assertion), whose partner model clears every pending response, beat and credit at the reset. Its responses from before the reset go only to tiles that hold no entry yet, so they test the drop for a free entry and nothing more. Model ``messages`` resets all parties together, and ``messages-quadrants-skip-reset`` finds the credit overflow when the quadrants are left out.
    * - 8
      - The reset asserts between two edges while a slice holds probe valid. The registered ready is still high at the next edge, so the home counts the probe taken while the same edge clears the skid buffer. AWREADY, WREADY and ARREADY do the same.
      - high
@@ -124,3 +126,41 @@ Second review
      - medium
      - The last run's results are kept until the end of the next run and updated one cycle before ``done`` rises.
      - top ``bist`` (TAP capture of ``BIST_STATUS`` right after an AXI start)
+
+Protocol model findings
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - m1
+     - A quadrant's response is repeated after its entry has been allocated twice more, which can take less than ten cycles with probes that have no sharers. The generation bit matches again, the copy is merged into an unrelated probe, and that probe's own response is dropped as a repeat. A copy with the data bit, merged into a probe that holds a slot, would stop the slice's data return at a line that no quadrant sends, which is reasoning and not a model result.
+     - high
+     - None in the engine, because a wider generation field would only move the bound. The interface requires the mesh to deliver exactly one partial response per quadrant probe and never a copy, and states the outcome of a copy.
+     - model ``messages`` (copies limited to one reuse) passes, and ``messages-duplicate-any-age`` and ``merge-duplicate-any-age`` find the merge. Tile ``reuse`` repeats each response after exactly one reuse of its entry and expects it dropped and counted. No bench run checks the mesh requirement. The top ``errors`` run repeats responses 1 to 20 cycles late, which can fall after two reuses, and its reference model merges such a copy as the RTL does.
+   * - m2
+     - A quadrant sends a beat for a free slot, a probe reserves the slot before the beat is checked, and the beat is written into the new line. The line's own beat is then dropped as already written.
+     - medium
+     - None in the engine. Beat tags carry no generation, and adding one would change the data link's tag. The interface allows beats only for a response with its data bit set and with its probe's slot, and makes the lines concerned undefined.
+     - model ``messages`` (stray beats checked before the slot is reserved again) passes, and ``messages-stray-beat-any-time`` finds the write. Top ``errors`` sends beats for slots that no probe holds while the tile is idle and expects them dropped and counted, and top ``bist`` sends such beats during the test with the slices paused, so that they are checked while their slots are free. No bench run has a stray beat meet a new reservation yet.
+   * - m3
+     - Two quadrants answer one probe with data. The line may mix their beats, and beats still in flight once it is returned land in the slot's next line. Beats sent for a probe without a slot carry slot 0 and land in the line of a probe that holds slot 0.
+     - medium
+     - None in the engine, which cannot tell the two quadrants' beats apart. ``err_data_repeat`` and ``err_data_no_slot`` stay, and the interface makes the line, the slot's next line and the next line from slot 0 undefined.
+     - ``messages-data-from-two`` and ``messages-data-without-slot`` find the writes. Top ``errors`` checks both flags and ``ERR_STATUS``, but sends the second quadrant's beats only after the first's are written, with no other probe on the slice, and sends no beats for the probe without a slot. No bench run sends such beats while another probe holds the slot yet.
+   * - m4
+     - The data path stops writing beats and returning credits when the BIST drain starts. A line whose beats are still on their way is never completed, its slot is never freed, and the drain never ends.
+     - high
+     - The data path works through the drain and stays off the banks only during the test.
+     - model ``messages`` (drain with the deadlock check) passes, and ``messages-drain-stops-data-path`` finds the deadlock. Top ``bist`` takes dirty probes at the start edge with beats up to 40 cycles after their responses. No directed run yet holds back the beats of the probe taken at the start edge.
+   * - m5
+     - With a drain count of two idle cycles, a probe taken at the first edge after the start edge still waits in a tile's input register when the banks are taken.
+     - low
+     - None needed. The count is four against a least of three, which leaves one cycle of margin. A further register on the idle path that counts from the start edge would use it up.
+     - ``messages-idle-two-cycles`` finds the early test and ``messages-idle-three-cycles`` passes. The drain controller's margin is from a hand count. Top ``bist`` takes a probe at the start edge and fails on any probe taken after the third edge after it, but no run yet presents a probe at each of the three edges after the start edge.

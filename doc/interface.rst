@@ -176,12 +176,12 @@ Bits         Field                   Contents
 holds the ``sub_vector`` of quadrant *q*'s merged response, unchanged, and is
 0 for a quadrant that was not probed. ``data`` is 1 when the entry holds a
 slot and at least one merged response had its data bit set. The line that
-follows is made of the first beats written for the slot, so when two
-quadrants set the data bit only one of them is returned, and
-``err_data_repeat`` is set. ``err_data_repeat`` is set whenever more than one
-merged response had its data bit set, whether or not the entry holds a slot.
-``err_data_no_slot`` is set when at least one did and the entry holds no slot.
-``err_quadrant`` is the OR of the error bits of the merged responses.
+follows is made of the first beat written for each beat index of the slot.
+``err_data_repeat`` is set whenever more than one merged response had its
+data bit set, whether or not the entry holds a slot, and the line is then
+undefined (see `Requirements on the partners`_). ``err_data_no_slot`` is set
+when at least one did and the entry holds no slot. ``err_quadrant`` is the OR
+of the error bits of the merged responses.
 
 Data beat tag (9 bits)
 ----------------------
@@ -367,14 +367,67 @@ that beat of the slot already written
 
 A dropped beat is not written, and its credit is returned.
 
-The generation bit tells a stale response from a valid one only when its
-entry has been reused once since. A duplicate that arrives after the entry
-has been allocated twice more, to a probe that expects the same quadrant which
-has not yet answered, is merged as a valid response. Beats carry no
-generation. A beat sent by a quadrant whose data bit was dropped, or for an
-opcode without a slot (slot field 0), is written when it finds its slot
-reserved with that beat not yet written, and then corrupts another
-transaction's line. Only partners that break the protocol cause these cases.
+These checks are a best-effort detection. A fault that looks like valid
+traffic passes them, and its outcome is given under `Requirements on the
+partners`_.
+
+Requirements on the partners
+============================
+
+The engine works correctly only while the quadrants, the mesh that carries
+their messages and the home slices meet the requirements below. The engine
+does not check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Partner
+     - Requirement
+   * - quadrant
+     - Exactly one partial response is sent for each quadrant probe, with the probe's ``tile``, ``entry`` and ``generation``. The mesh delivers it once and never repeats or copies it.
+   * - quadrant
+     - The data bit is set only in answer to a probe whose opcode reserves a slot, and by at most one of the quadrants probed for it.
+   * - quadrant
+     - Beats are sent only for a partial response whose data bit is set, beat 0 and beat 1 once each, with the ``tile`` and ``slot`` of that response's quadrant probe.
+   * - quadrant
+     - Every quadrant probe is answered, and every line announced by a data bit is sent, in finite time. Credits are used as given under `Quadrant probe links`_ and `Data links`_.
+   * - home slice
+     - Every combined response is taken in the cycle in which it is valid, and ``home_ret_ready`` is not held low for good.
+   * - all
+     - The quadrants, the mesh and the home slices are in reset whenever ``core_rst_n`` is low, and no message or credit sent before a core reset is delivered after it.
+
+A beat that these requirements do not allow is called a stray beat below. It
+is dropped when it is checked while its slot is free, or after that beat index
+of the slot has been written. Beat tags carry no generation, so a stray beat
+that finds its slot reserved again with that index unwritten is written into
+the new line. The line of every transaction that holds the slot while a stray
+beat is in flight is therefore undefined. An undefined line holds any data,
+and it is still returned in its place in the order.
+
+When a requirement is broken, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Outcome
+   * - a partial response is repeated
+     - The copy is dropped while its entry is free or has been allocated once more. Once the entry has been allocated twice more, the generation bit matches again. If the probe that then holds the entry expects that quadrant and has not had its answer, the copy is merged into it, the quadrant's own response to that probe is dropped as a repeat, and the combined response is undefined. A copy with its data bit set can then announce a line that no quadrant sends, and the slice's data return stops at that line until a core reset. Two allocations of one entry can take less than ten cycles (probes with an all-zero sharer vector), so no age of a copy is safe.
+   * - a stray beat
+     - The line of every transaction that holds its slot while the beat is in flight is undefined. When the beat is written into such a line, the line's own beat for that index is dropped and counted in ``CNT_BEAT_DROP``.
+   * - data bits from two quadrants (``err_data_repeat``)
+     - Both quadrants send beats for one slot. The line of that transaction may mix their beats and is undefined. The beats left over are stray beats, so the next line returned from that slot, and any later one while they are in flight, is undefined as well.
+   * - a data bit for a probe without a slot (``err_data_no_slot``)
+     - The quadrant's beats carry slot 0 and are stray beats, so the next line returned from slot 0 of that tile, and any later one while they are in flight, is undefined.
+   * - a quadrant probe is not answered, or a line is not sent
+     - The entry, and its slot, stay in use until a core reset. The slice's data return stops at that line, and a BIST drain does not end.
+   * - a partner is not reset with the engine
+     - The probe credit count restarts at eight while the quadrant still holds probes, so more than eight can be outstanding. The generation bits restart at 0, so a response from before the reset can be merged into the first allocation of its entry after the reset.
+
+These faults appear at the ports at most as the counts and error bits under
+`Error drops`_, and often on a later message than the faulty one.
 
 Latency
 =======
@@ -515,7 +568,7 @@ A run goes through these steps:
    the test ends. Beats held in the link buffers are processed as usual and
    their credits returned. Since no slot was reserved during the test they are
    dropped, unless a new probe has reserved their slot by the time they are
-   checked.
+   checked. They are stray beats (see `Requirements on the partners`_).
 
 The results that a reader sees keep the last run's values while a new run is
 under way, and change only at the end of a run.
@@ -656,10 +709,13 @@ initial credit counts.
 First access after a reset
 --------------------------
 
-A probe offered from the cycle after *Rd* is taken at the first or second edge
-after *Rd*, since nothing else can hold ``home_probe_ready`` low at that time. It is handled like any other
-probe. The entry that it takes may be one that was in use before the reset,
-and a stale response for it is dropped as described under `Error drops`_.
+A probe offered from the cycle after *Rd* is taken at the first or second
+edge after *Rd*, since nothing else can hold ``home_probe_ready`` low at that
+time. It is handled like any other probe. The entry that it takes may be one
+that was in use before the reset. The generation bits start again at 0, so a
+response from before the reset could not be told from a new one, and only the
+partners' shared reset keeps such responses out (see `Requirements on the
+partners`_).
 
 After ``axi_rst_n`` the slave takes a read or write offered from the cycle
 after *Rd* at the first or second edge after *Rd*, and answers it normally.

@@ -39,8 +39,9 @@ Transaction flow
    four responses are written per cycle, on one entry or on several.
 5. An entry is complete when it is in use and every expected quadrant has
    answered. One complete entry per cycle is picked round robin. Its in-use
-   bit is cleared at the edge that registers the pick, and its 96-bit combined
-   response goes to home slice *s*.
+   bit is cleared at the edge that registers the pick, and the same edge takes
+   it out of the registered complete vector, whose compare still saw it in
+   use. Its 96-bit combined response goes to home slice *s*.
 6. A quadrant with dirty data also sends two 256-bit beats on its data link,
    tagged with tile, slot and beat index, at any time before or after its
    response. The top writes them into bank *s* and records per slot that it is
@@ -50,10 +51,14 @@ Transaction flow
    queue on slice *s*'s data return once both its beats are written, and then
    frees the slot.
 
-Faults of the partners (a response for a free entry, of the wrong
-generation, from a quadrant that was not probed or that already answered, a
-beat for a slot that is not reserved or already written) are dropped and
-counted. Nothing is written for them.
+Faults of the partners that the engine can recognize (a response for a free
+entry, of the wrong generation, from a quadrant that was not probed or that
+already answered, a beat for a slot that is not reserved or already written)
+are dropped and counted, and nothing is written for them. This detection is
+best effort. The engine relies on the quadrants, the mesh and the home slices
+to keep the protocol, and *Mayon-SMC interface*, section Requirements on the
+partners, states what they must guarantee and which outcomes are undefined
+when they do not.
 
 Units
 =====
@@ -440,10 +445,12 @@ edges, with recovery and removal timed against ``tck``. The TAP then follows
 TMS from the first ``tck`` edge after release. TAP flops are not scanned.
 
 ``core_rst_n`` is shared with the quadrant link partners and the home slices,
-which are in reset together with the engine, so no message or credit from
-before a core reset survives it. The generation bit and the error drops
-catch anything that still arrives. What each reset alone does is given in
-*Mayon-SMC interface*, section Resets.
+which are in reset together with the engine and deliver no message or credit
+from before a core reset after it. This shared reset is the only protection
+against old messages. The generation bits restart at 0 with the reset, so a
+response from before it can match the first allocation of its entry after
+it, and the drops catch only what finds its entry free. What each reset
+alone does is given in *Mayon-SMC interface*, section Resets.
 
 Test
 ====
@@ -478,9 +485,20 @@ the drain every tile's probe ready is held low. The controller waits until
 every tile has reported ``tile_idle`` for four cycles in a row and the data
 path holds no reserved slot, no beat and no line in progress. ``tile_idle``
 counts probes in the skid buffer and input register as busy, so a probe taken
-in the same cycle as the start is completed before the banks are taken. The
-four cycles cover the delay from the hold to the last probe that the tiles can
-still take. During the test, March C- runs on all eight banks in parallel:
+in the same cycle as the start is completed before the banks are taken.
+
+The four cycles cover the delay from the hold to the last probe that the
+tiles can still take. The hold reaches the tiles' registered ready one edge
+after the start edge, so a probe can still be taken at the next edge, and the
+registered ``tile_idle`` reports it one edge later. In the message model a
+count of two lets the test start while such a probe waits in the input
+register, and three is the least count that holds, so four leaves one cycle
+of margin. A hand count of the drain controller, which counts only cycles in
+which the tiles already see the hold, gives the same least count. A further
+register on the idle path that also counts from the start edge would use the
+margin up.
+
+During the test, March C- runs on all eight banks in parallel:
 
 .. math::
 
@@ -577,7 +595,7 @@ The requirements leave the following open. The engine behaves as below.
    * - The data path keeps writing beats, returning lines and returning beat credits during the BIST drain. Only the test step keeps it off the banks.
      - A reserved slot is freed only by returning its line, so a data path stopped during the drain could never let the drain end.
    * - Probes are taken again as soon as the test ends, while beats that arrived during the test may still wait in the link buffers.
-     - No slot is reserved during the test, so only a quadrant that breaks the protocol sends such a beat. It is dropped unless a new probe has reserved its slot first.
+     - No slot is reserved during the test, so only a quadrant that breaks the protocol sends such a beat. It is dropped unless a new probe has reserved its slot first, and that probe's line is then undefined.
    * - ``err_data_repeat`` is set whenever more than one merged response has its data bit set, whether or not the entry holds a slot.
      - One rule for both cases, and the home sees every repeated data bit.
    * - The retained sub-vector of each quadrant is passed to the combined response unchanged.
@@ -602,28 +620,86 @@ The requirements leave the following open. The engine behaves as below.
 Protocol models
 ===============
 
-Two Murphi models check the protocol at the smallest size at which requests
-collide. ``make model`` runs both, outside CI.
+Two Murphi models check the protocol at the smallest sizes at which requests
+collide, and explore every reachable state. ``make model`` runs both, outside
+CI, together with variants that each take out one fix or widen one
+assumption and must end in a counterexample. The runs and the trace of each
+counterexample are described in the models' own document, *Protocol models*.
 
-The message model holds the probe, the quadrant probes, the partial
-responses, the beats, the slot commands and both kinds of credit, with
-duplicated, late and early messages. The response and data channels are
-unordered. A message that the receiving state does not expect is an error.
-The model checks that each probe gets exactly one combined response, that each
-returned line holds the beats of its own slot, that returned lines follow the
-order of their combined responses, that no credit count goes out of range, and
-that the system cannot deadlock.
+The message model follows the messages between one tile with two merge
+entries and two data slots, the top's data path with one probe credit per
+link, two quadrants and one home slice. Partial responses and beats travel
+independently, so a beat can reach the data path before its partial response
+is merged or after its combined response has left. Repeated responses, beats
+for free slots, core resets and the memory BIST are part of the regular run.
+The model checks that a busy slot belongs to exactly one entry or return,
+that no response of an ended allocation is merged, that no beat is written
+into a slot that another transaction holds, that the data and error flags of
+each combined response match what the quadrants sent, that lines are
+returned complete and in the order of their combined responses, that probe
+credits are conserved, that nothing is in progress while the banks are
+tested, and that the engine cannot deadlock.
 
-The merge pipeline model runs the tile's pipeline cycle by cycle with four
-response ports, the registered completion, the round-robin pick, the freeing
-of an entry and its reallocation, using only the bypasses stated under
-`Pipeline and latency`_. It checks that no completion is picked twice, that
-no response is merged into the wrong use of an entry, and that every entry is
-freed exactly once.
+The merge model follows one tile's merge pipeline edge by edge as the RTL
+builds it, with four response ports, two entries and the one bypass stated
+under `Pipeline and latency`_. It checks that an entry is in use and fully
+answered when it is picked, that a completion is picked once, that no answer
+of an ended allocation is merged, that an entry is never freed while a
+quadrant still owes it an answer, and that a complete entry is picked within
+two cycles.
 
-What the models leave out to stay under five minutes, and what they find, is
-added from the model runs. Each counterexample becomes a bench test.
+The models leave out more than one tile, the link arbiters, the link buffers
+and beat credits, the bank scheduler, backpressure on the data return, the
+partial response's error bit and transaction IDs. They assume that a slot's
+reservation reaches the data path before the entry's first quadrant probe
+leaves the engine, which holds because the top registers the slot command
+while the quadrant probe still passes the pre-arbiter and the link output
+register. They also assume that the home takes every line at once.
 
-Findings:
+In the last complete run of ``make model``, as recorded in *Protocol models*,
+both regular runs pass with every cover point reached, the message model in
+9,165,682 states and 212 s and the merge model in 18,746,828 states and
+170 s, on a heavily loaded build machine. Every variant ends as expected.
 
-* none recorded yet
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Finding
+     - Outcome
+     - Variants
+   * - An entry picked at an edge is registered as complete again at that edge, because the compare of the pick cycle still sees it in use, and is picked twice. Clearing the in-use bit at the pick edge is not enough.
+     - The pick edge also takes the entry out of the complete vector (see `Transaction flow`_). An allocator that sees the pick of the same edge would be safe as well.
+     - ``merge-picked-stays-complete`` (found), ``merge-free-sees-pick`` (passes)
+   * - The generation bit covers one reuse. A repeated partial response that arrives after its entry has been allocated twice more is merged into an unrelated probe, and two reuses can take less than ten cycles.
+     - The mesh must never repeat a partial response. A copy with the data bit, merged into a probe that holds a slot, would stop the slice's data return at a line that no quadrant sends. That step is reasoning only, because the models' copies carry no data bit.
+     - ``messages-duplicate-any-age``, ``merge-duplicate-any-age``
+   * - A beat for a free slot is dropped only if it is checked before a probe reserves that slot again. Otherwise it is written into the new line, since beat tags carry no generation.
+     - Stray beats make lines undefined, and the quadrants must send beats only for a response with its data bit set, with the slot of its probe.
+     - ``messages-stray-beat-any-time``
+   * - With data from two quadrants the line may mix their beats, and beats still in flight land in the next line returned from the slot.
+     - The line and the slot's next line are undefined.
+     - ``messages-data-from-two``
+   * - Beats sent for a probe without a slot carry slot 0 and land in the line of a probe that holds slot 0.
+     - The next line returned from slot 0 is undefined.
+     - ``messages-data-without-slot``
+   * - A data path that stops at the start of the BIST drain never frees a slot whose beats are still on their way, so the drain never ends.
+     - The data path works through the drain and stays off the banks only during the test (see `Decisions at the edges of the protocol`_).
+     - ``messages-drain-stops-data-path``
+   * - With a drain count of two idle cycles the test starts while a probe waits in a tile's input register. Three cycles is the least count that holds.
+     - The count of four leaves one cycle of margin (see `Memory BIST`_).
+     - ``messages-idle-two-cycles`` (found), ``messages-idle-three-cycles`` (passes)
+   * - If the engine alone is reset while a quadrant holds a quadrant probe, the probe credit count restarts with that place taken. With the credit checks taken out by a one-off edit, a response from before the reset was merged into the first allocation of its entry after it.
+     - Only the shared core reset keeps old messages out (see `Resets`_).
+     - ``messages-quadrants-skip-reset``
+   * - The design review's faults on slot release, on a line returned before its beats are written and on merging without a generation check are found again.
+     - The design review's fixes stand.
+     - ``messages-no-release``, ``messages-return-before-written``, ``messages-no-generation-check``, ``merge-no-generation-check``
+
+What the partners must guarantee, and which outcomes are undefined when they
+do not, is given in *Mayon-SMC interface*, section Requirements on the
+partners. The bench test that each finding calls for, and whether it exists
+yet, is listed in *Mayon-SMC design review*.
