@@ -26,7 +26,7 @@ liberty = $(foreach flavour,$(CELL_FLAVOURS),$(foreach release,$(LIBERTY_RELEASE
 cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(CELL_FLAVOURS)))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
 
 TILE_RTL := rtl/common/smc_pkg.sv rtl/common/smc_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/smc_tile/flow.sdc
@@ -77,3 +77,16 @@ model:
 	bash model/run.sh
 
 ci: bench tile tile-check-selftest top early netsim netsim-cases
+
+# small pictures for the run records, written from the final layouts
+.PHONY: pictures
+pictures: runs/images/smc_tile_routed.png runs/images/smc_top_routed.png
+
+runs/images/%.png: export PICTURE_WIDTH := 500
+runs/images/%.png: export PICTURE_DENSITY := false
+
+runs/images/smc_tile_routed.png: $(TILE)/6_final.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs))
+
+runs/images/smc_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)
