@@ -1,0 +1,24 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is at SS with 5% derates and 30 ps setup uncertainty; hold
+is the worse of SS and FF once both corners are loaded. Figures of placed
+layouts use estimated wires. Area is standard-cell area.
+
+==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
+Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps    Overflow  DRC    Area um2   Record
+==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
+2026-12-20  381b564   tile     placement        -314.9     -1,966.9   +15.4      n/a       n/a    4,488      `Tile placement <2026-12-20-tile-placement.rst>`_
+2026-12-20  ec169b6   tile     placement        +35.5      0          +18.2      n/a       n/a    4,469      `Tile placement <2026-12-20-tile-placement.rst>`_
+2026-12-20  0df9041   top      placement        -112.7     -14,148.8  +48.6      n/a       n/a    7,764      first top placement
+2026-12-20  aa2e850   top      placement        -175.6     -3,021.3   -9,358.2   n/a       n/a    n/a        `Top placement <2026-12-20-top-placement.rst>`_
+2026-12-20  8578f61   top      placement        +0.2       0          +40.2      n/a       n/a    n/a        `Top placement <2026-12-20-top-placement.rst>`_
+2026-12-20  d9e2bd3   tile     GDS, sign-off    +36.0      0          +11.6      0         0      4,825.5    `Tile sign-off <2026-12-20-tile-signoff.rst>`_
+==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
+
+The tile's sign-off row gives the sign-off command's figures (the flow's own
+extraction read +2.0 ps); its figures are recorded in ``signoff.csv``. The
+hold figure of the aa2e850 top run came from a scan multicycle counted in the
+wrong clock (corrected in commit 8004040).
