@@ -110,7 +110,9 @@ if {$grid_pins ne $top_supply_layer || $highest_strap ne $top_supply_layer} {
 }
 
 # routed wires, where there are any, stay under the top layer
-set high_wires 0
+set top_level [layer_level $top_layer]
+set high_nets {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -119,14 +121,20 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [layer_level $top_layer]} {
-      incr high_wires
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step in [list $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_RULE]} {
+      continue
+    }
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+      lappend high_nets [$net getName]
+      break
     }
   }
 }
-if {$high_wires > 0} {
-  fail "$high_wires signal wire shapes above $top_layer"
+if {[llength $high_nets] > 0} {
+  fail "[llength $high_nets] signal nets routed above $top_layer: [lrange $high_nets 0 4]"
 } else {
   pass "no signal wire above $top_layer"
 }
@@ -359,7 +367,10 @@ foreach inst [$block getInsts] {
       lappend too_close [$inst getName]
     }
   }
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  # fill only pads out the rows, so a routed and filled layout counts as it was placed
+  if {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
 }
 if {[llength $outside] > 0} {
   fail "[llength $outside] cells outside the core or the outline: [lrange $outside 0 9]"
