@@ -23,6 +23,10 @@ proc at_most {name value limit {where ""}} {
 # modules of their own, and any other cell that no library defines stops the
 # run: a black box would cut every path through it.
 set netlists [list $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST)]
+if {[lsearch -glob $::env(FLAT_LIBS) *_${corner}_*] < 0} {
+  puts "FAIL flat timing $mode $corner: no library of the corner $corner"
+  exit 1
+}
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -58,14 +62,9 @@ figure tile_instances [llength $tiles] "== $tile_count" [expr {[llength $tiles] 
 
 # The port budgets count from the mean arrival of the built tree, which the
 # constraints find only with clock_tree_built set before they are read.
-set ::clock_tree_built $::env(FLAT_TOP_TREE)
+set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-} else {
-  # the top has no tree yet, so only the tiles' own trees are propagated
-  set_propagated_clock [get_pins -of_objects $tiles -filter "name == core_clk"]
-}
+set_propagated_clock [all_clocks]
 
 # Every loaded net must carry parasitics, or the paths through it are
 # optimistic. A driver with no load (an unread input) or a constant one (a

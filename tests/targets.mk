@@ -4,9 +4,9 @@
 
 TARGETS := build/targets
 
-# The stage of the top that these checks read. Until the top is routed, an
-# earlier stage can stand in, timed on wires estimated from its global routes
-# or its placement.
+# The stage of the top that these checks read. Until the top is routed, a
+# stage with its clock tree can stand in, timed on wires estimated from its
+# global routes or its placement.
 TARGET_TOP_STAGE ?= 6_final
 TARGET_TOP_LEFS = $(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef
 
@@ -19,7 +19,6 @@ FLAT_MODES := func shift capture bist
 FLAT_CORNERS := SS FF
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).tsv))
 FLAT_TOP_SPEF := $(if $(filter 6_final,$(TARGET_TOP_STAGE)),$(TOP)/6_final.spef,$(FLAT_DIR)/smc_top_estimated.spef)
-FLAT_TOP_TREE := $(if $(filter 2_% 3_%,$(TARGET_TOP_STAGE)),0,1)
 FLAT_INPUTS := $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP)/$(TARGET_TOP_STAGE).v \
   $(if $(filter 6_final,$(TARGET_TOP_STAGE)),$(TOP)/6_final.spef,$(TOP)/$(TARGET_TOP_STAGE).odb)
 
@@ -31,7 +30,7 @@ FLAT_TOOL ?= $(LAYOUT)
 define flat_run
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call liberty,$(2)) $(RAM_LIB)" \
 	FLAT_TILE_NETLIST=$(TILE)/6_final.v FLAT_TILE_SPEF=$(4) \
-	FLAT_TOP_NETLIST=$(TOP)/$(TARGET_TOP_STAGE).v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_TREE=$(FLAT_TOP_TREE) \
+	FLAT_TOP_NETLIST=$(TOP)/$(TARGET_TOP_STAGE).v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_SDC=constraints/smc_top/$(1).sdc FLAT_RESULTS=$(3) \
 	$(FLAT_TOOL) scripts/flat_timing.tcl > $(basename $(3)).log 2>&1
 endef
