@@ -57,6 +57,7 @@ all: tile
 include flow/smc_tile/block.mk
 include flow/smc_top/block.mk
 include tests/netlist/netlist.mk
+include tools/eqcheck.mk
 
 # verification and sign-off; each partial run keeps its own folder, since a run empties it
 CHECKS := build/checks
@@ -76,7 +77,7 @@ early: $(TILE)/3_place.def $(TOP)/3_place.def
 model:
 	bash model/run.sh
 
-ci: bench tile tile-check-selftest top early netsim netsim-cases
+ci: bench tile tile-check-selftest top early netsim netsim-cases equiv
 
 # small pictures for the run records, written from the final layouts
 .PHONY: pictures
@@ -90,3 +91,5 @@ runs/images/smc_tile_routed.png: $(TILE)/6_final.def flow/common/picture.tcl
 
 runs/images/smc_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)
+
+include tests/targets.mk

@@ -383,7 +383,13 @@ if {[llength $too_close] > 0} {
   pass "no cell within [dict get $target keepout] um of a macro"
 }
 set utilization [expr {100.0 * $cell_area / $row_area}]
-if {[dict exists $target utilization]} {
+# The utilization target is the floorplan's. A routed layout carries the
+# tree, hold buffers and repair on top of it, so its figure is only reported.
+set judge_utilization 1
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+  set judge_utilization 0
+}
+if {[dict exists $target utilization] && $judge_utilization} {
   lassign [dict get $target utilization] least most
   if {$utilization < $least || $utilization > $most} {
     fail "utilization [format %.1f $utilization]%, target $least to $most%"

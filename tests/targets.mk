@@ -66,10 +66,10 @@ flat-timing-selftest:
 
 # utilization, channels, pins and chains of the routed levels
 tile-final-floorplan:
-	$(call floorplan_check,smc_tile,$(TILE)/6_final.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)
+	CHECK_ROUTED=1 $(call floorplan_check,smc_tile,$(TILE)/6_final.def,$(call cell_lefs),$(TILE)/scan_chains.tsv)
 
 top-final-floorplan:
-	$(call floorplan_check,smc_top,$(TOP)/$(TARGET_TOP_STAGE).def,$(TARGET_TOP_LEFS),$(TOP)/scan_chains.tsv)
+	CHECK_ROUTED=1 $(call floorplan_check,smc_top,$(TOP)/$(TARGET_TOP_STAGE).def,$(TARGET_TOP_LEFS),$(TOP)/scan_chains.tsv)
 
 # hold buffer area and SLVT share of the top's own cells
 define cell_mix
