@@ -51,6 +51,8 @@ package smc_ref_pkg;
     int slot;
     int owner;
     bit [1:0] written;
+    // the interface leaves the data undefined, so only the line's place in the order is checked
+    bit undefined;
     logic [255:0] beat [2];
   endclass
 
@@ -87,6 +89,8 @@ package smc_ref_pkg;
     smc_line return_queue [TILES][$];
     int return_beat [TILES];
     int unlearned [TILES];
+    bit slot_tainted [TILES][SLOTS];
+    int undefined_cresp [TILES];
 
     longint unsigned probes;
     longint unsigned cresps;
@@ -106,11 +110,14 @@ package smc_ref_pkg;
         live[t].delete();
         for (int e = 0; e < 64; e++)
           entry_owner[t][e] = null;
-        for (int k = 0; k < SLOTS; k++)
+        for (int k = 0; k < SLOTS; k++) begin
           slot_line[t][k] = null;
+          slot_tainted[t][k] = 1'b0;
+        end
         return_queue[t].delete();
         return_beat[t] = 0;
         unlearned[t] = 0;
+        undefined_cresp[t] = -1;
       end
       clear_counters();
       err_status = '0;
@@ -163,16 +170,40 @@ package smc_ref_pkg;
       return null;
     endfunction
 
+    // the next combined response of the tile belongs to this transaction, whatever it carries
+    function void expect_undefined_cresp(int tile, int handle);
+      undefined_cresp[tile] = handle;
+    endfunction
+
+    function smc_txn txn_for_cresp(int tile, cresp_t seen);
+      if (undefined_cresp[tile] >= 0 && live[tile].exists(undefined_cresp[tile]) &&
+          live[tile][undefined_cresp[tile]].complete)
+        return live[tile][undefined_cresp[tile]];
+      return find_by_txn_id(tile, seen.txn_id);
+    endfunction
+
     function string cresp_seen(int tile, cresp_t seen);
       smc_txn txn;
       cresp_t want;
-      txn = find_by_txn_id(tile, seen.txn_id);
+      bit undefined;
+      txn = txn_for_cresp(tile, seen);
       if (txn == null)
         return $sformatf("slice %0d: combined response for txn_id 0x%03h, which has no probe outstanding",
                          tile, seen.txn_id);
       if (!txn.complete)
         return $sformatf("slice %0d: combined response for txn_id 0x%03h before quadrants %b answered",
                          tile, seen.txn_id, txn.expected & ~txn.answered);
+
+      undefined = (txn.handle == undefined_cresp[tile]);
+      if (undefined) begin
+        undefined_cresp[tile] = -1;
+        txn.data = txn.has_slot && seen.data;
+        txn.err_quadrant = seen.err_quadrant;
+        txn.err_no_slot = seen.err_data_no_slot;
+        txn.err_repeat = seen.err_data_repeat;
+        if (txn.line != null)
+          txn.line.undefined = 1'b1;
+      end
 
       want = '0;
       want.txn_id = txn.probe.txn_id;
@@ -183,7 +214,7 @@ package smc_ref_pkg;
       want.err_data_repeat = txn.err_repeat;
       want.opcode = txn.probe.opcode;
       want.requester = txn.probe.requester;
-      if (seen !== want)
+      if (!undefined && seen !== want)
         return $sformatf("slice %0d: combined response %h, expected %h", tile, seen, want);
 
       if (txn.has_slot && txn.learned) begin
@@ -216,7 +247,7 @@ package smc_ref_pkg;
       if (!line.written[beat])
         return $sformatf("slice %0d: beat %0d of slot %0d returned before it was written",
                          tile, beat, line.slot);
-      if (data !== line.beat[beat])
+      if (!line.undefined && data !== line.beat[beat])
         return $sformatf("slice %0d: beat %0d of slot %0d returned %h, expected %h",
                          tile, beat, line.slot, data, line.beat[beat]);
       if (beat == 0) begin
@@ -307,6 +338,8 @@ package smc_ref_pkg;
         txn.line.slot = qprobe.slot;
         txn.line.owner = txn.handle;
         txn.line.written = '0;
+        txn.line.undefined = slot_tainted[tile][qprobe.slot];
+        slot_tainted[tile][qprobe.slot] = 1'b0;
         slot_line[tile][qprobe.slot] = txn.line;
       end
       return "";
@@ -328,21 +361,52 @@ package smc_ref_pkg;
       txn.retained[16*quad +: 16] = response.sub_vector;
       if (response.error)
         txn.err_quadrant = 1'b1;
-      // one line is returned whoever sent it, and a second data bit is flagged with or without a slot
+      // one line is returned whoever sent it, and a second data bit is flagged with or without a
+      // slot. With data from two quadrants the line and the slot's next one are undefined, and the
+      // beats of a probe without a slot name slot 0, whose next line is undefined.
       if (response.data) begin
-        if (txn.data_bits != 0)
+        if (txn.data_bits != 0) begin
           txn.err_repeat = 1'b1;
+          if (txn.has_slot && txn.learned) begin
+            txn.line.undefined = 1'b1;
+            slot_tainted[tile][txn.slot] = 1'b1;
+          end
+        end
         txn.data_bits++;
-        if (txn.has_slot)
+        if (txn.has_slot) begin
           txn.data = 1'b1;
-        else
+        end else begin
           txn.err_no_slot = 1'b1;
+          stray_beat(tile, 0);
+        end
       end
       if (txn.answered == txn.expected) begin
         txn.complete = 1'b1;
         entry_owner[tile][response.entry] = null;
       end
       return 1'b1;
+    endfunction
+
+    // a beat that the partner rules do not allow: the line that holds its slot, or else the slot's
+    // next line, is undefined
+    function void stray_beat(int tile, int slot);
+      if (slot_line[tile][slot] != null)
+        slot_line[tile][slot].undefined = 1'b1;
+      else
+        slot_tainted[tile][slot] = 1'b1;
+    endfunction
+
+    // whether a copy of a response is still one that the engine must drop: its entry holds the
+    // same allocation, or the next one (other generation). A free entry in the model may already
+    // be allocated in the engine, so it does not count.
+    function bit copy_detectable(int tile, int handle, presp_t copy);
+      smc_txn owner;
+      if (copy.entry >= merge_entries)
+        return 1'b1;
+      owner = entry_owner[tile][copy.entry];
+      if (owner == null)
+        return 1'b0;
+      return owner.handle == handle || owner.generation != copy.generation;
     endfunction
 
     // returns 1 when the beat is written, 0 when it is dropped

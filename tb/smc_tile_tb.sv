@@ -165,6 +165,8 @@ module smc_tile_tb;
   longint taken_count;
   longint cresp_last;
   logic [11:0] cresp_last_txn;
+  int cresps_per_txn [logic [11:0]];
+  int undefined_cresps;
   longint qprobe_first [int];
   longint evt_probes;
   longint evt_cresps;
@@ -350,8 +352,12 @@ module smc_tile_tb;
       // combined response, with its release command in the same cycle
       if (cresp_valid) begin
         cresp = cresp_data;
-        txn = model.find_by_txn_id(0, cresp.txn_id);
+        txn = model.txn_for_cresp(0, cresp);
         has_slot = txn != null && txn.has_slot;
+        if (txn != null && txn.handle == model.undefined_cresp[0])
+          undefined_cresps++;
+        else
+          cresps_per_txn[cresp.txn_id]++;
         check(model.cresp_seen(0, cresp));
         if (has_slot && !cresp.data) begin
           if (!slot_rel_valid)
@@ -698,14 +704,26 @@ module smc_tile_tb;
     received_t last;
     presp_t response;
     presp_t stale;
+    presp_t first_answer;
+    probe_t first;
     intent_t plan;
     int entries;
     int reused;
+    int quad;
+    longint start;
     bit [63:0] seen_entries;
 
     grant_pct = 100;
     plan = plain_intent();
     plan.manual = 1'b1;
+
+    // a lone probe to one quadrant gives exactly one combined response
+    manual_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), records);
+    void'(schedule_resp(records[0].quad, answer(records[0]), cycle + 1));
+    step(30);
+    if (model.cresps != 1 || cresps_per_txn.num() != 1)
+      fail($sformatf("%0d combined responses for one probe", model.cresps));
+
     seen_entries = '0;
     entries = 0;
     while (1) begin
@@ -753,6 +771,38 @@ module smc_tile_tb;
       last = records[0];
     end
 
+    // a probe to quadrant q, then one without sharers, then another to q: the third has the first
+    // one's generation again, merges a copy of the first one's answer and drops its own as a
+    // repeat. The interface leaves that combined response undefined, so only its arrival is checked.
+    quad = rng.range(0, 3);
+    first = new_probe(4'b1 << quad, other_opcode(1'b0), plan);
+    probe_queue.push_back(first);
+    probe_queue.push_back(new_probe(4'b0, other_opcode(1'b0), plain_intent()));
+    probe_queue.push_back(new_probe(4'b1 << quad, other_opcode(1'b0), plan));
+    do begin
+      wait_manual(1, records);
+      if (records[0].qprobe.entry != last.qprobe.entry)
+        fail($sformatf("entry %0d taken, only entry %0d was free", records[0].qprobe.entry, last.qprobe.entry));
+      first_answer = answer(records[0]);
+      void'(schedule_resp(records[0].quad, first_answer, cycle + 1));
+      last = records[0];
+    end while (records[0].qprobe.address != first.address);
+    wait_manual(1, records);
+    if (records[0].qprobe.entry != last.qprobe.entry || records[0].qprobe.generation != last.qprobe.generation)
+      fail($sformatf("entry %0d generation %0d taken after a probe without sharers, expected entry %0d generation %0d",
+                     records[0].qprobe.entry, records[0].qprobe.generation, last.qprobe.entry, last.qprobe.generation));
+    $display("[%0t] entry %0d generation %0d again after two reuses: copy sent on quadrant %0d", $time,
+             records[0].qprobe.entry, records[0].qprobe.generation, quad);
+    model.expect_undefined_cresp(0, records[0].handle);
+    void'(schedule_resp(quad, first_answer, cycle + 1));
+    void'(schedule_resp(quad, answer(records[0]), cycle + 3));
+    start = cycle;
+    while (undefined_cresps == 0 && cycle - start < 50)
+      step();
+    if (undefined_cresps != 1)
+      fail($sformatf("%0d combined responses for the probe that merged a copy", undefined_cresps));
+    last = records[0];
+
     // all held entries answered, several in one cycle, then whatever waited in the input
     foreach (held[i])
       void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 2 + i / 4));
@@ -777,6 +827,13 @@ module smc_tile_tb;
     end
     drain();
     check_events("after reuse");
+
+    // one combined response per transaction, the undefined one included
+    foreach (cresps_per_txn[id])
+      if (cresps_per_txn[id] != 1)
+        fail($sformatf("%0d combined responses for txn_id %03h", cresps_per_txn[id], id));
+    if (cresps_per_txn.num() + undefined_cresps != model.probes)
+      fail($sformatf("%0d transactions answered for %0d probes", cresps_per_txn.num() + undefined_cresps, model.probes));
   endtask
 
   task automatic run_errors();
@@ -995,6 +1052,7 @@ module smc_tile_tb;
     taken_count = 0;
     cresp_last = 0;
     cresp_last_txn = '0;
+    undefined_cresps = 0;
     evt_probes = 0;
     evt_cresps = 0;
     hold_sampled = 1'b0;
