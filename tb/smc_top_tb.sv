@@ -225,8 +225,16 @@ module smc_top_tb;
     longint at_edge;
   } received_t;
 
+  typedef struct {
+    int quad;
+    presp_t response;
+    int handle;
+    longint earliest;
+  } copy_t;
+
   // traffic settings, changed by each run
   int round_trip;
+  int resp_jitter;
   int credit_delay_min;
   int credit_delay_max;
   int ret_ready_pct;
@@ -249,6 +257,10 @@ module smc_top_tb;
   localparam int GEN_RANDOM = 1;
   localparam int GEN_FLOOD = 2;
   localparam int GEN_PEAK = 3;
+  localparam int GEN_STREAM = 4;
+
+  // a copy that finds no detectable moment in this many cycles is not sent
+  localparam int COPY_WAIT = 100;
 
   // home side
   probe_t home_queue [8][$];
@@ -261,6 +273,10 @@ module smc_top_tb;
   longint taken_edge [8];
   longint taken_count [8];
   int taken_handle [8];
+  longint taken_at [int];
+  int taken_slice [int];
+  longint cresp_at [int];
+  longint line_at [int];
   longint last_taken_edge;
   longint cresp_edge [8];
   logic [11:0] cresp_txn [8];
@@ -277,7 +293,12 @@ module smc_top_tb;
   received_t manual_rx [8][$];
   longint qprobe_edge [int];
   logic [3:0] resp_valid_q;
+  logic [3:0] resp_copy_q;
   presp_t resp_drive [4];
+  copy_t copy_queue [$];
+  longint copies_same;
+  longint copies_next;
+  longint copies_withheld;
   logic [3:0] data_valid_q;
   logic [255:0] data_drive [4];
   beat_tag_t tag_drive [4];
@@ -287,6 +308,7 @@ module smc_top_tb;
   longint first_credit_after;
   bit taken_log_on;
   longint taken_log [$];
+  longint presented_log [8][$];
 
   // measurement
   longint window_start;
@@ -428,6 +450,15 @@ module smc_top_tb;
           home_queue[4*group + i].push_back(new_probe(4*group + i, 4'b0001 << quad, other_opcode(dirty), plan));
         end
       end
+      GEN_STREAM: begin
+        // slice s offers a dirty-capable probe to quadrant s on every edge, answered by the run
+        for (int s = 0; s < 4; s++) begin
+          plan = clean_intent();
+          plan.manual = 1'b1;
+          if (home_queue[s].size() == 0)
+            home_queue[s].push_back(new_probe(s, 4'b0001 << s, other_opcode(1'b1), plan));
+        end
+      end
       default: ;
     endcase
   endfunction
@@ -488,7 +519,10 @@ module smc_top_tb;
     response.sub_vector = qprobe.sub_vector & 16'(rng.word());
     response.data = (plan.dirty_quad == quad);
     response.error = plan.error_quads[quad];
-    at_edge = schedule_resp(quad, response, now + round_trip);
+    at_edge = now + round_trip;
+    if (resp_jitter > 0)
+      at_edge += rng.range(0, resp_jitter);
+    at_edge = schedule_resp(quad, response, at_edge);
 
     if (response.data) begin
       for (int b = 0; b < 2; b++) begin
@@ -499,8 +533,15 @@ module smc_top_tb;
       end
     end
 
-    if (plan.duplicate_quads[quad])
-      void'(schedule_resp(quad, response, at_edge + plan.duplicate_delay));
+    // the copy waits until the engine is bound to drop it (see pick_copy)
+    if (plan.duplicate_quads[quad]) begin
+      copy_t copy;
+      copy.quad = quad;
+      copy.response = response;
+      copy.handle = handle;
+      copy.earliest = at_edge + plan.duplicate_delay;
+      copy_queue.push_back(copy);
+    end
 
     if (plan.early_beat && !plan.manual) begin
       plan.early_beat = 1'b0;
@@ -512,9 +553,31 @@ module smc_top_tb;
     end
   endfunction
 
+  // the first copy for a link that may go at this edge, or -1. The interface defines the drop of a
+  // copy only while its entry is free or has been allocated once more, so a copy goes only while
+  // its entry still holds the same allocation or visibly holds the next one.
+  function automatic int pick_copy(int quad, longint at_edge);
+    int i;
+    i = 0;
+    while (i < copy_queue.size()) begin
+      if (copy_queue[i].quad == quad && copy_queue[i].earliest <= at_edge) begin
+        if (model.copy_detectable(copy_queue[i].response.tile, copy_queue[i].handle, copy_queue[i].response))
+          return i;
+        if (at_edge > copy_queue[i].earliest + COPY_WAIT) begin
+          copies_withheld++;
+          copy_queue.delete(i);
+          continue;
+        end
+      end
+      i++;
+    end
+    return -1;
+  endfunction
+
   function automatic void partner_reset();
     for (int s = 0; s < 8; s++)
       home_queue[s].delete();
+    copy_queue.delete();
     for (int q = 0; q < 4; q++) begin
       resp_at[q].delete();
       beat_queue[q].delete();
@@ -528,6 +591,7 @@ module smc_top_tb;
     probe_valid_q <= '0;
     ret_ready_q <= '0;
     resp_valid_q <= '0;
+    resp_copy_q <= '0;
     data_valid_q <= '0;
     probe_credit_q <= '0;
   endfunction
@@ -543,6 +607,8 @@ module smc_top_tb;
     int handle;
     cresp_t cresp;
     qprobe_t qprobe;
+    smc_txn txn;
+    smc_line line;
     bit active;
 
     now = cycle;
@@ -556,6 +622,9 @@ module smc_top_tb;
       for (int s = 0; s < 8; s++) begin
         if (home_cresp_valid[s]) begin
           cresp = home_cresp_data[96*s +: 96];
+          txn = model.txn_for_cresp(s, cresp);
+          if (txn != null)
+            cresp_at[txn.handle] = now;
           check(model.cresp_seen(s, cresp));
           cresp_edge[s] = now;
           cresp_txn[s] = cresp.txn_id;
@@ -566,6 +635,10 @@ module smc_top_tb;
       // data return
       for (int s = 0; s < 8; s++) begin
         if (home_ret_valid[s] && ret_ready_q[s]) begin
+          if (model.return_queue[s].size() != 0 && model.return_beat[s] == 1) begin
+            line = model.return_queue[s][0];
+            line_at[line.owner] = now;
+          end
           check(model.return_beat_seen(s, home_ret_data[256*s +: 256]));
           active = 1'b1;
         end
@@ -575,6 +648,8 @@ module smc_top_tb;
       for (int s = 0; s < 8; s++) begin
         if (probe_valid_q[s] && home_probe_ready[s]) begin
           taken_handle[s] = model.probe_taken(s, probe_drive[s]);
+          taken_at[taken_handle[s]] = now;
+          taken_slice[taken_handle[s]] = s;
           taken_edge[s] = now;
           taken_count[s]++;
           last_taken_edge = now;
@@ -582,6 +657,8 @@ module smc_top_tb;
             taken_log.push_back(now);
           active = 1'b1;
         end
+        if (probe_valid_q[s] && taken_log_on)
+          presented_log[s].push_back(now);
       end
 
       // quadrant probes, within the credits
@@ -615,7 +692,8 @@ module smc_top_tb;
       // what the quadrants sent at this edge
       for (int q = 0; q < 4; q++) begin
         if (resp_valid_q[q]) begin
-          void'(model.presp_sent(resp_drive[q].tile, q, resp_drive[q]));
+          if (model.presp_sent(resp_drive[q].tile, q, resp_drive[q]) && resp_copy_q[q])
+            fail($sformatf("link %0d: copy for tile %0d entry %0d merged", q, resp_drive[q].tile, resp_drive[q].entry));
           active = 1'b1;
         end
         if (data_valid_q[q]) begin
@@ -661,12 +739,25 @@ module smc_top_tb;
       // quadrant drive for the next edge
       planned_edge = now + 1;
       for (int q = 0; q < 4; q++) begin
+        pick = resp_at[q].exists(now + 1) ? -1 : pick_copy(q, now + 1);
         if (resp_at[q].exists(now + 1)) begin
           resp_drive[q] <= resp_at[q][now + 1];
           resp_valid_q[q] <= 1'b1;
+          resp_copy_q[q] <= 1'b0;
           resp_at[q].delete(now + 1);
+        end else if (pick >= 0) begin
+          resp_drive[q] <= copy_queue[pick].response;
+          resp_valid_q[q] <= 1'b1;
+          resp_copy_q[q] <= 1'b1;
+          txn = model.entry_owner[copy_queue[pick].response.tile][copy_queue[pick].response.entry];
+          if (txn != null && txn.handle == copy_queue[pick].handle)
+            copies_same++;
+          else
+            copies_next++;
+          copy_queue.delete(pick);
         end else begin
           resp_valid_q[q] <= 1'b0;
+          resp_copy_q[q] <= 1'b0;
         end
 
         if (credit_at[q].size() > 0 && credit_at[q][0] <= now + 1) begin
@@ -1148,7 +1239,7 @@ module smc_top_tb;
     for (int q = 0; q < 4; q++)
       if (resp_at[q].num() != 0 || beat_queue[q].size() != 0 || beat_credits[q] != LINK_BEATS)
         return 1'b0;
-    return 1'b1;
+    return copy_queue.size() == 0;
   endfunction
 
   // wait until every probe has its answer and the ports have been quiet for a while
@@ -1685,9 +1776,11 @@ module smc_top_tb;
     return response;
   endfunction
 
+  // returns after the edge that carries the response, which a busy link can put off
   task automatic send_resp(int quad, presp_t response, int delay = 1);
-    void'(schedule_resp(quad, response, cycle + delay));
-    step(delay + 1);
+    longint at_edge;
+    at_edge = schedule_resp(quad, response, cycle + delay);
+    step(int'(at_edge - cycle) + 1);
   endtask
 
   task automatic send_beat(int quad, int tile, int slot, int beat);
@@ -1704,8 +1797,16 @@ module smc_top_tb;
       step();
   endtask
 
+  function automatic bit copies_pending(int tile);
+    foreach (copy_queue[i])
+      if (copy_queue[i].response.tile == tile)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic settle_slice(int slice);
-    while (home_queue[slice].size() != 0 || probe_valid_q[slice] || !model.tile_settled(slice))
+    while (home_queue[slice].size() != 0 || probe_valid_q[slice] || !model.tile_settled(slice) ||
+           copies_pending(slice))
       step();
   endtask
 
@@ -1724,8 +1825,43 @@ module smc_top_tb;
     return 0;
   endfunction
 
+  // slot-reserving probes to one quadrant until one holds the given slot; the others are answered
+  // clean, which releases their slots
+  task automatic hold_slot(int slice, int quad, int slot, output received_t holder);
+    received_t records [$];
+    received_t others [$];
+    bit found;
+    found = 1'b0;
+    for (int i = 0; i < SLOTS && !found; i++) begin
+      manual_probe(slice, 4'b1 << quad, other_opcode(1'b1), records);
+      if (records[0].qprobe.slot == slot) begin
+        holder = records[0];
+        found = 1'b1;
+      end else begin
+        others.push_back(records[0]);
+      end
+    end
+    if (!found)
+      fail($sformatf("slice %0d: slot %0d not given to any of %0d probes", slice, slot, SLOTS));
+    foreach (others[i])
+      send_resp(quad, answer(others[i]));
+  endtask
+
+  task automatic wait_slot_free(int slice, int slot);
+    longint start;
+    start = cycle;
+    while (!model.slot_free(slice, slot)) begin
+      step();
+      if (cycle - start > 500) begin
+        fail($sformatf("slice %0d: slot %0d still held after 500 cycles", slice, slot));
+        return;
+      end
+    end
+  endtask
+
   task automatic error_scenarios(int slice);
     received_t records [$];
+    received_t holder;
     presp_t response;
     int a;
     int b;
@@ -1767,7 +1903,8 @@ module smc_top_tb;
     // a late copy after the combined response
     send_resp(b, response, 30);
 
-    // data from two quadrants returns one line, and the second quadrant's beats are dropped
+    // data from two quadrants returns one line, undefined, and the second quadrant's beats are
+    // dropped as already written
     manual_probe(slice, (4'b1 << a) | (4'b1 << b), other_opcode(1'b1), records);
     slot = records[0].qprobe.slot;
     response = answer(records[record_for(records, a)]);
@@ -1791,13 +1928,14 @@ module smc_top_tb;
     send_resp(a, response);
     step(30);
 
-    // repeated beat: the first one written is kept
+    // repeated beat, dropped as already written; the copy makes the line undefined
     manual_probe(slice, 4'b1 << b, other_opcode(1'b1), records);
     slot = records[0].qprobe.slot;
     response = answer(records[0]);
     response.data = 1'b1;
     send_beat(b, slice, slot, 0);
     wait_link_empty(b);
+    model.stray_beat(slice, slot);
     send_beat(b, slice, slot, 0);
     wait_link_empty(b);
     send_resp(b, response);
@@ -1823,12 +1961,74 @@ module smc_top_tb;
       step(20);
     end
 
+    // the outcomes below are undefined, so the lines concerned are returned unchecked and every
+    // later transaction is checked as usual
+
+    // a stray beat reaches a slot that a new probe holds: it is written into the line, and the
+    // line's own beat is dropped
+    manual_probe(slice, 4'b1 << a, other_opcode(1'b1), records);
+    slot = records[0].qprobe.slot;
+    model.stray_beat(slice, slot);
+    send_beat(b, slice, slot, 0);
+    wait_link_empty(b);
+    response = answer(records[0]);
+    response.data = 1'b1;
+    send_resp(a, response);
+    send_beat(a, slice, slot, 0);
+    send_beat(a, slice, slot, 1);
+    wait_link_empty(a);
+    step(20);
+
+    // data from two quadrants, with the second quadrant's beats held back until the slot's next
+    // holder has it
+    manual_probe(slice, (4'b1 << a) | (4'b1 << b), other_opcode(1'b1), records);
+    slot = records[0].qprobe.slot;
+    response = answer(records[record_for(records, a)]);
+    response.data = 1'b1;
+    send_resp(a, response);
+    send_beat(a, slice, slot, 0);
+    send_beat(a, slice, slot, 1);
+    response = answer(records[record_for(records, b)]);
+    response.data = 1'b1;
+    send_resp(b, response);
+    wait_slot_free(slice, slot);
+    hold_slot(slice, a, slot, holder);
+    send_beat(b, slice, slot, 1);
+    send_beat(b, slice, slot, 0);
+    wait_link_empty(b);
+    response = answer(holder);
+    response.data = 1'b1;
+    send_resp(a, response);
+    send_beat(a, slice, slot, 0);
+    send_beat(a, slice, slot, 1);
+    wait_link_empty(a);
+    step(20);
+
+    // beats for a probe without a slot carry slot 0, and reach the line of the probe that holds it
+    hold_slot(slice, b, 0, holder);
+    manual_probe(slice, 4'b1 << a, other_opcode(1'b0), records);
+    response = answer(records[0]);
+    response.data = 1'b1;
+    send_resp(a, response);
+    send_beat(a, slice, records[0].qprobe.slot, 1);
+    send_beat(a, slice, records[0].qprobe.slot, 0);
+    wait_link_empty(a);
+    response = answer(holder);
+    response.data = 1'b1;
+    send_resp(b, response);
+    send_beat(b, slice, 0, 0);
+    send_beat(b, slice, 0, 1);
+    wait_link_empty(b);
+    step(20);
+
     // beats for slots that no probe holds
     settle_slice(slice);
     while (!model.tile_idle(slice))
       step();
     for (int i = 0; i < 4; i++)
       send_beat(rng.range(0, 3), slice, rng.range(0, 31), rng.range(0, 1));
+    for (int q = 0; q < 4; q++)
+      wait_link_empty(q);
     step(20);
   endtask
 
@@ -1843,6 +2043,12 @@ module smc_top_tb;
     set_traffic(40, 50, 0, 40, 0);
     gen_error_pct = 10;
     gen_duplicate_pct = 10;
+    // quadrants answer one probe at different times, so that some copies come while the probe
+    // still waits for another quadrant
+    resp_jitter = 30;
+    // a probe without sharers takes an entry unseen, so none are sent here; every allocation then
+    // shows on a link, and a copy is never sent after a second reuse
+    gen_zero_pct = 0;
     gen_slices = 8'hF0;
     gen_mode = GEN_RANDOM;
     fork
@@ -1861,6 +2067,10 @@ module smc_top_tb;
     join
     gen_mode = GEN_OFF;
     drain();
+    $display("[%0t] copies sent while their entry held the same probe %0d, after one reuse %0d, withheld %0d",
+             $time, copies_same, copies_next, copies_withheld);
+    if (copies_same == 0 || copies_next == 0)
+      fail("the random traffic sent no copy in one of the two windows");
     check_registers("after the error cases");
 
     // bits clear by writing 1 with byte 0 enabled and counters by any write, while read-only
@@ -1961,6 +2171,185 @@ module smc_top_tb;
     end
   endtask
 
+  // every probe that a stream takes at the start edge or the three edges after it gets a dirty
+  // answer, and the first one taken at the start edge has its beats held back until long after the
+  // others are done. The drain must wait for all of their lines, so each line is returned at least
+  // a March C- run (640 cycles) before done is seen.
+  localparam int HELD_BEATS_DELAY = 200;
+  localparam int MARCH_CYCLES = 640;
+
+  bit stream_answer_on;
+  longint stream_start_edge;
+  int held_handle;
+
+  task automatic stream_answerer();
+    received_t record;
+    presp_t response;
+    beat_tag_t tag;
+    longint taken;
+    longint beat_edge;
+    while (stream_answer_on) begin
+      for (int s = 0; s < 4; s++) begin
+        while (manual_rx[s].size() != 0 && stream_start_edge >= 0) begin
+          record = manual_rx[s].pop_front();
+          taken = taken_at[record.handle];
+          response = answer(record);
+          if (taken >= stream_start_edge && taken <= stream_start_edge + 3) begin
+            response.data = 1'b1;
+            beat_edge = schedule_resp(record.quad, response, cycle + 2);
+            if (taken == stream_start_edge && held_handle < 0) begin
+              held_handle = record.handle;
+              beat_edge += HELD_BEATS_DELAY;
+            end else begin
+              beat_edge += rng.range(1, 30);
+            end
+            for (int b = 0; b < 2; b++) begin
+              tag.tile = record.qprobe.tile;
+              tag.slot = record.qprobe.slot;
+              tag.beat = 1'(b);
+              schedule_beat(record.quad, tag, rng.line_half(), beat_edge + b);
+            end
+          end else begin
+            void'(schedule_resp(record.quad, response, cycle + rng.range(2, 6)));
+          end
+        end
+      end
+      step();
+    end
+  endtask
+
+  function automatic bit offered_at(int slice, longint at_edge);
+    foreach (presented_log[slice][i])
+      if (presented_log[slice][i] == at_edge)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic bist_start_edges();
+    int id;
+    int at_start;
+    logic [31:0] value;
+    longint done_edge;
+    longint first_testing_edge;
+    longint last_draining_edge;
+    longint last_busy_edge;
+    longint draining_reads [$];
+    longint others_done;
+    bit ok;
+
+    ret_ready_pct = 100;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    stream_start_edge = -1;
+    held_handle = -1;
+    stream_answer_on = 1'b1;
+    for (int s = 0; s < 8; s++)
+      presented_log[s].delete();
+    taken_log.delete();
+    taken_log_on = 1'b1;
+    fork
+      stream_answerer();
+    join_none
+    gen_mode = GEN_STREAM;
+    step(4);
+    id = axi_push(1'b1, REG_BIST_CTRL, 32'h1, 4'hF);
+    while (!axi_start_edge.exists(id))
+      step();
+    stream_start_edge = axi_start_edge[id];
+    step(8);
+    gen_mode = GEN_OFF;
+
+    // STATUS while the held beats are on their way: draining, not testing
+    done_edge = 0;
+    first_testing_edge = 0;
+    last_draining_edge = 0;
+    last_busy_edge = 0;
+    while (done_edge == 0 && cycle - stream_start_edge < 4000) begin
+      id = axi_push(1'b0, REG_STATUS, '0, 4'hF);
+      axi_wait(id, value, ok);
+      if (value[1]) begin
+        last_draining_edge = axi_result_core_edge[id];
+        draining_reads.push_back(last_draining_edge);
+      end
+      if (value[2] && first_testing_edge == 0)
+        first_testing_edge = axi_result_core_edge[id];
+      if (value[2:1] != 0)
+        last_busy_edge = axi_result_core_edge[id];
+      id = axi_push(1'b0, REG_BIST_STATUS, '0, 4'hF);
+      axi_wait(id, value, ok);
+      if (value[16])
+        done_edge = axi_result_core_edge[id];
+    end
+    taken_log_on = 1'b0;
+    if (done_edge == 0)
+      fail($sformatf("BIST started at edge %0d with probes at its edges is not done after 4000 cycles", stream_start_edge));
+    else if (value !== 32'h0001_FF00)
+      fail($sformatf("BIST_STATUS %08h after a run with probes at its start edges", value));
+
+    // each stream slice offered a probe at the start edge and the three after it
+    for (int s = 0; s < 4; s++)
+      for (longint e = stream_start_edge; e <= stream_start_edge + 3; e++)
+        if (!offered_at(s, e))
+          fail($sformatf("slice %0d offered no probe at edge %0d (start edge %0d)", s, e, stream_start_edge));
+
+    at_start = 0;
+    others_done = 0;
+    foreach (taken_at[handle]) begin
+      if (taken_at[handle] < stream_start_edge || taken_at[handle] > stream_start_edge + 3) begin
+        if (taken_at[handle] > stream_start_edge + 3 && taken_at[handle] < last_busy_edge)
+          fail($sformatf("probe taken at edge %0d, after the third edge after the start edge %0d and before the end of the test",
+                         taken_at[handle], stream_start_edge));
+        continue;
+      end
+      if (taken_at[handle] == stream_start_edge)
+        at_start++;
+      if (!cresp_at.exists(handle) || !line_at.exists(handle)) begin
+        fail($sformatf("probe taken at edge %0d (start edge %0d) has no %s before done", taken_at[handle],
+                       stream_start_edge, cresp_at.exists(handle) ? "line" : "combined response"));
+        continue;
+      end
+      if (done_edge - line_at[handle] < MARCH_CYCLES)
+        fail($sformatf("line of the probe taken at edge %0d returned at edge %0d, only %0d cycles before done at %0d",
+                       taken_at[handle], line_at[handle], done_edge - line_at[handle], done_edge));
+      // lines of the held line's own slice wait behind it
+      if (taken_slice[handle] != taken_slice[held_handle] && line_at[handle] > others_done)
+        others_done = line_at[handle];
+      $display("[%0t] probe taken at start edge + %0d: combined response at %0d, line at %0d, done seen at %0d",
+               $time, taken_at[handle] - stream_start_edge, cresp_at[handle], line_at[handle], done_edge);
+    end
+    $display("[%0t] start edge %0d, last read while draining %0d, first read while testing %0d",
+             $time, stream_start_edge, last_draining_edge, first_testing_edge);
+    for (int s = 0; s < 4; s++) begin
+      string taken_text;
+      taken_text = "";
+      foreach (taken_at[handle])
+        if (taken_slice[handle] == s && taken_at[handle] >= stream_start_edge && taken_at[handle] <= stream_start_edge + 3)
+          taken_text = {taken_text, $sformatf(" +%0d", taken_at[handle] - stream_start_edge)};
+      $display("[%0t] slice %0d offered a probe at the start edge and the three after it, taken at%s", $time, s,
+               taken_text);
+    end
+    if (at_start == 0)
+      fail($sformatf("no probe taken at the start edge %0d", stream_start_edge));
+    // the drain was still on between the last other line and the first held one
+    ok = 1'b0;
+    if (held_handle >= 0 && line_at.exists(held_handle)) begin
+      foreach (draining_reads[i])
+        if (draining_reads[i] > others_done + 4 && draining_reads[i] < line_at[held_handle])
+          ok = 1'b1;
+      if (!ok)
+        fail($sformatf("no read showed the drain between the other slices' lines (last at %0d) and the held line at %0d",
+                       others_done, line_at[held_handle]));
+    end
+    if (first_testing_edge != 0 && first_testing_edge <= last_draining_edge)
+      fail("STATUS showed the test before the end of the drain");
+
+    // the probes held back by the drain are taken and answered after the run
+    drain();
+    stream_answer_on = 1'b0;
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+  endtask
+
   task automatic run_bist();
     logic [16:0] status;
     logic [31:0] value;
@@ -2045,6 +2434,8 @@ module smc_top_tb;
           fail($sformatf("BIST_STATUS %08h after a double start, expected one finished run", value));
       end
     end
+
+    bist_start_edges();
 
     // during traffic: a burst of dirty probes on every slice spans the start edge, until a
     // start edge also takes one
@@ -2226,6 +2617,10 @@ module smc_top_tb;
     resp_valid_q = '0;
     data_valid_q = '0;
     probe_credit_q = '0;
+    resp_copy_q = '0;
+    copies_same = 0;
+    copies_next = 0;
+    copies_withheld = 0;
     home_pause = '0;
     ret_bursty = 1'b0;
     for (int s = 0; s < 8; s++) begin
@@ -2282,6 +2677,7 @@ module smc_top_tb;
     axi_araddr_q = '0;
     axi_traffic_on = 1'b0;
     round_trip = 96;
+    resp_jitter = 0;
     credit_delay_min = 1;
     credit_delay_max = 4;
     ret_ready_pct = 100;
