@@ -32,12 +32,12 @@ First review
      - An entry is picked at *t* + 1, but its compare still sees it complete, so it is picked again at *t* + 2. Two combined responses carry one transaction ID and the entry is freed twice.
      - high
      - The in-use bit is cleared at the edge that registers the pick, and the same edge takes the entry out of the registered complete vector. Clearing the in-use bit alone is not enough, because the compare of the pick cycle still sees the entry in use.
-     - model ``merge``, and ``merge-picked-stays-complete``, which finds the double pick when the complete vector is loaded from the compare alone. Tile ``reuse`` (immediate reuse, combined responses counted per transaction ID)
+     - model ``merge``, and ``merge-picked-stays-complete``, which finds the double pick when the complete vector is loaded from the compare alone. Tile ``reuse`` (a lone probe to one quadrant with exactly one combined response, then immediate reuse with combined responses counted per transaction ID)
    * - 3
      - A duplicate response lands after its entry was reallocated to a probe that does not expect that quadrant, so the entry never completes. A beat for an unreserved slot overwrites another line.
      - high
      - Quadrant probes and responses carry the entry's generation bit. Responses for a free entry, of the wrong generation, from an unexpected quadrant or repeating a quadrant are dropped and counted, and so are beats for an unreserved slot or a beat already written. The drops are best effort, since the generation bit covers one reuse and beats carry none (m1 and m2).
-     - tile ``errors``, top ``errors`` (late duplicates, responses for free entries, data from two quadrants, data for an opcode without a slot), and ``messages-no-generation-check`` and ``merge-no-generation-check``, which find the fault without the generation check
+     - tile ``errors``, top ``errors`` (copies while their entry holds the same or the next probe, responses for free entries, data from two quadrants, data for an opcode without a slot), and ``messages-no-generation-check`` and ``merge-no-generation-check``, which find the fault without the generation check
    * - 4
      - A slice sends 32 slot-reserving probes whose lines all come back clean. No slot is freed, the 33rd such probe stalls for good, and a BIST drain never ends.
      - high
@@ -143,24 +143,24 @@ Protocol model findings
      - A quadrant's response is repeated after its entry has been allocated twice more, which can take less than ten cycles with probes that have no sharers. The generation bit matches again, the copy is merged into an unrelated probe, and that probe's own response is dropped as a repeat. A copy with the data bit, merged into a probe that holds a slot, would stop the slice's data return at a line that no quadrant sends, which is reasoning and not a model result.
      - high
      - None in the engine, because a wider generation field would only move the bound. The interface requires the mesh to deliver exactly one partial response per quadrant probe and never a copy, and states the outcome of a copy.
-     - model ``messages`` (copies limited to one reuse) passes, and ``messages-duplicate-any-age`` and ``merge-duplicate-any-age`` find the merge. Tile ``reuse`` repeats each response after exactly one reuse of its entry and expects it dropped and counted. No bench run checks the mesh requirement. The top ``errors`` run repeats responses 1 to 20 cycles late, which can fall after two reuses, and its reference model merges such a copy as the RTL does.
+     - model ``messages`` (copies limited to one reuse) passes, and ``messages-duplicate-any-age`` and ``merge-duplicate-any-age`` find the merge. Tile ``reuse`` repeats each response after exactly one reuse of its entry and expects it dropped and counted. Top ``errors`` sends each copy only while its entry holds the same probe or visibly the next one, and fails if a copy is merged. A copy after two reuses has an undefined outcome, which no bench can check. Tile ``reuse`` sends one without the data bit into a probe that expects its quadrant, and checks only that one combined response arrives and that every later transaction completes. The copy with the data bit, which stops the data return, is not run.
    * - m2
      - A quadrant sends a beat for a free slot, a probe reserves the slot before the beat is checked, and the beat is written into the new line. The line's own beat is then dropped as already written.
      - medium
      - None in the engine. Beat tags carry no generation, and adding one would change the data link's tag. The interface allows beats only for a response with its data bit set and with its probe's slot, and makes the lines concerned undefined.
-     - model ``messages`` (stray beats checked before the slot is reserved again) passes, and ``messages-stray-beat-any-time`` finds the write. Top ``errors`` sends beats for slots that no probe holds while the tile is idle and expects them dropped and counted, and top ``bist`` sends such beats during the test with the slices paused, so that they are checked while their slots are free. No bench run has a stray beat meet a new reservation yet.
+     - model ``messages`` (stray beats checked before the slot is reserved again) passes, and ``messages-stray-beat-any-time`` finds the write. Top ``errors`` sends beats for slots that no probe holds while the tile is idle and expects them dropped and counted, and top ``bist`` sends such beats during the test with the slices paused, so that they are checked while their slots are free. The line that a stray beat reaches is undefined, which no bench can check. Top ``errors`` sends a stray beat for a slot that a new probe holds, and checks that the line is still returned in its place, that the line's own beat is dropped and counted, and that every later transaction completes. A stray beat that waits while its slot is reserved again cannot be timed from the ports and is not run.
    * - m3
      - Two quadrants answer one probe with data. The line may mix their beats, and beats still in flight once it is returned land in the slot's next line. Beats sent for a probe without a slot carry slot 0 and land in the line of a probe that holds slot 0.
      - medium
      - None in the engine, which cannot tell the two quadrants' beats apart. ``err_data_repeat`` and ``err_data_no_slot`` stay, and the interface makes the line, the slot's next line and the next line from slot 0 undefined.
-     - ``messages-data-from-two`` and ``messages-data-without-slot`` find the writes. Top ``errors`` checks both flags and ``ERR_STATUS``, but sends the second quadrant's beats only after the first's are written, with no other probe on the slice, and sends no beats for the probe without a slot. No bench run sends such beats while another probe holds the slot yet.
+     - ``messages-data-from-two`` and ``messages-data-without-slot`` find the writes. Top ``errors`` checks both flags and ``ERR_STATUS``. The lines concerned are undefined, which no bench can check. Top ``errors`` also holds the second quadrant's beats back until the slot's next probe holds it, and sends the beats of a probe without a slot while another probe holds slot 0. It checks that those lines are still returned in their places and that every later transaction completes.
    * - m4
      - The data path stops writing beats and returning credits when the BIST drain starts. A line whose beats are still on their way is never completed, its slot is never freed, and the drain never ends.
      - high
      - The data path works through the drain and stays off the banks only during the test.
-     - model ``messages`` (drain with the deadlock check) passes, and ``messages-drain-stops-data-path`` finds the deadlock. Top ``bist`` takes dirty probes at the start edge with beats up to 40 cycles after their responses. No directed run yet holds back the beats of the probe taken at the start edge.
+     - model ``messages`` (drain with the deadlock check) passes, and ``messages-drain-stops-data-path`` finds the deadlock. Top ``bist`` streams dirty-capable probes on four slices across a start edge and holds the beats of one probe taken at the start edge back for 200 cycles after its response, until the other slices' lines are returned. A ``STATUS`` read must show the drain between those lines and the held one, the run must end, and the held line must be returned at least 640 cycles (one March C- run) before ``done`` is read.
    * - m5
      - With a drain count of two idle cycles, a probe taken at the first edge after the start edge still waits in a tile's input register when the banks are taken.
      - low
      - None needed. The count is four against a least of three, which leaves one cycle of margin. A further register on the idle path that counts from the start edge would use it up.
-     - ``messages-idle-two-cycles`` finds the early test and ``messages-idle-three-cycles`` passes. The drain controller's margin is from a hand count. Top ``bist`` takes a probe at the start edge and fails on any probe taken after the third edge after it, but no run yet presents a probe at each of the three edges after the start edge.
+     - ``messages-idle-two-cycles`` finds the early test and ``messages-idle-three-cycles`` passes. The drain controller's margin is from a hand count. Top ``bist`` offers a dirty-capable probe on four slices at the start edge and at each of the three edges after it. Every probe taken at those edges must return its line at least 640 cycles before ``done`` is read, so none can be pending when the test starts. No probe may be taken from the fourth edge until the test ends, and those left waiting must complete after it. At commit 81b62e0 each slice takes a probe at the start edge and at the edge after it.
