@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -31,12 +32,40 @@ merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Ad
 for cell_layout in cell_layouts:
     layout.read(cell_layout, merge)
 
+# A hardened block's stream holds the kit's cells again. Its own top cell is
+# read in beside the empty placeholder, whose instances then move over to
+# it, and cells that the design already has keep their one layout.
+block_streams = os.environ.get("STREAM_BLOCKS", "").split()
+if block_streams:
+    skip = pya.LoadLayoutOptions()
+    skip.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+    for block_stream in block_streams:
+        block = pya.Layout()
+        block.read(block_stream)
+        name = block.top_cell().name
+        placeholder = layout.cell(name)
+        if placeholder is not None:
+            placeholder.name = name + "_placeholder"
+        layout.read(block_stream, skip)
+        if placeholder is not None:
+            stream_cell = layout.cell(name)
+            for parent_index in list(placeholder.each_parent_cell()):
+                for instance in layout.cell(parent_index).each_inst():
+                    if instance.cell_index == placeholder.cell_index():
+                        instance.cell_index = stream_cell.cell_index()
+            placeholder.delete()
+            placed.discard(name)
+            placed.add(name)
+
 # library cells that the design does not place
 for cell in list(layout.top_cells()):
     if cell.name != top.name:
         cell.prune_cell()
 
-empty = sorted(name for name in placed if layout.cell(name).is_empty())
+# cells that may stay empty, such as a macro that the kit ships without a layout
+allowed_empty = os.environ.get("STREAM_ALLOW_EMPTY", "")
+empty = sorted(name for name in placed if layout.cell(name).is_empty()
+               and not (allowed_empty and re.fullmatch(allowed_empty, name)))
 if empty:
     sys.exit(f"cells without a layout: {' '.join(empty[:20])}")
 
