@@ -54,8 +54,6 @@ if block_streams:
                     if instance.cell_index == placeholder.cell_index():
                         instance.cell_index = stream_cell.cell_index()
             placeholder.delete()
-            placed.discard(name)
-            placed.add(name)
 
 # library cells that the design does not place
 for cell in list(layout.top_cells()):
