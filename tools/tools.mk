@@ -19,6 +19,7 @@ endef
 define layout
 	mkdir -p $(BUILD)/$(1)/logs
 	BLOCK_BUILD=$(abspath $(BUILD)/$(1)) BLOCK_SDC=$(abspath $(4)) DONT_USE_CELLS="$(DONT_USE_CELLS) $(DONT_USE_$(1))" \
+	LAYOUT_HOOKS=$(abspath tools/layout_hooks.tcl) \
 	$(LAYOUT) -log $(BUILD)/$(1)/logs/$(3).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/logs/$(3).log; false)
 endef

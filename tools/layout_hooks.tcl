@@ -1,0 +1,18 @@
+# Options that laypnr takes beyond OpenROAD's own, by the step of the flow
+# that asks for them. The layout scripts splice them in, so that another
+# router can run the same scripts with an empty list for each step.
+proc layout_options {step} {
+  switch $step {
+    clock_tree {
+      # a bound on the tree's skew, and copies of clock gates that drive many registers
+      return [list -max_skew $::tree_skew -clone_clock_gates]
+    }
+    hold_repair {
+      # pad only the ends that miss the margin
+      return [list -hold_missed_only]
+    }
+    default {
+      return {}
+    }
+  }
+}
