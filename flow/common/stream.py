@@ -67,5 +67,8 @@ empty = sorted(name for name in placed if layout.cell(name).is_empty()
 if empty:
     sys.exit(f"cells without a layout: {' '.join(empty[:20])}")
 
-layout.write(stream_out)
+# without timestamps, so that the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(stream_out, save)
 print(f"stream: {stream_out}, {len(placed)} cell masters, top {top.name}")
