@@ -1,6 +1,9 @@
 include = "signoff/smc_top.limits.toml"
 design = "design.json"
 
+# the filled L outline holds about 3.5 million filler cells, so every tool gets three times its time-out
+patience = 3
+
 # axi_clk comes from the same source as core_clk, with its rising edges on every other core edge
 related_clocks = [["core_clk", "axi_clk"]]
 
