@@ -93,3 +93,9 @@ runs/images/smc_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)
 
 include tests/targets.mk
+
+# after a fresh checkout, give committed files their commit times, so that a
+# kept build is redone only where its inputs changed
+.PHONY: restore-dates
+restore-dates:
+	bash scripts/restore_dates.sh
