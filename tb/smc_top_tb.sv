@@ -2350,6 +2350,56 @@ module smc_top_tb;
     credit_delay_max = 4;
   endtask
 
+  // stray beats fill all five places of every link while the banks are under test, and none of
+  // them may leave. The tiles move on by one place from run to run, so over eight runs every
+  // place of every link holds a beat for every bank.
+  task automatic bist_full_buffers();
+    logic [31:0] state;
+    beat_tag_t tag;
+    longint fill_edge;
+    longint start;
+    int id;
+    bit ok;
+
+    for (int turn = 0; turn < TILES; turn++) begin
+      axi_write(REG_BIST_CTRL, 32'h1);
+      start = cycle;
+      do
+        axi_read(REG_STATUS, state);
+      while (!state[2] && cycle - start < 400);
+      if (!state[2]) begin
+        fail($sformatf("turn %0d: BIST never reached the test step from an idle engine", turn));
+        return;
+      end
+
+      fill_edge = cycle + 1;
+      credit_marker = fill_edge;
+      first_credit_after = 0;
+      for (int q = 0; q < QUADS; q++) begin
+        for (int place = 0; place < LINK_BEATS; place++) begin
+          tag.tile = 3'(LINK_BEATS * q + place + turn);
+          tag.slot = 5'(rng.range(0, 31));
+          tag.beat = 1'(rng.range(0, 1));
+          schedule_beat(q, tag, rng.line_half(), fill_edge);
+        end
+      end
+      step(LINK_BEATS + 8);
+      id = axi_push(1'b0, REG_STATUS, '0, 4'hF);
+      axi_wait(id, state, ok);
+      if (!state[2])
+        fail($sformatf("turn %0d: the test ended before the full link buffers were checked", turn));
+      else if (first_credit_after != 0 && first_credit_after < axi_result_core_edge[id])
+        fail($sformatf("turn %0d: beat credit returned at edge %0d while the banks were under test with every link buffer full",
+                       turn, first_credit_after));
+      credit_marker = 0;
+
+      // after the test every held beat is dropped and its credit returned
+      bist_wait_done($sformatf("full link buffers, turn %0d", turn));
+      for (int q = 0; q < QUADS; q++)
+        wait_link_empty(q);
+    end
+  endtask
+
   task automatic run_bist();
     logic [16:0] status;
     logic [31:0] value;
@@ -2436,6 +2486,7 @@ module smc_top_tb;
     end
 
     bist_start_edges();
+    bist_full_buffers();
 
     // during traffic: a burst of dirty probes on every slice spans the start edge, until a
     // start edge also takes one
