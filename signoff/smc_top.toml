@@ -189,3 +189,8 @@ names = ["quad_resp_data[28]", "quad_resp_data[29]", "quad_resp_data[30]", "quad
          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
          "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "reserved bits of the partial responses, the byte offset and protection of AXI4-Lite addresses, and write data and strobes above the register bits that are written"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a chain of the top passes from the core_clk tree to the axi_clk tree"
