@@ -16,3 +16,8 @@ proc layout_options {step} {
     }
   }
 }
+
+# Estimates of wires before extraction follow the kit's extraction rules.
+proc layout_estimate_rules {rules} {
+  set_extraction_rules_file $rules
+}
