@@ -1,13 +1,18 @@
 # implementation of the top, with the routed tile as a hardened block
-.PHONY: top top-synth top-floorplan top-place top-check top-cts
+.PHONY: top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-gds top-ir top-signoff
 top: top-place top-check
 
 top-synth: $(TOP)/synth/smc_top.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.png
 top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.png
+top-gds: $(TOP)/6_final.gds
+top-ir: $(TOP)/reports/6_final.ir
 
-TOP_STAGE_FLOW := $(TOP_FLOW) flow/smc_top/report.tcl
+TOP_STAGE_FLOW := $(TOP_FLOW) flow/smc_top/report.tcl tools/layout_hooks.tcl
 
 # the tile's sources are read for its ports alone, its timing comes from its view
 $(TOP)/synth/smc_top.v: $(TOP_RTL) $(TILE_RTL) $(TOP_SDC_FILES) $(TILE)/views/smc_tile_ss.lib tools/synth.tcl
@@ -23,6 +28,38 @@ $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/scan_chains.tsv &: $(TOP)/2_floorpl
 
 $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/3_place.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/clock.tcl flow/smc_top/cts.tcl
 	$(call layout,smc_top,cts,4_cts,$(TOP_SDC))
+
+$(TOP)/5_grt.odb $(TOP)/5_grt.def &: $(TOP)/4_cts.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/grt.tcl
+	$(call layout,smc_top,grt,5_grt,$(TOP_SDC))
+
+$(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/5_grt.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/detail.tcl
+	$(call layout,smc_top,detail,5_route,$(TOP_SDC))
+
+$(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_route.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl
+	$(call layout,smc_top,eco,5_eco,$(TOP_SDC))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
+	$(call layout,smc_top,final,6_final,$(TOP_SDC))
+
+# The stream takes the routed tile's own stream for each tile. The kit ships
+# no layout of the bank macro, which stays an empty cell.
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds flow/common/stream.py
+	STREAM_DEF=$(abspath $<) STREAM_GDS=$(abspath $@) STREAM_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	STREAM_LEFS="$(abspath $(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)" STREAM_CELLS="$(call cell_gds)" \
+	STREAM_BLOCKS=$(abspath $(TILE)/6_final.gds) STREAM_ALLOW_EMPTY=fakeram7_64x256 \
+	klayout -zz -r flow/common/stream.py > $(@:.gds=.stream.log) 2>&1 || (tail -20 $(@:.gds=.stream.log); false)
+
+$(TOP)/reports/6_final.ir: $(TOP)/6_final.odb $(TOP_STAGE_FLOW) flow/smc_top/ir.tcl
+	$(call layout,smc_top,ir,6_final_ir,$(TOP_SDC))
+	grep -E 'PSM|drop' $(BUILD)/smc_top/logs/6_final_ir.log > $@
+
+# the whole sign-off of the top, once the tile's own has passed
+top-signoff: $(TOP)/synth/smc_top.v $(TOP)/6_final.def $(TOP)/6_final.gds
+	python3 scripts/check_top_bumps.py signoff/smc_top.toml $(TOP)/6_final.def
+	signoff run signoff/smc_top.toml -j 8 --out $(CHECKS)/smc_top-full
+
+$(TOP)/6_final.png: $(TOP)/6_final.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)
 
 $(TOP)/3_place.png: $(TOP)/3_place.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)

@@ -11,12 +11,9 @@ foreach bank $banks {
   [$bank findITerm clk] disconnect
 }
 
-# Clock wires are estimated on M5, where the tree runs, in place of the
-# kit's mean of all layers. The tree is built of LVT buffers, since the
-# tiles at the far end of the die set its latency.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $tree_skew \
-  -clone_clock_gates
+# The tree is built of LVT buffers, since the tiles at the far end of the
+# die set its latency.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] {*}[layout_options clock_tree]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -38,7 +35,7 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[layout_options hold_repair]
 detailed_placement
 check_placement
 

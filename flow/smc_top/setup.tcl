@@ -5,6 +5,16 @@ source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/smc_top/report.tcl
 
+# options of the installed router beyond OpenROAD's own, kept with the tools
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  proc layout_options {step} {
+    return {}
+  }
+  proc layout_estimate_rules {rules} {}
+}
+
 set design smc_top
 set build $::env(BLOCK_BUILD)
 set sdc $::env(BLOCK_SDC)
@@ -53,7 +63,10 @@ set timing_corners {SS FF}
 
 # The bank macro has one view, which serves every corner. Once the tree
 # stands, the constraints count port budgets from its mean arrival, which
-# they find only with clock_tree_built set before reading.
+# they find only with clock_tree_built set before reading. Wire estimates
+# follow the kit's extraction rules: without them the global routes read
+# clock trunks about half again as heavy as the tree builder had taken
+# them, which added 100 ps of latency and 70 ps of skew after the tree.
 proc top_open {stage {corners SS} {tree_built 0}} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
@@ -70,19 +83,46 @@ proc top_open {stage {corners SS} {tree_built 0}} {
     }
   }
   read_db $::build/$stage.odb
+  kit_settings
+  layout_estimate_rules $::kit_dir/rcx_patterns.rules
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+  # the register nearest the mean arrival is found on estimated wires
+  if {$tree_built} {
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built $tree_built
   read_sdc $::sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
-  kit_settings
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 proc top_save {stage} {
   write_db $::build/$stage.odb
   write_def $::build/$stage.def
   write_verilog $::build/$stage.v
+}
+
+# Routed wires are extracted once, since the kit has one set of rules, and
+# read for every corner. The database is saved first, since extraction
+# drops the router's patches.
+proc top_extract {spef} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# centres in um of the bump pads that fit inside the core over a column at x
+proc top_pad_rows {x} {
+  set top [expr {($x < $::arm_width ? $::die_height : $::arm_height) - $::core_margin}]
+  set rows {}
+  for {set y [expr {$::bump_pitch / 2}]} {$y + $::bump_pad / 2 <= $top} {set y [expr {$y + $::bump_pitch}]} {
+    lappend rows $y
+  }
+  return $rows
 }
 
 # macros by their master, in the order of the index in their name
