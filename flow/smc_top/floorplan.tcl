@@ -63,15 +63,25 @@ foreach tile $tiles {
   incr slice
 }
 
-# bank b in row b/2, even banks in the column nearer the notch edge
+# Bank b stands in row b/2, even banks in the column nearer the notch edge.
+# Its pins lie on M4 along the edge that faces the data path. The placement
+# moves each bank up onto the M4 tracks, and across the left side of its
+# pins stands on the common track grid. A mirrored bank has its pins on its
+# right edge, so that grid is taken from the left side of those pins.
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set pin_box [[lindex [[$bank_master findMTerm clk] getMPins] 0] getBBox]
+set pin_left [expr {double([$pin_box xMin]) / $dbu}]
+set pin_right [expr {double([$pin_box xMax]) / $dbu}]
 set bank_index 0
 foreach bank $banks {
   set row [expr {$bank_index / 2}]
   set column [expr {1 - $bank_index % 2}]
   set orientation [expr {$column == 0 ? "MY" : "R0"}]
-  set x [expr {ceil([lindex $bank_columns $column] / $x_step) * $x_step}]
+  set offset [expr {$orientation eq "MY" ? $bank_width - $pin_right : $pin_left}]
+  set x [expr {ceil(([lindex $bank_columns $column] + $offset) / $x_step) * $x_step - $offset}]
   set y [expr {round([lindex $bank_rows $row] / $row_height) * $row_height}]
-  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
   $bank setPlacementStatus FIRM
   incr bank_index
 }

@@ -1,3 +1,7 @@
+# The router takes the notch for a wide obstruction, so pins on its two
+# edges end two tracks short of it, beyond the 72 nm that wide metal asks.
+set notch_setback 0.096
+
 # home probes and combined responses of slice s on the horizontal notch edge,
 # each straight above the pin of tile s that it reaches
 set home_pins [pins_named home_probe_valid* home_probe_ready* home_probe_data* home_cresp_*]
@@ -16,7 +20,7 @@ foreach name $home_pins {
   set layer [[lindex [[lindex [[$tile_pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
   set width [expr {double([$layer getWidth]) / $dbu}]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  place_pin -pin_name $name -layer [$layer getName] -location [list $x [expr {$arm_height - 2 * $width}]] \
+  place_pin -pin_name $name -layer [$layer getName] -location [list $x [expr {$arm_height - $notch_setback - 2 * $width}]] \
     -pin_size [list $width [expr {4 * $width}]]
 }
 
@@ -26,7 +30,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
   lappend return_pins "home_ret_valid\[$slice\]" "home_ret_ready\[$slice\]"
   set return_pins [concat $return_pins [pins_bits home_ret_data [expr {256 * $slice}] [expr {256 * $slice + 255}]]]
 }
-pins_place_along $return_pins M4 $arm_width -1 [expr {$arm_height + $core_margin}] 2
+pins_place_along $return_pins M4 [expr {$arm_width - $notch_setback}] -1 [expr {$arm_height + $core_margin}] 2
 
 proc link_pins {link} {
   concat \
