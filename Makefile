@@ -83,7 +83,8 @@ ci: bench tile tile-check-selftest top early netsim netsim-cases equiv
 .PHONY: pictures
 pictures: runs/images/smc_tile_routed.png runs/images/smc_top_routed.png
 
-runs/images/%.png: export PICTURE_WIDTH := 500
+runs/images/smc_tile_routed.png: export PICTURE_WIDTH := 500
+runs/images/smc_top_routed.png: export PICTURE_WIDTH := 700
 runs/images/%.png: export PICTURE_DENSITY := false
 
 runs/images/smc_tile_routed.png: $(TILE)/6_final.def flow/common/picture.tcl
