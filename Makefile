@@ -57,7 +57,7 @@ all: tile
 include flow/smc_tile/block.mk
 include flow/smc_top/block.mk
 include tests/netlist/netlist.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # verification and sign-off; each partial run keeps its own folder, since a run empties it
 CHECKS := build/checks
