@@ -7,10 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and a mesh on M5 to M7 for the cells, then M8 and M9 under the bump
 # array. M9 straps run along the bump columns, VSS under the even ones and
 # VDD under the odd ones. M8 carries no signals, so its straps alternate
-# every 5 um, kept under the width at which vias onto them need two cuts,
-# and M5 and M6 straps stand every 5.4 um. That took the drop of the dense
-# data path from 9.5% to 2.1% of the supply at a fifth of the cycles
-# switching. Strap offsets count from the core to the strap's centre line.
+# every 5 um, kept under the width at which vias onto them need two cuts.
+# M5 straps stand every 2.7 um, M6 and M7 straps every 5.4 um. With the
+# tiles drawing 7.9 mW each, that took the drop of the dense data path
+# from 9.5% to 1.75% of the supply at a fifth of the cycles switching.
+# Strap offsets count from the core to the strap's centre line.
 set bump_offset [expr {$bump_pitch / 2 - $core_margin}]
 set m8_width 1.6
 set m8_pitch 10.0
@@ -18,9 +19,9 @@ set m9_width 1.6
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.216 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.216 -pitch 2.7 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.224 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.224 -pitch 5.4 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [expr {fmod($bump_offset, $m8_pitch)}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
