@@ -6,8 +6,8 @@ top_extract $build/5_route.spef
 # repairs on extracted wires, routed again where cells changed
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin {*}[layout_options hold_repair]
+repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin {*}[layout_options hold_repair]
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/5_eco.drc -verbose 1

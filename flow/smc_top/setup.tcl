@@ -58,6 +58,12 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set bank_lead 60
 set hold_margin 5
 
+# Repair on extracted wires keeps more in hand, since the sign-off command
+# extracts afresh and read up to 3 ps less setup and 26 ps less hold on an
+# earlier layout than the flow had.
+set routed_setup_margin 10
+set routed_hold_margin 12
+
 # setup and hold are repaired at both ends of the kit's range once the tree stands
 set timing_corners {SS FF}
 
