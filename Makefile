@@ -63,11 +63,26 @@ include tools/equiv.mk
 CHECKS := build/checks
 SIGNOFF_THREADS := 4
 
-.PHONY: bench early model ci
+.PHONY: bench coverage early model ci route-check route-check-selftest
 bench:
 	signoff lock
 	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CHECKS)/smc_tile-bench
 	signoff run signoff/smc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(CHECKS)/smc_top-bench
+
+# code coverage of the benches, at both levels, from the freeze of the RTL on
+coverage:
+	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --only coverage --out $(CHECKS)/smc_tile-coverage
+	signoff run signoff/smc_top.toml -j $(SIGNOFF_THREADS) --only coverage --out $(CHECKS)/smc_top-coverage
+
+# the router's violations and the final slack of both routed levels, each
+# failing unless signoff/pending lists it
+route-check: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	python3 scripts/check_route.py smc_tile $(TILE)/reports signoff/pending
+	python3 scripts/check_route.py smc_top $(TOP)/reports signoff/pending
+
+# a level with router shorts and a hold miss that nothing lists
+route-check-selftest:
+	! python3 scripts/check_route.py smc_case tests/cases/route_bad tests/cases/route_bad/pending
 
 early: $(TILE)/3_place.def $(TOP)/3_place.def
 	signoff run signoff/smc_tile.toml -j $(SIGNOFF_THREADS) --early $(TILE)/3_place.def --out $(CHECKS)/smc_tile-early
@@ -77,7 +92,13 @@ early: $(TILE)/3_place.def $(TOP)/3_place.def
 model:
 	bash model/run.sh
 
-ci: bench tile tile-check-selftest top early netsim netsim-cases equiv
+# both levels through detailed routing, and the last netlists proved equal to the RTL
+CI_GROUPS := bench coverage tile tile-check-selftest top top-final route-check route-check-selftest early netsim netsim-cases equiv
+ci: $(CI_GROUPS)
+
+.PHONY: ci-groups
+ci-groups:
+	@echo $(words $(CI_GROUPS))
 
 # small pictures for the run records, written from the final layouts
 .PHONY: pictures
