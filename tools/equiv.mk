@@ -2,7 +2,7 @@ EQUIVALENCE := eqcheck
 EQUIV := build/equiv
 EQUIV_BUDGET_S := 300
 EQUIV_TILE_STAGE := 6_final
-EQUIV_TOP_STAGE ?= 3_place
+EQUIV_TOP_STAGE ?= 6_final
 
 EQUIV_TILE_LIBS := $(call liberty,SS)
 EQUIV_TOP_LIBS := $(call liberty,SS) $(RAM_LIB) $(TILE)/views/smc_tile_ss.lib
