@@ -37,6 +37,7 @@ name = "smc_tile"
 lef = "build/flow/smc_tile/views/smc_tile.lef"
 gds = "build/flow/smc_tile/6_final.gds"
 lib = { slow = "build/flow/smc_tile/views/smc_tile_ss.lib", typical = "build/flow/smc_tile/views/smc_tile_tt.lib", fast = "build/flow/smc_tile/views/smc_tile_ff.lib" }
+report = "build/checks/smc_tile-full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

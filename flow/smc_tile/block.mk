@@ -95,4 +95,4 @@ tile-final-check: $(TILE)/6_final.def $(TILE)/6_final.spef
 
 # the whole sign-off of the tile, on the final database and its stream
 tile-signoff: $(TILE)/synth/smc_tile.v $(TILE)/6_final.def $(TILE)/6_final.gds
-	signoff run signoff/smc_tile.toml -j 8 --out $(CHECKS)/smc_tile-full
+	signoff run signoff/smc_tile.toml -j 8 --out $(CHECKS)/smc_tile-full $(SIGNOFF_ARGS)
