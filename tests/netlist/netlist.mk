@@ -11,11 +11,11 @@ NETSIM_TIME_LIMIT := 300
 NETSIM_TILE_CHAINS := 8
 NETSIM_TOP_CHAINS := 72
 
-# The top is simulated from its final netlist once it is routed, and from its
-# placed netlist until then. Both carry the stitched chains.
+# Both levels are simulated from their final netlists, which carry the
+# stitched chains. NETSIM_TOP_STAGE=3_place simulates the placed top.
 NETSIM_TILE_STAGE ?= 6_final
 NETSIM_TILE_NETLIST := $(TILE)/$(NETSIM_TILE_STAGE).v
-NETSIM_TOP_STAGE ?= $(if $(wildcard $(TOP)/6_final.v),6_final,3_place)
+NETSIM_TOP_STAGE ?= 6_final
 NETSIM_TOP_NETLIST := $(TOP)/$(NETSIM_TOP_STAGE).v
 
 # The flow's products are not prerequisites, since make would then rebuild a
