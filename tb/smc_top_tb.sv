@@ -1560,6 +1560,20 @@ module smc_top_tb;
       axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
     end
 
+    // short pulses amid traffic, low at exactly three rising edges
+    // the engine's reset acts at the third edge, and the partners here leave reset with the port,
+    // so a pulse over two edges would hand them the engine's last messages after their own reset
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      gen_mode = GEN_RANDOM;
+      step(rng.range(60, 240));
+      core_reset_pulse(2, 1'b0);
+    end
+    gen_mode = GEN_RANDOM;
+    step(300);
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after the short core resets");
+
     // a core reset that ends while the TAP's start signal is still high starts nothing
     jtag_trst(40.0, 5.0);
     jtag_select(IR_BIST_CTRL);
