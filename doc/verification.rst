@@ -1,0 +1,144 @@
+========================
+Mayon-SMC verification
+========================
+
+Each level has its own testbench, ``smc_tile_tb`` for one tile and
+``smc_top_tb`` for the engine. A bench plays everything around its level with
+seeded random traffic (at the top the home slices, the quadrants, an
+AXI4-Lite master and a TAP controller) and checks what the design sends
+against a transaction-level reference model, ``smc_ref_model``, which both
+benches share. The model takes each probe as it is accepted and predicts its
+quadrant probes, its combined response and, at the top, the line that follows
+a response with data, the counters and the error bits. The random numbers
+come from a generator of the bench's own, so a seed gives the same run in
+every simulator.
+
+A bench is run once for each plusargs entry in its level's design
+description: five runs for the tile (``basic``, ``reuse``, ``errors``,
+``slots``, ``hold``) and ten for the top (``workload``, ``throughput``,
+``latency``, ``reset_core``, ``reset_axi``, ``reset_tap``, ``errors``,
+``late_beats``, ``bist``, ``jtag``). The sign-off command builds the benches
+in Verilator and judges them in three checks.
+
+==========  ====================================================================
+Check       Passes when
+==========  ====================================================================
+bench       every run ends with ``BENCH PASS``, with no error, failed assertion
+            or watchdog
+coverage    the runs together reach 90% of the RTL's lines and branches
+mutants     the runs catch at least 26 of 30 mutants drawn over all modules
+            and 14 of 20 drawn from the control logic
+==========  ====================================================================
+
+A mutant is caught when a run fails or hangs with it. ``make bench`` runs the
+bench and mutant checks of both levels. The protocol models, which explore
+the messages and the merge pipeline at small sizes, are described in
+*Mayon-SMC specification*, section Protocol models.
+
+After its long pulses, the core reset run gives eight short ones amid
+traffic, each low at exactly three rising edges of ``core_clk``. A two-edge pulse, the
+least that *Mayon-SMC interface* allows, is not used, because the engine's
+reset acts at the third edge after the port falls while the bench's partners
+leave reset with the port, so they would still receive the engine's last
+messages after their own reset.
+
+Mutants that survive
+====================
+
+A mutant that survives gets a better test. Only one that changes no behaviour
+defined in *Mayon-SMC specification* or *Mayon-SMC interface* is kept, with
+the reasoning below. The top's mutant check on the RTL of commit 8f3ba20 left
+three survivors, and each of them is of that kind.
+
+======  ===============================  ===============================================
+Number  Place                            Change
+======  ===============================  ===============================================
+11      ``smc_slot_table``, slice 2      a release or free of slot 26 sets its beat-1
+                                         bit instead of clearing it
+12      ``smc_completion``, tile 4       ``pick_valid_q`` has no reset
+106     ``smc_return``, slice 5          ``return_valid_q`` taken as 1 in the read
+                                         condition used while ``home_ret_ready`` is low
+======  ===============================  ===============================================
+
+Each change was also made by hand in a copy of the RTL, in every instance of
+the module rather than only in the one drawn, and the ten top runs were
+repeated on each copy in Verilator with seed 1. Every run passed. The
+sign-off check's own mutated netlist, built with the present bench, gave the
+same result for the three, while mutant 91 of the same draw failed the
+``reset_tap`` and ``bist`` runs as a check of the set-up. A further
+copy counted, over the same runs, the events at which each mutant could
+show.
+
+======  ===============================================  ========  =========
+Mutant  Event                                            Drawn     Every
+                                                         instance  instance
+======  ===============================================  ========  =========
+11      a line lookup used by a return unit              17,594    149,259
+12      a tile reset beginning while the tile holds a    1         33
+        complete entry, counting the first reset after
+        a random start
+106     the held read condition differing                70        616
+======  ===============================================  ========  =========
+
+Beat-1 bit left set on a free slot (11)
+---------------------------------------
+
+The release or free still clears the slot's reserved and beat-0 bits, so the
+only difference is a beat-1 bit that stays set on a slot that is not
+reserved. The next reservation of the slot clears it, since a reservation
+takes priority over everything else in its cycle, and a core reset clears it
+too. In between, the bit is read in two places, and neither can see it. The
+beat check takes the beat bits only together with the reserved bit, so a beat
+for the free slot is dropped and counted exactly as before. The line lookups
+for the return unit are used only for the line under way and for the head of
+the return order. A slot joins the return order after its reservation and
+stays reserved until its line has been returned, and the return unit has
+moved on to the next line at the read of beat 1, before beat 1 is taken and
+the slot is freed. The cases considered were a release after a combined
+response without data, a free after a returned line, a release or free in the
+cycle of a reservation of the same slot or of a beat for it, stray beats for
+the free slot, a core reset and a BIST run, which does not touch the slot
+state.
+
+The lookup claim was checked by an assertion added to a copy of the data path,
+stating that every lookup the return unit uses is of a reserved slot. It held
+in all ten runs.
+
+Completion pick without a reset (12)
+------------------------------------
+
+Without its reset, ``pick_valid_q`` loads whether any entry is complete. The
+complete vector is cleared at the first edge of the tile's reset, so from the
+second edge on ``pick_valid_q`` loads 0, as with its reset. While it differs,
+after the first edge, it feeds only the combined response and slot release
+flops, which are held in reset themselves, and the push into the return
+order, which reads an all-zero entry because the pick register was cleared at
+that same edge. A difference at the ports therefore needs a tile reset that
+is low at a single edge. The tile's reset is the synchronized core reset
+registered once more, so it is low at as many edges as the port pulse spans,
+and a pulse must span at least two rising edges (*Mayon-SMC interface*, section
+Resets). In the scan modes the synchronized reset is held inactive, so the
+mutant and the design behave alike. The cases considered were the first reset
+after power-up, long resets, the short pulses of the core reset run and a
+core reset during a BIST run.
+
+Read held back behind a stalled home (106)
+------------------------------------------
+
+The changed condition is used only in a cycle in which ``home_ret_ready`` is
+low. It then refuses a read also when a beat waits at the bank's read port,
+the return register is empty and no read is in flight, where the design
+issues one. The reads that it issues are a subset of the design's, so no beat
+at the read port or in the return register can be overwritten, and the return
+unit's assertions still hold. In the refused cycle the waiting beat moves into
+the empty return register, so in the next cycle the port is empty and the
+condition is the design's again. A refusal therefore needs a read that went
+out before it, cannot repeat until the next one does, and only delays the
+read. Every line is still returned whole and in order, every slot is freed
+and every beat credit is returned. What moves is the cycle in which later
+beats of slice 5 are offered, and with them the free of a slot and the bank
+cycles left to writes. The specification gives the data return no latency
+bound and allows idle cycles between the beats of a line and between lines
+(*Mayon-SMC interface*, sections Data return and Latency), so none of this is
+defined behaviour. The path is exercised, since several runs hold
+``home_ret_ready`` low at random, some of them in bursts of up to 24 cycles.
