@@ -35,8 +35,8 @@ bench and mutant checks of both levels. The protocol models, which explore
 the messages and the merge pipeline at small sizes, are described in
 *Mayon-SMC specification*, section Protocol models.
 
-After its long pulses, the core reset run gives eight short ones amid
-traffic, each low at exactly three rising edges of ``core_clk``. A two-edge pulse, the
+After its long pulses, the core reset run gives eight short ones amid traffic,
+each low at exactly three rising edges of ``core_clk``. A two-edge pulse, the
 least that *Mayon-SMC interface* allows, is not used, because the engine's
 reset acts at the third edge after the port falls while the bench's partners
 leave reset with the port, so they would still receive the engine's last
@@ -111,16 +111,22 @@ Without its reset, ``pick_valid_q`` loads whether any entry is complete. The
 complete vector is cleared at the first edge of the tile's reset, so from the
 second edge on ``pick_valid_q`` loads 0, as with its reset. While it differs,
 after the first edge, it feeds only the combined response and slot release
-flops, which are held in reset themselves, and the push into the return
-order, which reads an all-zero entry because the pick register was cleared at
-that same edge. A difference at the ports therefore needs a tile reset that
-is low at a single edge. The tile's reset is the synchronized core reset
-registered once more, so it is low at as many edges as the port pulse spans,
-and a pulse must span at least two rising edges (*Mayon-SMC interface*, section
-Resets). In the scan modes the synchronized reset is held inactive, so the
+flops, which are held in reset themselves, and the push into the return order,
+which reads an all-zero entry because the pick register was cleared at that
+same edge. A difference at the ports therefore needs a tile reset that is low
+at a single edge. The tile's reset is the synchronized core reset registered
+once more, so it is low at as many edges as the port pulse spans, and a pulse
+must span at least two rising edges, counted from the first at which the port
+meets the synchronizer's setup time (*Mayon-SMC interface*, section Resets).
+After a tile reset at a single edge, the mutant sends a combined response of
+zeros on slice 4, sampled two edges later. This was seen in a copy of the core
+reset run with 40 pulses low at a single edge, whose partners stay in reset
+for three edges after the port rises. The design passed, and the mutant in
+every tile failed on combined responses with transaction ID 0 and no probe
+outstanding. In the scan modes the synchronized reset is held inactive, so the
 mutant and the design behave alike. The cases considered were the first reset
-after power-up, long resets, the short pulses of the core reset run and a
-core reset during a BIST run.
+after power-up, long resets, the short pulses of the core reset run and a core
+reset during a BIST run.
 
 Read held back behind a stalled home (106)
 ------------------------------------------
