@@ -164,3 +164,21 @@ Protocol model findings
      - low
      - None needed. The count is four against a least of three, which leaves one cycle of margin. A further register on the idle path that counts from the start edge would use it up.
      - ``messages-idle-two-cycles`` finds the early test and ``messages-idle-three-cycles`` passes. The drain controller's margin is from a hand count. Top ``bist`` offers a dirty-capable probe on four slices at the start edge and at each of the three edges after it. Every probe taken at those edges must return its line at least 640 cycles before ``done`` is read, so none can be pending when the test starts. No probe may be taken from the fourth edge until the test ends, and those left waiting must complete after it. At commit 81b62e0 each slice takes a probe at the start edge and at the edge after it.
+
+Bench findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 25 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - b1
+     - The interface allowed a core reset pulse of two rising edges, but the core reset acts at the third edge after the port falls. Partners that leave their own reset with the port then still took combined responses and quadrant probes at that edge, for requests that they had dropped, and the link arbiter's ``credits_bounded`` assertion failed.
+     - medium
+     - The interface now requires a core reset pulse of at least three rising edges, and two for the AXI reset, whose reset acts at the second edge. The RTL is unchanged.
+     - Top ``reset_core`` gives eight pulses of exactly three edges amid traffic and checks every transaction and the registers afterwards.

@@ -658,7 +658,10 @@ moves one edge later.
   rest of the state.
 * The domain's outputs may rise from *Rd*, and the first transfer can complete
   at the edge after *Rd*.
-* A reset pulse must span at least two rising edges of its clock.
+* A reset pulse must span at least *d* rising edges of its clock, three for
+  ``core_rst_n`` and two for ``axi_rst_n``. A shorter pulse clears the domain
+  but ends before *Ed*, so a partner that leaves its own reset with the port
+  can still take the engine's last transfers at *Ed*.
 
 In the scan modes (``scan_mode`` = 1) both synchronized resets are held
 inactive.

@@ -36,11 +36,11 @@ the messages and the merge pipeline at small sizes, are described in
 *Mayon-SMC specification*, section Protocol models.
 
 After its long pulses, the core reset run gives eight short ones amid traffic,
-each low at exactly three rising edges of ``core_clk``. A two-edge pulse, the
-least that *Mayon-SMC interface* allows, is not used, because the engine's
-reset acts at the third edge after the port falls while the bench's partners
-leave reset with the port, so they would still receive the engine's last
-messages after their own reset.
+each low at exactly three rising edges of ``core_clk``, the least that
+*Mayon-SMC interface* allows. The bench's partners leave reset with the port,
+and a pulse of two edges, which the interface allowed before, handed them the
+engine's last messages at the third edge, when the engine's reset acts. The
+rule was raised to three edges for the core reset.
 
 Mutants that survive
 ====================
@@ -115,9 +115,10 @@ flops, which are held in reset themselves, and the push into the return order,
 which reads an all-zero entry because the pick register was cleared at that
 same edge. A difference at the ports therefore needs a tile reset that is low
 at a single edge. The tile's reset is the synchronized core reset registered
-once more, so it is low at as many edges as the port pulse spans, and a pulse
-must span at least two rising edges, counted from the first at which the port
-meets the synchronizer's setup time (*Mayon-SMC interface*, section Resets).
+once more, so it is low at as many edges as the port pulse spans, and a core
+reset pulse must span at least three rising edges, counted from the first at
+which the port meets the synchronizer's setup time (*Mayon-SMC interface*,
+section Resets).
 After a tile reset at a single edge, the mutant sends a combined response of
 zeros on slice 4, sampled two edges later. This was seen in a copy of the core
 reset run with 40 pulses low at a single edge, whose partners stay in reset
