@@ -72,7 +72,7 @@ slave leaves reset at the second ``axi_clk`` edge after ``axi_rst_n`` rises.
 Reset              Partners                    At power-up
 =================  ==========================  ===========================================
 ``core_rst_n``     home slices, quadrant       low with ``core_clk`` running for at least
-                   link partners               two rising edges
+                   link partners               three rising edges
 ``axi_rst_n``      AXI4-Lite master            low with ``axi_clk`` running for at least
                                                two rising edges
 ``tap_trst_n``     tester or chip TAP chain    low, or five ``tck`` cycles with TMS high
