@@ -534,8 +534,10 @@ Tiles route M1 to M6, with their supply pins on M6. The top routes signals up
 to M7, which is vertical and the only layer that crosses a tile. M8 and M9
 carry power from a bump array at 50 um pitch over the whole block, VDD and
 VSS alternating. In sign-off the top's supplies are the bumps' pad footprints
-on the M9 straps. The M7 to M9 straps over the banks are to be sized from an
-IR run on the floorplan, which has not been made yet.
+on the M9 straps. M5 straps stand every 2.7 um, M6 and M7 straps every
+5.4 um and M8 straps every 5 um, alternating between the supplies, which
+keeps the top's static drop under its 2.0% share (1.39% on VDD and 1.37% on
+VSS in the whole sign-off run of 2026-12-21).
 
 Each bank's clock pin is placed about 60 ps ahead of the registers that drive
 its inputs. The 264 inputs of each bank (2,112 in all) need 50 ps of hold at
@@ -550,10 +552,10 @@ Skew is held to 60 ps within a tile and 120 ps across the levels.
 First placement
 ---------------
 
-Both levels have been synthesized and placed on the RTL of commit 8578f61
-(``make tile`` and ``make top``, the top around the placed tile's views).
-Neither level has been routed, the top has no clock tree yet, and no IR run
-has been made, so hold, routed timing and the drop are still open.
+Both levels were first synthesized and placed on the RTL of commit 8578f61
+(``make tile`` and ``make top``, the top around the placed tile's views). The
+figures below are from that placement. Routed figures, sign-off and the
+project's own checks are in the run records (*Runs*).
 
 ==================================  =========================  ==================================
 Figure                              ``smc_tile``               ``smc_top``
