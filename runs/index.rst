@@ -17,6 +17,8 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-20  8578f61   top      placement        +0.2       0          +40.2      n/a       n/a    n/a        `Top placement <2026-12-20-top-placement.rst>`_
 2026-12-20  d9e2bd3   tile     GDS, sign-off    +36.0      0          +11.6      0         0      4,825.5    `Tile sign-off <2026-12-20-tile-signoff.rst>`_
 2026-12-20  92455c0   top      GDS, sign-off    -3.0       -6.2       -21.6      0         n/a    8,601.2    `Top sign-off <2026-12-20-top-signoff.rst>`_
+2026-12-21  1d2821a   tile     GDS, sign-off    +36.0      0          +11.6      0         0      4,825.5    `First full pass <2026-12-21-first-full-pass.rst>`_
+2026-12-21  1d2821a   top      GDS, sign-off    +3.9       0          +1.0       1,292     0      8,884.1    `First full pass <2026-12-21-first-full-pass.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -27,4 +29,7 @@ wrong clock (corrected in commit 8004040).
 The top's sign-off row gives the sign-off command's slack (the flow's own
 extraction read +3.2 ps setup and +5.0 ps hold). That run read a layout that
 was rebuilt while it ran, as its record says, and its DRC figure was not
-reached when this table was written.
+reached when this table was written; it later passed, and the run was
+repeated on one layout on 2026-12-21. The overflow of the 2026-12-21 top row
+is the global route's excess in tracks before detailed routing, which ended
+with no violation.
