@@ -85,7 +85,9 @@ final netlists with their failing cases, and the proof of each level's final
 netlist against the RTL. From a fresh clone it took 66 minutes at commit
 1d2821a.
 Other targets: `make tile` and `make top` (the flow; `make top-gds` routes
-the top), `make tile-signoff` and `make top-signoff`, `make targets` (flat
+the top), `make tile-signoff` and `make top-signoff` (whole runs; add
+`SIGNOFF_ARGS=--record` to record the figures), `make chains` (copies the
+chain definitions that the stitching wrote, to be committed), `make targets` (flat
 timing, skew across levels, summed IR drop and cell mix, with
 `make targets-selftest`), `make model` (the two Murphi protocol models, outside
 CI) and `make pictures`. After a fresh checkout, `make restore-dates` gives
