@@ -224,10 +224,16 @@ hold valid until ready. Ready is registered, so it never depends on valid in
 the same cycle, and it can be low at any time. Each slice can transfer one
 probe per cycle.
 
-Tile *s* allocates its probes in the order in which they were taken. A probe
-waits at the head of the tile's input until a merge entry is free, a data slot
-is free when its opcode reserves one, and the fan-out queue of every quadrant
-that it probes has space. The probes behind it wait too.
+Tile *s* keeps taken probes that have no merge entry yet in 24 waiting places,
+and ``home_probe_ready[s]`` is low while all 24 are full. Each cycle the oldest
+waiting probe that qualifies moves to the input register, from which it is
+allocated once a merge entry is free. A probe qualifies when the fan-out queue
+of every quadrant that it probes has space, a data slot is free when its
+opcode reserves one, and no older waiting probe of the same slice probes any
+of the same quadrants. Each quadrant therefore receives a slice's probes in
+the order in which they were taken, while a probe for a busy quadrant does not
+hold back probes for other quadrants. Probes without sharers qualify without
+a quadrant and may be allocated in any order relative to the others.
 
 At allocation the tile sends one quadrant probe to every quadrant whose
 sub-vector is not zero. A probe whose sharer vector is all zero still takes an
@@ -860,8 +866,8 @@ Slot commands:
 
 No probe is taken at any edge after the first edge at which the tile samples
 ``probe_hold`` high, until it samples it low again. ``tile_idle`` is high in the
-cycle after an edge at which the tile holds no probe in its input buffers or
-input register, no entry or slot in use, and nothing in its fan-out or
+cycle after an edge at which the tile holds no waiting probe, no entry or
+slot in use, and nothing in its fan-out or
 return-order queues. Each ``evt_`` output is high for one cycle per event, at
 most two cycles after the event.
 

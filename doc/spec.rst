@@ -25,8 +25,8 @@ Transaction flow
 ================
 
 1. Home slice *s* presents a 128-bit probe to tile *s*. The tile takes it into
-   a two-place skid buffer and, in order, allocates a merge entry and, for an
-   opcode that reserves one, a data slot.
+   one of 24 waiting places. When the probe can be sent, the tile allocates a
+   merge entry and, for an opcode that reserves one, a data slot.
 2. The tile writes the entry's common fields (transaction ID, opcode,
    requester, the mask of expected quadrants, the slot) and queues one 80-bit
    quadrant probe for each quadrant whose 16-bit sub-vector is not zero. The
@@ -69,8 +69,10 @@ Tile
 ==================  =============================================================
 Unit                Function
 ==================  =============================================================
-probe input         two-place skid buffer with a registered ready, followed by
-                    the input register that holds the probe being allocated
+probe input         24 places for probes waiting for an entry, with an age
+                    matrix and a registered ready. Each cycle the oldest probe
+                    whose quadrants have room, and that no older probe on a
+                    shared quadrant precedes, is read out for allocation
 allocator           free vectors of the ``MERGE_ENTRIES`` entries and 32 slots,
                     with the next free index of each computed a cycle ahead
 merge array         the entries in flops. Common fields are written at
@@ -84,7 +86,8 @@ completion          each entry compares its received bits, with this cycle's
                     registered, one complete entry is picked round robin, and
                     the picked entry is read into the combined response
                     register
-fan-out queues      one per quadrant, four deep, with a registered output
+fan-out queues      one per quadrant, one held probe and a registered output,
+                    which a push into an empty queue reaches directly
 return-order queue  32 slots whose combined responses had data, in the order
                     of those responses, offered to the top with a ready
                     handshake
@@ -138,9 +141,9 @@ first edge that samples the output's valid high.
 =====  ===============================================  ===============================================
 Edge   Probe path (from the probe taken at home_probe)  Combine path (from the last partial response)
 =====  ===============================================  ===============================================
-0      input register (skid buffer)                     response router register
-1      allocation, quadrant probes queued               tile response register
-2      fan-out queue output register                    merge write and completion compare
+0      waiting place in the probe input                 response router register
+1      input register                                   tile response register
+2      allocation, fan-out queue output register        merge write and completion compare
 3      pre-arbiter register                             pick (in-use bit cleared)
 4      link output register                             read into the combined response register
 5      ``quad_probe_valid`` sampled                     ``home_cresp_valid`` sampled
@@ -148,10 +151,11 @@ Edge   Probe path (from the probe taken at home_probe)  Combine path (from the l
 
 Both paths are at 5 cycles by design against the specification's 6. The spare
 cycle is kept for a stage that timing closure may need. The bench's latency
-run measures 5 cycles on both paths (seed 1, commit 8578f61).
+run measures 5 cycles on both paths (seed 1, commit 9b5ddf3).
 
-The completion compare folds in the responses written in the same cycle,
-which is the pipeline's only bypass. An entry freed at an edge is not
+The completion compare folds in the responses written in the same cycle. The
+fan-out queue passes a quadrant probe straight into its output register when
+the queue is empty, which is the probe path's only bypass. An entry freed at an edge is not
 allocated at that edge, and the same holds for a slot, so neither free vector
 needs a bypass.
 
@@ -200,12 +204,12 @@ Merge entries
 The round trip of the mesh is 96 cycles, counted from a probe leaving on
 ``quad_probe`` to its partial response arriving on ``quad_resp``. An entry is
 also held for the engine's own cycles on both sides of that trip, L in total.
-It is in use from its allocation, 4 cycles before its quadrant probe is
+It is in use from its allocation, 3 cycles before its quadrant probe is
 sampled at ``quad_probe``, until its pick, 3 cycles after its last partial
-response is sampled at ``quad_resp``, which makes L = 7 in use (the latency run
-measures 5 cycles on each path). A freed entry can be allocated again two
-edges after it was freed at the earliest, because the next free index is
-computed a cycle ahead, so L is 9 in effect, plus any wait for a link. With N
+response is sampled at ``quad_resp``, which makes L = 6 in use. A freed entry
+can be allocated again two edges after it was freed at the earliest, because
+the next free index is computed a cycle ahead, so L is 8 in effect, plus any
+wait in the fan-out queue and the pre-arbiters. With N
 entries per tile the eight tiles keep 8N / (96 + L) probes in flight per
 cycle. One probe per link per cycle on all four links therefore needs
 
@@ -213,26 +217,66 @@ cycle. One probe per link per cycle on all four links therefore needs
 
    N \ge \frac{4 (96 + L)}{8} = \frac{48 (96 + L)}{96}
 
-which gives N = 53 at L = 9 (52.5). At that L, 48 entries carry only
-8 x 48 / 105 = 3.66 probes per cycle (91.4% per link).
+which gives N = 52 at L = 8. At that L, 48 entries carry only
+8 x 48 / 104 = 3.69 probes per cycle (92.3% per link).
 
 ``MERGE_ENTRIES`` is accepted from 24 to 56, and the entry field is 6 bits
 wide at every size. The rule above is for balanced traffic. With random
-quadrants the probes that wait in the fan-out queues and the pre-arbiters also
-hold entries, so L grows with the queueing. No accepted value then reaches
-the goal of 98% of min(1, N/48) probes per link per cycle in the bench's
+quadrants a link idles whenever no tile holds a probe for it, and the probes
+queued for the other links wait meanwhile. Up to commit a87ab91 the tile
+allocated a probe's entry when it took the probe, so those waiting probes
+held entries, L grew with the queueing, and no accepted value reached the
+goal of 98% of min(1, N/48) probes per link per cycle in the bench's
 throughput run (clean single-quadrant probes on all four links, random
-quadrants), since the largest falls short and fewer entries carry no more.
-At N = 56 and seed 1 the run gave ``link_probe_pct`` 95.47 before the top's
-timing changes (commits aaed8f6 to 8578f61) and 94.76 after them, as the
-sign-off bench check runs it. The simulator gives 96.03 on the RTL of
-commit 8578f61 with the same seed.
+quadrants). At N = 56 and seed 1 that run gave ``link_probe_pct`` 94.76 in
+the sign-off bench check.
 
-``MERGE_ENTRIES`` is therefore set to 56, the largest accepted value, which
-comes closest. It is the package constant ``smc_pkg::ENTRIES_PER_TILE``, which
-the tile's parameter takes as its default. The top instantiates the tile
-without overriding the parameter, because a hardened block is used with the
-defaults that it was built with. The throughput goal is still open.
+A probe now waits in the tile without an entry and takes one only as it
+moves into the fan-out queues (section Probes from a home slice of
+*Mayon-SMC interface*), so waiting costs no entries and L stays at the
+figure above. What remains is the chance that no tile holds a probe for a
+free link, which falls as each tile can keep more probes waiting. The
+throughput run at N = 56 gives, with the waiting places as the only change:
+
+==============  ==========================================  ====================
+Places          ``link_probe_pct``, seeds 1 to 5             Probe input flops
+==============  ==========================================  ====================
+16              98.33, 98.92, 98.81, 98.91, 98.64            about 2,400
+20              98.80, 98.59, 99.96, 98.22, 98.49            about 3,000
+24              99.47, 99.33, 99.21, 99.24, 98.29            3,583
+==============  ==========================================  ====================
+
+The figures come from the RTL of commit 9b5ddf3 in the simulator used by the
+sign-off bench check, with ``smc_pkg::PROBE_BUFFER`` set to each value. The
+spread between seeds is about one point, so 24 places are used, which keep
+the mean a point above the goal. The tile's flops then stay inside its scan
+budget (section Tile flop budget).
+
+The input register is loaded at an edge at which it allocates, so a waiting
+probe is judged by the room that its quadrants' fan-out queues will have
+after that allocation, without the grant of the same cycle. A probe for the
+quadrant that the input register pushes to therefore waits for that queue to
+empty, and a slice whose probes all go to one quadrant gets about two probes
+in three cycles even with the link's grant always high (200 probes in 266
+cycles in a bench copy, against 201 cycles before the change). No goal
+covers this case.
+
+``MERGE_ENTRIES`` is set to 56, the largest accepted value, since the goal
+still needs N above the balanced figure of 52 with random quadrants. It is
+the package constant ``smc_pkg::ENTRIES_PER_TILE``, which the tile's
+parameter takes as its default. The top instantiates the tile without
+overriding the parameter, because a hardened block is used with the defaults
+that it was built with.
+
+Tile flop budget
+----------------
+
+The tile's flops are scanned in 8 chains of at most 1,400 flops, so all of
+them together must stay under 11,200. Synthesis of commit 9b5ddf3 counts
+11,024, of which the local reset stage stays off the chains, which leaves
+177. The merge array holds 6,268 of them, the probe input (24 waiting
+places, their age matrix and the input register) 3,583, the four fan-out
+queues 584, and the completion, return-order queue and allocator the rest.
 
 Data slots
 ----------
@@ -484,8 +528,8 @@ A run starts from the TAP or from AXI4-Lite and goes through three steps. In
 the drain every tile's probe ready is held low. The controller waits until
 every tile has reported ``tile_idle`` for four cycles in a row and the data
 path holds no reserved slot, no beat and no line in progress. ``tile_idle``
-counts probes in the skid buffer and input register as busy, so a probe taken
-in the same cycle as the start is completed before the banks are taken.
+counts waiting probes as busy, so a probe taken in the same cycle as the start
+is completed before the banks are taken.
 
 The four cycles cover the delay from the hold to the last probe that the
 tiles can still take. The hold reaches the tiles' registered ready one edge
@@ -617,7 +661,7 @@ The requirements leave the following open. The engine behaves as below.
    * - The AXI4-Lite slave takes a write's address and data in either order, acts once it holds both, answers every request with OKAY and reads unmapped addresses as 0. ``BIST_CTRL`` and ``ERR_STATUS`` honour the byte-0 strobe, and any write clears a counter.
      - A small slave that meets the protocol. The clears pass one register stage in the core domain, which keeps the counter adders within the clock.
    * - The home may withdraw a probe's valid before it is taken.
-     - The skid buffer with a registered ready does not need valid to be held.
+     - The waiting places with a registered ready do not need valid to be held.
 
 Protocol models
 ===============

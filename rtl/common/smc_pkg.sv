@@ -1,9 +1,9 @@
 package smc_pkg;
 
   // sizes
-  // merge entries per tile: no accepted value carries one probe per link per cycle under
-  // random quadrants, so the largest one is used
+  // merge entries per tile and probes waiting for one
   localparam int ENTRIES_PER_TILE = 56;
+  localparam int PROBE_BUFFER = 24;
   localparam int TILES = 8;
   localparam int QUADS = 4;
   localparam int SLOTS = 32;

@@ -25,6 +25,9 @@ module smc_allocator
   output logic alloc_generation,
   output logic [SLOT_BITS-1:0] alloc_slot,
 
+  output logic slot_ready,
+  output logic slot_spare,
+
   output logic slot_rsv_valid,
   output logic [SLOT_BITS-1:0] slot_rsv_index,
   output logic slots_all_free
@@ -109,6 +112,10 @@ module smc_allocator
     .value(slot_candidates),
     .prefix(slot_prefix)
   );
+
+  // a slot for the probe after the one that may reserve now
+  assign slot_ready = slot_valid_q;
+  assign slot_spare = slot_prefix[SLOTS-1];
 
   assign slot_grant = slot_candidates & ~{slot_prefix[SLOTS-2:0], 1'b0};
 

@@ -68,15 +68,24 @@ module smc_tile
   logic in_needs_slot;
   logic input_empty;
   logic fire;
+  logic [QUADS-1:0] queue_space;
+  logic [QUADS-1:0] queue_empty;
+  logic slot_ready;
+  logic slot_spare;
 
   smc_probe_input u_probe_input (
     .core_clk(core_clk),
     .rst_n(reset_n),
+    .scan_en(scan_en),
     .probe_valid(probe_valid),
     .probe_ready(probe_ready),
     .probe_data(probe_data),
     .probe_hold(probe_hold),
-    .take(fire),
+    .queue_space(queue_space),
+    .queue_empty(queue_empty),
+    .slot_ready(slot_ready),
+    .slot_spare(slot_spare),
+    .fire(fire),
     .in_valid(in_valid),
     .in_sharers(in_sharers),
     .in_address(in_address),
@@ -90,8 +99,6 @@ module smc_tile
   );
 
   // allocator
-  logic [QUADS-1:0] queue_space;
-  logic [QUADS-1:0] queue_empty;
   logic [N-1:0] entry_in_use;
   logic [N-1:0] entry_generation;
   logic [N-1:0] alloc_entry;
@@ -120,6 +127,8 @@ module smc_tile
     .alloc_index(alloc_index),
     .alloc_generation(alloc_generation),
     .alloc_slot(alloc_slot),
+    .slot_ready(slot_ready),
+    .slot_spare(slot_spare),
     .slot_rsv_valid(slot_rsv_valid),
     .slot_rsv_index(slot_rsv_index),
     .slots_all_free(slots_all_free)
