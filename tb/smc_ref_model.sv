@@ -279,25 +279,37 @@ package smc_ref_pkg;
 
     // quadrant side
 
-    // match a quadrant probe to the oldest live probe of its tile with the same address
+    // A tile sends each quadrant its probes in the order in which it took them, so a quadrant
+    // probe belongs to the oldest probe still owed to that quadrant. One that overtakes is
+    // reported and then matched to its own probe, so that a swap gives a single error.
     function string qprobe_seen(int tile, int quad, qprobe_t qprobe, output int handle);
       smc_txn txn;
+      smc_txn oldest;
+      string order_error;
       logic [15:0] sub_vector;
       int h;
       handle = -1;
       txn = null;
+      oldest = null;
+      order_error = "";
       if (live[tile].first(h)) begin
         do begin
-          if (live[tile][h].probe.address == qprobe.address &&
-              live[tile][h].expected[quad] && !live[tile][h].seen[quad]) begin
-            txn = live[tile][h];
-            break;
+          if (live[tile][h].expected[quad] && !live[tile][h].seen[quad]) begin
+            if (oldest == null)
+              oldest = live[tile][h];
+            if (live[tile][h].probe.address == qprobe.address) begin
+              txn = live[tile][h];
+              break;
+            end
           end
         end while (live[tile].next(h));
       end
       if (txn == null)
         return $sformatf("link %0d: quadrant probe for tile %0d address %h matches no probe",
                          quad, tile, qprobe.address);
+      if (txn != oldest)
+        order_error = $sformatf("link %0d: tile %0d sent the probe for address %h (txn_id %03h) ahead of address %h (txn_id %03h), taken before it",
+                                quad, tile, qprobe.address, txn.probe.txn_id, oldest.probe.address, oldest.probe.txn_id);
 
       handle = txn.handle;
       txn.seen[quad] = 1'b1;
@@ -317,7 +329,7 @@ package smc_ref_pkg;
           return $sformatf("link %0d: entry %0d gen %0d slot %0d, other quadrants saw entry %0d gen %0d slot %0d",
                            quad, qprobe.entry, qprobe.generation, qprobe.slot,
                            txn.entry, txn.generation, txn.slot);
-        return "";
+        return order_error;
       end
 
       txn.learned = 1'b1;
@@ -342,7 +354,7 @@ package smc_ref_pkg;
         slot_tainted[tile][qprobe.slot] = 1'b0;
         slot_line[tile][qprobe.slot] = txn.line;
       end
-      return "";
+      return order_error;
     endfunction
 
     // returns 1 when the response is merged, 0 when it is dropped
@@ -453,6 +465,31 @@ package smc_ref_pkg;
       if (live[tile].exists(handle))
         return live[tile][handle];
       return null;
+    endfunction
+
+    // probes with sharers whose quadrant probes have not shown yet, and the oldest of them
+    function int unsent(int tile);
+      int h;
+      int count;
+      count = 0;
+      if (live[tile].first(h)) begin
+        do begin
+          if (!live[tile][h].learned && live[tile][h].expected != 0)
+            count++;
+        end while (live[tile].next(h));
+      end
+      return count;
+    endfunction
+
+    function int oldest_unsent(int tile);
+      int h;
+      if (live[tile].first(h)) begin
+        do begin
+          if (!live[tile][h].learned && live[tile][h].expected != 0)
+            return h;
+        end while (live[tile].next(h));
+      end
+      return -1;
     endfunction
 
     function int outstanding(int tile);

@@ -122,6 +122,13 @@ module smc_tile_tb;
     longint at_edge;
   } received_t;
 
+  // places for taken probes that have no entry yet, besides the input register
+  localparam int WAITING_PLACES = 24;
+  // a fan-out queue's output register and its held probe
+  localparam int FANOUT_PLACES = 2;
+  localparam longint ADDRESS_SPREAD = 64'h9E_3779_B97F;
+  localparam int STRESS_CYCLES = 24000;
+
   localparam int SLOT_FREE = 0;
   localparam int SLOT_RESERVED = 1;
   localparam int SLOT_RETURNING = 2;
@@ -145,6 +152,9 @@ module smc_tile_tb;
   logic probe_valid_q;
   logic [3:0] grant_q;
   bit [3:0] grant_block;
+  bit stall_bursts;
+  bit [3:0] stall_on;
+  int stall_left [4];
   logic ret_ready_q;
   logic hold_q;
   logic [3:0] resp_valid_q;
@@ -222,7 +232,8 @@ module smc_tile_tb;
         probe.sharers[16*q +: 16] = sub_vector;
       end
     end
-    probe.address = 40'(address_counter);
+    // an odd multiplier keeps the addresses distinct and sets their upper bits too
+    probe.address = 40'(address_counter * ADDRESS_SPREAD);
     address_counter++;
     probe.txn_id = txn_counter;
     txn_counter++;
@@ -480,7 +491,16 @@ module smc_tile_tb;
 
       planned_edge = now + 1;
       for (int q = 0; q < 4; q++) begin
-        grant_q[q] <= rng.chance(grant_pct) && !grant_block[q];
+        // with bursts on, each quadrant withholds its grant for stretches of up to 10 cycles
+        if (stall_bursts) begin
+          if (stall_left[q] > 0) begin
+            stall_left[q]--;
+          end else begin
+            stall_on[q] = !stall_on[q] && rng.chance(30);
+            stall_left[q] = rng.range(1, 10);
+          end
+        end
+        grant_q[q] <= rng.chance(grant_pct) && !grant_block[q] && !(stall_bursts && stall_on[q]);
         if (resp_at[q].exists(now + 1)) begin
           resp_drive[q] <= resp_at[q][now + 1];
           resp_valid_q[q] <= 1'b1;
@@ -586,14 +606,14 @@ module smc_tile_tb;
     return 0;
   endfunction
 
-  // answer every manual quadrant probe, a few per cycle, until no probe is open. With bad set,
-  // each entry first gets a response from every quadrant it did not probe and one of the other
-  // generation, which must all be dropped.
+  // answer every manual quadrant probe, a few per cycle, until no probe is open or offered.
+  // With bad set, each entry first gets a response from every quadrant it did not probe and
+  // one of the other generation, which must all be dropped.
   task automatic answer_all(int data_pct, int error_pct, bit bad = 1'b0);
     presp_t response;
     longint start;
     start = cycle;
-    while (model.outstanding(0) != 0 || manual_rx.size() != 0) begin
+    while (model.outstanding(0) != 0 || manual_rx.size() != 0 || probe_queue.size() != 0 || probe_valid_q) begin
       while (manual_rx.size() != 0) begin
         response = answer(manual_rx[0]);
         if (bad && model.txn_of(0, manual_rx[0].handle) != null &&
@@ -615,6 +635,43 @@ module smc_tile_tb;
         break;
       end
     end
+  endtask
+
+  // queue probes and wait until the tile has taken all of them
+  task automatic offer_all(probe_t probes [$]);
+    longint start;
+    longint target;
+    target = taken_count + probes.size();
+    foreach (probes[i])
+      probe_queue.push_back(probes[i]);
+    start = cycle;
+    while (taken_count < target) begin
+      step();
+      if (cycle - start > 200) begin
+        fail($sformatf("%0d of %0d probes not taken after 200 cycles", target - taken_count, probes.size()));
+        return;
+      end
+    end
+  endtask
+
+  // remove the record of a manual quadrant probe by its address
+  function automatic bit take_record(logic [39:0] address, output received_t record);
+    record.qprobe = '0;
+    foreach (manual_rx[i]) begin
+      if (manual_rx[i].qprobe.address == address) begin
+        record = manual_rx[i];
+        manual_rx.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // one grant for a quadrant whose grant is withheld
+  task automatic grant_once(int quad);
+    grant_block[quad] = 1'b0;
+    step();
+    grant_block[quad] = 1'b1;
   endtask
 
   task automatic send_resp(int quad, presp_t response, int delay = 1);
@@ -695,6 +752,24 @@ module smc_tile_tb;
     gen_on = 1'b0;
     drain();
     check_events("after random traffic");
+
+    // probes on every cycle, late answers and quadrants that stall in bursts keep the entries
+    // and waiting places full, so that probes pass one another from every place
+    set_traffic(100, 60, 30, 30);
+    gen_zero_pct = 10;
+    resp_min = 60;
+    resp_max = 120;
+    ret_ready_pct = 20;
+    grant_pct = 90;
+    stall_bursts = 1'b1;
+    gen_on = 1'b1;
+    step(STRESS_CYCLES);
+    gen_on = 1'b0;
+    stall_bursts = 1'b0;
+    stall_on = '0;
+    ret_ready_pct = 100;
+    drain();
+    check_events("after traffic that kept the input full");
   endtask
 
   // entries filled, then one entry reused back to back
@@ -704,6 +779,9 @@ module smc_tile_tb;
     received_t last;
     presp_t response;
     presp_t stale;
+    longint first_count;
+    int filled;
+    int oldest;
     presp_t first_answer;
     probe_t first;
     intent_t plan;
@@ -724,24 +802,25 @@ module smc_tile_tb;
     if (model.cresps != 1 || cresps_per_txn.num() != 1)
       fail($sformatf("%0d combined responses for one probe", model.cresps));
 
+    // probes offered on every cycle with no answers fill the entries, then the input register
+    // and the waiting places, and ready stays high until the last place is taken
     seen_entries = '0;
-    entries = 0;
-    while (1) begin
-      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
-      while (probe_valid_q || probe_queue.size() != 0) begin
-        step();
-        if (cycle - taken_last > 60)
-          break;
-      end
-      if (probe_valid_q || probe_queue.size() != 0)
-        break;
-      entries++;
-      if (entries > 64) begin
-        fail("more than 64 probes taken with no response");
+    first_count = taken_count;
+    start = cycle;
+    while (!(probe_valid_q && !probe_ready)) begin
+      if (probe_queue.size() == 0)
+        probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
+      step();
+      if (cycle - start > 300) begin
+        fail($sformatf("ready still high after %0d probes taken with no answer", taken_count - first_count));
         return;
       end
     end
-    // the input buffers hold a few probes beyond the entries
+    probe_queue.delete();
+    filled = int'(taken_count - first_count);
+    step(100);
+    if (taken_count - first_count != filled)
+      fail($sformatf("%0d probes taken while every entry and waiting place was full", taken_count - first_count - filled));
     entries = manual_rx.size();
     wait_manual(entries, held);
     foreach (held[i]) begin
@@ -749,18 +828,29 @@ module smc_tile_tb;
         fail($sformatf("entry %0d given to two probes", held[i].qprobe.entry));
       seen_entries[held[i].qprobe.entry] = 1'b1;
     end
-    $display("tile holds %0d merge entries", entries);
+    $display("tile holds %0d merge entries and took %0d probes before ready fell", entries, filled);
     if (entries < 24 || entries > 56)
       fail($sformatf("%0d merge entries, outside 24 to 56", entries));
+    if (filled != entries + 1 + WAITING_PLACES)
+      fail($sformatf("ready fell after %0d probes with %0d entries, expected the input register and %0d waiting places more",
+                     filled, entries, WAITING_PLACES));
 
-    // the waiting probe takes the freed entry, and answering at once frees it again
+    // the oldest waiting probe takes the freed entry, and the place it leaves takes the probe on
+    // offer, while answering at once frees the entry again
     last = held[0];
     void'(schedule_resp(last.quad, answer(last), cycle + 1));
     held.delete(0);
     for (reused = 0; reused < 40; reused++) begin
+      oldest = model.oldest_unsent(0);
+      first_count = taken_count;
       wait_manual(1, records);
       if (records[0].qprobe.entry != last.qprobe.entry)
         fail($sformatf("entry %0d taken, only entry %0d was free", records[0].qprobe.entry, last.qprobe.entry));
+      if (records[0].handle != oldest)
+        fail($sformatf("the freed entry went to probe %0d, while probe %0d waited longer", records[0].handle, oldest));
+      step();
+      if (taken_count != first_count + 1)
+        fail($sformatf("%0d probes taken for one entry freed", taken_count - first_count));
       if (records[0].qprobe.generation == last.qprobe.generation)
         fail($sformatf("entry %0d reused with the same generation bit", last.qprobe.entry));
       // the previous use's response again, which must be dropped
@@ -806,7 +896,7 @@ module smc_tile_tb;
     // all held entries answered, several in one cycle, then whatever waited in the input
     foreach (held[i])
       void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 2 + i / 4));
-    while (model.outstanding(0) != 0) begin
+    while (model.outstanding(0) != 0 || probe_queue.size() != 0 || probe_valid_q) begin
       step();
       while (manual_rx.size() != 0) begin
         void'(schedule_resp(manual_rx[0].quad, answer(manual_rx[0]), cycle + 1));
@@ -815,14 +905,12 @@ module smc_tile_tb;
     end
     drain();
 
-    // every entry filled again with all quadrants, then with one quadrant in turn, so that
-    // each entry both expects and skips each quadrant
+    // every entry and waiting place filled again with all quadrants, then with one quadrant in
+    // turn, so that each entry both expects and skips each quadrant
     for (int fill = 0; fill < 4; fill++) begin
-      for (int i = 0; i < entries + 3; i++)
+      for (int i = 0; i < filled + 3; i++)
         probe_queue.push_back(new_probe((fill == 0) ? 4'hF : (4'b1 << ((i + fill) % 4)), other_opcode(1'b0), plan));
-      while (probe_queue.size() != 0 || probe_valid_q)
-        step();
-      step(10);
+      step(filled + 20);
       answer_all(20, 20, fill != 0);
     end
     drain();
@@ -904,7 +992,16 @@ module smc_tile_tb;
 
   // clean probes that reserve a slot must give it back
   task automatic run_slots();
+    received_t held [$];
+    received_t records [$];
+    probe_t waiting;
+    probe_t behind;
+    probe_t passing;
+    presp_t response;
+    intent_t plan;
     longint start;
+    int a;
+    int b;
     grant_pct = 90;
     gen_on = 1'b0;
     // answers come late enough that all 32 slots are taken before the first release
@@ -934,6 +1031,127 @@ module smc_tile_tb;
     end
     drain();
 
+    // with every slot held, a probe that needs one waits and holds back the later probes for its
+    // quadrant, while a probe for another quadrant passes
+    grant_pct = 100;
+    plan = plain_intent();
+    plan.manual = 1'b1;
+    a = rng.range(0, 3);
+    b = (a + rng.range(1, 3)) % 4;
+    for (int i = 0; i < 32; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b1), plan));
+    wait_manual(32, held);
+    waiting = new_probe(4'b1 << a, other_opcode(1'b1), plan);
+    behind = new_probe(4'b1 << a, other_opcode(1'b0), plan);
+    passing = new_probe(4'b1 << b, other_opcode(1'b0), plan);
+    probe_queue.push_back(waiting);
+    probe_queue.push_back(new_probe(4'b0, other_opcode(1'b1), plain_intent()));
+    probe_queue.push_back(behind);
+    probe_queue.push_back(passing);
+    wait_manual(1, records);
+    foreach (records[i]) begin
+      if (records[i].qprobe.address != passing.address)
+        fail($sformatf("quadrant %0d probe for address %h sent while every slot was held", records[i].quad,
+                       records[i].qprobe.address));
+      void'(schedule_resp(records[i].quad, answer(records[i]), cycle + 1));
+    end
+    step(30);
+    if (manual_rx.size() != 0)
+      fail($sformatf("quadrant %0d probe for address %h sent while every slot was held", manual_rx[0].quad,
+                     manual_rx[0].qprobe.address));
+
+    // one slot freed: the probe that waited for it goes, then the one behind it
+    void'(schedule_resp(held[0].quad, answer(held[0]), cycle + 1));
+    wait_manual(2, records);
+    if (records.size() == 2 && (records[0].qprobe.address != waiting.address || records[1].qprobe.address != behind.address))
+      fail($sformatf("after a slot was freed, addresses %h and %h were sent, expected %h then %h",
+                     records[0].qprobe.address, records[1].qprobe.address, waiting.address, behind.address));
+    else if (records.size() == 2 && records[0].qprobe.slot != held[0].qprobe.slot)
+      fail($sformatf("slot %0d given out, only slot %0d was free", records[0].qprobe.slot, held[0].qprobe.slot));
+    held.delete(0);
+    foreach (records[i])
+      void'(schedule_resp(records[i].quad, answer(records[i]), cycle + 1 + i));
+    foreach (held[i])
+      void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 4 + i / 4));
+    drain();
+
+    // A probe that waits for a slot holds back no probe for another quadrant, from any place. It
+    // takes a place among probes held back for a quadrant without grant, and once these fill the
+    // other places, one of them leaves and a probe for a free quadrant takes its place. The slot
+    // that each waiting probe gets stays held by its line, which the top does not take yet.
+    ret_ready_pct = 0;
+    for (int i = 0; i < 32; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b1), plan));
+    wait_manual(32, held);
+    for (int place = 0; place < WAITING_PLACES; place++) begin
+      probe_t probes [$];
+      received_t record;
+      int c;
+      a = rng.range(0, 3);
+      b = (a + rng.range(1, 3)) % 4;
+      c = (b == (a + 1) % 4) ? (a + 2) % 4 : (a + 1) % 4;
+      waiting = new_probe(4'b1 << c, other_opcode(1'b1), plan);
+      passing = new_probe(4'b1 << b, other_opcode(1'b0), plan);
+      grant_block[a] = 1'b1;
+      for (int i = 0; i < FANOUT_PLACES + place; i++)
+        probes.push_back(new_probe(4'b1 << a, other_opcode(1'b0), plan));
+      probes.push_back(waiting);
+      for (int i = place + 1; i < WAITING_PLACES; i++)
+        probes.push_back(new_probe(4'b1 << a, other_opcode(1'b0), plan));
+      offer_all(probes);
+      probes.delete();
+      probes.push_back(passing);
+      fork
+        offer_all(probes);
+        begin
+          step(2);
+          grant_once(a);
+        end
+      join
+      start = cycle;
+      while (!take_record(passing.address, record) && cycle - start < 20)
+        step();
+      if (record.qprobe.address != passing.address)
+        fail($sformatf("place %0d: probe for quadrant %0d not sent within 20 cycles, behind a probe waiting for a slot",
+                       place, b));
+      else if (record.at_edge - taken_last > 4)
+        fail($sformatf("place %0d: probe for quadrant %0d sent %0d cycles after it was taken, behind a probe waiting for a slot",
+                       place, b, record.at_edge - taken_last));
+      if (record.qprobe.address == passing.address)
+        void'(schedule_resp(record.quad, answer(record), cycle + 1));
+
+      // the waiting probe takes the next slot freed
+      void'(schedule_resp(held[0].quad, answer(held[0]), cycle + 1));
+      held.delete(0);
+      start = cycle;
+      while (!take_record(waiting.address, record) && cycle - start < 50)
+        step();
+      if (record.qprobe.address != waiting.address) begin
+        fail($sformatf("place %0d: probe waiting for a slot not sent after a slot was freed", place));
+      end else begin
+        response = answer(record);
+        response.data = 1'b1;
+        void'(schedule_resp(record.quad, response, cycle + 1));
+      end
+      grant_block[a] = 1'b0;
+      start = cycle;
+      while (model.outstanding(0) > held.size()) begin
+        while (manual_rx.size() != 0) begin
+          void'(schedule_resp(manual_rx[0].quad, answer(manual_rx[0]), cycle + 1));
+          manual_rx.delete(0);
+        end
+        step();
+        if (cycle - start > 500) begin
+          fail($sformatf("place %0d: %0d probes still open after 500 cycles", place, model.outstanding(0) - held.size()));
+          break;
+        end
+      end
+    end
+    ret_ready_pct = 100;
+    foreach (held[i])
+      void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 2 + i / 4));
+    drain();
+
     // dirty ones come back through the return queue, whose head the top holds back at times
     ret_ready_pct = 30;
     free_delay_max = 30;
@@ -957,11 +1175,14 @@ module smc_tile_tb;
     plan.manual = 1'b1;
 
     for (int round = 0; round < 4; round++) begin
-      // hold rises at the edge that takes a probe, which then sits in the input register
+      // hold rises at the edge that takes a probe, which then waits in the input
       probe_queue.push_back(new_probe(4'b1 << round, other_opcode(round % 2 == 0), plan));
       @(posedge core_clk);
       while (!(probe_valid_q && probe_ready))
         @(posedge core_clk);
+      // stimulus changes a quarter period after the edge, as everywhere in the bench, since
+      // the netlist's flops take the clock through its tree and would see a change at the edge
+      #(period_ns / 4.0);
       hold_q <= 1'b1;
       // offered once the hold has been sampled, so it must wait
       step(2);
@@ -981,24 +1202,127 @@ module smc_tile_tb;
       step(rng.range(1, 10));
       if (probe_queue.size() == 0 && !probe_valid_q)
         fail("the probe offered during the hold was taken");
-      @(posedge core_clk);
+      step();
       hold_q <= 1'b0;
       drain();
     end
 
-    // with its grant withheld a quadrant fills its fan-out queue (four places), then the input
-    // register and the two places of the skid buffer
-    for (int q = 0; q < 4; q++) begin
+    // a quadrant whose grant is withheld holds back its own probes and no others
+    for (int a = 0; a < 4; a++) begin
+      int b;
+      int c;
+      int d;
       longint first_count;
-      grant_block[q] = 1'b1;
+      int filled;
+      b = (a + 1) % 4;
+      c = (a + 2) % 4;
+      d = (a + 3) % 4;
+      grant_block[a] = 1'b1;
       first_count = taken_count;
-      for (int i = 0; i < 10; i++)
-        probe_queue.push_back(new_probe(4'b1 << q, other_opcode(1'b0), plan));
-      step(40);
-      $display("quadrant %0d with no grant: %0d probes taken", q, taken_count - first_count);
-      if (taken_count - first_count < 7)
-        fail($sformatf("quadrant %0d with no grant: %0d probes taken, at least 7 expected", q, taken_count - first_count));
-      grant_block[q] = 1'b0;
+      for (int i = 0; i < 4; i++)
+        probe_queue.push_back(new_probe(4'b1 << a, other_opcode(i % 2 == 0), plan));
+      step(20);
+      if (taken_count - first_count != 4)
+        fail($sformatf("quadrant %0d with no grant: %0d of 4 probes taken", a, taken_count - first_count));
+
+      probe_queue.push_back(new_probe(4'b1 << b, other_opcode(1'b0), plan));
+      wait_manual(1, records);
+      foreach (records[i]) begin
+        if (records[i].quad != b)
+          fail($sformatf("quadrant %0d probe sent while quadrant %0d had no grant", records[i].quad, a));
+        else if (records[i].at_edge - taken_last > 4)
+          fail($sformatf("probe for quadrant %0d sent %0d cycles after it was taken, behind probes for quadrant %0d",
+                         b, records[i].at_edge - taken_last, a));
+        void'(schedule_resp(records[i].quad, answer(records[i]), cycle + 1));
+      end
+
+      // a probe for a and c waits for a, and so does a later one for c, while one for d passes
+      probe_queue.push_back(new_probe((4'b1 << a) | (4'b1 << c), other_opcode(1'b0), plan));
+      probe_queue.push_back(new_probe(4'b1 << c, other_opcode(1'b1), plan));
+      probe_queue.push_back(new_probe(4'b1 << d, other_opcode(1'b0), plan));
+      wait_manual(1, records);
+      foreach (records[i]) begin
+        if (records[i].quad != d)
+          fail($sformatf("quadrant %0d probe sent while an older probe for quadrants %0d and %0d waited", records[i].quad, a, c));
+        void'(schedule_resp(records[i].quad, answer(records[i]), cycle + 1));
+      end
+      step(20);
+      if (manual_rx.size() != 0)
+        fail($sformatf("quadrant %0d probe sent while an older probe for quadrants %0d and %0d waited", manual_rx[0].quad, a, c));
+      if (tile_idle)
+        fail("tile_idle high while probes wait");
+
+      // the waiting places fill up behind quadrant a, and ready falls with the last one
+      first_count = taken_count;
+      start = cycle;
+      while (!(probe_valid_q && !probe_ready)) begin
+        if (probe_queue.size() == 0)
+          probe_queue.push_back(new_probe(4'b1 << a, other_opcode(1'b0), plan));
+        step();
+        if (cycle - start > 100) begin
+          fail($sformatf("ready still high after %0d more probes for quadrant %0d", taken_count - first_count, a));
+          break;
+        end
+      end
+      probe_queue.delete();
+      filled = int'(taken_count - first_count);
+      $display("quadrant %0d with no grant: ready fell with %0d probes unsent", a, model.unsent(0));
+      if (model.unsent(0) != WAITING_PLACES + FANOUT_PLACES)
+        fail($sformatf("quadrant %0d with no grant: ready fell with %0d probes unsent, expected %0d waiting and %0d in the fan-out queue",
+                       a, model.unsent(0), WAITING_PLACES, FANOUT_PLACES));
+      step(30);
+      if (taken_count - first_count != filled)
+        fail("probe taken while every waiting place was full");
+      if (tile_idle)
+        fail("tile_idle high while probes wait");
+
+      grant_block[a] = 1'b0;
+      answer_all(0, 0);
+      drain();
+    end
+
+    // A probe for a free quadrant passes from every place. The places fill in order behind a
+    // quadrant without grant, the oldest ones leave one at a time and are refilled, and the
+    // probe for the free quadrant then takes the place that the next one leaves, with every
+    // other place holding an older probe.
+    for (int place = 0; place < WAITING_PLACES; place++) begin
+      probe_t probes [$];
+      int a;
+      int b;
+      int found;
+      longint start;
+      a = rng.range(0, 3);
+      b = (a + rng.range(1, 3)) % 4;
+      grant_block[a] = 1'b1;
+      for (int i = 0; i < WAITING_PLACES + FANOUT_PLACES; i++)
+        probes.push_back(new_probe(4'b1 << a, other_opcode(i % 3 == 0), plan));
+      offer_all(probes);
+      for (int k = 0; k <= place; k++) begin
+        probes.delete();
+        probes.push_back(new_probe((k == place) ? 4'b1 << b : 4'b1 << a, other_opcode(k % 2 == 0), plan));
+        fork
+          offer_all(probes);
+          begin
+            step(2);
+            grant_once(a);
+          end
+        join
+      end
+      start = cycle;
+      found = -1;
+      while (found < 0 && cycle - start < 20) begin
+        step();
+        foreach (manual_rx[i])
+          if (manual_rx[i].quad == b)
+            found = i;
+      end
+      if (found < 0)
+        fail($sformatf("place %0d: no probe for quadrant %0d within 20 cycles, with the other places waiting for quadrant %0d",
+                       place, b, a));
+      else if (manual_rx[found].at_edge - taken_last > 4)
+        fail($sformatf("place %0d: probe for quadrant %0d sent %0d cycles after it was taken, with the other places waiting for quadrant %0d",
+                       place, b, manual_rx[found].at_edge - taken_last, a));
+      grant_block[a] = 1'b0;
       answer_all(0, 0);
       drain();
     end
@@ -1009,10 +1333,9 @@ module smc_tile_tb;
     gen_on = 1'b1;
     repeat (40) begin
       step(rng.range(5, 40));
-      @(posedge core_clk);
       hold_q <= ~hold_q;
     end
-    @(posedge core_clk);
+    step();
     hold_q <= 1'b0;
     gen_on = 1'b0;
     drain();
@@ -1034,6 +1357,10 @@ module smc_tile_tb;
     probe_drive = '0;
     grant_q = '0;
     grant_block = '0;
+    stall_bursts = 1'b0;
+    stall_on = '0;
+    for (int q = 0; q < 4; q++)
+      stall_left[q] = 0;
     ret_ready_q = 1'b0;
     hold_q = 1'b0;
     resp_valid_q = '0;
@@ -1096,7 +1423,7 @@ module smc_tile_tb;
 
   // watchdog, several times the longest run that passes
   initial begin
-    #(20000.0);
+    #(100000.0);
     $display("BENCH FAIL: watchdog in run %s", test_name);
     $error("watchdog");
     $finish;

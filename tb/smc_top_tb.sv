@@ -28,6 +28,9 @@ module smc_top_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
 
   localparam int UNUSED_ENTRY = 63;
+  localparam longint ADDRESS_SPREAD = 64'h9E_3779_B97F;
+  // places for taken probes that have no entry yet, in each tile
+  localparam int WAITING_PLACES = 24;
 
   // edge after the port's fall (and rise) at which each domain's reset acts (and ends)
   localparam int CORE_RESET_EDGE = 3;
@@ -288,6 +291,7 @@ module smc_top_tb;
   presp_t resp_at [4][longint];
   pending_beat_t beat_queue [4][$];
   longint credit_at [4][$];
+  bit [3:0] credit_hold;
   int probe_outstanding [4];
   int beat_credits [4];
   received_t manual_rx [8][$];
@@ -372,7 +376,8 @@ module smc_top_tb;
     for (int q = 0; q < 4; q++)
       if (quads[q])
         probe.sharers[16*q +: 16] = nonzero_sub_vector();
-    probe.address = {3'(slice), 37'(address_counter)};
+    // an odd multiplier keeps the addresses distinct and sets their upper bits too
+    probe.address = {3'(slice), 37'(address_counter * ADDRESS_SPREAD)};
     address_counter++;
     probe.txn_id = txn_counter[slice];
     txn_counter[slice]++;
@@ -760,7 +765,7 @@ module smc_top_tb;
           resp_copy_q[q] <= 1'b0;
         end
 
-        if (credit_at[q].size() > 0 && credit_at[q][0] <= now + 1) begin
+        if (!credit_hold[q] && credit_at[q].size() > 0 && credit_at[q][0] <= now + 1) begin
           void'(credit_at[q].pop_front());
           probe_credit_q[q] <= 1'b1;
         end else begin
@@ -1470,6 +1475,156 @@ module smc_top_tb;
       if (latency > combine_latency)
         combine_latency = latency;
       step(10);
+    end
+
+    // a link whose credits are all out holds back only its own probes: the slice goes on taking
+    // probes, and one for another link leaves as fast as with no contention
+    for (int trial = 0; trial < 4; trial++) begin
+      int slice;
+      int busy;
+      int free_quad;
+      longint first_count;
+      longint start;
+      bit found;
+      slice = rng.range(0, 7);
+      busy = trial;
+      free_quad = (busy + rng.range(1, 3)) % 4;
+      plan = clean_intent();
+      plan.manual = 1'b1;
+      credit_hold[busy] = 1'b1;
+      first_count = taken_count[slice];
+      for (int i = 0; i < 16; i++)
+        home_queue[slice].push_back(new_probe(slice, 4'b0001 << busy, other_opcode(i % 2 == 1), plan));
+      step(20);
+      if (taken_count[slice] - first_count != 16)
+        fail($sformatf("slice %0d took %0d of 16 probes offered while link %0d had no credits", slice,
+                       taken_count[slice] - first_count, busy));
+      step(20);
+      home_queue[slice].push_back(new_probe(slice, 4'b0001 << free_quad, other_opcode(1'b0), plan));
+      start = cycle;
+      found = 1'b0;
+      while (!found && cycle - start < 100) begin
+        step();
+        foreach (manual_rx[slice][i]) begin
+          if (manual_rx[slice][i].quad == free_quad) begin
+            found = 1'b1;
+            latency = manual_rx[slice][i].at_edge - taken_at[manual_rx[slice][i].handle];
+          end
+        end
+      end
+      if (!found)
+        fail($sformatf("slice %0d: no probe on link %0d within 100 cycles while link %0d had no credits", slice,
+                       free_quad, busy));
+      else if (latency > 6)
+        fail($sformatf("slice %0d: probe for link %0d took %0d cycles while link %0d had no credits, at most 6 allowed",
+                       slice, free_quad, latency, busy));
+      else
+        $display("[%0t] slice %0d: probe for link %0d sent %0d cycles after it was taken, behind 16 for link %0d",
+                 $time, slice, free_quad, latency, busy);
+
+      credit_hold[busy] = 1'b0;
+      start = cycle;
+      while (model.outstanding(slice) != 0 && cycle - start < 2000) begin
+        while (manual_rx[slice].size() != 0) begin
+          record = manual_rx[slice].pop_front();
+          void'(schedule_resp(record.quad, answer(record), cycle + 2));
+        end
+        step();
+      end
+      if (model.outstanding(slice) != 0)
+        fail($sformatf("slice %0d: %0d probes still open 2000 cycles after link %0d got its credits back", slice,
+                       model.outstanding(slice), busy));
+    end
+
+    // A probe for a free link passes from every waiting place. Each slice holds all of its slots
+    // with unanswered probes, so that probes for one link that need a slot fill the places in
+    // the order in which they arrive, and leave in that order as slots are freed. The slots of
+    // the oldest ones are freed up to the chosen place, the places they leave take younger probes
+    // of the same kind, and a probe for another link takes the chosen place, with every other
+    // place older and waiting. No other slot is freed until it has been sent, and other slices'
+    // probes may share its link, so only its sending is checked.
+    for (int round = 0; round < WAITING_PLACES; round++) begin
+      received_t held [8][$];
+      int place [8];
+      int free_link [8];
+      logic [39:0] passing [8];
+      longint start;
+      bit done;
+      int busy [8];
+      plan = clean_intent();
+      plan.manual = 1'b1;
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i < SLOTS; i++)
+          home_queue[s].push_back(new_probe(s, 4'b0001 << rng.range(0, 3), other_opcode(1'b1), plan));
+      start = cycle;
+      do begin
+        step();
+        done = 1'b1;
+        for (int s = 0; s < 8; s++)
+          if (manual_rx[s].size() < SLOTS)
+            done = 1'b0;
+      end while (!done && cycle - start < 400);
+      if (!done) begin
+        fail($sformatf("round %0d: the probes that hold every slot were not all sent after 400 cycles", round));
+        break;
+      end
+      for (int s = 0; s < 8; s++) begin
+        held[s] = manual_rx[s];
+        manual_rx[s].delete();
+        place[s] = (round + 3 * s) % WAITING_PLACES;
+        busy[s] = (round + s) % 4;
+        free_link[s] = (busy[s] + rng.range(1, 3)) % 4;
+        for (int i = 0; i < WAITING_PLACES + place[s]; i++)
+          home_queue[s].push_back(new_probe(s, 4'b0001 << busy[s], other_opcode(1'b1), plan));
+        probe = new_probe(s, 4'b0001 << free_link[s], other_opcode(1'b0), plan);
+        passing[s] = probe.address;
+        home_queue[s].push_back(probe);
+      end
+      step(WAITING_PLACES + 8);
+      for (int s = 0; s < 8; s++)
+        for (int i = 0; i <= place[s]; i++)
+          void'(schedule_resp(held[s][i].quad, answer(held[s][i]), cycle + 1 + i));
+      for (int s = 0; s < 8; s++)
+        repeat (place[s] + 1)
+          void'(held[s].pop_front());
+
+      start = cycle;
+      do begin
+        step();
+        done = 1'b1;
+        for (int s = 0; s < 8; s++) begin
+          if (passing[s] == '0)
+            continue;
+          foreach (manual_rx[s][i])
+            if (manual_rx[s][i].qprobe.address == passing[s])
+              passing[s] = '0;
+          if (passing[s] != '0)
+            done = 1'b0;
+        end
+      end while (!done && cycle - start < 200);
+      for (int s = 0; s < 8; s++)
+        if (passing[s] != '0)
+          fail($sformatf("round %0d: slice %0d's probe for link %0d from place %0d not sent within 200 cycles, behind probes waiting for a slot",
+                         round, s, free_link[s], place[s]));
+
+      // everything answered
+      for (int s = 0; s < 8; s++)
+        foreach (held[s][i])
+          void'(schedule_resp(held[s][i].quad, answer(held[s][i]), cycle + 1 + i / 2));
+      start = cycle;
+      while (!model.idle() && cycle - start < 2000) begin
+        for (int s = 0; s < 8; s++) begin
+          while (manual_rx[s].size() != 0) begin
+            record = manual_rx[s].pop_front();
+            void'(schedule_resp(record.quad, answer(record), cycle + 2));
+          end
+        end
+        step();
+      end
+      if (!model.idle()) begin
+        fail($sformatf("round %0d: probes still open 2000 cycles after the last slot was freed", round));
+        break;
+      end
     end
 
     drain();
@@ -2687,6 +2842,7 @@ module smc_top_tb;
     copies_next = 0;
     copies_withheld = 0;
     home_pause = '0;
+    credit_hold = '0;
     ret_bursty = 1'b0;
     for (int s = 0; s < 8; s++) begin
       ret_burst_left[s] = 0;
