@@ -45,7 +45,8 @@ TOP := $(BUILD)/smc_top
 TOP_FLOW := flow/smc_top/setup.tcl $(FLOW_COMMON)
 RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 RAM_LIB := $(LIBERTY_DIR)/fakeram7_64x256.lib
-TILE_VIEWS := $(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_tt.lib
+TILE_VIEWS := $(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_tt.lib \
+  $(TILE)/views/smc_tile_ss.latency $(TILE)/views/smc_tile_ff.latency
 export RAM_LEF RAM_LIB
 export TILE_VIEW_DIR := $(abspath $(TILE)/views)
 

@@ -82,3 +82,42 @@ proc report_stage {stage} {
   puts [read $in]
   close $in
 }
+
+# early and late arrival in ps of the rising clock edge at a pin, in one scene
+proc report_pin_arrival {pin clock scene} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  list $early $late
+}
+
+# register clock pins of a clock, without macros and clock gates
+proc report_register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# mean rising-edge arrival in ps of a clock's registers in one scene
+proc report_register_mean {clock scene} {
+  set sum 0.0
+  set count 0
+  foreach pin [report_register_clock_pins [get_clocks $clock]] {
+    set times [report_pin_arrival $pin $clock $scene]
+    if {$times ne {}} {
+      set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
+      incr count
+    }
+  }
+  expr {$sum / max($count, 1)}
+}

@@ -69,13 +69,13 @@ $(TILE)/3_place.png: $(TILE)/3_place.def flow/common/picture.tcl
 $(TILE)/6_final.png: $(TILE)/6_final.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs))
 
-$(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ss.spef &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC_FILES) flow/smc_tile/views.tcl
+$(TILE)/views/smc_tile.lef $(TILE)/views/smc_tile_ss.lib $(TILE)/views/smc_tile_ss.spef $(TILE)/views/smc_tile_ss.latency &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC_FILES) $(TILE_FLOW) flow/smc_tile/views.tcl
 	$(call layout_view,smc_tile,views,SS,$(TILE_VIEW_SDC),$(TILE_VIEW_STAGE))
 
-$(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_ff.spef &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC_FILES) flow/smc_tile/views.tcl
+$(TILE)/views/smc_tile_ff.lib $(TILE)/views/smc_tile_ff.spef $(TILE)/views/smc_tile_ff.latency &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC_FILES) $(TILE_FLOW) flow/smc_tile/views.tcl
 	$(call layout_view,smc_tile,views,FF,$(TILE_VIEW_SDC),$(TILE_VIEW_STAGE))
 
-$(TILE)/views/smc_tile_tt.lib $(TILE)/views/smc_tile_tt.spef &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC_FILES) flow/smc_tile/views.tcl
+$(TILE)/views/smc_tile_tt.lib $(TILE)/views/smc_tile_tt.spef $(TILE)/views/smc_tile_tt.latency &: $(TILE)/$(TILE_VIEW_STAGE).odb $(TILE_VIEW_SDC_FILES) $(TILE_FLOW) flow/smc_tile/views.tcl
 	$(call layout_view,smc_tile,views,TT,$(TILE_VIEW_SDC),$(TILE_VIEW_STAGE))
 
 tile-check: $(TILE)/3_place.def

@@ -24,6 +24,12 @@ if {[string index $stage 0] >= 5} {
 } else {
   estimate_parasitics -placement
 }
+# mean clock latency of the registers, which the top's tree allows for
+set scene [[lindex [sta::scenes] 0] name]
+set latency [open $views/${design}_[string tolower $corner].latency w]
+puts $latency "core_clk\t[format %.1f [report_register_mean core_clk $scene]]"
+close $latency
+
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design \
   $views/${design}_[string tolower $corner].lib
 

@@ -1,17 +1,3 @@
-# mean rising-edge arrival in ps of a clock's registers in one scene
-proc clock_register_mean {clock scene} {
-  set sum 0.0
-  set count 0
-  foreach pin [report_register_clock_pins [get_clocks $clock]] {
-    set times [report_pin_arrival $pin $clock $scene]
-    if {$times ne {}} {
-      set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2}]
-      incr count
-    }
-  }
-  expr {$sum / max($count, 1)}
-}
-
 proc clock_pin_mean {pin clock scene} {
   lassign [report_pin_arrival $pin $clock $scene] early late
   expr {($early + $late) / 2}
@@ -26,7 +12,7 @@ proc clock_gap {clock reference} {
   set scenes [lmap scene [sta::scenes] { $scene name }]
   set gap 0.0
   foreach scene $scenes {
-    set gap [expr {$gap + [clock_register_mean $reference $scene] - [clock_register_mean $clock $scene]}]
+    set gap [expr {$gap + [report_register_mean $reference $scene] - [report_register_mean $clock $scene]}]
   }
   expr {$gap / [llength $scenes]}
 }
@@ -55,6 +41,52 @@ proc clock_balance {clock reference buffer} {
     incr added
   }
   puts [format "clock: %d buffers ahead of %s, %.1f ps behind %s on average" $added $clock $gap $reference]
+}
+
+# The tree builder counts a tile's clock pin as a register, so the tile's own
+# tree puts its registers ahead of the top's. Delay buffers go in at each
+# tile's pin, one at a time, until the tile's registers (the pin's arrival and
+# the tile's mean latency from its views) come within half a buffer of the
+# top's, averaged over the scenes.
+proc clock_delay_tiles {clock buffer} {
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  set top_mean [dict create]
+  set tile_latency [dict create]
+  foreach scene $scenes {
+    dict set top_mean $scene [report_register_mean $clock $scene]
+    set file [open $::env(TILE_VIEW_DIR)/smc_tile_[string tolower $scene].latency]
+    foreach line [split [read $file] \n] {
+      if {[lindex $line 0] eq $clock} {
+        dict set tile_latency $scene [lindex $line 1]
+      }
+    }
+    close $file
+  }
+  foreach tile [top_macros smc_tile] {
+    set pin [get_pins "[$tile getName]/$clock"]
+    set label [regsub -all {[^A-Za-z0-9]+} [$tile getName] _]
+    set added 0
+    set step 0.0
+    while {1} {
+      set gap 0.0
+      foreach scene $scenes {
+        set gap [expr {$gap + [dict get $top_mean $scene] - [clock_pin_mean $pin $clock $scene] - [dict get $tile_latency $scene]}]
+      }
+      set gap [expr {$gap / [llength $scenes]}]
+      if {$added == 1} {
+        set step [expr {$last_gap - $gap}]
+      }
+      if {$gap < max($step, 1.0) / 2 || $added >= 10} {
+        break
+      }
+      set cell [insert_buffer -buffer_cell $buffer -load_pins [list $pin] -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay]
+      set_dont_touch $cell
+      estimate_parasitics -placement
+      set last_gap $gap
+      incr added
+    }
+    puts [format "clock: %d buffers ahead of %s, its registers %.1f ps behind the top's on average" $added [$tile getName] [expr {-$gap}]]
+  }
 }
 
 # Nets of the tree behind the clock's port, reached through buffers alone,
