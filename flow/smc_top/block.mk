@@ -56,7 +56,7 @@ $(TOP)/reports/6_final.ir: $(TOP)/6_final.odb $(TOP_STAGE_FLOW) flow/smc_top/ir.
 # the whole sign-off of the top, once the tile's own has passed
 top-signoff: $(TOP)/synth/smc_top.v $(TOP)/6_final.def $(TOP)/6_final.gds
 	python3 scripts/check_top_bumps.py signoff/smc_top.toml $(TOP)/6_final.def
-	signoff run signoff/smc_top.toml -j 8 --out $(CHECKS)/smc_top-full $(SIGNOFF_ARGS)
+	signoff run signoff/smc_top.toml -j 12 --out $(CHECKS)/smc_top-full $(SIGNOFF_ARGS)
 
 $(TOP)/6_final.png: $(TOP)/6_final.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)

@@ -60,9 +60,11 @@ set hold_margin 5
 
 # Repair on extracted wires keeps more in hand, since the sign-off command
 # extracts afresh and read up to 3 ps less setup and 26 ps less hold on an
-# earlier layout than the flow had.
+# earlier layout than the flow had. The tiles' clock pins, set later to
+# level their registers with the top's, take 20 ps more hold from every port
+# path into a tile, which a margin of 12 left at -1.1 ps in the flow.
 set routed_setup_margin 10
-set routed_hold_margin 12
+set routed_hold_margin 30
 
 # setup and hold are repaired at both ends of the kit's range once the tree stands
 set timing_corners {SS FF}
