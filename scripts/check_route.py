@@ -3,8 +3,10 @@
 
 Fails when the detailed router left a violation, or the flow's last timing
 report reads a negative setup or hold slack, unless signoff/pending lists the
-level's item: LEVEL:routing (or LEVEL:drc) for router violations, LEVEL:slack
-for slack. A missing report, an unread line or a report without both slacks
+level's item: LEVEL:routing (or LEVEL:drc) for router violations,
+flow:LEVEL:slack for slack. The slack item is the project's own, since the
+flow counts port budgets from one register near the mean clock arrival
+where the sign-off command's slack check counts from the mean itself. A missing report, an unread line or a report without both slacks
 fails too.
 
 usage: check_route.py LEVEL REPORTS_DIR PENDING
@@ -84,7 +86,7 @@ def main():
     for name, value in (("setup_wns_ps", setup), ("hold_wns_ps", hold)):
         if value >= 0:
             print(f"{level} {name} {value:.1f} PASS")
-        elif f"{level}:slack" in listed:
+        elif f"flow:{level}:slack" in listed:
             print(f"{level} {name} {value:.1f} LISTED")
         else:
             print(f"{level} {name} {value:.1f} FAIL (not in signoff/pending)")
