@@ -151,7 +151,7 @@ Edge   Probe path (from the probe taken at home_probe)  Combine path (from the l
 
 Both paths are at 5 cycles by design against the specification's 6. The spare
 cycle is kept for a stage that timing closure may need. The bench's latency
-run measures 5 cycles on both paths (seed 1, commit 9b5ddf3).
+run measures 5 cycles on both paths (seed 1, commit d60364b).
 
 The completion compare folds in the responses written in the same cycle. The
 fan-out queue passes a quadrant probe straight into its output register when
@@ -246,7 +246,7 @@ Places          ``link_probe_pct``, seeds 1 to 5             Probe input flops
 24              99.47, 99.33, 99.21, 99.24, 98.29            3,583
 ==============  ==========================================  ====================
 
-The figures come from the RTL of commit 9b5ddf3 in the simulator used by the
+The figures come from the RTL of commit d60364b in the simulator used by the
 sign-off bench check, with ``smc_pkg::PROBE_BUFFER`` set to each value. The
 spread between seeds is about one point, so 24 places are used, which keep
 the mean a point above the goal. The tile's flops then stay inside its scan
@@ -272,7 +272,7 @@ Tile flop budget
 ----------------
 
 The tile's flops are scanned in 8 chains of at most 1,400 flops, so all of
-them together must stay under 11,200. Synthesis of commit 9b5ddf3 counts
+them together must stay under 11,200. Synthesis of commit d60364b counts
 11,024, of which the local reset stage stays off the chains, which leaves
 177. The merge array holds 6,268 of them, the probe input (24 waiting
 places, their age matrix and the input register) 3,583, the four fan-out
