@@ -42,6 +42,47 @@ and a pulse of two edges, which the interface allowed before, handed them the
 engine's last messages at the third edge, when the engine's reset acts. The
 rule was raised to three edges for the core reset.
 
+Probe order and the waiting places
+==================================
+
+A tile keeps the probes that it has taken and not yet allocated in 24 waiting
+places, and sends each quadrant a slice's probes in the order in which they
+were taken (*Mayon-SMC interface*, section Probes from a home slice). The
+model takes a quadrant probe only from the oldest probe of its tile that still
+owes one to that quadrant, so every run at both levels checks that order.
+Probes for other quadrants, and probes without sharers, are free to pass. The
+rest of the rule is checked in these runs.
+
+=======  =====  ==============================================================
+Run      Level  Check
+=======  =====  ==============================================================
+reuse    tile   With no answers and a probe offered on every cycle, ready
+                stays high until the entries, the input register and the 24
+                places hold probes, and stays low after that. Each freed
+                entry goes to the oldest waiting probe and lets exactly one
+                more probe in.
+hold     tile   With a quadrant's grant withheld, a probe for another
+                quadrant is sent within the tile's 4 cycles, a waiting probe
+                for the busy quadrant and a second one holds back a later
+                probe for the second, ready falls with 24 probes waiting
+                besides the two in the fan-out queue, and ``tile_idle`` stays
+                low. A probe for a free quadrant then passes from each of the
+                24 places in turn, with the other 23 holding older probes.
+slots    tile   With every slot held, a probe that needs one holds back a
+                later probe for its quadrant but not one for another quadrant,
+                and takes the freed slot first. From each of the 24 places in
+                turn it lets a probe for a free quadrant pass.
+basic    tile   24,000 cycles with a probe offered on every cycle, answers 60
+                to 120 cycles late and grants withheld in bursts of up to 10
+                cycles keep the places full, so that probes pass one another
+                between every pair of places.
+latency  top    With every credit of a link out, a slice still takes 16
+                probes for it, and a probe for another link from the same
+                slice is sent within 6 cycles. With every slot of each tile
+                held, a probe for a free link is sent from each of the 24
+                places in turn while the other places wait.
+=======  =====  ==============================================================
+
 Mutants that survive
 ====================
 
@@ -59,6 +100,14 @@ Number  Place                            Change
 106     ``smc_return``, slice 5          ``return_valid_q`` taken as 1 in the read
                                          condition used while ``home_ret_ready`` is low
 ======  ===============================  ===============================================
+
+The waiting places of commit d60364b changed the draw. On that RTL the top's
+check catches 28 of 30 mutants over all modules and all 20 from the control
+logic. Its two survivors, numbered 10 and 11 in the new draw, are mutants 11
+and 12 above, and mutant 106 was not drawn. The tile's check catches all 30
+and all 20. Before the runs of section `Probe order and the waiting places`_
+were added, six mutants of the tile's probe input survived at the tile and
+one at the top, and each of them now fails a run.
 
 Each change was also made by hand in a copy of the RTL, in every instance of
 the module rather than only in the one drawn, and the ten top runs were
