@@ -1,4 +1,5 @@
 set kit_dir $::env(PLATFORM_DIR)
+set kit_script_dir [file dirname [file normalize [info script]]]
 set kit_flavours $::env(CELL_FLAVOURS)
 set kit_dont_use $::env(DONT_USE_CELLS)
 
@@ -40,6 +41,31 @@ proc kit_read_liberty {corner} {
 proc kit_settings {} {
   source $::kit_dir/setRC.tcl
   set_dont_use $::kit_dont_use
+}
+
+# the technology and cell LEFs of the flavours in use
+proc kit_lefs {} {
+  set lefs [list $::kit_dir/lef/asap7_tech_1x_201209.lef]
+  foreach flavour $::kit_flavours {
+    lappend lefs $::kit_dir/lef/asap7sc7p5t_28_[kit_flavour_tag $flavour]_1x_220121a.lef
+  }
+  return $lefs
+}
+
+# Extraction of a saved DEF in OpenROAD (flow/common/extract.tcl says why)
+# into a SPEF, with the log beside the flow's other logs.
+proc kit_extract {def spef lefs log} {
+  set ::env(EXTRACT_LEFS) $lefs
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_RULES) $::kit_dir/rcx_patterns.rules
+  set ::env(EXTRACT_VIAS) $::kit_dir/setRC.tcl
+  set ::env(EXTRACT_THREADS) $::env(FLOW_THREADS)
+  file delete $spef
+  exec openroad -no_splash -exit -log $log $::kit_script_dir/extract.tcl > /dev/null 2>@1
+  if {![file exists $spef]} {
+    error "no parasitics written from $def"
+  }
 }
 
 proc kit_tracks {} {

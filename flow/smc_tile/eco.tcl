@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 tile_open 5_route 1 $repair_corners
-tile_extract $build/5_route.spef
+tile_read_spef 5_route
 
 # Late repairs on extracted wires. Only the quadrant valid outputs behind the
 # local reset stage come near the slow corner's limit, so the round asks for
@@ -16,7 +16,7 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $build/reports/5_eco.drc -verbose 1
 
 tile_save 5_eco
-tile_extract $build/5_eco.spef
+tile_extract 5_eco
 report_clock_skew > $build/reports/5_eco.skew
 report_stage 5_eco
 tile_corner_report 5_eco

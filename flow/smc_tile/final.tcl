@@ -8,7 +8,7 @@ global_connect
 check_placement
 
 tile_save 6_final
-tile_extract $build/6_final.spef
+tile_extract 6_final
 report_clock_skew > $build/reports/6_final.skew
 report_stage 6_final
 tile_corner_report 6_final

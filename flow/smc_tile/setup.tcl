@@ -77,18 +77,22 @@ proc tile_fillers {} {
 }
 
 # Routed wires are extracted once, since the kit has one set of rules, and
-# the file is read for every corner of the session. The database must be
-# saved first: extraction drops the router's patches.
-proc tile_extract {spef} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
+# the file is read for every corner of the session. Extraction runs in
+# OpenROAD on the saved DEF (flow/common/extract.tcl says why), so the
+# database is saved first.
+proc tile_extract {stage} {
+  kit_extract $::build/$stage.def $::build/$stage.spef [kit_lefs] $::build/logs/${stage}_extract.log
+  tile_read_spef $stage
+}
+
+proc tile_read_spef {stage} {
   set corners [sta::corners]
   if {[llength $corners] > 1} {
     foreach corner $corners {
-      read_spef -corner [$corner name] $spef
+      read_spef -corner [$corner name] $::build/$stage.spef
     }
   } else {
-    read_spef $spef
+    read_spef $::build/$stage.spef
   }
 }
 

@@ -20,7 +20,9 @@ if {$::clock_tree_built} {
 
 # routed wires extracted, placed ones estimated
 if {[string index $stage 0] >= 5} {
-  tile_extract $views/${design}_[string tolower $corner].spef
+  kit_extract $build/$stage.def $views/${design}_[string tolower $corner].spef [kit_lefs] \
+    $build/logs/views_${corner}_extract.log
+  read_spef $views/${design}_[string tolower $corner].spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 top_open 5_route $timing_corners 1
-top_extract $build/5_route.spef
+top_read_spef 5_route
 
 # A gate that joins a port's signal with register outputs can be placed near
 # the registers, far from both the port and the path's end, so that the
@@ -255,6 +255,6 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/5_eco.drc -verbose 1
 
 top_save 5_eco
-top_extract $build/5_eco.spef
+top_extract 5_eco
 report_hold_cells $build/reports/5_eco.hold
 report_stage 5_eco

@@ -19,7 +19,7 @@ global_connect
 check_placement
 
 top_save 6_final
-top_extract $build/6_final.spef
+top_extract 6_final
 report_clock_skew > $build/reports/6_final.skew
 report_clock_skew -hold >> $build/reports/6_final.skew
 report_clock_skew -include_internal_latency >> $build/reports/6_final.skew

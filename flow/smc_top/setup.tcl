@@ -60,7 +60,8 @@ set hold_margin 5
 
 # Repair on extracted wires keeps more in hand, since the sign-off command
 # extracts afresh and read up to 3 ps less setup and 26 ps less hold on an
-# earlier layout than the flow had. The tiles' clock pins, set later to
+# earlier layout than the flow had, before the flow's extraction counted the
+# vias. The tiles' clock pins, set later to
 # level their registers with the top's, take 20 ps more hold from every port
 # path into a tile, which a margin of 12 left at -1.1 ps in the flow.
 set routed_setup_margin 10
@@ -113,13 +114,17 @@ proc top_save {stage} {
 }
 
 # Routed wires are extracted once, since the kit has one set of rules, and
-# read for every corner. The database is saved first, since extraction
-# drops the router's patches.
-proc top_extract {spef} {
-  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-  write_spef $spef
+# read for every corner. Extraction runs in OpenROAD on the saved DEF
+# (flow/common/extract.tcl says why), so the database is saved first.
+proc top_extract {stage} {
+  kit_extract $::build/$stage.def $::build/$stage.spef [concat [kit_lefs] [list $::env(RAM_LEF) $::env(TILE_VIEW_DIR)/smc_tile.lef]] \
+    $::build/logs/${stage}_extract.log
+  top_read_spef $stage
+}
+
+proc top_read_spef {stage} {
   foreach corner $::timing_corners {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::build/$stage.spef
   }
 }
 
