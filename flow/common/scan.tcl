@@ -153,12 +153,15 @@ proc scan_release_port {bterm} {
 
 # A chain that passes from one clock to another gets a lockup latch, open
 # while the clock of the flop before it is low, so the next flop on the later
-# tree takes the value of the cycle before.
-proc scan_lockup {after previous chain} {
+# tree takes the value of the cycle before. The latch stands beside the flop
+# after it: from its opening to that flop's edge lies half a cycle, where its
+# input has the whole cycle from the flop before, so the long wire between
+# two chain ends belongs on the input side.
+proc scan_lockup {after before previous chain} {
   set block [ord::get_db_block]
   set tag [lindex [regexp -inline {_ASAP7_75t_(R|L|SL)$} [[$after getMaster] getName]] 1]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$tag] "scan_lockup_$chain"]
-  set box [$after getBBox]
+  set box [$before getBBox]
   $latch setLocation [$box xMin] [$box yMin]
   $latch setPlacementStatus PLACED
   [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
@@ -187,7 +190,7 @@ proc scan_stitch {chains in_port out_port first_chain chain_file} {
     foreach inst $flops {
       set clock [scan_clock_root $inst]
       if {$last ne "NULL" && $clock ne $root} {
-        set previous [scan_lockup $last $previous $chain]
+        set previous [scan_lockup $last $inst $previous $chain]
         puts $out "$chain\t$position\tscan_lockup_$chain"
         puts "scan: lockup latch in chain $chain from $root to $clock"
         incr position
