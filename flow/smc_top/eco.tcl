@@ -241,18 +241,34 @@ proc eco_pull_port_gates {} {
   puts "eco: $moved gates moved to their paths' ends, $removed inverters taken out"
 }
 
-# repairs on extracted wires, routed again where cells changed
-global_route -start_incremental
-eco_pull_port_gates
-repair_design
-repair_timing -setup -setup_margin $routed_setup_margin
-# Hold is repaired to 12 ps everywhere, which leaves the quadrant data inputs
-# their setup, and to the routed margin on the port paths into the tiles.
-repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
-eco_pad_tile_inputs $delay_buffer $routed_hold_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/5_eco.drc -verbose 1
+# Repairs on extracted wires, routed again where cells changed. New and
+# changed nets are timed on their global routes until they are extracted,
+# and on one layout the first round's detailed routes took a repaired path
+# into a tile from met to -51.6 ps. A second round therefore starts from
+# the extraction of the first one's routes.
+proc eco_round {round} {
+  global_route -start_incremental
+  if {$round == 1} {
+    eco_pull_port_gates
+  }
+  repair_design
+  repair_timing -setup -setup_margin $::routed_setup_margin
+  # Hold is repaired to 12 ps everywhere, which leaves the quadrant data
+  # inputs their setup, and to the routed margin on the port paths into the
+  # tiles.
+  repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
+  eco_pad_tile_inputs $::delay_buffer $::routed_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::build/reports/5_eco_$round.drc -verbose 1
+}
+
+eco_round 1
+top_save 5_eco_1
+top_extract 5_eco_1
+report_stage 5_eco_1
+eco_round 2
+file copy -force $build/reports/5_eco_2.drc $build/reports/5_eco.drc
 
 top_save 5_eco
 top_extract 5_eco
