@@ -19,6 +19,10 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-20  92455c0   top      GDS, sign-off    -3.0       -6.2       -21.6      0         n/a    8,601.2    `Top sign-off <2026-12-20-top-signoff.rst>`_
 2026-12-21  1d2821a   tile     GDS, sign-off    +36.0      0          +11.6      0         0      4,825.5    `First full pass <2026-12-21-first-full-pass.rst>`_
 2026-12-21  1d2821a   top      GDS, sign-off    +3.9       0          +1.0       1,292     0      8,884.1    `First full pass <2026-12-21-first-full-pass.rst>`_
+2026-12-21  17e9d7e   tile     GDS, sign-off    +20.1      0          +11.2      29        0      6,341.2    `Throughput closure <2026-12-21-throughput-closure.rst>`_
+2026-12-21  17e9d7e   top      GDS, sign-off    -6.6       0          -7.7       381       0      8,795.8    `Throughput closure <2026-12-21-throughput-closure.rst>`_
+2026-12-21  fdebe09   tile     GDS, sign-off    +24.1      0          +12.1      29        0      6,346.2    `Routed extraction <2026-12-21-routed-extraction.rst>`_
+2026-12-21  fdebe09   top      GDS, sign-off    -5.1       -19.1      +12.0      1,203     0      9,287.9    `Routed extraction <2026-12-21-routed-extraction.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -33,3 +37,15 @@ reached when this table was written; it later passed, and the run was
 repeated on one layout on 2026-12-21. The overflow of the 2026-12-21 top row
 is the global route's excess in tracks before detailed routing, which ended
 with no violation.
+
+The 17e9d7e rows give the sign-off command's slack (the flow's own final
+timing read -3.6 ps setup at the tile's quadrant valid outputs and +3.0 ps
+setup and +5.5 ps hold at the top). The top's run was stopped before its
+routing check, exception audits and verdict ended. Their overflow is the global route's
+excess in tracks before detailed routing, which ended with no violation.
+
+The fdebe09 rows give the sign-off command's slack too; from that commit
+the flow extracts routed layouts as the sign-off command does, and its own
+final timing read -5.6 ps at the tile's quadrant valid outputs and 0.0 ps
+setup (time borrowed at a lockup latch) and +6.3 ps hold at the top. The
+top's TNS is the sum over the ten endpoints that miss.

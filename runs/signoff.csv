@@ -12,22 +12,22 @@ smc_tile,synth_cells,23754
 smc_tile,timed_endpoints,68273
 smc_tile,wire_length_um,221175
 smc_top,bench_combine_latency_cycles,5
-smc_top,bench_link_probe_pct,94.76
+smc_top,bench_link_probe_pct,99.47
 smc_top,bench_merge_entries,56
 smc_top,bench_peak_beat_pct,100
 smc_top,bench_peak_probe_pct,100
 smc_top,bench_probe_latency_cycles,5
-smc_top,cell_area_um2,8884.08
+smc_top,cell_area_um2,9287.94
 smc_top,core_area_um2,354272
 smc_top,die_area_um2,360000
 smc_top,excepted_endpoints,592
 smc_top,exceptions,24
-smc_top,hold_slack_ns,0.000977
-smc_top,link_rate_vs_entries,0.9476
+smc_top,hold_slack_ns,0.012041
+smc_top,link_rate_vs_entries,0.9947
 smc_top,max_delays_ns,2.856
 smc_top,period_ns,0.952
-smc_top,power_mw,137.063
-smc_top,setup_slack_ns,0.003929
-smc_top,synth_cells,37475
-smc_top,timed_endpoints,117011
-smc_top,wire_length_um,2.01895e+06
+smc_top,power_mw,138.645
+smc_top,setup_slack_ns,-0.005127
+smc_top,synth_cells,37510
+smc_top,timed_endpoints,117135
+smc_top,wire_length_um,2.19751e+06

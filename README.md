@@ -14,56 +14,72 @@ control.
 
 ![Routed top: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_routed.png)
 
-The design is **not signed off**. On commit 1d2821a both levels were built
-from synthesis to GDS and given a whole sign-off run in every mode
-([record](runs/2026-12-21-first-full-pass.rst)). `smc_tile` gives SIGNOFF
-PASS. `smc_top` gives SIGNOFF OPEN: 28 checks pass, among them slack in every
-mode (setup +3.9 ps, hold +1.0 ps), drop, DRC, routing and levels, and only
-the throughput goal stays open. The throughput goal with random quadrants is
-missed at every accepted entry count (94.76% against 98% at 56 merge entries),
-and the project's flat timing of both levels together misses hold by 7.4 ps at
-FF on the quadrant data inputs, which the top's own run, counting from the
-top's registers, passes by 1.0 ps. Open sign-off items stand in
-`signoff/pending`, and every miss in the run records under `runs/`.
+The design is **not signed off**. Both levels were rebuilt on the layouts
+of commit fdebe09 and given a whole sign-off run, the tile first
+([record](runs/2026-12-21-routed-extraction.rst)). `smc_tile` gives SIGNOFF
+PASS (setup +24.1 ps, hold +12.1 ps at FF). `smc_top` gives SIGNOFF OPEN:
+28 checks pass (DRC, LVS, routing, drop, the exception audits, levels and
+the goals among them) and slack alone is open.
+Hold passes at the top (+12.0 ps at FF) and setup misses by 5.1 ps at SS
+on ten input port paths, listed in `signoff/pending`. From that commit the
+flow extracts routed layouts as the sign-off command does, counting the
+kit's via resistances, which the router's own extraction left out (on the
+earlier layout the new extraction gave the hold path that had missed
+-7.8 ps, against sign-off's -7.7 ps); the flow's final timing still reads
+input port paths about 10 ps too well, since it finds the register that
+their budgets count from on estimated wires. The tile keeps taken probes in 24 waiting places, which meets
+the throughput goal (99.47% against 98% at 56 merge entries). The project's
+own checks miss flat timing of both levels together (setup -35.4 ps at SS,
+hold -0.5 ps at FF, on port paths) and the top's hold buffer share (7.28%
+of cell area against 7%); the flow's own timing of the tile reads -5.6 ps
+on its quadrant valid outputs, where sign-off reads +33.4 ps (listed as
+`flow:smc_tile:slack` for CI). Every miss is in the run records under
+`runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8f3ba20, the last commit that changed `rtl/`.
-The whole sign-off runs and the project's own checks recorded in
-[runs/2026-12-21-first-full-pass.rst](runs/2026-12-21-first-full-pass.rst)
-called for no further RTL change. From the freeze on, a change to the RTL
-needs its reason from a report, a review finding or a failing test, and CI
-measures code coverage at both levels. The outline at the freeze, which both
-sign-off configurations hold as a goal on `die_area_um2`:
+The RTL is frozen at commit d60364b, the last commit that changed `rtl/`.
+It was first frozen at commit 8f3ba20. The first full pass
+([record](runs/2026-12-21-first-full-pass.rst)) then left the throughput
+goal open at every accepted entry count, and commit d60364b answered that
+report: a probe waits in one of 24 places of its tile without a merge entry
+and takes one only as it moves through an input register into the fan-out
+queues, the register keeping the read-out and the allocation in separate
+cycles for timing (*Mayon-SMC design review*, second review, case c;
+*Mayon-SMC specification*, section Merge entries). A change to the
+RTL needs its reason from a report, a review finding or a failing test, and
+CI measures code coverage at both levels. The outline at the freeze, which
+both sign-off configurations hold as a goal on `die_area_um2`:
 
 | Level | Die | Die area | Core area | Utilization |
 | --- | --- | --- | --- | --- |
-| `smc_tile` | 79.974 x 82.62 um | 6,607 um2 | 6,348 um2 | 68% at the floorplan, 76.5% routed |
-| `smc_top` | L in a 900 x 400 um box, notch from (216, 151.74) to (900, 400) um | 360,000 um2 as the box (190,190 um2 inside the L) | 354,272 um2 | no target; 8 tiles and 8 banks, 8.4% of the rows in cells |
+| `smc_tile` | 79.974 x 105.03 um | 8,400 um2 | 8,116 um2 | 68% at the floorplan, 78.6% routed |
+| `smc_top` | L in a 900 x 400 um box, notch from (216, 174.15) to (900, 400) um | 360,000 um2 as the box (205,519 um2 inside the L) | 111,097 um2 of rows | no target; 8 tiles and 8 banks |
 
 ## Targets and results
 
-Figures come from the runs of 2026-12-21 on commit 1d2821a unless a row says
-otherwise.
+Figures come from the runs of 2026-12-21 on the layouts of commit fdebe09
+unless a row says otherwise; the record is
+[runs/2026-12-21-routed-extraction.rst](runs/2026-12-21-routed-extraction.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| clock, core | 952 ps at SS | tile: setup +36.0 ps, hold +11.6 ps (FF) | tile whole sign-off |
-| | | top: setup +3.9 ps, hold +1.0 ps (FF), every mode | top whole sign-off |
-| | | flat, both levels: setup +0.1 ps, **hold -7.4 ps at FF (miss)** | `make targets` (flat timing) |
+| clock, core | 952 ps at SS | tile: setup +24.1 ps, hold +12.1 ps (FF) | tile whole sign-off |
+| | | top: **setup -5.1 ps (SS; func, capture, bist; 10 input port paths), open**; hold +12.0 ps (FF) | top whole sign-off |
+| | | flat, both levels: **setup -35.4 ps at SS, hold -0.5 ps at FF (misses)** | `make targets` (flat timing) |
 | uncertainty setup / hold | 30 / 8 ps | in every mode's constraints | `constraints/` |
 | port budgets (home, quadrant, AXI, scan, TAP) | 380 / 475 / 860 ps, 4.5 / 16 ns | in the constraints, from the mean clock arrival | both whole sign-off runs |
-| tile utilization | 68% | 68% at floorplan, 76.5% routed | tile flow, `make targets` |
+| tile utilization | 68% | 68% at floorplan, 78.7% routed | tile flow, tile whole sign-off |
 | channels between tiles | at most 10 um | 4.12 um | `make targets` (top floorplan) |
-| skew within a tile | 60 ps | 20.0 ps SS, 15.7 ps FF between register pins | `make targets` (tile final check) |
-| skew across levels | 120 ps | 48.9 ps SS, 51.3 ps FF at core_clk | `make targets` (flat timing) |
+| skew within a tile | 60 ps | 32.5 ps SS, 19.8 ps FF between register pins | `make targets` (tile final check) |
+| skew across levels | 120 ps | 81.9 ps SS, 44.4 ps FF at core_clk | `make targets` (flat timing) |
 | SLVT share | at most 35% of cells | tile 0%, top 0% | `make targets` |
-| hold buffers | under 7% of cell area | tile 4.72%, top 5.36% | `make targets` |
-| chains | within 2%, none over 1,400 flops | tile 1,053 to 1,054; top 1,369 to 1,371 | `make chains-check`, `make targets` |
-| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.25% / 0.25%, top 1.39% / 1.37% (VDD / VSS); summed at 1.25 x peak 2.05% / 2.02% | both whole sign-off runs, `make ir-sum` |
+| hold buffers | under 7% of cell area | tile 6.85%, **top 7.28% (miss)** | `make targets` |
+| chains | within 2%, none over 1,400 flops | tile 1,377 to 1,378; top 1,369 to 1,371 | `make chains-check`, `make targets` |
+| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.26% / 0.24%, top 1.40% / 1.48% (VDD / VSS); summed at 1.25 x peak 2.07% / 2.15% | both whole sign-off runs, `make ir-sum` |
 | probe latency | at most 6 cycles | 5 | bench `latency` run |
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
-| throughput, random quadrants | 98% of min(1, N/48) | **94.76% at N = 56 (open)** | bench `throughput` run |
+| throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
 | peak workload carried | probes and beats | 100% and 100% | bench `workload` run |
 | scan shift through all 72 chains | pass | 72 passed on the final netlists | `make netsim` |
 | no control output unknown after reset | pass | tile and top pass on the final netlists | `make netsim` |
@@ -83,7 +99,8 @@ violations and the final slack of both levels against `signoff/pending`, the
 early sign-off of both placed layouts, the scan and reset simulations of both
 final netlists with their failing cases, and the proof of each level's final
 netlist against the RTL. From a fresh clone it took 66 minutes at commit
-1d2821a.
+1d2821a. A fresh clone of commit a446b16 passed it (`ci: 14 passed, 0
+failed`) with three threads a step, beside a whole sign-off run of the top.
 Other targets: `make tile` and `make top` (the flow; `make top-gds` routes
 the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 `SIGNOFF_ARGS=--record` to record the figures), `make chains` (copies the
