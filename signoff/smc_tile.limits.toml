@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.030]
 name = ["*"]
 modes = ["func", "shift", "capture"]
 uncertainty_ns = [0.008, 0.030]
+
+# the outline at the freeze of the RTL: 79.974 x 105.03 um, 68% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 8400

@@ -103,7 +103,3 @@ names = ["presp_data[0]", "presp_data[1]", "presp_data[2]", "presp_data[28]", "p
          "presp_data[188]", "presp_data[189]", "presp_data[190]", "presp_data[191]", "probe_data[126]", "probe_data[127]"]
 reason = "the tile field and the reserved bits of a partial response, and the reserved bits of a probe, carry nothing that the tile uses"
 
-# the outline at the freeze of the RTL: 79.974 x 105.03 um, 68% utilization at the floorplan
-[[goal]]
-figure = "die_area_um2"
-max = 8400

@@ -96,3 +96,8 @@ max = 6
 [[goal]]
 figure = "bench_combine_latency_cycles"
 max = 6
+
+# the outline at the freeze of the RTL: the L in a 900 x 400 um box, the notch left to the home cluster
+[[goal]]
+figure = "die_area_um2"
+max = 360000

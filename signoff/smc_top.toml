@@ -39,11 +39,6 @@ gds = "build/flow/smc_tile/6_final.gds"
 lib = { slow = "build/flow/smc_tile/views/smc_tile_ss.lib", typical = "build/flow/smc_tile/views/smc_tile_tt.lib", fast = "build/flow/smc_tile/views/smc_tile_ff.lib" }
 report = "build/checks/smc_tile-full/report.json"
 
-# the outline at the freeze of the RTL: the 900 x 400 um L, whose notch is left to the home cluster
-[[goal]]
-figure = "die_area_um2"
-max = 360000
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
