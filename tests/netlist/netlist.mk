@@ -1,9 +1,9 @@
 include tools/sim.mk
 
-.PHONY: netsim netsim-tile-scan netsim-tile-reset netsim-top-scan netsim-top-reset \
+.PHONY: netsim netsim-tile-scan netsim-tile-reset netsim-top-scan netsim-top-reset netsim-top-idcode netsim-top-bist \
   netsim-cases netsim-case-tile-swap netsim-case-tile-cut netsim-case-top-lockup netsim-case-tile-reset netsim-case-top-reset
 
-netsim: netsim-tile-scan netsim-tile-reset netsim-top-scan netsim-top-reset
+netsim: netsim-tile-scan netsim-tile-reset netsim-top-scan netsim-top-reset netsim-top-idcode netsim-top-bist
 netsim-cases: netsim-case-tile-swap netsim-case-tile-cut netsim-case-top-lockup netsim-case-tile-reset netsim-case-top-reset
 
 NETSIM := build/netsim
@@ -41,6 +41,10 @@ $(NETSIM_LVT_CELLS): $(NETSIM_KIT_CELLS)
 
 NETSIM_SCAN_VERDICT = python3 scripts/netsim_verdict.py scan
 NETSIM_RESET_VERDICT = python3 scripts/netsim_verdict.py reset
+NETSIM_TAP_VERDICT = python3 scripts/netsim_verdict.py checks
+NETSIM_IDCODE_CHECKS := idcode-trst bypass-1111 bypass-0101 idcode-tms-reset idcode-selected capture-ir tdo-idle
+NETSIM_BIST_BANKS := $(foreach bank,0 1 2 3 4 5 6 7,bank-$(bank))
+NETSIM_BIST_CHECKS := status-reset done $(NETSIM_BIST_BANKS) capture-ir tdo-idle
 NETSIM_TILE_ORDER := --chains $(TILE)/scan_chains.tsv
 NETSIM_TOP_ORDER := --chains $(TOP)/scan_chains.tsv --block-netlist $(NETSIM_TILE_NETLIST) --block-chains $(TILE)/scan_chains.tsv
 
@@ -59,6 +63,11 @@ endef
 
 define netsim_reset
 	$(call netlist_simulation,tests/netlist/$(1)_reset.f,$(2),$(1)_reset_tb,$(3),$(3)/reset.log,$(NETSIM_RESET_VERDICT) --log $(3)/reset.log $(4))
+endef
+
+# $(1) run, $(2) file list, $(3) netlists simulated, $(4) folder, $(5) verdict options
+define netsim_tap
+	$(call netlist_simulation,$(2),$(3),smc_top_tap_tb,$(4),$(4)/$(1).log,$(NETSIM_TAP_VERDICT) --log $(4)/$(1).log $(5))
 endef
 
 # scan shift
@@ -80,6 +89,15 @@ netsim-tile-reset: $(NETSIM_LVT_CELLS)
 netsim-top-reset: $(NETSIM_LVT_CELLS)
 	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
 	$(call netsim_reset,smc_top,$(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST),$(NETSIM)/smc_top,--name "smc_top $(NETSIM_TOP_STAGE) reset")
+
+# the TAP on the top, with the tiles as netlists and the banks as the macro's model
+netsim-top-idcode: $(NETSIM_LVT_CELLS)
+	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
+	$(call netsim_tap,idcode,tests/netlist/smc_top_idcode.f,$(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST),$(NETSIM)/smc_top,--expect $(NETSIM_IDCODE_CHECKS) --name "smc_top $(NETSIM_TOP_STAGE) IDCODE and BYPASS")
+
+netsim-top-bist: $(NETSIM_LVT_CELLS)
+	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
+	$(call netsim_tap,bist,tests/netlist/smc_top_bist.f,$(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST),$(NETSIM)/smc_top,--expect $(NETSIM_BIST_CHECKS) --name "smc_top $(NETSIM_TOP_STAGE) BIST from the TAP")
 
 # Each case below edits a copy of a netlist so that one check must fail on
 # it, and the target fails if that check passes or does not run to its end.
