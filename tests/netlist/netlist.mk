@@ -1,10 +1,12 @@
 include tools/sim.mk
 
 .PHONY: netsim netsim-tile-scan netsim-tile-reset netsim-top-scan netsim-top-reset netsim-top-idcode netsim-top-bist \
-  netsim-cases netsim-case-tile-swap netsim-case-tile-cut netsim-case-top-lockup netsim-case-tile-reset netsim-case-top-reset
+  netsim-cases netsim-case-tile-swap netsim-case-tile-cut netsim-case-top-lockup netsim-case-tile-reset netsim-case-top-reset \
+  netsim-case-top-idcode netsim-case-top-ir-cut netsim-case-top-bank-stuck
 
 netsim: netsim-tile-scan netsim-tile-reset netsim-top-scan netsim-top-reset netsim-top-idcode netsim-top-bist
-netsim-cases: netsim-case-tile-swap netsim-case-tile-cut netsim-case-top-lockup netsim-case-tile-reset netsim-case-top-reset
+netsim-cases: netsim-case-tile-swap netsim-case-tile-cut netsim-case-top-lockup netsim-case-tile-reset netsim-case-top-reset \
+  netsim-case-top-idcode netsim-case-top-ir-cut netsim-case-top-bank-stuck
 
 NETSIM := build/netsim
 NETSIM_TIME_LIMIT := 300
@@ -99,8 +101,9 @@ netsim-top-bist: $(NETSIM_LVT_CELLS)
 	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
 	$(call netsim_tap,bist,tests/netlist/smc_top_bist.f,$(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST),$(NETSIM)/smc_top,--expect $(NETSIM_BIST_CHECKS) --name "smc_top $(NETSIM_TOP_STAGE) BIST from the TAP")
 
-# Each case below edits a copy of a netlist so that one check must fail on
-# it, and the target fails if that check passes or does not run to its end.
+# Each case below gives a check a faulty input (a copy of a netlist, a bank
+# model or an expected value) so that it must fail, and the target fails if
+# that check passes or does not run to its end.
 NETSIM_CASES := $(NETSIM)/cases
 NETSIM_REFUSE := --expect-failure --name
 
@@ -140,3 +143,21 @@ netsim-case-top-reset: $(NETSIM_LVT_CELLS)
 	python3 tests/cases/reset_removed.py --netlist $(NETSIM_TOP_NETLIST) --flop u_bist_ctrl.testing --reset-flop core_reset_n \
 	  --out $(NETSIM_CASES)/top_reset/smc_top.v
 	$(call netsim_reset,smc_top,$(NETSIM_TILE_NETLIST) $(NETSIM_CASES)/top_reset/smc_top.v,$(NETSIM_CASES)/top_reset,$(NETSIM_REFUSE) "top reset removed")
+
+# The TAP cases must fail exactly the checks that they name.
+netsim-case-top-idcode: $(NETSIM_LVT_CELLS)
+	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
+	$(call netsim_tap,idcode,tests/cases/smc_top_idcode_wrong.f,$(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST),$(NETSIM_CASES)/top_idcode,\
+	  --expect $(NETSIM_IDCODE_CHECKS) --failing idcode-trst idcode-tms-reset idcode-selected $(NETSIM_REFUSE) "IDCODE expected wrong")
+
+netsim-case-top-ir-cut: $(NETSIM_LVT_CELLS)
+	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
+	mkdir -p $(NETSIM_CASES)/top_ir_cut
+	python3 tests/cases/pin_tied.py --netlist $(NETSIM_TOP_NETLIST) --cell 'u_tap.ir[3]' --pin D --value 0 --out $(NETSIM_CASES)/top_ir_cut/smc_top.v
+	$(call netsim_tap,bist,tests/netlist/smc_top_bist.f,$(NETSIM_TILE_NETLIST) $(NETSIM_CASES)/top_ir_cut/smc_top.v,$(NETSIM_CASES)/top_ir_cut,\
+	  --expect $(NETSIM_BIST_CHECKS) --failing status-reset done $(NETSIM_BIST_BANKS) $(NETSIM_REFUSE) "TAP instruction bit 3 cut")
+
+netsim-case-top-bank-stuck: $(NETSIM_LVT_CELLS)
+	$(call netsim_inputs,$(NETSIM_TOP_INPUTS))
+	$(call netsim_tap,bist,tests/cases/smc_top_bist_stuck.f,$(NETSIM_TILE_NETLIST) $(NETSIM_TOP_NETLIST),$(NETSIM_CASES)/top_bank_stuck,\
+	  --expect $(NETSIM_BIST_CHECKS) --failing bank-5 $(NETSIM_REFUSE) "bank 5 cell stuck at 1")

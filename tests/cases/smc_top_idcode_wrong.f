@@ -1,0 +1,2 @@
+-f tests/netlist/smc_top_idcode.f
++idcode=25343001
