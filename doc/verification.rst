@@ -198,3 +198,125 @@ bound and allows idle cycles between the beats of a line and between lines
 (*Mayon-SMC interface*, sections Data return and Latency), so none of this is
 defined behaviour. The path is exercised, since several runs hold
 ``home_ret_ready`` low at random, some of them in bursts of up to 24 cycles.
+
+Netlist simulations
+===================
+
+Scan shift, the outputs after reset and the TAP are checked on the final
+netlists of both levels (``6_final.v``), in four states from X, with the
+kit's cell models and without cell timing. The top's runs read the tile's final netlist for each of
+the eight tile instances, since the top's netlist instantiates ``smc_tile``
+without defining it, and no RTL is compiled with them. The banks are
+simulated by the macro model of the RTL benches (``fakeram7_64x256`` in
+``tb/models``), because the kit's own view of the macro is an empty module.
+The model keeps its read port from one read to the next, and a write leaves
+the port unchanged. The BIST comparator takes a read word at the edge after
+the read, before a later operation can change the port, so a model that
+changed the port on a write would give the same result. ``make netsim`` runs
+the six runs below and ``make netsim-cases`` their failing cases, and each
+run judges the simulator's exit status as well as the bench's result lines.
+
+=====================  =====================  ================================================
+Target                 Netlists               Passes when
+=====================  =====================  ================================================
+``netsim-tile-scan``   tile                   each of the 8 chains returns a pattern after
+                                              its traced length, with its traced polarity
+``netsim-top-scan``    top and 8 tiles        the same for all 72 chains (64 through the
+                                              tiles, 8 in the top), with ``axi_clk`` 1 ns
+                                              late so that a chain crossing into it shifts
+                                              correctly only through its lockup latch
+``netsim-tile-reset``  tile                   no control output is X or Z in 48 idle cycles
+                                              after reset
+``netsim-top-reset``   top and 8 tiles        none of the ready, valid and credit outputs,
+                                              nor ``tap_tdo``, is X or Z in 128 idle core
+                                              cycles after reset
+``netsim-top-idcode``  top and 8 tiles        the ``idcode`` checks below pass
+``netsim-top-bist``    top and 8 tiles        the ``bist`` checks below pass
+=====================  =====================  ================================================
+
+TAP runs
+--------
+
+The bench ``smc_top_tap_tb`` drives the TAP pins as a tester does, with TCK at
+40 ns, TMS and TDI changed on the falling edge and TDO taken on the rising
+edge. The core and AXI resets are released first. ``tap_trst_n`` is then
+released in the low phase of TCK with TMS low, so the first rising edge
+enters Run-Test/Idle and the first scan follows at once. Every scan starts
+and ends in Run-Test/Idle. A data register's length is checked by shifting
+more bits than it holds and finding the bits shifted in after exactly its
+length.
+
+=====================  ======  ==========================================================
+Check                  Run     Passes when
+=====================  ======  ==========================================================
+``idcode-trst``        idcode  64 shifts after TRST return 0x1534_3001, then the 32 bits
+                               shifted in
+``bypass-1111``        idcode  with instruction 1111, 16 shifts return 0, then the bits
+                               shifted in, one shift late
+``bypass-0101``        idcode  the same with the unassigned instruction 0101
+``idcode-tms-reset``   idcode  IDCODE as above after five rising edges with TMS high
+``idcode-selected``    idcode  IDCODE as above after instruction 1111, then 0001
+``status-reset``       bist    ``BIST_STATUS`` reads 0 after the core reset
+``done``               bist    after an Update-DR of ``BIST_CTRL`` with 1, ``done`` reads
+                               1 within 16 reads of ``BIST_STATUS``
+``bank-0`` to          bist    in the read that shows ``done``, the bank's fail bit is 0
+``bank-7``                     and its done bit is 1
+``capture-ir``         both    every instruction scan shifts out 0001
+``tdo-idle``           both    ``tap_tdo`` is 0 at every rising edge outside Shift-IR and
+                               Shift-DR
+=====================  ======  ==========================================================
+
+Each ``BIST_STATUS`` read shifts 25 bits with a marker in the first 8, and
+the status checks and the bank checks also need the marker back after
+exactly 17 shifts. A read of another register (the 32-bit ``IDCODE`` or a
+1-bit ``BYPASS``) therefore fails them, whatever its low bits hold.
+
+Results
+-------
+
+Run on 2026-12-21 on the final netlists of the layouts of commit fdebe09,
+whose chain files match the committed chain definitions, with three threads
+on a shared machine. The times include compiling the netlists and, for a
+case, making its faulty copy.
+
+=====================  ======================================================  ======
+Target                 Result                                                  Time
+=====================  ======================================================  ======
+``netsim-tile-scan``   8 passed, 0 failed                                      4.9 s
+``netsim-tile-reset``  0 control outputs unknown                               0.8 s
+``netsim-top-scan``    72 passed, 0 failed (chains of 1,369 to 1,378 flops)    21.5 s
+``netsim-top-reset``   0 control outputs unknown                               4.8 s
+``netsim-top-idcode``  7 checks passed, 0 failed                               9.2 s
+``netsim-top-bist``    12 checks passed, 0 failed, ``done`` 0 at the first     7.8 s
+                       read and 1 at the second, which ended 2,800 ns after
+                       the Update-DR
+=====================  ======================================================  ======
+
+Failing cases
+-------------
+
+Each case gives one run a faulty input. The case passes only when that run
+reaches its closing line and fails there with the simulator's exit status of
+a failed check. A TAP case must also fail exactly the checks that it names.
+
+==============================  ============================================  ===================================  ======
+Target                          Faulty input                                  Result                               Time
+==============================  ============================================  ===================================  ======
+``netsim-case-tile-swap``       tile, scan inputs of chain 1 position 200     6 passed, 2 failed                   7.2 s
+                                and chain 6 position 800 swapped
+``netsim-case-tile-cut``        tile, scan input of chain 4 position 500      7 passed, 1 failed                   7.1 s
+                                tied low
+``netsim-case-top-lockup``      top, every lockup latch passed by a wire      71 passed, 1 failed                  29.0 s
+``netsim-case-tile-reset``      tile, ``u_return_queue.count_q[0]`` no        2 control outputs unknown            3.7 s
+                                longer sees the local reset
+``netsim-case-top-reset``       top, ``u_bist_ctrl.testing`` no longer sees   8 control outputs unknown            14.5 s
+                                the local reset
+``netsim-case-top-idcode``      ``idcode`` run expecting 0x2534_3001          ``idcode-trst``,                     10.1 s
+                                                                              ``idcode-tms-reset`` and
+                                                                              ``idcode-selected`` fail
+``netsim-case-top-ir-cut``      top, D of the TAP's instruction bit 3 tied    ``status-reset``, ``done`` and       22.0 s
+                                low, so ``BIST_CTRL`` decodes as ``BYPASS``   every bank fail
+                                and ``BIST_STATUS`` as ``IDCODE``
+``netsim-case-top-bank-stuck``  ``bist`` run with bit 200 of word 37 stuck    ``bank-5`` alone fails (fail bit 1)  10.3 s
+                                at 1 in the model of bank 5
+==============================  ============================================  ===================================  ======

@@ -81,8 +81,10 @@ unless a row says otherwise; the record is
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
 | throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
 | peak workload carried | probes and beats | 100% and 100% | bench `workload` run |
-| scan shift through all 72 chains | pass | 72 passed on the final netlists | `make netsim` |
-| no control output unknown after reset | pass | tile and top pass on the final netlists | `make netsim` |
+| scan shift through all 72 chains | pass | 72 passed on the top's final netlist with the tiles' final netlists | `make netsim-top-scan` |
+| BIST from the TAP on every bank | pass | 8 of 8 banks pass, started by `BIST_CTRL` and read through `BIST_STATUS` on the top's final netlist with the tiles' final netlists | `make netsim-top-bist` |
+| IDCODE and BYPASS through the TAP | 0x1534_3001, 1-bit BYPASS | both as specified on the top's final netlist with the tiles' final netlists | `make netsim-top-idcode` |
+| no control output unknown after reset | pass | pass on the tile's final netlist, and on the top's with the tiles' final netlists | `make netsim-tile-reset`, `make netsim-top-reset` |
 | equivalence of the last netlists to the RTL | proved | both levels' final netlists equivalent | `make equiv` |
 
 ## Building and checking
