@@ -132,6 +132,19 @@ runs/images/smc_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
 
 include tests/targets.mk
 
+# The whole sign-off from a clean checkout: both levels to their GDS and
+# views, ECOs included, the sign-off command's whole run at each level, the
+# tile first and each with --record, and then the project's own checks. Each
+# step runs even when one before it failed, and the last lines give every
+# level's verdict and every check's result.
+SIGNOFF_STEPS := layouts tile-signoff top-signoff tile-final-check tile-final-floorplan top-final-floorplan \
+  top-cell-mix flat-timing ir-sum tile-check top-check chains-check netsim equiv
+.PHONY: signoff layouts
+signoff:
+	bash scripts/signoff_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
+
+layouts: $(TILE)/6_final.gds $(TILE)/6_final.spef tile-views tile-spef $(TOP)/6_final.gds
+
 # after a fresh checkout, give committed files their commit times, so that a
 # kept build is redone only where its inputs changed
 .PHONY: restore-dates
