@@ -129,6 +129,19 @@ module smc_tile_tb;
   localparam longint ADDRESS_SPREAD = 64'h9E_3779_B97F;
   localparam int STRESS_CYCLES = 24000;
 
+  // one tile's share of the engine's peak: a single-quadrant probe on each of the four links every
+  // cycle is four probes a cycle over eight tiles, and half of them return a dirty line
+  localparam real PEAK_PROBES = 0.5;
+  localparam real PEAK_PER_QUAD = 0.125;
+  localparam real PEAK_DIRTY = 0.25;
+  // quadrant probe taken to its response at the tile: the mesh's 96 cycles, the pre-arbiter and
+  // link output registers before it and the response router's register after it
+  localparam int ROUND_TRIP = 99;
+  // slot taken into the top's return queue to its free, as the top returns a line at the peak
+  localparam int RETURN_CYCLES = 8;
+  localparam int PEAK_WARM_UP = 400;
+  localparam int PEAK_WINDOW = 2000;
+
   localparam int SLOT_FREE = 0;
   localparam int SLOT_RESERVED = 1;
   localparam int SLOT_RETURNING = 2;
@@ -138,6 +151,7 @@ module smc_tile_tb;
   int resp_min;
   int resp_max;
   int ret_ready_pct;
+  int free_delay_min;
   int free_delay_max;
   int gen_load_pct;
   int gen_reserve_pct;
@@ -146,6 +160,8 @@ module smc_tile_tb;
   int gen_zero_pct;
   int gen_error_pct;
   bit gen_on;
+  bit peak_on;
+  longint peak_start;
 
   probe_t probe_queue [$];
   probe_t probe_drive;
@@ -188,6 +204,21 @@ module smc_tile_tb;
   bit slots_busy_last;
   longint last_activity_edge;
   longint planned_edge;
+
+  // measurement
+  longint window_start;
+  longint window_end;
+  realtime window_start_ns;
+  realtime window_end_ns;
+  longint window_probes;
+  longint window_qprobes [4];
+  longint window_resps [4];
+  longint window_cresps;
+  longint window_dirty;
+  longint window_reserved;
+  longint window_returned;
+  longint window_freed;
+  longint window_released;
 
   assign probe_valid = probe_valid_q;
   assign probe_data = probe_drive;
@@ -263,6 +294,22 @@ module smc_tile_tb;
         plan.error_quads[q] = 1'b1;
     end
     return new_probe(quads, other_opcode(with_slot), plan);
+  endfunction
+
+  // the quadrants in turn, with every other probe dirty and each quadrant dirty on half of its own
+  function automatic probe_t peak_probe(longint number);
+    int quad;
+    bit dirty;
+    intent_t plan;
+    quad = int'(number % 4);
+    dirty = ((number + number / 4) % 2) == 0;
+    plan = plain_intent();
+    plan.data_quads[quad] = dirty;
+    return new_probe(4'b1 << quad, other_opcode(dirty), plan);
+  endfunction
+
+  function automatic bit in_window(longint now);
+    return now >= window_start && now < window_end;
   endfunction
 
   function automatic longint schedule_resp(int quad, presp_t response, longint at_edge);
@@ -396,7 +443,7 @@ module smc_tile_tb;
         if (slot_state[slot_ret_index] != SLOT_RESERVED)
           fail($sformatf("return of slot %0d, which is not reserved", slot_ret_index));
         slot_state[slot_ret_index] = SLOT_RETURNING;
-        target = now + rng.range(1, free_delay_max);
+        target = now + rng.range(free_delay_min, free_delay_max);
         while (free_at.exists(target))
           target++;
         free_at[target] = slot_ret_index;
@@ -454,6 +501,35 @@ module smc_tile_tb;
         if (evt_resp_drop[q])
           evt_drops[q]++;
 
+      // the peak's events in the measured window
+      if (now == window_start)
+        window_start_ns = $realtime;
+      if (now == window_end)
+        window_end_ns = $realtime;
+      if (in_window(now)) begin
+        if (probe_valid_q && probe_ready)
+          window_probes++;
+        for (int q = 0; q < 4; q++) begin
+          if (qprobe_valid[q] && grant_q[q])
+            window_qprobes[q]++;
+          if (resp_valid_q[q])
+            window_resps[q]++;
+        end
+        if (cresp_valid) begin
+          window_cresps++;
+          if (cresp.data)
+            window_dirty++;
+        end
+        if (slot_rsv_valid)
+          window_reserved++;
+        if (slot_rel_valid)
+          window_released++;
+        if (slot_ret_valid && ret_ready_q)
+          window_returned++;
+        if (free_valid_q)
+          window_freed++;
+      end
+
       // tile_idle is registered from the state that an edge leaves, so it shows the state
       // after the edge before last
       busy = 1'b0;
@@ -480,6 +556,8 @@ module smc_tile_tb;
       // next cycle's inputs
       if (gen_on && probe_queue.size() < 2 && rng.chance(gen_load_pct))
         probe_queue.push_back(random_probe());
+      if (peak_on && (now - peak_start) % 2 == 0)
+        probe_queue.push_back(peak_probe((now - peak_start) / 2));
       if (probe_valid_q && !probe_ready) begin
         probe_valid_q <= 1'b1;
       end else if (probe_queue.size() > 0) begin
@@ -1342,6 +1420,60 @@ module smc_tile_tb;
     check_events("after the hold cases");
   endtask
 
+  function automatic real lowest(longint counts [4]);
+    longint value;
+    value = counts[0];
+    for (int q = 1; q < 4; q++)
+      if (counts[q] < value)
+        value = counts[q];
+    return real'(value);
+  endfunction
+
+  task automatic check_share(string name, real reached);
+    $display("FIGURE %s %0.2f", name, reached);
+    if (reached < 99.0)
+      fail($sformatf("%s: the tile reached %0.2f%% of its share of the peak", name, reached));
+  endtask
+
+  // one tile's share of the peak workload, measured once the entries and slots are in steady use
+  task automatic run_workload();
+    real dirty_pct;
+
+    grant_pct = 100;
+    ret_ready_pct = 100;
+    resp_min = ROUND_TRIP;
+    resp_max = ROUND_TRIP;
+    free_delay_min = RETURN_CYCLES;
+    free_delay_max = RETURN_CYCLES;
+    peak_start = cycle;
+    window_start = peak_start + PEAK_WARM_UP;
+    window_end = window_start + PEAK_WINDOW;
+    peak_on = 1'b1;
+    step(PEAK_WARM_UP + PEAK_WINDOW);
+    peak_on = 1'b0;
+    drain();
+    check_events("after the peak workload");
+
+    $display("peak window: %0d probes, quadrant probes %0d %0d %0d %0d, responses %0d %0d %0d %0d, %0d combined responses (%0d with data), slots %0d reserved, %0d returned, %0d freed, %0d released",
+             window_probes, window_qprobes[0], window_qprobes[1], window_qprobes[2], window_qprobes[3],
+             window_resps[0], window_resps[1], window_resps[2], window_resps[3], window_cresps, window_dirty,
+             window_reserved, window_returned, window_freed, window_released);
+    check_share("peak_probe_pct", 100.0 * real'(window_probes) / (PEAK_PROBES * PEAK_WINDOW));
+    check_share("peak_qprobe_pct", 100.0 * lowest(window_qprobes) / (PEAK_PER_QUAD * PEAK_WINDOW));
+    check_share("peak_resp_pct", 100.0 * lowest(window_resps) / (PEAK_PER_QUAD * PEAK_WINDOW));
+    check_share("peak_cresp_pct", 100.0 * real'(window_cresps) / (PEAK_PROBES * PEAK_WINDOW));
+    check_share("peak_reserve_pct", 100.0 * real'(window_reserved) / (PEAK_DIRTY * PEAK_WINDOW));
+    check_share("peak_return_pct", 100.0 * real'(window_returned) / (PEAK_DIRTY * PEAK_WINDOW));
+    dirty_pct = (window_cresps == 0) ? 0.0 : 100.0 * real'(window_dirty) / real'(window_cresps);
+    $display("FIGURE peak_dirty_pct %0.2f", dirty_pct);
+    if (dirty_pct < 49.0 || dirty_pct > 51.0)
+      fail($sformatf("%0.2f%% of the combined responses carried data, half expected", dirty_pct));
+    if (window_released != 0)
+      fail($sformatf("%0d slots released at the peak, where every reserved slot returns a line", window_released));
+    $display("FIGURE peak_start_ns %0.3f", window_start_ns);
+    $display("FIGURE peak_end_ns %0.3f", window_end_ns);
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -1393,8 +1525,26 @@ module smc_tile_tb;
     resp_min = 2;
     resp_max = 40;
     ret_ready_pct = 100;
+    free_delay_min = 1;
     free_delay_max = 8;
     gen_on = 1'b0;
+    peak_on = 1'b0;
+    peak_start = 0;
+    window_start = -1;
+    window_end = -1;
+    window_start_ns = 0;
+    window_end_ns = 0;
+    window_probes = 0;
+    window_cresps = 0;
+    window_dirty = 0;
+    window_reserved = 0;
+    window_returned = 0;
+    window_freed = 0;
+    window_released = 0;
+    for (int q = 0; q < 4; q++) begin
+      window_qprobes[q] = 0;
+      window_resps[q] = 0;
+    end
     set_traffic(0, 0, 0, 0);
 
     repeat (4)
@@ -1408,6 +1558,7 @@ module smc_tile_tb;
       "errors": run_errors();
       "slots": run_slots();
       "hold": run_hold();
+      "workload": run_workload();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
@@ -1422,9 +1573,15 @@ module smc_tile_tb;
   end
 
   // watchdog, several times the longest run that passes
+  real watchdog_us;
+
   initial begin
-    #(100000.0);
-    $display("BENCH FAIL: watchdog in run %s", test_name);
+    watchdog_us = 100.0;
+    #1;
+    if (test_name == "workload")
+      watchdog_us = 10.0;
+    #(watchdog_us * 1000.0 - 1.0);
+    $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us, test_name);
     $error("watchdog");
     $finish;
   end
