@@ -72,6 +72,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# the entries and slots only fill for the first round trip, before any response or line, and the
+# drain after the window sends no probes, so power is taken over the run's measured window
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
