@@ -286,8 +286,8 @@ slots. At the peak workload (single-quadrant probes on all four links every
 cycle, half of them dirty) each tile reserves 0.25 slots per cycle. A slot is
 held for the round trip, the engine's own cycles (L = 9) and the return of
 the line (about 9 cycles more), which needs 0.25 x (96 + 9 + 9) = 28.5 slots
-on average. 32 slots leave three for uneven load, and the workload run reaches
-100% of the peak rates with them.
+on average. 32 slots leave three for uneven load, and the workload runs of
+both testbenches reach 100% of the peak rates with them.
 
 Probe credits
 -------------
@@ -420,14 +420,80 @@ peak workload. The drops of the top's grid and of a tile's grid add, so the
 The tile's share is small because its grid spans only 80 x 83 um under the
 top's straps.
 
-The peak workload is run by the bench's workload run, which prints the share
-of the peak probe and beat rates that it reached. A figure below one scales
-the IR result up by its inverse before it is held to the limit. At commit
-8578f61 the run reaches 100% of both rates. A bank at 2.5 mW over
+The peak workload is run by the top testbench's workload run, which prints
+the share of the peak probe and beat rates that it reached. A figure below
+one scales the IR result up by its inverse before it is held to the limit. At
+commit 8578f61 the run reaches 100% of both rates. A bank at 2.5 mW over
 33.25 x 46.8 um is 1.6 W/mm\ :sup:`2`, the densest load, so the banks are
 spread apart. The bank's Liberty gives about 2.9 mW when it is clocked every
 cycle, which already covers the 2.5 mW at full rate, so no macro power is
 added on top of it.
+
+Tile power
+----------
+
+The eight tiles share the engine's peak evenly, one home slice each. At the
+peak every link carries one single-quadrant probe per cycle, which is four
+probes per cycle for the engine and 0.5 for each tile. A tile's probes go to
+the four quadrants in turn, and every other one returns a dirty line. As in
+`Data slots`_, only the dirty half has an opcode that reserves a slot, so
+every reserved slot returns a line and none is released. Data beats do not
+pass through the tile.
+
+==================================  ===================  ============================================
+Event at the tile's ports           Per cycle            Ports
+==================================  ===================  ============================================
+probe taken                         0.5                  ``probe_valid``, ``probe_ready``
+quadrant probe sent                 0.125 per quadrant   ``qprobe_valid``, ``qprobe_ready``
+partial response                    0.125 per quadrant   ``presp_valid``
+combined response                   0.5, half with data  ``cresp_valid``
+slot reserved                       0.25                 ``slot_rsv_valid``
+slot taken for its line's return    0.25                 ``slot_ret_valid``, ``slot_ret_ready``
+slot freed                          0.25                 ``slot_free_valid``
+slot released                       0                    ``slot_rel_valid``
+==================================  ===================  ============================================
+
+A partial response reaches the tile a fixed 99 cycles after the tile hands
+over its quadrant probe: the pre-arbiter and link output registers, the
+mesh's 96 cycles and the response router's register. Since a tile takes a
+probe every other cycle, its responses also arrive one at a time, every other
+cycle, on the four response ports in turn. The top frees a slot 8 cycles
+after it takes the slot from the return-order queue, which is the delay at
+the tiles' ports in the top testbench's workload run (seed 1).
+
+The tile testbench's ``workload`` run drives these rates and delays with
+every grant and ``slot_ret_ready`` high. After 400 cycles of warm-up it counts
+each event over a window of 2,000 cycles, prints its share of the rate above
+and fails below 99%. With the testbench of commit d1b9d18 the sign-off bench
+check gives 100% for each share (``peak_probe_pct``, ``peak_qprobe_pct``,
+``peak_resp_pct``, ``peak_cresp_pct``, ``peak_reserve_pct``,
+``peak_return_pct``, with the lowest quadrant for the per-quadrant rates) and
+``peak_dirty_pct`` 50.
+
+The tile's power is taken over that window (``peak_start_ns`` to
+``peak_end_ns``), since the entries and slots only fill during the first
+round trip. The sign-off command's power and IR checks on the ``workload``
+run, with the layout of commit fdebe09 at TT, give the figures below, beside
+those of the ``basic`` run in the tile's whole sign-off run on the same
+layout (*Runs*, Routed extraction).
+
+=========================  ============================  ==============
+Figure                     ``workload``                  ``basic``
+=========================  ============================  ==============
+power                      7.04 mW                       7.23 mW
+internal, switching        4.63 mW, 2.40 mW
+clock network              1.99 mW
+static drop, VDD           0.27%                         0.26%
+static drop, VSS           0.25%                         0.24%
+=========================  ============================  ==============
+
+Both drops are within the tile's 0.4% share, and the worst point on both
+nets is at a leaf buffer of the clock tree near (49.8, 28.2) um. The
+``basic`` run is not the peak. Over its whole length it sends 0.81 quadrant
+probes and receives 0.81 partial responses per cycle, because 30% to 50% of
+its probes go to two or more quadrants, and 23.6 taken probes wait for their
+quadrant probes on average, against 1.5 in the ``workload`` window. These
+counts come from both runs at RTL with seed 1.
 
 Clocks and modes
 ================

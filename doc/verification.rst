@@ -14,11 +14,15 @@ come from a generator of the bench's own, so a seed gives the same run in
 every simulator.
 
 A bench is run once for each plusargs entry in its level's design
-description: five runs for the tile (``basic``, ``reuse``, ``errors``,
-``slots``, ``hold``) and ten for the top (``workload``, ``throughput``,
-``latency``, ``reset_core``, ``reset_axi``, ``reset_tap``, ``errors``,
-``late_beats``, ``bist``, ``jtag``). The sign-off command builds the benches
-in Verilator and judges them in three checks.
+description: six runs for the tile (``basic``, ``reuse``, ``errors``,
+``slots``, ``hold``, ``workload``) and ten for the top (``workload``,
+``throughput``, ``latency``, ``reset_core``, ``reset_axi``, ``reset_tap``,
+``errors``, ``late_beats``, ``bist``, ``jtag``). The sign-off command builds
+the benches in Verilator and judges them in three checks. The ``workload``
+run of each level drives the engine's peak, or one tile's share of it
+(*Mayon-SMC specification*, section Tile power), and gives the activity from
+which that level's power is taken. The tile's run also fails when it falls
+below 99% of any per-tile peak rate.
 
 ==========  ====================================================================
 Check       Passes when
