@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-tile_open 5_route 1 $repair_corners
-tile_read_spef 5_route
+tile_open 5_route 1 $repair_corners 1
 
 # Late repairs on extracted wires. Only the quadrant valid outputs behind the
 # local reset stage come near the slow corner's limit, so the round asks for

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-tile_open 5_eco 1 $repair_corners
+tile_open 5_eco 1 $repair_corners 1
 
 # every gap in the rows filled, taps kept
 filler_placement [tile_fillers]

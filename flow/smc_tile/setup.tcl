@@ -46,13 +46,24 @@ proc tile_read_corners {corners} {
 
 # Once the tree stands, the constraints count port budgets from its mean
 # arrival, which they find only with clock_tree_built set before reading.
-proc tile_open {stage {tree_built 0} {corners SS}} {
+#
+# A routed stage reads its extraction before the constraints, as the sign-off
+# command does, so that the register that the port budgets count from is
+# found on extracted wires rather than on none.
+proc tile_open {stage {tree_built 0} {corners SS} {extracted 0}} {
   tile_read_corners $corners
   read_db $::build/$stage.odb
+  if {$extracted} {
+    tile_read_spef $stage
+  }
   set ::clock_tree_built $tree_built
   read_sdc $::sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
+  }
+  # loads that the constraints set reach the timer only with the SPEF read again
+  if {$extracted} {
+    tile_read_spef $stage
   }
   kit_settings
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
