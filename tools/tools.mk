@@ -33,6 +33,13 @@ define layout_view
 	  || (tail -30 $(BUILD)/$(1)/logs/views_$(3).log; false)
 endef
 
+# $(1) script, $(2) log, $(3) the script's inputs, for timing sessions on a finished layout
+define layout_session
+	mkdir -p $(dir $(2))
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" $(3) \
+	$(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || (tail -30 $(2); false)
+endef
+
 # pictures and the floorplan check run in the open tools
 define picture
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(abspath $(1))" QT_QPA_PLATFORM=offscreen \
