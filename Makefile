@@ -40,7 +40,7 @@ TILE_FLOW := flow/smc_tile/setup.tcl $(FLOW_COMMON)
 
 TOP_RTL := $(filter-out $(TILE_RTL),$(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/smc_top/flow.sdc
-TOP_SDC_FILES := $(wildcard constraints/smc_top/*.sdc)
+TOP_SDC_FILES := $(filter-out constraints/smc_top/views.sdc,$(wildcard constraints/smc_top/*.sdc))
 TOP := $(BUILD)/smc_top
 TOP_FLOW := flow/smc_top/setup.tcl $(FLOW_COMMON)
 RAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef

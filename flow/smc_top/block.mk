@@ -1,5 +1,5 @@
 # implementation of the top, with the routed tile as a hardened block
-.PHONY: top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-gds top-ir top-signoff
+.PHONY: top top-synth top-floorplan top-place top-check top-cts top-grt top-route top-final top-gds top-views top-ir top-signoff
 top: top-place top-check
 
 top-synth: $(TOP)/synth/smc_top.v
@@ -13,6 +13,12 @@ top-gds: $(TOP)/6_final.gds
 top-ir: $(TOP)/reports/6_final.ir
 
 TOP_STAGE_FLOW := $(TOP_FLOW) flow/smc_top/report.tcl tools/layout_hooks.tcl
+TOP_VIEW_FLOW := $(TOP_FLOW) flow/smc_top/report.tcl flow/smc_top/views.tcl
+TOP_VIEW_SDC := constraints/smc_top/views.sdc
+TOP_VIEW_SDC_FILES := $(TOP_VIEW_SDC) $(addprefix constraints/smc_top/,clocks.sdc ports.sdc crossings.sdc)
+TOP_VIEWS := $(TOP)/views/smc_top.lef $(foreach corner,ss tt ff,$(TOP)/views/smc_top_$(corner).lib $(TOP)/views/smc_top_$(corner).tiles)
+
+top-views: $(TOP_VIEWS)
 
 # the tile's sources are read for its ports alone, its timing comes from its view
 $(TOP)/synth/smc_top.v: $(TOP_RTL) $(TILE_RTL) $(TOP_SDC_FILES) $(TILE)/views/smc_tile_ss.lib tools/synth.tcl
@@ -38,7 +44,7 @@ $(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/5_grt.odb $(TILE_VIEWS) $(TOP_ST
 $(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_route.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl
 	$(call layout,smc_top,eco,5_eco,$(TOP_SDC))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
 	$(call layout,smc_top,final,6_final,$(TOP_SDC))
 
 # The stream takes the routed tile's own stream for each tile. The kit ships
@@ -48,6 +54,17 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds flow/common/stream.py
 	STREAM_LEFS="$(abspath $(call cell_lefs) $(RAM_LEF) $(TILE)/views/smc_tile.lef)" STREAM_CELLS="$(call cell_gds)" \
 	STREAM_BLOCKS=$(abspath $(TILE)/6_final.gds) STREAM_ALLOW_EMPTY=fakeram7_64x256 \
 	klayout -zz -r flow/common/stream.py > $(@:.gds=.stream.log) 2>&1 || (tail -20 $(@:.gds=.stream.log); false)
+
+# Abstract and timing views of the routed top, one corner a session, from
+# constraints without a driving cell, and the clock arrival at each tile
+$(TOP)/views/smc_top.lef $(TOP)/views/smc_top_ss.lib $(TOP)/views/smc_top_ss.tiles &: $(TOP)/6_final.odb $(TILE_VIEWS) $(TOP_VIEW_SDC_FILES) $(TOP_VIEW_FLOW)
+	$(call layout_view,smc_top,views,SS,$(TOP_VIEW_SDC),6_final)
+
+$(TOP)/views/smc_top_ff.lib $(TOP)/views/smc_top_ff.tiles &: $(TOP)/6_final.odb $(TILE_VIEWS) $(TOP_VIEW_SDC_FILES) $(TOP_VIEW_FLOW)
+	$(call layout_view,smc_top,views,FF,$(TOP_VIEW_SDC),6_final)
+
+$(TOP)/views/smc_top_tt.lib $(TOP)/views/smc_top_tt.tiles &: $(TOP)/6_final.odb $(TILE_VIEWS) $(TILE)/views/smc_tile_tt.latency $(TOP_VIEW_SDC_FILES) $(TOP_VIEW_FLOW)
+	$(call layout_view,smc_top,views,TT,$(TOP_VIEW_SDC),6_final)
 
 $(TOP)/reports/6_final.ir: $(TOP)/6_final.odb $(TOP_STAGE_FLOW) flow/smc_top/ir.tcl
 	$(call layout,smc_top,ir,6_final_ir,$(TOP_SDC))
