@@ -26,7 +26,7 @@ liberty = $(foreach flavour,$(CELL_FLAVOURS),$(foreach release,$(LIBERTY_RELEASE
 cell_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(CELL_FLAVOURS)))),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
-FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/handoff.tcl,$(wildcard flow/common/*.tcl))
 
 TILE_RTL := rtl/common/smc_pkg.sv rtl/common/smc_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_SDC := constraints/smc_tile/flow.sdc
@@ -57,6 +57,7 @@ all: tile
 
 include flow/smc_tile/block.mk
 include flow/smc_top/block.mk
+include flow/common/handoff.mk
 include tests/netlist/netlist.mk
 include tools/equiv.mk
 

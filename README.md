@@ -107,7 +107,10 @@ the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 chain definitions that the stitching wrote, to be committed), `make targets` (flat
 timing, skew across levels, summed IR drop and cell mix, with
 `make targets-selftest`), `make model` (the two Murphi protocol models, outside
-CI) and `make pictures`. After a fresh checkout, `make restore-dates` gives
+CI), `make pictures`, and `make handoff` (the views of both routed levels
+for integration, in `build/handoff`, with each mode's SDC checked against
+the committed constraints; `make handoff-selftest` shows the check failing
+on a broken SDC). After a fresh checkout, `make restore-dates` gives
 committed files their commit times, so that a kept build is redone only where
 an input changed.
 
