@@ -4,14 +4,14 @@ Mayon-SMC integration notes
 
 Mayon-SMC is delivered as one hard block (``smc_top``) with eight instances of
 one hard tile (``smc_tile``) inside it. Its outline is an L in a box of
-900 x 400 um, and the notch, from (216, 151.74) um to the top right corner,
+900 x 400 um, and the notch, from (216, 174.15) um to the top right corner,
 takes the home cluster's directory array. All home-side ports lie on the two
 notch edges, quadrant links 0 and 1 on the bottom edge, and links 2 and 3,
 control, test, clocks and resets on the left edge. Each tile is
-79.974 x 82.620 um, and the tiles stand in one row under the notch edge.
+79.974 x 105.030 um, and the tiles stand in one row under the notch edge.
 Power comes from the chip's bump array at 50 um pitch through the block's M8
-and M9 straps. The block's signals use M1 to M7. Port behaviour is defined in *Mayon-SMC interface*,
-and the design in *Mayon-SMC specification*.
+and M9 straps. The block's signals use M1 to M7. Port behaviour is defined
+in *Mayon-SMC interface*, and the design in *Mayon-SMC specification*.
 
 Port timing budgets
 ===================
@@ -32,8 +32,10 @@ Ports                             Clock       Period     External  Left for bloc
 ================================  ==========  =========  ========  ==============  =========================
 
 ``tap_tdo`` is launched on the falling edge of ``tck``, so its path inside the
-block has half a period less. Every port is characterized with a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load. ``core_rst_n`` and ``axi_rst_n``
+block has half a period less. The constraints of every mode drive each
+input with a ``BUFx4_ASAP7_75t_R`` and load each output with 5 fF. The
+Liberty views are written without the driver, so that the chip's own driving
+cell is counted once. ``core_rst_n`` and ``axi_rst_n``
 are asynchronous inputs and carry no budget, and ``tap_trst_n`` is timed by
 recovery and removal against ``tck``.
 
@@ -54,6 +56,41 @@ paths between them, so the chip must deliver them from one source with their
 rising edges aligned at the boundary. The skew target is 120 ps across the
 levels and 60 ps within a tile. Inside the block the banks' clock pins are
 placed about 60 ps early on purpose, and the block's Liberty views include it.
+
+Clock arrival at the tiles
+--------------------------
+
+The table gives the mean of the early and late arrival of the rising
+``core_clk`` edge at each tile's clock pin, measured from the block's
+``core_clk`` port with an ideal edge there. The figures come from the
+hand-off run of 2026-12-21 (``make handoff`` at commit b7057e5, on the final
+layouts of commit fdebe09), in the sessions that write the top's Liberty
+views, one corner each, with the routed extraction. The hand-off's report of
+the clock arrival at the tiles lists the early and late arrivals too, which
+carry the constraints' 5% on-chip variation and lie about 30 ps either side
+of the mean at SS and 20 ps at FF.
+
+===========  ========  ========  ========
+Tile         SS (ps)   TT (ps)   FF (ps)
+===========  ========  ========  ========
+g_tile[0]    485.9     382.6     323.2
+g_tile[1]    490.8     387.2     327.3
+g_tile[2]    481.4     380.8     323.3
+g_tile[3]    471.7     372.3     315.5
+g_tile[4]    463.6     362.5     304.6
+g_tile[5]    466.4     368.2     312.1
+g_tile[6]    475.1     375.8     319.0
+g_tile[7]    479.3     379.3     322.1
+===========  ========  ========  ========
+
+Inside a tile its registers are reached a mean of 220.2 ps (SS), 157.7 ps
+(TT) and 122.8 ps (FF) after its clock pin, as the tile's own views give.
+The tiles' registers therefore see the edge 683.8 to 711.0 ps after the port
+at SS and 427.4 to 450.1 ps at FF, against a mean of 684.3 ps and 443.2 ps
+at the top's own registers. The port budgets count from the mean arrival at
+the block's registers, so the chip's tree should balance the partners'
+registers with these, reaching them that much later than the block's clock
+port.
 
 Reset sequencing
 ================
@@ -100,10 +137,11 @@ Scan
 ====
 
 The block has 72 chains, none longer than 1,400 flops, balanced within 2% at
-each level. In the first placement the tile's chains hold 1,053 to 1,054
+each level. In the final layouts the tile's chains hold 1,377 to 1,378
 flops and the top's own chains 1,369 to 1,371 cells. Lockup latches are
-already placed where a chain crosses from ``core_clk`` to ``axi_clk``. The TAP's flops are not scanned, so
-``tap_trst_n`` should be held low during scan test.
+already placed where a chain crosses from ``core_clk`` to ``axi_clk``. The
+TAP's flops are not scanned, so ``tap_trst_n`` should be held low during scan
+test.
 
 ================  ===========================================================
 Chain index       Contents
@@ -121,7 +159,8 @@ func       0            0              normal operation
 =========  ===========  =============  ========================================
 
 ``scan_mode`` holds both synchronized resets inactive, so the chains control
-every scanned flop. The chain definitions view gives the order of each chain.
+every scanned flop. The chain definitions give the order of each chain
+(`Views handed over`_).
 
 Memory BIST
 ===========
@@ -147,40 +186,210 @@ From AXI4-Lite:
 
 ``IDCODE`` is 0x1534_3001. Its manufacturer field (bits [11:1]) is 0 in the
 block and must be set to the chip's JEDEC code at integration. The complete
-register map is in *Mayon-SMC interface*.
+register map is in *Mayon-SMC interface*, and the hand-off carries it as a
+table (`Views handed over`_).
 
 Views handed over
 =================
 
-======================  ===============  ==============================================
-View                    Levels           Notes
-======================  ===============  ==============================================
-GDS                     tile, top        top merged with the tiles and banks
-LEF abstract            tile, top        pins, blockages up to M7, supply pins
-Liberty                 tile, top        one per corner, SS and FF
-netlist                 tile, top        final, with scan stitched
-SPEF                    tile, top        extracted, per corner
-SDC                     tile, top        one per mode: ``func``, ``shift``,
-                                         ``capture``, and ``bist`` for the top
-chain definitions       tile, top        order and length of each chain
-BIST and TAP map        top              *Mayon-SMC interface*, sections Memory BIST
-                                         and TAP
-======================  ===============  ==============================================
+``make handoff`` builds the views of both levels from their final databases
+into ``build/handoff/smc_tile`` and ``build/handoff/smc_top``. The tile's
+views are needed only to integrate the top as a hierarchy, and a flat
+integration takes the top's views alone. Corners are those of the kit: SS at
+0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C.
 
-The Makefile builds these views from a clean checkout. Tile views are only
-needed to integrate the top as a hierarchy, and a flat integration takes the
-top's views alone.
+=============================  =========  ==================================================
+File                           Corner     Contents
+=============================  =========  ==================================================
+``LEVEL.gds``                             layout stream with the kit's cells merged; the
+                                          top's holds the tiles' streams
+``LEVEL.lef``                             abstract: outline, pins, obstructions, supply pins
+``LEVEL_ss.lib``               SS         timing model with the clock latency inside
+``LEVEL_tt.lib``               TT         as above
+``LEVEL_ff.lib``               FF         as above
+``LEVEL.v``                               final netlist, chains stitched
+``LEVEL_ss.spef``              SS         routed extraction
+``LEVEL_ff.spef``              FF         routed extraction, the same as at SS
+``LEVEL_MODE.sdc``             all        constraints of one mode, read alone
+``sdc_check.log``                         the check of each mode's SDC
+``scan_chains.tsv``                       chain definitions
+``registers.tsv``                         AXI4-Lite register map and TAP instructions
+                                          (top only)
+``tile_clock_latency.rpt``     all        clock arrival at each tile (top only)
+=============================  =========  ==================================================
+
+Each file is built from the final layout as follows.
+
+* The stream is the final DEF streamed with the kit's cell layouts. The banks
+  are empty cells, because the kit ships no layout of ``fakeram7_64x256``,
+  and the chip must place the memory's own layout there.
+* The top's abstract is 900 x 400 um with obstructions on every layer from
+  the wells to M9 over the L alone (0, 0 to 900, 174.15 um and 0, 174.15 to
+  216, 400 um), so the notch is free on every layer. The stream holds no
+  shape in the notch either. Pins on the two notch edges stand 0.096 um
+  inside the edge. The tile's abstract is 79.974 x 105.030 um and blocks M1
+  to M6 over the whole tile.
+* Each Liberty view is written in a session of its own corner, from
+  constraints without a driving cell, on the final database and its routed
+  extraction with propagated clocks. The top's views time the banks with
+  their typical-only model at every corner (`Estimates`_). The writer leaves
+  out path exceptions with ``-through`` or ``-to``, so the views may be
+  slightly tighter than the constraints.
+* The netlist also holds the physical cells (taps, fill and decoupling
+  cells), which have no timing view and link as empty cells.
+* The kit has one set of extraction rules, so the SPEF files of the two
+  corners hold the same parasitics. The top's SPEF covers its own nets, and
+  a flat analysis reads the tile's SPEF once for each of the eight tiles.
+* The chain definitions are those that the scan stitching wrote when each
+  level was placed (committed under ``flow/``), with one row for each cell
+  in chain order. Chain *c* of the tile is chain 8\ *t* + *c* of the top for
+  tile *t* (`Scan`_).
+* The register map is generated from the tables of *Mayon-SMC interface*,
+  sections AXI4-Lite registers and TAP, and its generator refuses to write if
+  an address, an instruction code or the ID and IDCODE values differ from
+  the RTL.
+
+Constraints handed over
+-----------------------
+
+The committed constraints source a helper of the sign-off installation,
+which places each port budget against the register nearest the mean clock
+arrival on the routed wires. Each hand-off SDC is written instead from a
+timing session that reads the committed constraints of its mode on the final
+database with the routed extraction, at SS and FF together, and propagated
+clocks. It holds the clocks, propagated, each input and output delay with
+the register that it counts from (``-reference_pin``), the case analysis on
+the pins that the committed constraints resolve, the exceptions and the
+derates, and it needs no other file. Driving cells name no library, so that
+the file serves a session of any corner. The reference registers are chosen
+at SS and FF together, where sign-off chooses one for each corner, so a
+session of one corner can read a port path a fraction of a picosecond apart
+from sign-off.
+
+Each hand-off SDC is then read alone in a fresh session on the final netlist
+and its extraction, and the worst setup and hold slack at SS and FF must
+equal those of the committed constraints within 0.05 ps, with no warning
+that the committed constraints do not also give. In the hand-off run of
+2026-12-21 every figure was equal, at both levels and in every mode:
+
+=========  =======  ====================  ====================
+Level      Mode     Setup at SS (ps)      Hold at FF (ps)
+=========  =======  ====================  ====================
+smc_tile   func     +4.79                 +12.08
+smc_tile   shift    +4,504.37             +12.08
+smc_tile   capture  +4.79                 +12.08
+smc_top    func     -5.66                 +12.07
+smc_top    shift    +656.11               +12.07
+smc_top    capture  -5.66                 +12.07
+smc_top    bist     -5.66                 +12.07
+=========  =======  ====================  ====================
+
+These are the router's timing of both corners in one session, used only to
+compare the files. The top's setup miss at SS is the miss on input port paths
+that its sign-off leaves open. ``make handoff-selftest`` strips the reference
+pins from the top's functional SDC, as if it had been written before the
+clock tree, and the check then fails on all four figures (setup at SS
+-686.39 ps against -5.66 ps).
+
+Supply pins and bumps
+=====================
+
+The block has one supply pair, ``VDD`` and ``VSS``, for every cell, tile and
+bank. In the top's abstract each supply pin is its M9 straps, 1.6 um wide,
+one under each bump column. The tile's supply pins are its M6 straps, which
+the top's M7 straps cross.
+
+The bumps stand at 50 um in both directions, centred 25 um in from the
+block's lower left corner, with 16 um pads: 37 for ``VDD`` and 37 for
+``VSS``. The notch holds none.
+
+=======  ==============================  =================================
+Net      Columns, x (um)                 Rows, y (um)
+=======  ==============================  =================================
+VSS      25, 125                         25 to 375, every 50 (8 rows)
+VSS      225 to 825, every 100           25, 75, 125
+VDD      75, 175                         25 to 375, every 50 (8 rows)
+VDD      275 to 875, every 100           25, 75, 125
+=======  ==============================  =================================
+
+Sign-off feeds each bump at three points of its strap, at its centre and
+7 um above and below it. The top's static drop was 1.40% on ``VDD`` and
+1.48% on ``VSS`` in its whole sign-off run of 2026-12-21, within the 2.0%
+share of the top.
+
+Requirement on the bank macro
+=============================
+
+Each slice returns a line's beats from its bank in three stages: the read in
+the bank, the word on the bank's read port ``rd_out``, and the return
+register. A read is issued only if the read port or the return register will
+be free when the word arrives. The return register takes the word when it is
+empty or when the home takes its beat at the same edge. While the slice's
+``home_ret_ready`` is low and the return register is full, the word stays on
+``rd_out``, for as long as the home holds ready low. Meanwhile no read is
+issued to that bank, but the data path keeps writing arriving beats into it,
+and it has idle cycles. The data return therefore requires the following of
+``fakeram7_64x256``:
+
+* After a rising ``clk`` edge with ``ce_in`` = 1 and ``we_in`` = 0, ``rd_out``
+  carries the addressed word from the end of the clock-to-output delay.
+* ``rd_out`` keeps that word after every later rising edge with ``ce_in`` = 0,
+  whatever ``we_in``, ``addr_in`` and ``wd_in`` are, and after every rising
+  edge with ``ce_in`` = 1 and ``we_in`` = 1 to another address, until the
+  next read.
+* After such an edge ``rd_out`` may move only if it is back at the word
+  within the clock-to-output delay. Timing checks the path from ``rd_out`` to
+  the return register from every edge, so such a glitch is covered.
+
+The waiting word's own address is not written, because its slot stays
+reserved until beat 1 of the line is taken. Only a stray beat (*Mayon-SMC
+interface*, section Requirements on the partners) can write it, and that
+line is undefined anyway. Memory BIST does not depend on the requirement,
+since the collar compares a test read in the cycle after the read.
+
+A memory whose output follows the write data or the old word on a write, or
+does not hold while disabled, returns a wrong beat to the home, with no error
+recorded. The views of the kit's macro neither state nor exclude this:
+
+======================================  ===================================================
+View                                    What it shows
+======================================  ===================================================
+Liberty (typical corner only)           A RAM of 64 words of 256 bits, read through
+                                        ``addr_in`` and written at ``clk``. One arc from the
+                                        rising ``clk`` to ``rd_out`` (218 ps) with no
+                                        condition on ``ce_in`` or ``we_in``, so timing lets
+                                        ``rd_out`` change after every edge. Setup and hold
+                                        of 50 ps on every input. Nothing on the value of
+                                        ``rd_out`` after a write or a disabled edge.
+Verilog model                           Ports alone, as a black box. No behaviour.
+The kit's behavioural models of five    ``rd_out`` takes the word stored before the edge at
+other ``fakeram7`` macros               every enabled edge, writes included, and turns
+                                        unknown after every edge with ``ce_in`` = 0. A bank
+                                        that behaved so would break both assumptions.
+The project's model                     Holds ``rd_out`` from one read to the next by
+(``tb/models/fakeram7_64x256.sv``)      construction. The benches, the netlist runs and
+                                        sign-off's simulations use it, so none of them can
+                                        show the dependence.
+======================================  ===================================================
+
+``fakeram7_64x256`` is the kit's stand-in for a memory. The memory that takes
+its place in the chip must meet the requirement above, as its datasheet
+states it, before the block is used with it.
 
 Estimates
 =========
 
-The bank macro (``fakeram7_64x256``) has an abstract Liberty model for one
-typical corner only (0.7 V, 25 C), which is used at the SS and FF corners as
-well. Every figure that rests on it (bank power, the IR drop over the banks,
-bank setup and hold) is an estimate and is marked so wherever it is given.
-The bank's model gives about 2.9 mW when clocked every cycle, against 2.5 mW
-assumed at full rate. Until the tiles are routed, the top's IR run uses
-an estimate of their power. The sizes and cell counts in the specification
-come from the first placement of both levels (commit 8578f61), and neither
-level has been routed yet, so their routed timing, hold and IR figures are
-still to come.
+The bank macro has a Liberty view for one typical corner only (0.7 V, 25 C),
+which serves at SS and FF as well, with a derate of 10% on its cell delays
+against 5% on the rest of the block. Every figure that rests on it is an
+estimate: setup and hold into and out of the banks, the top's Liberty views
+on those paths, bank power and the drop over the banks. The bank's Liberty
+gives about 2.9 mW when it is clocked every cycle, against 2.5 mW assumed at
+full rate.
+
+The top's power and static drop take each tile's power from the tile's own
+sign-off run (7.232 mW at TT on the basic test) and each bank's from its
+Liberty view, so the top's figures of 138.6 mW at the bench's workload and
+of its drop are estimates, as is the drop of both levels summed at 1.25 times
+the peak workload (2.07% on ``VDD`` and 2.15% on ``VSS``). Both figures come
+from the whole sign-off runs of 2026-12-21, whose record gives their detail.
