@@ -1,16 +1,25 @@
 name,figure,value
-smc_tile,cell_area_um2,6346.21
+smc_tile,bench_peak_cresp_pct,100
+smc_tile,bench_peak_dirty_pct,50
+smc_tile,bench_peak_end_ns,2291.94
+smc_tile,bench_peak_probe_pct,100
+smc_tile,bench_peak_qprobe_pct,100
+smc_tile,bench_peak_reserve_pct,100
+smc_tile,bench_peak_resp_pct,100
+smc_tile,bench_peak_return_pct,100
+smc_tile,bench_peak_start_ns,387.94
+smc_tile,cell_area_um2,6346
 smc_tile,core_area_um2,8115.83
 smc_tile,die_area_um2,8399.67
 smc_tile,excepted_endpoints,32
 smc_tile,exceptions,9
-smc_tile,hold_slack_ns,0.012074
+smc_tile,hold_slack_ns,0.012104
 smc_tile,period_ns,0.952
-smc_tile,power_mw,7.23197
-smc_tile,setup_slack_ns,0.024094
+smc_tile,power_mw,7.04214
+smc_tile,setup_slack_ns,0.020291
 smc_tile,synth_cells,23754
 smc_tile,timed_endpoints,68273
-smc_tile,wire_length_um,221175
+smc_tile,wire_length_um,221153
 smc_top,bench_combine_latency_cycles,5
 smc_top,bench_link_probe_pct,99.47
 smc_top,bench_merge_entries,56
