@@ -21,7 +21,7 @@
     "top": "smc_tile_tb",
     "files": ["tb/smc_ref_model.sv", "tb/smc_tile_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=basic", "+test=reuse", "+test=errors", "+test=slots", "+test=hold"]
+    "plusargs": ["+test=basic", "+test=reuse", "+test=errors", "+test=slots", "+test=last_slot", "+test=hold"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/smc_ref_model.sv",

@@ -188,6 +188,7 @@ module smc_tile_tb;
   bit slots_busy_last;
   longint last_activity_edge;
   longint planned_edge;
+  longint slot_freed_edge;
 
   assign probe_valid = probe_valid_q;
   assign probe_data = probe_drive;
@@ -354,8 +355,8 @@ module smc_tile_tb;
     end else begin
       // slot reservations, before the quadrant probes that carry them
       if (slot_rsv_valid) begin
-        if (slot_state[slot_rsv_index] != SLOT_FREE)
-          fail($sformatf("slot %0d reserved while still in use", slot_rsv_index));
+        rsv_free: assert (slot_state[slot_rsv_index] == SLOT_FREE)
+          else fail($sformatf("slot %0d reserved while still in use", slot_rsv_index));
         slot_state[slot_rsv_index] = SLOT_RESERVED;
         active = 1'b1;
       end
@@ -388,6 +389,7 @@ module smc_tile_tb;
         if (slot_state[slot_rel_index] != SLOT_RESERVED)
           fail($sformatf("release of slot %0d, which is not reserved", slot_rel_index));
         slot_state[slot_rel_index] = SLOT_FREE;
+        slot_freed_edge = now;
       end
 
       // the head of the return queue, taken when the top starts the line
@@ -404,6 +406,7 @@ module smc_tile_tb;
       end
       if (free_valid_q) begin
         slot_state[free_index_q] = SLOT_FREE;
+        slot_freed_edge = now;
         active = 1'b1;
       end
 
@@ -990,6 +993,146 @@ module smc_tile_tb;
     check_events("after the error cases");
   endtask
 
+  // With exactly one slot free, A takes it as it passes the input register, and B, taken at the
+  // next edge for another quadrant, must then wait for a freed slot rather than share A's or go
+  // without one, while C, which needs no slot, leaves behind A. The other slots are held either by
+  // probes left unanswered or by lines that the top does not take.
+  task automatic last_slot_race(int qa, int qb, int qc, logic [3:0] opcode_a, logic [3:0] opcode_b,
+                                logic [3:0] opcode_c, bit in_return_order);
+    received_t held [$];
+    received_t record_a;
+    received_t record_b;
+    received_t record_c;
+    probe_t probes [$];
+    presp_t response;
+    intent_t plan;
+    int free_slot;
+    int handle;
+    longint start;
+    longint freed_before;
+    longint first_freed;
+    bit found_a;
+    bit found_c;
+
+    grant_pct = 100;
+    plan = plain_intent();
+    plan.manual = 1'b1;
+
+    // all slots but one held
+    ret_ready_pct = in_return_order ? 0 : 100;
+    for (int i = 0; i < SLOTS - 1; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b1), plan));
+    wait_manual(SLOTS - 1, held);
+    if (in_return_order) begin
+      foreach (held[i]) begin
+        response = answer(held[i]);
+        response.data = 1'b1;
+        void'(schedule_resp(held[i].quad, response, cycle + 1 + i / 4));
+      end
+      held.delete();
+      start = cycle;
+      while (model.lines_owed(0) < SLOTS - 1 && cycle - start < 100)
+        step();
+    end
+    step(5);
+    free_slot = -1;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_state[k] == SLOT_FREE) begin
+        if (free_slot >= 0)
+          fail($sformatf("slots %0d and %0d free, expected one", free_slot, k));
+        free_slot = k;
+      end
+    end
+
+    // A, B and C taken at consecutive edges
+    handle = model.next_handle;
+    probes.push_back(new_probe(4'b1 << qa, opcode_a, plan));
+    probes.push_back(new_probe(4'b1 << qb, opcode_b, plan));
+    probes.push_back(new_probe(4'b1 << qc, opcode_c, plan));
+    offer_all(probes);
+    if (taken_edge[handle + 1] != taken_edge[handle] + 1 || taken_edge[handle + 2] != taken_edge[handle] + 2)
+      fail($sformatf("A, B and C taken at edges %0d, %0d and %0d, expected consecutive edges",
+                     taken_edge[handle], taken_edge[handle + 1], taken_edge[handle + 2]));
+
+    // A takes the free slot and C passes B
+    found_a = 1'b0;
+    found_c = 1'b0;
+    start = cycle;
+    while (!(found_a && found_c) && cycle - start < 20) begin
+      step();
+      if (!found_a)
+        found_a = take_record(probes[0].address, record_a);
+      if (!found_c)
+        found_c = take_record(probes[2].address, record_c);
+    end
+    if (!found_a)
+      fail($sformatf("A for quadrant %0d not sent with slot %0d free", qa, free_slot));
+    else if (record_a.qprobe.slot != free_slot)
+      fail($sformatf("A carries slot %0d, only slot %0d was free", record_a.qprobe.slot, free_slot));
+    if (!found_c)
+      fail($sformatf("C for quadrant %0d not sent within 20 cycles behind B", qc));
+    else if (record_c.at_edge - taken_edge[handle + 2] > 4)
+      fail($sformatf("C for quadrant %0d sent %0d cycles after it was taken", qc, record_c.at_edge - taken_edge[handle + 2]));
+    step(30);
+    if (take_record(probes[1].address, record_b))
+      fail($sformatf("B for quadrant %0d sent with slot %0d at edge %0d while no slot was free",
+                     qb, record_b.qprobe.slot, record_b.at_edge));
+    $display("[%0t] last slot %0d: A (quadrant %0d) taken at edge %0d and sent with slot %0d at edge %0d, C (quadrant %0d) sent at edge %0d, B (quadrant %0d) still waiting at edge %0d",
+             $time, free_slot, qa, taken_edge[handle], record_a.qprobe.slot, record_a.at_edge, qc, record_c.at_edge,
+             qb, cycle);
+
+    // a slot freed, which B takes, while A keeps its own
+    freed_before = slot_freed_edge;
+    first_freed = 0;
+    if (in_return_order) begin
+      ret_ready_pct = 100;
+    end else begin
+      void'(schedule_resp(held[0].quad, answer(held[0]), cycle + 1));
+      held.delete(0);
+    end
+    start = cycle;
+    while (record_b.qprobe.address != probes[1].address && cycle - start < 100) begin
+      step();
+      if (first_freed == 0 && slot_freed_edge > freed_before)
+        first_freed = slot_freed_edge;
+      void'(take_record(probes[1].address, record_b));
+    end
+    if (record_b.qprobe.address != probes[1].address)
+      fail($sformatf("B for quadrant %0d not sent after a slot was freed", qb));
+    else if (first_freed == 0 || record_b.at_edge <= first_freed)
+      fail($sformatf("B sent at edge %0d, before a slot was freed", record_b.at_edge));
+    else if (record_b.qprobe.slot == record_a.qprobe.slot)
+      fail($sformatf("B carries slot %0d, which A still holds", record_b.qprobe.slot));
+    $display("[%0t] last slot %0d: first slot freed at edge %0d, B sent with slot %0d at edge %0d",
+             $time, free_slot, first_freed, record_b.qprobe.slot, record_b.at_edge);
+
+    ret_ready_pct = 100;
+    void'(schedule_resp(record_a.quad, answer(record_a), cycle + 1));
+    void'(schedule_resp(record_b.quad, answer(record_b), cycle + 2));
+    void'(schedule_resp(record_c.quad, answer(record_c), cycle + 3));
+    foreach (held[i])
+      void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 4 + i / 4));
+    drain();
+  endtask
+
+  // the last free slot wanted by two probes at consecutive edges
+  task automatic run_last_slot();
+    int a;
+    int b;
+    int c;
+    last_slot_race(0, 2, 1, OP_SHARED, OP_SHARED, OP_QUERY, 1'b0);
+    last_slot_race(0, 2, 1, OP_SHARED, OP_SHARED, OP_QUERY, 1'b1);
+    for (int round = 0; round < 6; round++) begin
+      a = rng.range(0, 3);
+      b = (a + rng.range(1, 3)) % 4;
+      do
+        c = rng.range(0, 3);
+      while (c == a || c == b);
+      last_slot_race(a, b, c, other_opcode(1'b1), other_opcode(1'b1), other_opcode(1'b0), round % 2 == 1);
+    end
+    check_events("after the last-slot cases");
+  endtask
+
   // clean probes that reserve a slot must give it back
   task automatic run_slots();
     received_t held [$];
@@ -1389,6 +1532,7 @@ module smc_tile_tb;
     slots_busy_last = 1'b0;
     last_activity_edge = 0;
     planned_edge = 0;
+    slot_freed_edge = 0;
     grant_pct = 100;
     resp_min = 2;
     resp_max = 40;
@@ -1407,6 +1551,7 @@ module smc_tile_tb;
       "reuse": run_reuse();
       "errors": run_errors();
       "slots": run_slots();
+      "last_slot": run_last_slot();
       "hold": run_hold();
       default: fail($sformatf("no run named %s", test_name));
     endcase
