@@ -150,6 +150,7 @@ module smc_tile_tb;
   probe_t probe_queue [$];
   probe_t probe_drive;
   logic probe_valid_q;
+  bit probe_withdraw;
   logic [3:0] grant_q;
   bit [3:0] grant_block;
   bit stall_bursts;
@@ -189,6 +190,9 @@ module smc_tile_tb;
   longint last_activity_edge;
   longint planned_edge;
   longint slot_freed_edge;
+  longint reservations;
+  longint qprobes_sent [4];
+  longint qprobe_last_edge [4];
 
   assign probe_valid = probe_valid_q;
   assign probe_data = probe_drive;
@@ -358,6 +362,7 @@ module smc_tile_tb;
         rsv_free: assert (slot_state[slot_rsv_index] == SLOT_FREE)
           else fail($sformatf("slot %0d reserved while still in use", slot_rsv_index));
         slot_state[slot_rsv_index] = SLOT_RESERVED;
+        reservations++;
         active = 1'b1;
       end
 
@@ -432,6 +437,8 @@ module smc_tile_tb;
             if (qprobe.tile !== 3'd0)
               fail($sformatf("quadrant %0d probe with tile field %0d", q, qprobe.tile));
             check(model.qprobe_seen(0, q, qprobe, handle));
+            qprobes_sent[q]++;
+            qprobe_last_edge[q] = now;
             if (handle >= 0 && !qprobe_first.exists(handle))
               qprobe_first[handle] = now;
             quadrant_receive(q, qprobe, handle, now);
@@ -483,7 +490,7 @@ module smc_tile_tb;
       // next cycle's inputs
       if (gen_on && probe_queue.size() < 2 && rng.chance(gen_load_pct))
         probe_queue.push_back(random_probe());
-      if (probe_valid_q && !probe_ready) begin
+      if (probe_valid_q && !probe_ready && !probe_withdraw) begin
         probe_valid_q <= 1'b1;
       end else if (probe_queue.size() > 0) begin
         probe_drive <= probe_queue.pop_front();
@@ -691,6 +698,56 @@ module smc_tile_tb;
     gen_error_pct = 3;
   endtask
 
+  // Probes for one quadrant offered back to back, with its grant always high. Each reserves a
+  // slot, so that its allocation shows as a reservation one edge later, and the fan-out queue's
+  // fill after an edge is the count of reservations seen by the next edge less the quadrant
+  // probes taken up to that edge.
+  task automatic single_quadrant_stream(int quad, int count);
+    longint sent_start;
+    longint reserved_start;
+    longint sent_before;
+    longint first_sent;
+    longint span;
+    longint fill;
+    longint most;
+    longint start;
+
+    grant_pct = 100;
+    resp_min = 2;
+    resp_max = 4;
+    sent_start = qprobes_sent[quad];
+    reserved_start = reservations;
+    for (int i = 0; i < count; i++)
+      probe_queue.push_back(new_probe(4'b1 << quad, other_opcode(1'b1), plain_intent()));
+    sent_before = 0;
+    first_sent = -1;
+    most = 0;
+    start = cycle;
+    while (qprobes_sent[quad] - sent_start < count) begin
+      step();
+      fill = (reservations - reserved_start) - sent_before;
+      if (fill > most)
+        most = fill;
+      fanout_bound: assert (fill <= FANOUT_PLACES)
+        else fail($sformatf("quadrant %0d fan-out queue holds %0d probes", quad, fill));
+      sent_before = qprobes_sent[quad] - sent_start;
+      if (first_sent < 0 && sent_before > 0)
+        first_sent = qprobe_last_edge[quad];
+      if (cycle - start > 4 * count) begin
+        fail($sformatf("%0d of %0d probes for quadrant %0d sent after %0d cycles", sent_before, count, quad, 4 * count));
+        return;
+      end
+    end
+    span = qprobe_last_edge[quad] - first_sent + 1;
+    $display("[%0t] %0d probes for quadrant %0d sent in %0d cycles, at most %0d in its fan-out queue", $time, count, quad,
+             span, most);
+    if (span < 3 * count / 2 - 1 || span > 3 * count / 2 + 1)
+      fail($sformatf("%0d probes for one quadrant sent in %0d cycles, expected two in three cycles", count, span));
+    resp_min = 2;
+    resp_max = 40;
+    drain();
+  endtask
+
   // runs
 
   task automatic run_basic();
@@ -728,6 +785,8 @@ module smc_tile_tb;
       fail($sformatf("probe to quadrant probe takes %0d cycles, at most 4 allowed", probe_latency));
     if (combine_latency > 5)
       fail($sformatf("last response to combined response takes %0d cycles, at most 5 allowed", combine_latency));
+
+    single_quadrant_stream(0, 200);
 
     // random traffic with stalled grants and returns
     grant_pct = 70;
@@ -791,7 +850,10 @@ module smc_tile_tb;
     int entries;
     int reused;
     int quad;
+    int sent;
     longint start;
+    longint backlog;
+    probe_t single [$];
     bit [63:0] seen_entries;
 
     grant_pct = 100;
@@ -805,21 +867,41 @@ module smc_tile_tb;
     if (model.cresps != 1 || cresps_per_txn.num() != 1)
       fail($sformatf("%0d combined responses for one probe", model.cresps));
 
-    // probes offered on every cycle with no answers fill the entries, then the input register
-    // and the waiting places, and ready stays high until the last place is taken
+    // with no answers, probes offered one at a time fill the entries, until one is not sent and
+    // waits in the input register
     seen_entries = '0;
     first_count = taken_count;
     start = cycle;
+    do begin
+      sent = manual_rx.size();
+      single.delete();
+      single.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
+      offer_all(single);
+      step(8);
+      if (cycle - start > 1000) begin
+        fail($sformatf("entries still free after %0d probes taken with no answer", taken_count - first_count));
+        return;
+      end
+    end while (manual_rx.size() > sent);
+
+    // with every entry held, probes offered back to back fill the 24 places, so that of 26 probes,
+    // the one in the input register included, 25 are taken before ready falls
+    backlog = taken_count;
+    for (int i = 0; i < WAITING_PLACES + 1; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
     while (!(probe_valid_q && !probe_ready)) begin
-      if (probe_queue.size() == 0)
-        probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
       step();
-      if (cycle - start > 300) begin
-        fail($sformatf("ready still high after %0d probes taken with no answer", taken_count - first_count));
+      if (probe_queue.size() == 0 && !probe_valid_q) begin
+        fail($sformatf("ready still high after %0d probes taken with every entry held", taken_count - backlog + 1));
         return;
       end
     end
     probe_queue.delete();
+    $display("[%0t] with every entry held, %0d of %0d probes taken before ready fell", $time, taken_count - backlog + 1,
+             WAITING_PLACES + 2);
+    if (taken_count - backlog + 1 != WAITING_PLACES + 1)
+      fail($sformatf("with every entry held, %0d probes taken before ready fell, expected the input register and %0d places",
+                     taken_count - backlog + 1, WAITING_PLACES));
     filled = int'(taken_count - first_count);
     step(100);
     if (taken_count - first_count != filled)
@@ -1312,10 +1394,38 @@ module smc_tile_tb;
     received_t records [$];
     intent_t plan;
     longint start;
+    longint target;
+    bit [4:1] idle_seen;
 
     grant_pct = 100;
     plan = plain_intent();
     plan.manual = 1'b1;
+
+    // A lone probe keeps tile_idle low from the edge after the one that takes it, so also for the
+    // cycle in which it is in the input register alone. Bit k is tile_idle after edge t + k, which
+    // shows the state after edge t + k - 1.
+    for (int round = 0; round < 4; round++) begin
+      if (!tile_idle)
+        fail("tile_idle low before a lone probe");
+      target = taken_count + 1;
+      probe_queue.push_back(new_probe(4'b1 << round, other_opcode(round % 2 == 1), plan));
+      while (taken_count < target)
+        step();
+      for (int k = 1; k <= 4; k++) begin
+        step();
+        idle_seen[k] = tile_idle;
+      end
+      wait_manual(1, records);
+      $display("[%0t] lone probe for quadrant %0d taken at edge %0d, sent at edge %0d, tile_idle %b%b%b%b after the next four edges",
+               $time, round, taken_last, records[0].at_edge, idle_seen[1], idle_seen[2], idle_seen[3], idle_seen[4]);
+      if (records[0].at_edge != taken_last + 3)
+        fail($sformatf("lone probe sent %0d cycles after it was taken, expected 3", records[0].at_edge - taken_last));
+      if (idle_seen != '0)
+        fail($sformatf("tile_idle high while a lone probe waits in a place or the input register (%b%b%b%b after the next four edges)",
+                       idle_seen[1], idle_seen[2], idle_seen[3], idle_seen[4]));
+      void'(schedule_resp(records[0].quad, answer(records[0]), cycle + 1));
+      drain();
+    end
 
     for (int round = 0; round < 4; round++) begin
       // hold rises at the edge that takes a probe, which then waits in the input
@@ -1419,6 +1529,15 @@ module smc_tile_tb;
       if (tile_idle)
         fail("tile_idle high while probes wait");
 
+      // the offer is withdrawn for a probe to another quadrant, which finds no free place either
+      probe_withdraw = 1'b1;
+      probe_queue.push_back(new_probe(4'b1 << b, other_opcode(1'b0), plan));
+      step();
+      probe_withdraw = 1'b0;
+      step(30);
+      if (taken_count - first_count != filled)
+        fail($sformatf("probe for quadrant %0d taken while every waiting place held a probe for quadrant %0d", b, a));
+
       grant_block[a] = 1'b0;
       answer_all(0, 0);
       drain();
@@ -1497,6 +1616,7 @@ module smc_tile_tb;
 
     rst_n = 1'b0;
     probe_valid_q = 1'b0;
+    probe_withdraw = 1'b0;
     probe_drive = '0;
     grant_q = '0;
     grant_block = '0;
@@ -1512,7 +1632,10 @@ module smc_tile_tb;
     for (int q = 0; q < 4; q++) begin
       resp_drive[q] = '0;
       evt_drops[q] = 0;
+      qprobes_sent[q] = 0;
+      qprobe_last_edge[q] = 0;
     end
+    reservations = 0;
     for (int k = 0; k < 32; k++)
       slot_state[k] = SLOT_FREE;
     address_counter = 0;
