@@ -96,3 +96,39 @@ ir-sum-selftest:
 	! IR_TILE_REPORT=tests/cases/ir_over/smc_tile.json IR_TOP_REPORT=tests/cases/ir_over/smc_top.json \
 	  tclsh scripts/check_ir_sum.tcl > $(TARGETS)/selftest/ir_over.log
 	grep -E '^VDD drop_pct .* FAIL' $(TARGETS)/selftest/ir_over.log
+
+# The top bench's throughput run at other entry counts. The top takes the
+# tile's default, so each count gets a copy of the package with
+# ENTRIES_PER_TILE changed, outside the repository.
+.PHONY: throughput-entries throughput-entries-selftest
+THROUGHPUT_ENTRIES ?= 48 52 56
+THROUGHPUT_SEEDS ?= 1 2 3
+THROUGHPUT_DIR := $(TARGETS)/throughput
+RTL_TIME_LIMIT := 600
+
+# $(1) folder, $(2) entry count
+define throughput_copy
+	mkdir -p $(1)
+	sed 's/ENTRIES_PER_TILE = [0-9]*;/ENTRIES_PER_TILE = $(2);/' rtl/common/smc_pkg.sv > $(1)/smc_pkg.sv
+	sed 's#^rtl/common/smc_pkg.sv$$#$(1)/smc_pkg.sv#' tb/smc_top.f > $(1)/smc_top.f
+	grep -q 'ENTRIES_PER_TILE = $(2);' $(1)/smc_pkg.sv
+	grep -qx '$(1)/smc_pkg.sv' $(1)/smc_top.f
+
+endef
+
+# $(1) folder, $(2) entry counts, $(3) seeds
+define throughput_runs
+	rm -rf $(1)
+	$(foreach count,$(2),$(call throughput_copy,$(1)/$(count),$(count)))
+	$(foreach count,$(2),$(foreach seed,$(3),\
+	  $(call rtl_simulation,$(1)/$(count)/smc_top.f,smc_top_tb,+test=throughput +seed=$(seed),$(1)/$(count)/seed$(seed).log) ;))
+endef
+
+throughput-entries:
+	$(call throughput_runs,$(THROUGHPUT_DIR),$(THROUGHPUT_ENTRIES),$(THROUGHPUT_SEEDS))
+	python3 scripts/throughput_table.py $(THROUGHPUT_DIR) "$(THROUGHPUT_ENTRIES)" "$(THROUGHPUT_SEEDS)"
+
+# 57 entries lie outside the accepted range, and the bench fails on the count that CONFIG reports
+throughput-entries-selftest:
+	$(call throughput_runs,$(TARGETS)/selftest/throughput,57,1)
+	! python3 scripts/throughput_table.py $(TARGETS)/selftest/throughput 57 1

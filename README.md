@@ -107,7 +107,9 @@ the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 chain definitions that the stitching wrote, to be committed), `make targets` (flat
 timing, skew across levels, summed IR drop and cell mix, with
 `make targets-selftest`), `make model` (the two Murphi protocol models, outside
-CI) and `make pictures`. After a fresh checkout, `make restore-dates` gives
+CI), `make throughput-entries` (the top bench's throughput run at other
+merge entry counts, outside CI, with `make throughput-entries-selftest`) and
+`make pictures`. After a fresh checkout, `make restore-dates` gives
 committed files their commit times, so that a kept build is redone only where
 an input changed.
 
