@@ -34,7 +34,10 @@ slots              32     data slots per tile, one line each
 
 ``MERGE_ENTRIES`` is the tile's parameter, accepted from 24 to 56. Its
 default is the package constant ``smc_pkg::ENTRIES_PER_TILE``, and the top
-instantiates the tile with that default.
+instantiates the tile with that default. The throughput goal is met with 55
+and 56 entries and missed with 54 or fewer, which carry less than 98% of the
+link rate with random quadrants (*Mayon-SMC specification*, section Merge
+entries).
 
 Ports of smc_top
 ================
@@ -224,16 +227,29 @@ hold valid until ready. Ready is registered, so it never depends on valid in
 the same cycle, and it can be low at any time. Each slice can transfer one
 probe per cycle.
 
-Tile *s* keeps taken probes that have no merge entry yet in 24 waiting places,
-and ``home_probe_ready[s]`` is low while all 24 are full. Each cycle the oldest
-waiting probe that qualifies moves to the input register, from which it is
-allocated once a merge entry is free. A probe qualifies when the fan-out queue
-of every quadrant that it probes has space, a data slot is free when its
-opcode reserves one, and no older waiting probe of the same slice probes any
-of the same quadrants. Each quadrant therefore receives a slice's probes in
-the order in which they were taken, while a probe for a busy quadrant does not
-hold back probes for other quadrants. Probes without sharers qualify without
-a quadrant and may be allocated in any order relative to the others.
+Tile *s* keeps taken probes that have no merge entry yet in 24 waiting places
+and an input register, from which a probe is allocated once a merge entry is
+free. ``home_probe_ready[s]`` is low while all 24 places are full, so a tile
+whose entries are all in use takes 25 more probes before ready falls. Each
+cycle the oldest waiting probe that qualifies moves to the input register,
+provided the register is empty or allocates at that edge. A probe is judged by
+the room that will be left after that allocation, and it qualifies when all of
+the following hold:
+
+* The fan-out queue of every quadrant that it probes has space. For a quadrant
+  that the probe in the input register also probes, the queue must be empty.
+* Its opcode reserves no slot, or a data slot is free for it besides the slot
+  that the probe in the input register reserves.
+* No older waiting probe of the same slice probes any of the same quadrants.
+
+Each quadrant therefore receives a slice's probes in the order in which they
+were taken. While a place is free, a probe that waits for a busy quadrant or
+for a slot does not hold back probes for other quadrants. Probes without
+sharers qualify without a quadrant and may be allocated in any order relative
+to the others.
+
+A slice whose probes all go to one quadrant therefore sustains two probes in
+three cycles on that link, even while the link could take one every cycle.
 
 At allocation the tile sends one quadrant probe to every quadrant whose
 sub-vector is not zero. A probe whose sharer vector is all zero still takes an
@@ -491,7 +507,7 @@ Address  Name               Access      Contents
 Unlisted bits read 0. ``CONFIG`` reads 0x0008_0500 plus ``MERGE_ENTRIES``,
 which is 0x0008_0538.
 ``STATUS[0]`` is 1 when every tile reports itself idle (no probe in its
-input, no entry or slot in use, empty queues).
+waiting places or input register, no entry or slot in use, empty queues).
 
 ``ERR_STATUS``:
 
@@ -866,8 +882,8 @@ Slot commands:
 
 No probe is taken at any edge after the first edge at which the tile samples
 ``probe_hold`` high, until it samples it low again. ``tile_idle`` is high in the
-cycle after an edge at which the tile holds no waiting probe, no entry or
-slot in use, and nothing in its fan-out or
+cycle after an edge at which the tile holds no probe in its waiting places or
+input register, no entry or slot in use, and nothing in its fan-out or
 return-order queues. Each ``evt_`` output is high for one cycle per event, at
 most two cycles after the event.
 

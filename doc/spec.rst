@@ -25,8 +25,9 @@ Transaction flow
 ================
 
 1. Home slice *s* presents a 128-bit probe to tile *s*. The tile takes it into
-   one of 24 waiting places. When the probe can be sent, the tile allocates a
-   merge entry and, for an opcode that reserves one, a data slot.
+   one of 24 waiting places. When the probe can be sent, it moves into the
+   input register, which allocates a merge entry and, for an opcode that
+   reserves one, a data slot.
 2. The tile writes the entry's common fields (transaction ID, opcode,
    requester, the mask of expected quadrants, the slot) and queues one 80-bit
    quadrant probe for each quadrant whose 16-bit sub-vector is not zero. The
@@ -70,9 +71,11 @@ Tile
 Unit                Function
 ==================  =============================================================
 probe input         24 places for probes waiting for an entry, with an age
-                    matrix and a registered ready. Each cycle the oldest probe
-                    whose quadrants have room, and that no older probe on a
-                    shared quadrant precedes, is read out for allocation
+                    matrix, a registered ready and the input register. Each
+                    cycle the oldest probe whose quadrants have room, that
+                    finds a slot when it needs one, and that no older probe on
+                    a shared quadrant precedes, is read out into the input
+                    register, which allocates it
 allocator           free vectors of the ``MERGE_ENTRIES`` entries and 32 slots,
                     with the next free index of each computed a cycle ahead
 merge array         the entries in flops. Common fields are written at
@@ -193,10 +196,12 @@ write stage.
 Sizing
 ======
 
-Unless a figure says otherwise, the measured figures in this section come
-from one build of both levels on the RTL of commit 8578f61: synthesis and
-placement (``make tile`` and ``make top``), and the top testbench's runs with
-seed 1.
+Unless a figure says otherwise, the tile's measured figures in this section
+come from the build of the layouts of commit fdebe09 on the RTL of commit
+d60364b, recorded in *Runs* (Routed extraction with via resistance, both
+levels rebuilt), and the top's from one build of both levels on the RTL of
+commit 8578f61 (``make tile`` and ``make top``). Bench figures are from the
+top testbench's runs with seed 1.
 
 Merge entries
 -------------
@@ -252,17 +257,47 @@ spread between seeds is about one point, so 24 places are used, which keep
 the mean a point above the goal. The tile's flops then stay inside its scan
 budget (section Tile flop budget).
 
-The input register is loaded at an edge at which it allocates, so a waiting
-probe is judged by the room that its quadrants' fan-out queues will have
-after that allocation, without the grant of the same cycle. A probe for the
-quadrant that the input register pushes to therefore waits for that queue to
-empty, and a slice whose probes all go to one quadrant gets about two probes
-in three cycles even with the link's grant always high (200 probes in 266
-cycles in a bench copy, against 201 cycles before the change). No goal
-covers this case.
+The balanced figure of N = 52 does not carry random quadrants either. The
+same run at other entry counts, each on a copy of the package with
+``smc_pkg::ENTRIES_PER_TILE`` changed (RTL of commit d60364b), gives:
 
-``MERGE_ENTRIES`` is set to 56, the largest accepted value, since the goal
-still needs N above the balanced figure of 52 with random quadrants. It is
+=======  =====================================  =====================================
+N        ``link_probe_pct``, sign-off bench     ``link_probe_pct``, project's
+         check's simulator, seeds 1 to 3        simulator, seeds 1 to 3
+=======  =====================================  =====================================
+48       89.91, 90.12, 90.16                    89.97, 89.96, 89.75
+52       95.60, 95.69, 95.80                    95.29, 95.51, 95.38
+53                                              96.81, 96.81, 96.65
+54       97.39, 97.72, 97.86                    98.09, 97.61, 97.83
+55       98.44, 98.62, 98.69                    98.69, 98.49, 98.88
+56       99.47, 99.33, 99.21                    98.30, 97.97, 99.10
+=======  =====================================  =====================================
+
+The goal is therefore met from N = 55 and missed at 54 and below. The
+project's simulator runs ``make throughput-entries`` (its counts and seeds
+can be set with ``THROUGHPUT_ENTRIES`` and ``THROUGHPUT_SEEDS``). The other
+column was run by hand with the sign-off bench check's simulator and the
+same package copies, and its figures at N = 56 are those of the table above.
+The two simulators order the bench's events differently, so one seed gives
+two different runs. In the project's simulator seed 2 at N = 56 falls 0.03
+points short of the goal, so the margin near the goal is within the spread
+between seeds, about one point of the link rate.
+
+The input register is loaded at an edge at which it allocates, so a waiting
+probe is judged by the room that will be left after that allocation, without
+the grant of the same cycle. A probe for the quadrant that the input register
+pushes to therefore waits for that quadrant's fan-out queue to empty, and a
+probe that reserves a slot needs one besides the slot that the input register
+reserves. With one slot free, a second slot-reserving probe waits in its
+place until a slot is freed, while probes that need no slot pass it. A slice
+whose probes all go to one quadrant gets two probes in three cycles even with
+the link's grant always high, and its fan-out queue then holds one probe at a
+time. The tile bench's ``basic`` run sends 200 such probes in 299 cycles,
+against 200 cycles when the same run is given the RTL of commit a87ab91. No
+goal covers this case.
+
+``MERGE_ENTRIES`` is set to 56, the largest accepted value, which keeps the
+most margin over the goal with random quadrants. It is
 the package constant ``smc_pkg::ENTRIES_PER_TILE``, which the tile's
 parameter takes as its default. The top instantiates the tile without
 overriding the parameter, because a hardened block is used with the defaults
@@ -272,7 +307,7 @@ Tile flop budget
 ----------------
 
 The tile's flops are scanned in 8 chains of at most 1,400 flops, so all of
-them together must stay under 11,200. Synthesis of commit d60364b counts
+them together must stay under 11,200. Synthesis of the RTL of commit d60364b counts
 11,024, of which the local reset stage stays off the chains, which leaves
 177. The merge array holds 6,268 of them, the probe input (24 waiting
 places, their age matrix and the input register) 3,583, the four fan-out
@@ -347,21 +382,20 @@ They let a tile's ``qprobe_ready`` depend on the local grant alone.
 Tile flops, area and chains
 ---------------------------
 
-At N = 56 a tile holds 8,427 flops. The entries take 110 each (38 in the
-common fields, 72 in the four columns), the fan-out queues about 1,150, the
-probe input about 380, and the response register, allocator, completion and
-return-order queue the rest. Its 8 chains hold 1,053 to 1,054 flops each,
-within the 1,400 limit.
+At N = 56 a tile holds 11,024 flops (section Tile flop budget). The local
+reset stage stays off the chains, so the 8 chains hold 11,023 flops, 1,377 to
+1,378 each, within the 1,400 limit.
 
-Synthesis gives 19,943 cells per tile, 280 of them clock gates, and 37,442
-cells in the top. Both are well inside the sign-off size limits, which allow
-1.5 times the locked 49,333 and 42,667 cells.
+Synthesis gives 23,754 cells per tile, 305 of them clock gates, and 37,442
+cells in the top (commit 8578f61). Both are well inside the sign-off size
+limits, which allow 1.5 times the locked 49,333 and 42,667 cells.
 
 The tile's core is sized from its cell area after the scan flops are swapped
-in (4,303.9 um\ :sup:`2`) at 68% utilization, on the 80 um width that the tile
-row allows. That gives 1,461 sites by 298 rows and a die of
-79.974 x 82.620 um. After placement the tile holds 21,776 cells
-(4,469.4 um\ :sup:`2`) at 70.9% utilization. The top's placement holds
+in (5,507.6 um\ :sup:`2`) at 68% utilization, on the 80 um width that the tile
+row allows. That gives 1,461 sites by 381 rows (8,115.8 um\ :sup:`2` of rows)
+and a die of 79.974 x 105.03 um. After placement the tile holds 26,511 cells
+(5,733.6 um\ :sup:`2`) at 71.1% utilization, and after the routed repair
+32,919 cells (6,346.2 um\ :sup:`2`) at 78.7%. The top's first placement holds
 54,507 cells (8,066.6 um\ :sup:`2`) outside the tiles and banks.
 
 Pins per edge
@@ -387,11 +421,11 @@ Floorplan outline and channels
 ------------------------------
 
 The outline is an L in a box of 900 x 400 um, drawn as a polygon die, with
-the notch from (216, 151.74) to (900, 400) um. The height of the lower arm
+the notch from (216, 174.15) to (900, 400) um. The height of the lower arm
 follows from the tile row. A strip of 60.48 um under the tiles carries the
 quadrant probes, responses and slot commands between the tiles and the
-arbiters, the tiles are 82.62 um tall, and a strip of 8.64 um above them holds
-the port buffers, 151.74 um in all.
+arbiters, the tiles are 105.03 um tall, and a strip of 8.64 um above them
+holds the port buffers, 174.15 um in all.
 
 The eight tiles stand in one row under the notch edge, all in R0, at a pitch
 of 84.096 um from x = 224.064 to 892.710 um. The pitch is a whole number of
@@ -417,7 +451,7 @@ The specification limits the static IR drop to 3% per rail at 1.25 times the
 peak workload. Since the drop scales with the current, that is 2.4% at the
 peak workload. The drops of the top's grid and of a tile's grid add, so the
 2.4% is split as 2.0% for the top and 0.4% for the tile (2.5 mV at 0.63 V).
-The tile's share is small because its grid spans only 80 x 83 um under the
+The tile's share is small because its grid spans only 80 x 105 um under the
 top's straps.
 
 The peak workload is run by the bench's workload run, which prints the share
@@ -516,10 +550,10 @@ another (``core_clk`` to ``axi_clk`` in the top) a ``DLLx1`` lockup latch is
 placed, so that shift-mode hold at FF is met across the trees. Every clock
 gate takes ``scan_en`` on its test enable.
 
-In the first placement the tile's chains hold 1,053 to 1,054 flops. The top's
-chains run through the ``core_clk`` flops first and hold 1,369 to 1,371 cells,
-with the one lockup latch, from ``core_clk`` into ``axi_clk``, in chain 71.
-In that build both local reset stages were still on chains.
+On the layouts of commit fdebe09 the tile's chains hold 1,377 to 1,378 flops.
+The top's chains run through the ``core_clk`` flops first and hold 1,369 to
+1,371 cells, with the one lockup latch, from ``core_clk`` into ``axi_clk``, in
+chain 71.
 
 Memory BIST
 -----------
@@ -528,8 +562,9 @@ A run starts from the TAP or from AXI4-Lite and goes through three steps. In
 the drain every tile's probe ready is held low. The controller waits until
 every tile has reported ``tile_idle`` for four cycles in a row and the data
 path holds no reserved slot, no beat and no line in progress. ``tile_idle``
-counts waiting probes as busy, so a probe taken in the same cycle as the start
-is completed before the banks are taken.
+counts probes in the waiting places and the input register as busy, so a
+probe taken in the same cycle as the start is completed before the banks are
+taken.
 
 The four cycles cover the delay from the hold to the last probe that the
 tiles can still take. The hold reaches the tiles' registered ready one edge
@@ -624,6 +659,38 @@ The tile's utilization is that of its cells after the scan flops are swapped
 in, since they are larger than the plain flops that synthesis maps. The top's
 slack is an estimate, because the bank paths in it are timed with the bank's
 typical-only model.
+
+Tile layout of commit fdebe09
+-----------------------------
+
+The waiting places and the input register of commit d60364b made the tile
+taller. Its layouts were rebuilt and routed at commit fdebe09 and passed a
+whole sign-off run (*Runs*, Routed extraction with via resistance, both levels
+rebuilt).
+
+==================================  ================================================
+Figure                              ``smc_tile``
+==================================  ================================================
+die                                 79.974 x 105.03 um
+synthesized cells                   23,754, 305 of them clock gates
+registers                           11,024
+utilization                         68% at floorplan, 78.7% routed
+routed cells                        32,919
+scan chains                         8 of 1,377 to 1,378 flops
+worst setup slack, SS               +24.1 ps, ``slot_ret_ready`` to
+                                    ``u_return_queue.valid_q``
+input register read-out, SS         +27.9 ps
+worst hold slack, FF                +12.1 ps
+==================================  ================================================
+
+The read-out path runs from a waiting place's quadrant mask through the
+qualification, the oldest-first pick over the age matrix and the 24-to-1
+select into the input register, from
+``u_probe_input.g_record[15].expected_q[0]`` to
+``u_probe_input.in_fields_q[32]``. It was timed in OpenROAD on the sign-off
+run's final layout and SS extraction with the functional constraints, a
+session that gave the same worst slack as the run (+24.1 ps). The same
+session gives the input register's clock gate enable +98.3 ps.
 
 Decisions at the edges of the protocol
 ======================================
