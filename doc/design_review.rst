@@ -182,3 +182,51 @@ Bench findings
      - medium
      - The interface now requires a core reset pulse of at least three rising edges, and two for the AXI reset, whose reset acts at the second edge. The RTL is unchanged.
      - Top ``reset_core`` gives eight pulses of exactly three edges amid traffic and checks every transaction and the registers afterwards.
+
+Review of the waiting places
+============================
+
+The change of commit d60364b, which keeps taken probes in 24 waiting places
+and allocates them through an input register, was reviewed from the
+requirements, *Mayon-SMC specification* and *Mayon-SMC interface* alone. The
+review reported the five cases below. Each was then run as a bench case on
+the RTL of commit d60364b, and where the documents were wrong they were
+corrected. The review's other cases (order from one slice, fan-out overflow,
+fairness in a tile, entries or slots exhausted, all places full, latency,
+the BIST drain with probes waiting, a core reset in traffic, error drops and
+the scan budget) held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - p1
+     - One slot is free. Probe A, which reserves a slot, moves into the input register at edge *e*, and B, which also reserves one for another quadrant, is taken at *e*. If B qualified on a slot that stays free only until A reserves it at *e* + 1, B would share A's slot, go without one, or wait in the input register and hold back every later probe of the slice.
+     - high as reported, not a fault of the RTL
+     - None in the RTL. A probe that reserves a slot qualifies only when a slot is free besides the one that the probe in the input register reserves, so B waits in its place and probes that need no slot pass it. The interface's rule said only that a slot must be free, and it now states this condition, as the specification's unit table does. The review's proposed assertion in the RTL was not added, because the RTL is frozen. The allocator's own slot condition never acts behind this rule: a copy of the RTL without it passes every tile run.
+     - tile ``last_slot`` passes (eight rounds, the first two with A and B on quadrants 0 and 2 and ``SnpQuery`` on quadrant 1, the others random, the other slots held either by unanswered probes or by lines the top does not take). B waits at least 30 cycles and is sent three cycles after the first slot freed, and the bench asserts at every reservation that the slot is free. The run fails on copies of the RTL that give the slot again (``slot 31 reserved while still in use``), allocate without a slot (``B for quadrant 2 sent with slot 0 at edge 53 while no slot was free``) or hold B in the input register (``C for quadrant 1 not sent within 20 cycles behind B``). The lines are not checked at the top.
+   * - p2
+     - The specification's die, utilization, chain and slack figures of the tile came from the build of commit 8578f61, before the waiting places, and the new read-out path into the input register was neither listed nor timed.
+     - medium
+     - The specification gives the tile's figures from the layouts of commit fdebe09 (die 79.974 x 105.03 um, 68% at the floorplan and 78.7% routed, 11,024 flops in chains of 1,377 to 1,378) and the read-out path's slack at SS, +27.9 ps.
+     - the tile's whole sign-off run on the layouts of commit fdebe09 (SIGNOFF PASS, setup +24.1 ps at SS), and a timing session in OpenROAD on that run's final layout and SS extraction, which gives the same worst slack and +27.9 ps on the read-out path
+   * - p3
+     - The interface accepted 24 to 56 entries without saying that the throughput goal needs more than the balanced figure. At 48 entries the balanced rule carries 92.3% of the link rate.
+     - medium
+     - Both documents now state that the goal is met from 55 entries and missed at 54 and below. Measured with random quadrants, 52 entries carry about 95.7% and 48 about 90%, so the balanced figure of 52 is not enough either. The value stays 56.
+     - ``make throughput-entries`` (the top bench's ``throughput`` run on package copies with ``ENTRIES_PER_TILE`` changed, seeds 1 to 3, in the project's simulator, 31 s), and the same run by hand in the sign-off bench check's simulator (``verilator --binary --timing`` with the package copy in place of ``rtl/common/smc_pkg.sv``, since the top has no parameter for the entries that ``-G`` could set): 89.91 to 90.16 at 48, 95.60 to 95.80 at 52, 97.39 to 97.86 at 54, 98.44 to 98.69 at 55, 99.21 to 99.47 at 56. In the project's simulator seed 2 at 56 gives 97.97, under the goal, while 55 meets it at every seed.
+   * - p4
+     - The specification quoted 200 single-quadrant probes in 266 cycles, which does not follow from its own room rule (two probes in three cycles).
+     - low
+     - The figure is 299 cycles, which the specification now gives, and the interface states the rate of two probes in three cycles.
+     - tile ``basic`` (200 slot-reserving probes for quadrant 0 with its grant high: 299 cycles, at most one probe in the fan-out queue, asserted at most two at every edge). The same run given the RTL of commit a87ab91 sends them in 200 cycles and fails the check.
+   * - p5
+     - The documents disagreed on whether the input register counts as a waiting place and toward ``tile_idle``, so a lone probe in the input register could read as idle, and a probe for a free quadrant was said to pass even when every place was full.
+     - low
+     - None in the RTL, which counts the input register toward ``tile_idle`` and takes 25 probes (the input register and 24 places) while every entry is in use. The interface now says so, and that a probe for a free quadrant passes while a place is free.
+     - tile ``reuse`` (25 of 26 probes taken with every entry held), which gives 24 on a copy whose ready falls one place early, and tile ``hold`` (``tile_idle`` low at the four edges after a lone probe is taken, ``0000``, and a probe for a free quadrant not taken while the places are full), which reads ``0100`` on a copy that leaves the input register out of ``tile_idle``

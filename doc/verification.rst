@@ -14,8 +14,8 @@ come from a generator of the bench's own, so a seed gives the same run in
 every simulator.
 
 A bench is run once for each plusargs entry in its level's design
-description: five runs for the tile (``basic``, ``reuse``, ``errors``,
-``slots``, ``hold``) and ten for the top (``workload``, ``throughput``,
+description: six runs for the tile (``basic``, ``reuse``, ``errors``,
+``slots``, ``last_slot``, ``hold``) and ten for the top (``workload``, ``throughput``,
 ``latency``, ``reset_core``, ``reset_axi``, ``reset_tap``, ``errors``,
 ``late_beats``, ``bist``, ``jtag``). The sign-off command builds the benches
 in Verilator and judges them in three checks.
@@ -46,42 +46,56 @@ Probe order and the waiting places
 ==================================
 
 A tile keeps the probes that it has taken and not yet allocated in 24 waiting
-places, and sends each quadrant a slice's probes in the order in which they
+places and an input register, and sends each quadrant a slice's probes in the order in which they
 were taken (*Mayon-SMC interface*, section Probes from a home slice). The
 model takes a quadrant probe only from the oldest probe of its tile that still
 owes one to that quadrant, so every run at both levels checks that order.
 Probes for other quadrants, and probes without sharers, are free to pass. The
 rest of the rule is checked in these runs.
 
-=======  =====  ==============================================================
-Run      Level  Check
-=======  =====  ==============================================================
-reuse    tile   With no answers and a probe offered on every cycle, ready
-                stays high until the entries, the input register and the 24
-                places hold probes, and stays low after that. Each freed
-                entry goes to the oldest waiting probe and lets exactly one
-                more probe in.
-hold     tile   With a quadrant's grant withheld, a probe for another
-                quadrant is sent within the tile's 4 cycles, a waiting probe
-                for the busy quadrant and a second one holds back a later
-                probe for the second, ready falls with 24 probes waiting
-                besides the two in the fan-out queue, and ``tile_idle`` stays
-                low. A probe for a free quadrant then passes from each of the
-                24 places in turn, with the other 23 holding older probes.
-slots    tile   With every slot held, a probe that needs one holds back a
-                later probe for its quadrant but not one for another quadrant,
-                and takes the freed slot first. From each of the 24 places in
-                turn it lets a probe for a free quadrant pass.
-basic    tile   24,000 cycles with a probe offered on every cycle, answers 60
-                to 120 cycles late and grants withheld in bursts of up to 10
-                cycles keep the places full, so that probes pass one another
-                between every pair of places.
-latency  top    With every credit of a link out, a slice still takes 16
-                probes for it, and a probe for another link from the same
-                slice is sent within 6 cycles. With every slot of each tile
-                held, a probe for a free link is sent from each of the 24
-                places in turn while the other places wait.
-=======  =====  ==============================================================
+=========  =====  ==============================================================
+Run        Level  Check
+=========  =====  ==============================================================
+reuse      tile   With no answers, probes offered one at a time fill the
+                  entries. With every entry held, 26 probes are then offered
+                  back to back, and ready falls after 25 of them, one in the
+                  input register and 24 in the places. Each freed entry goes
+                  to the oldest waiting probe and lets exactly one more probe
+                  in.
+hold       tile   A lone probe keeps ``tile_idle`` low at every edge while it
+                  passes a place and the input register. With a quadrant's
+                  grant withheld, a probe for another quadrant is sent within
+                  the tile's 4 cycles, a waiting probe for the busy quadrant and
+                  a second one holds back a later probe for the second, ready
+                  falls with 24 probes waiting besides the two in the fan-out
+                  queue, and ``tile_idle`` stays low. A probe for a free
+                  quadrant offered then is not taken. A probe for a free
+                  quadrant then passes from each of the 24 places in turn, with
+                  the other 23 holding older probes.
+slots      tile   With every slot held, a probe that needs one holds back a
+                  later probe for its quadrant but not one for another quadrant,
+                  and takes the freed slot first. From each of the 24 places in
+                  turn it lets a probe for a free quadrant pass.
+last_slot  tile   With one slot free and the others held by unanswered probes
+                  or by lines that the top does not take, two slot-reserving
+                  probes for different quadrants are taken at consecutive edges,
+                  then a probe without a slot for a third quadrant. The first
+                  takes the free slot, the third is sent within 4 cycles, and
+                  the second is sent only after a slot is freed. Every
+                  reservation is asserted to name a free slot.
+basic      tile   200 slot-reserving probes for quadrant 0, with its grant
+                  always high, are sent in 299 cycles (two in three), and the
+                  reservations show at most two of them in the fan-out queue at
+                  any edge. Then 24,000 cycles with a probe offered on every
+                  cycle, answers 60 to 120 cycles late and grants withheld in
+                  bursts of up to 10 cycles keep the places full, so that probes
+                  pass one another between every pair of places.
+latency    top    With every credit of a link out, a slice still takes 16
+                  probes for it, and a probe for another link from the same
+                  slice is sent within 6 cycles. With every slot of each tile
+                  held, a probe for a free link is sent from each of the 24
+                  places in turn while the other places wait.
+=========  =====  ==============================================================
 
 Mutants that survive
 ====================
