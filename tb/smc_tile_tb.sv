@@ -166,6 +166,7 @@ module smc_tile_tb;
   probe_t probe_queue [$];
   probe_t probe_drive;
   logic probe_valid_q;
+  bit probe_withdraw;
   logic [3:0] grant_q;
   bit [3:0] grant_block;
   bit stall_bursts;
@@ -204,6 +205,10 @@ module smc_tile_tb;
   bit slots_busy_last;
   longint last_activity_edge;
   longint planned_edge;
+  longint slot_freed_edge;
+  longint reservations;
+  longint qprobes_sent [4];
+  longint qprobe_last_edge [4];
 
   // measurement
   longint window_start;
@@ -401,9 +406,10 @@ module smc_tile_tb;
     end else begin
       // slot reservations, before the quadrant probes that carry them
       if (slot_rsv_valid) begin
-        if (slot_state[slot_rsv_index] != SLOT_FREE)
-          fail($sformatf("slot %0d reserved while still in use", slot_rsv_index));
+        rsv_free: assert (slot_state[slot_rsv_index] == SLOT_FREE)
+          else fail($sformatf("slot %0d reserved while still in use", slot_rsv_index));
         slot_state[slot_rsv_index] = SLOT_RESERVED;
+        reservations++;
         active = 1'b1;
       end
 
@@ -435,6 +441,7 @@ module smc_tile_tb;
         if (slot_state[slot_rel_index] != SLOT_RESERVED)
           fail($sformatf("release of slot %0d, which is not reserved", slot_rel_index));
         slot_state[slot_rel_index] = SLOT_FREE;
+        slot_freed_edge = now;
       end
 
       // the head of the return queue, taken when the top starts the line
@@ -451,6 +458,7 @@ module smc_tile_tb;
       end
       if (free_valid_q) begin
         slot_state[free_index_q] = SLOT_FREE;
+        slot_freed_edge = now;
         active = 1'b1;
       end
 
@@ -476,6 +484,8 @@ module smc_tile_tb;
             if (qprobe.tile !== 3'd0)
               fail($sformatf("quadrant %0d probe with tile field %0d", q, qprobe.tile));
             check(model.qprobe_seen(0, q, qprobe, handle));
+            qprobes_sent[q]++;
+            qprobe_last_edge[q] = now;
             if (handle >= 0 && !qprobe_first.exists(handle))
               qprobe_first[handle] = now;
             quadrant_receive(q, qprobe, handle, now);
@@ -558,7 +568,7 @@ module smc_tile_tb;
         probe_queue.push_back(random_probe());
       if (peak_on && (now - peak_start) % 2 == 0)
         probe_queue.push_back(peak_probe((now - peak_start) / 2));
-      if (probe_valid_q && !probe_ready) begin
+      if (probe_valid_q && !probe_ready && !probe_withdraw) begin
         probe_valid_q <= 1'b1;
       end else if (probe_queue.size() > 0) begin
         probe_drive <= probe_queue.pop_front();
@@ -766,6 +776,56 @@ module smc_tile_tb;
     gen_error_pct = 3;
   endtask
 
+  // Probes for one quadrant offered back to back, with its grant always high. Each reserves a
+  // slot, so that its allocation shows as a reservation one edge later, and the fan-out queue's
+  // fill after an edge is the count of reservations seen by the next edge less the quadrant
+  // probes taken up to that edge.
+  task automatic single_quadrant_stream(int quad, int count);
+    longint sent_start;
+    longint reserved_start;
+    longint sent_before;
+    longint first_sent;
+    longint span;
+    longint fill;
+    longint most;
+    longint start;
+
+    grant_pct = 100;
+    resp_min = 2;
+    resp_max = 4;
+    sent_start = qprobes_sent[quad];
+    reserved_start = reservations;
+    for (int i = 0; i < count; i++)
+      probe_queue.push_back(new_probe(4'b1 << quad, other_opcode(1'b1), plain_intent()));
+    sent_before = 0;
+    first_sent = -1;
+    most = 0;
+    start = cycle;
+    while (qprobes_sent[quad] - sent_start < count) begin
+      step();
+      fill = (reservations - reserved_start) - sent_before;
+      if (fill > most)
+        most = fill;
+      fanout_bound: assert (fill <= FANOUT_PLACES)
+        else fail($sformatf("quadrant %0d fan-out queue holds %0d probes", quad, fill));
+      sent_before = qprobes_sent[quad] - sent_start;
+      if (first_sent < 0 && sent_before > 0)
+        first_sent = qprobe_last_edge[quad];
+      if (cycle - start > 4 * count) begin
+        fail($sformatf("%0d of %0d probes for quadrant %0d sent after %0d cycles", sent_before, count, quad, 4 * count));
+        return;
+      end
+    end
+    span = qprobe_last_edge[quad] - first_sent + 1;
+    $display("[%0t] %0d probes for quadrant %0d sent in %0d cycles, at most %0d in its fan-out queue", $time, count, quad,
+             span, most);
+    if (span < 3 * count / 2 - 1 || span > 3 * count / 2 + 1)
+      fail($sformatf("%0d probes for one quadrant sent in %0d cycles, expected two in three cycles", count, span));
+    resp_min = 2;
+    resp_max = 40;
+    drain();
+  endtask
+
   // runs
 
   task automatic run_basic();
@@ -803,6 +863,8 @@ module smc_tile_tb;
       fail($sformatf("probe to quadrant probe takes %0d cycles, at most 4 allowed", probe_latency));
     if (combine_latency > 5)
       fail($sformatf("last response to combined response takes %0d cycles, at most 5 allowed", combine_latency));
+
+    single_quadrant_stream(0, 200);
 
     // random traffic with stalled grants and returns
     grant_pct = 70;
@@ -866,7 +928,10 @@ module smc_tile_tb;
     int entries;
     int reused;
     int quad;
+    int sent;
     longint start;
+    longint backlog;
+    probe_t single [$];
     bit [63:0] seen_entries;
 
     grant_pct = 100;
@@ -880,21 +945,41 @@ module smc_tile_tb;
     if (model.cresps != 1 || cresps_per_txn.num() != 1)
       fail($sformatf("%0d combined responses for one probe", model.cresps));
 
-    // probes offered on every cycle with no answers fill the entries, then the input register
-    // and the waiting places, and ready stays high until the last place is taken
+    // with no answers, probes offered one at a time fill the entries, until one is not sent and
+    // waits in the input register
     seen_entries = '0;
     first_count = taken_count;
     start = cycle;
+    do begin
+      sent = manual_rx.size();
+      single.delete();
+      single.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
+      offer_all(single);
+      step(8);
+      if (cycle - start > 1000) begin
+        fail($sformatf("entries still free after %0d probes taken with no answer", taken_count - first_count));
+        return;
+      end
+    end while (manual_rx.size() > sent);
+
+    // with every entry held, probes offered back to back fill the 24 places, so that of 26 probes,
+    // the one in the input register included, 25 are taken before ready falls
+    backlog = taken_count;
+    for (int i = 0; i < WAITING_PLACES + 1; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
     while (!(probe_valid_q && !probe_ready)) begin
-      if (probe_queue.size() == 0)
-        probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b0), plan));
       step();
-      if (cycle - start > 300) begin
-        fail($sformatf("ready still high after %0d probes taken with no answer", taken_count - first_count));
+      if (probe_queue.size() == 0 && !probe_valid_q) begin
+        fail($sformatf("ready still high after %0d probes taken with every entry held", taken_count - backlog + 1));
         return;
       end
     end
     probe_queue.delete();
+    $display("[%0t] with every entry held, %0d of %0d probes taken before ready fell", $time, taken_count - backlog + 1,
+             WAITING_PLACES + 2);
+    if (taken_count - backlog + 1 != WAITING_PLACES + 1)
+      fail($sformatf("with every entry held, %0d probes taken before ready fell, expected the input register and %0d places",
+                     taken_count - backlog + 1, WAITING_PLACES));
     filled = int'(taken_count - first_count);
     step(100);
     if (taken_count - first_count != filled)
@@ -1066,6 +1151,146 @@ module smc_tile_tb;
     end
     drain();
     check_events("after the error cases");
+  endtask
+
+  // With exactly one slot free, A takes it as it passes the input register, and B, taken at the
+  // next edge for another quadrant, must then wait for a freed slot rather than share A's or go
+  // without one, while C, which needs no slot, leaves behind A. The other slots are held either by
+  // probes left unanswered or by lines that the top does not take.
+  task automatic last_slot_race(int qa, int qb, int qc, logic [3:0] opcode_a, logic [3:0] opcode_b,
+                                logic [3:0] opcode_c, bit in_return_order);
+    received_t held [$];
+    received_t record_a;
+    received_t record_b;
+    received_t record_c;
+    probe_t probes [$];
+    presp_t response;
+    intent_t plan;
+    int free_slot;
+    int handle;
+    longint start;
+    longint freed_before;
+    longint first_freed;
+    bit found_a;
+    bit found_c;
+
+    grant_pct = 100;
+    plan = plain_intent();
+    plan.manual = 1'b1;
+
+    // all slots but one held
+    ret_ready_pct = in_return_order ? 0 : 100;
+    for (int i = 0; i < SLOTS - 1; i++)
+      probe_queue.push_back(new_probe(4'b1 << rng.range(0, 3), other_opcode(1'b1), plan));
+    wait_manual(SLOTS - 1, held);
+    if (in_return_order) begin
+      foreach (held[i]) begin
+        response = answer(held[i]);
+        response.data = 1'b1;
+        void'(schedule_resp(held[i].quad, response, cycle + 1 + i / 4));
+      end
+      held.delete();
+      start = cycle;
+      while (model.lines_owed(0) < SLOTS - 1 && cycle - start < 100)
+        step();
+    end
+    step(5);
+    free_slot = -1;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_state[k] == SLOT_FREE) begin
+        if (free_slot >= 0)
+          fail($sformatf("slots %0d and %0d free, expected one", free_slot, k));
+        free_slot = k;
+      end
+    end
+
+    // A, B and C taken at consecutive edges
+    handle = model.next_handle;
+    probes.push_back(new_probe(4'b1 << qa, opcode_a, plan));
+    probes.push_back(new_probe(4'b1 << qb, opcode_b, plan));
+    probes.push_back(new_probe(4'b1 << qc, opcode_c, plan));
+    offer_all(probes);
+    if (taken_edge[handle + 1] != taken_edge[handle] + 1 || taken_edge[handle + 2] != taken_edge[handle] + 2)
+      fail($sformatf("A, B and C taken at edges %0d, %0d and %0d, expected consecutive edges",
+                     taken_edge[handle], taken_edge[handle + 1], taken_edge[handle + 2]));
+
+    // A takes the free slot and C passes B
+    found_a = 1'b0;
+    found_c = 1'b0;
+    start = cycle;
+    while (!(found_a && found_c) && cycle - start < 20) begin
+      step();
+      if (!found_a)
+        found_a = take_record(probes[0].address, record_a);
+      if (!found_c)
+        found_c = take_record(probes[2].address, record_c);
+    end
+    if (!found_a)
+      fail($sformatf("A for quadrant %0d not sent with slot %0d free", qa, free_slot));
+    else if (record_a.qprobe.slot != free_slot)
+      fail($sformatf("A carries slot %0d, only slot %0d was free", record_a.qprobe.slot, free_slot));
+    if (!found_c)
+      fail($sformatf("C for quadrant %0d not sent within 20 cycles behind B", qc));
+    else if (record_c.at_edge - taken_edge[handle + 2] > 4)
+      fail($sformatf("C for quadrant %0d sent %0d cycles after it was taken", qc, record_c.at_edge - taken_edge[handle + 2]));
+    step(30);
+    if (take_record(probes[1].address, record_b))
+      fail($sformatf("B for quadrant %0d sent with slot %0d at edge %0d while no slot was free",
+                     qb, record_b.qprobe.slot, record_b.at_edge));
+    $display("[%0t] last slot %0d: A (quadrant %0d) taken at edge %0d and sent with slot %0d at edge %0d, C (quadrant %0d) sent at edge %0d, B (quadrant %0d) still waiting at edge %0d",
+             $time, free_slot, qa, taken_edge[handle], record_a.qprobe.slot, record_a.at_edge, qc, record_c.at_edge,
+             qb, cycle);
+
+    // a slot freed, which B takes, while A keeps its own
+    freed_before = slot_freed_edge;
+    first_freed = 0;
+    if (in_return_order) begin
+      ret_ready_pct = 100;
+    end else begin
+      void'(schedule_resp(held[0].quad, answer(held[0]), cycle + 1));
+      held.delete(0);
+    end
+    start = cycle;
+    while (record_b.qprobe.address != probes[1].address && cycle - start < 100) begin
+      step();
+      if (first_freed == 0 && slot_freed_edge > freed_before)
+        first_freed = slot_freed_edge;
+      void'(take_record(probes[1].address, record_b));
+    end
+    if (record_b.qprobe.address != probes[1].address)
+      fail($sformatf("B for quadrant %0d not sent after a slot was freed", qb));
+    else if (first_freed == 0 || record_b.at_edge <= first_freed)
+      fail($sformatf("B sent at edge %0d, before a slot was freed", record_b.at_edge));
+    else if (record_b.qprobe.slot == record_a.qprobe.slot)
+      fail($sformatf("B carries slot %0d, which A still holds", record_b.qprobe.slot));
+    $display("[%0t] last slot %0d: first slot freed at edge %0d, B sent with slot %0d at edge %0d",
+             $time, free_slot, first_freed, record_b.qprobe.slot, record_b.at_edge);
+
+    ret_ready_pct = 100;
+    void'(schedule_resp(record_a.quad, answer(record_a), cycle + 1));
+    void'(schedule_resp(record_b.quad, answer(record_b), cycle + 2));
+    void'(schedule_resp(record_c.quad, answer(record_c), cycle + 3));
+    foreach (held[i])
+      void'(schedule_resp(held[i].quad, answer(held[i]), cycle + 4 + i / 4));
+    drain();
+  endtask
+
+  // the last free slot wanted by two probes at consecutive edges
+  task automatic run_last_slot();
+    int a;
+    int b;
+    int c;
+    last_slot_race(0, 2, 1, OP_SHARED, OP_SHARED, OP_QUERY, 1'b0);
+    last_slot_race(0, 2, 1, OP_SHARED, OP_SHARED, OP_QUERY, 1'b1);
+    for (int round = 0; round < 6; round++) begin
+      a = rng.range(0, 3);
+      b = (a + rng.range(1, 3)) % 4;
+      do
+        c = rng.range(0, 3);
+      while (c == a || c == b);
+      last_slot_race(a, b, c, other_opcode(1'b1), other_opcode(1'b1), other_opcode(1'b0), round % 2 == 1);
+    end
+    check_events("after the last-slot cases");
   endtask
 
   // clean probes that reserve a slot must give it back
@@ -1247,10 +1472,38 @@ module smc_tile_tb;
     received_t records [$];
     intent_t plan;
     longint start;
+    longint target;
+    bit [4:1] idle_seen;
 
     grant_pct = 100;
     plan = plain_intent();
     plan.manual = 1'b1;
+
+    // A lone probe keeps tile_idle low from the edge after the one that takes it, so also for the
+    // cycle in which it is in the input register alone. Bit k is tile_idle after edge t + k, which
+    // shows the state after edge t + k - 1.
+    for (int round = 0; round < 4; round++) begin
+      if (!tile_idle)
+        fail("tile_idle low before a lone probe");
+      target = taken_count + 1;
+      probe_queue.push_back(new_probe(4'b1 << round, other_opcode(round % 2 == 1), plan));
+      while (taken_count < target)
+        step();
+      for (int k = 1; k <= 4; k++) begin
+        step();
+        idle_seen[k] = tile_idle;
+      end
+      wait_manual(1, records);
+      $display("[%0t] lone probe for quadrant %0d taken at edge %0d, sent at edge %0d, tile_idle %b%b%b%b after the next four edges",
+               $time, round, taken_last, records[0].at_edge, idle_seen[1], idle_seen[2], idle_seen[3], idle_seen[4]);
+      if (records[0].at_edge != taken_last + 3)
+        fail($sformatf("lone probe sent %0d cycles after it was taken, expected 3", records[0].at_edge - taken_last));
+      if (idle_seen != '0)
+        fail($sformatf("tile_idle high while a lone probe waits in a place or the input register (%b%b%b%b after the next four edges)",
+                       idle_seen[1], idle_seen[2], idle_seen[3], idle_seen[4]));
+      void'(schedule_resp(records[0].quad, answer(records[0]), cycle + 1));
+      drain();
+    end
 
     for (int round = 0; round < 4; round++) begin
       // hold rises at the edge that takes a probe, which then waits in the input
@@ -1353,6 +1606,15 @@ module smc_tile_tb;
         fail("probe taken while every waiting place was full");
       if (tile_idle)
         fail("tile_idle high while probes wait");
+
+      // the offer is withdrawn for a probe to another quadrant, which finds no free place either
+      probe_withdraw = 1'b1;
+      probe_queue.push_back(new_probe(4'b1 << b, other_opcode(1'b0), plan));
+      step();
+      probe_withdraw = 1'b0;
+      step(30);
+      if (taken_count - first_count != filled)
+        fail($sformatf("probe for quadrant %0d taken while every waiting place held a probe for quadrant %0d", b, a));
 
       grant_block[a] = 1'b0;
       answer_all(0, 0);
@@ -1486,6 +1748,7 @@ module smc_tile_tb;
 
     rst_n = 1'b0;
     probe_valid_q = 1'b0;
+    probe_withdraw = 1'b0;
     probe_drive = '0;
     grant_q = '0;
     grant_block = '0;
@@ -1501,7 +1764,10 @@ module smc_tile_tb;
     for (int q = 0; q < 4; q++) begin
       resp_drive[q] = '0;
       evt_drops[q] = 0;
+      qprobes_sent[q] = 0;
+      qprobe_last_edge[q] = 0;
     end
+    reservations = 0;
     for (int k = 0; k < 32; k++)
       slot_state[k] = SLOT_FREE;
     address_counter = 0;
@@ -1521,6 +1787,7 @@ module smc_tile_tb;
     slots_busy_last = 1'b0;
     last_activity_edge = 0;
     planned_edge = 0;
+    slot_freed_edge = 0;
     grant_pct = 100;
     resp_min = 2;
     resp_max = 40;
@@ -1557,6 +1824,7 @@ module smc_tile_tb;
       "reuse": run_reuse();
       "errors": run_errors();
       "slots": run_slots();
+      "last_slot": run_last_slot();
       "hold": run_hold();
       "workload": run_workload();
       default: fail($sformatf("no run named %s", test_name));
