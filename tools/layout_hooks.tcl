@@ -21,3 +21,23 @@ proc layout_options {step} {
 proc layout_estimate_rules {rules} {
   set_extraction_rules_file $rules
 }
+
+# A round of repair that can be taken back with its wiring.
+proc layout_trial_begin {} {
+  begin_trial
+}
+
+proc layout_trial_end {undo} {
+  if {$undo} {
+    end_trial -undo
+  } else {
+    end_trial
+  }
+  return 1
+}
+
+# Routing layers asked for some nets, which buffers added later take over.
+proc layout_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+  return [llength $nets]
+}
