@@ -13,6 +13,13 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     return {}
   }
   proc layout_estimate_rules {rules} {}
+  proc layout_trial_begin {} {}
+  proc layout_trial_end {undo} {
+    return 0
+  }
+  proc layout_net_layers {nets layers} {
+    return 0
+  }
 }
 
 set design smc_top
@@ -58,14 +65,13 @@ set delay_buffer BUFx2_ASAP7_75t_L
 set bank_lead 60
 set hold_margin 5
 
-# Repair on extracted wires keeps more in hand, since the sign-off command
-# extracts afresh and read up to 3 ps less setup and 26 ps less hold on an
-# earlier layout than the flow had, before the flow's extraction counted the
-# vias. The tiles' clock pins, set later to
-# level their registers with the top's, take 20 ps more hold from every port
-# path into a tile, which a margin of 12 left at -1.1 ps in the flow.
+# Repair on extracted wires keeps some slack in hand for the second round's
+# routes. Since the flow's extraction counts the vias, its hold agrees with
+# the sign-off command's to 0.1 ps, so port paths into a tile are padded to
+# the margin of every other path plus the 4 to 6 ps by which hold inside a
+# block reads worse in flat timing than at its pins.
 set routed_setup_margin 10
-set routed_hold_margin 30
+set routed_hold_margin 18
 
 # setup and hold are repaired at both ends of the kit's range once the tree stands
 set timing_corners {SS FF}
@@ -76,7 +82,12 @@ set timing_corners {SS FF}
 # follow the kit's extraction rules: without them the global routes read
 # clock trunks about half again as heavy as the tree builder had taken
 # them, which added 100 ps of latency and 70 ps of skew after the tree.
-proc top_open {stage {corners SS} {tree_built 0}} {
+#
+# A routed stage reads its extraction before the constraints, as the sign-off
+# command does, so that the register that the port budgets count from is
+# found on extracted wires. Found on estimated wires, it gave input port
+# paths 10 ps more than sign-off on the layout of commit fdebe09.
+proc top_open {stage {corners SS} {tree_built 0} {extracted 0}} {
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
@@ -96,14 +107,20 @@ proc top_open {stage {corners SS} {tree_built 0}} {
   layout_estimate_rules $::kit_dir/rcx_patterns.rules
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
-  # the register nearest the mean arrival is found on estimated wires
-  if {$tree_built} {
+  if {$extracted} {
+    top_read_spef $stage
+  } elseif {$tree_built} {
     estimate_parasitics -placement
   }
   set ::clock_tree_built $tree_built
   read_sdc $::sdc
   if {$tree_built} {
     set_propagated_clock [all_clocks]
+  }
+
+  # loads that the constraints set reach the timer only with the SPEF read again
+  if {$extracted} {
+    top_read_spef $stage
   }
 }
 
