@@ -35,9 +35,3 @@ proc layout_trial_end {undo} {
   }
   return 1
 }
-
-# Routing layers asked for some nets, which buffers added later take over.
-proc layout_net_layers {nets layers} {
-  set_net_routing -layers $layers $nets
-  return [llength $nets]
-}
