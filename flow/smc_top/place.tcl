@@ -2,6 +2,35 @@ source [file join [file dirname [info script]] setup.tcl]
 
 top_open 2_floorplan
 
+# A clock gate takes its clock ahead of the registers behind it, by the gate
+# and the gated branch (118 ps at SS at link 2's buffer on the layout of
+# commit fdebe09). Ideal clocks leave that out, so the gates' enables from
+# input ports are placed and repaired with the lead.
+set gate_lead 100
+set gate_clocks [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]
+set_clock_latency -$gate_lead $gate_clocks
+puts "place: [llength $gate_clocks] clock gates $gate_lead ps ahead"
+
+# The response router registers each quadrant's response and sends it to all
+# eight tiles. Its inputs come from the links in the inner corner, with 475 ps
+# of budget, and its bus runs the length of the tile row. Its registers stand
+# in the probe strip where the two ways are about equal, 420 um from the left
+# edge, rather than in the corner where the placer would put them.
+set router_box {400.0 16.0 440.0 46.0}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set router_region [odb::dbRegion_create $block resp_router]
+$router_region setRegionType EXCLUSIVE
+lassign [lmap value $router_box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+odb::dbBox_create $router_region $x0 $y0 $x1 $y1
+set router_group [odb::dbGroup_create $router_region resp_router]
+foreach inst [$block getInsts] {
+  if {[string match u_resp_router.* [$inst getName]]} {
+    $router_group addInst $inst
+  }
+}
+puts "place: [llength [$router_group getInsts]] cells of the response router in $router_box"
+
 global_placement -timing_driven -density 0.7
 
 # The top's chains run core_clk flops first and axi_clk flops last, so only

@@ -17,9 +17,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   proc layout_trial_end {undo} {
     return 0
   }
-  proc layout_net_layers {nets layers} {
-    return 0
-  }
 }
 
 set design smc_top
