@@ -44,11 +44,14 @@ proc clock_balance {clock reference buffer} {
 }
 
 # The tree builder counts a tile's clock pin as a register, so the tile's own
-# tree puts its registers ahead of the top's. Delay buffers go in at each
-# tile's pin, one at a time, until the tile's registers (the pin's arrival and
-# the tile's mean latency from its views) come within half a buffer of the
-# top's, averaged over the scenes.
-proc clock_delay_tiles {clock buffer} {
+# tree puts its registers ahead of the top's. Behind each tile's pin the clock
+# runs 54 um inside the tile to its root buffer, which the tile's views take
+# as driven by an ideal edge. A clock buffer of the tree's own kind therefore
+# drives each pin, so that the views' latency holds. Delay buffers then go in
+# ahead of it, one at a time, until the tile's registers (the pin's arrival
+# and the tile's mean latency from its views) come within half a buffer of
+# the top's, averaged over the scenes.
+proc clock_delay_tiles {clock buffer driver} {
   set scenes [lmap scene [sta::scenes] { $scene name }]
   set top_mean [dict create]
   set tile_latency [dict create]
@@ -65,6 +68,10 @@ proc clock_delay_tiles {clock buffer} {
   foreach tile [top_macros smc_tile] {
     set pin [get_pins "[$tile getName]/$clock"]
     set label [regsub -all {[^A-Za-z0-9]+} [$tile getName] _]
+    set first [insert_buffer -buffer_cell $driver -load_pins [list $pin] -buffer_name ${label}_clock_driver -net_name ${label}_clock_driver]
+    estimate_parasitics -placement
+    set driver_output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set input [get_pins "[get_full_name [get_cells -of_objects $driver_output]]/A"]
     set added 0
     set step 0.0
     while {1} {
@@ -79,13 +86,14 @@ proc clock_delay_tiles {clock buffer} {
       if {$gap < max($step, 1.0) / 2 || $added >= 10} {
         break
       }
-      set cell [insert_buffer -buffer_cell $buffer -load_pins [list $pin] -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay]
+      set cell [insert_buffer -buffer_cell $buffer -load_pins [list $input] -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay]
       set_dont_touch $cell
       estimate_parasitics -placement
       set last_gap $gap
       incr added
     }
-    puts [format "clock: %d buffers ahead of %s, its registers %.1f ps behind the top's on average" $added [$tile getName] [expr {-$gap}]]
+    set_dont_touch $first
+    puts [format "clock: a driver and %d buffers ahead of %s, its registers %.1f ps behind the top's on average" $added [$tile getName] [expr {-$gap}]]
   }
 }
 

@@ -17,7 +17,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-clock_delay_tiles core_clk $delay_buffer
+clock_delay_tiles core_clk $delay_buffer [lindex $clock_buffers end]
 
 # axi_clk shares its source with core_clk and crosses to it both ways
 clock_balance axi_clk core_clk $delay_buffer
