@@ -672,8 +672,12 @@ edge beside them. The dimensions are derived under `Sizing`_. Each bank's pin
 edge (M4) faces the logic that drives it. Links 0 and 1 enter on the bottom edge below the corner
 and links 2 and 3 on the left edge beside it, so beats travel from the link
 buffers to the banks without crossing the tile row. The arbiters, response
-router and link buffers fill the corner. AXI4-Lite, the TAP, the scan ports
-and the BIST sit in the left arm above the links.
+router and link buffers fill the corner. The response router's registers
+are the exception. They drive all eight tiles, and their inputs come from the
+links with 475 ps of budget, so they stand in a fence in the probe strip 400
+to 440 um from the left edge, where the way from the links and the way to the
+far tiles are about equal. AXI4-Lite, the TAP, the scan ports and the BIST
+sit in the left arm above the links.
 
 Tiles route M1 to M6, with their supply pins on M6. The top routes signals up
 to M7, which is vertical and the only layer that crosses a tile. M8 and M9
@@ -691,6 +695,18 @@ every corner, which would take about five hold buffers per pin, over
 may use. The inputs have setup slack to spare, and the early clock meets the
 hold with few buffers while the read path gains the same 60 ps. The offset is
 made by the clock tree, not in the RTL.
+
+A clock buffer of the tree's own size drives each tile's clock pin. The
+tile's clock runs 54 um from its pin to its root buffer, which the tile's
+views time from an ideal edge, and a weak driver there put the tiles'
+registers 60 to 96 ps later than the views at SS. Delay buffers ahead of that
+driver level each tile's registers with the top's, on the average of the slow
+and fast corners.
+
+A clock gate takes its clock ahead of its registers by the gate and the
+gated branch, about 100 ps at SS. Placement and its repair run on ideal
+clocks, so they give each gate's clock pin a latency of -100 ps, and the
+enables that come from input ports are placed short.
 
 Skew is held to 60 ps within a tile and 120 ps across the levels.
 

@@ -1,0 +1,122 @@
+==============================================================
+Port paths, the response router and the tiles' clock pins
+==============================================================
+
+.. image:: images/smc_top_routed.png
+   :width: 500
+
+The layouts of commit fdebe09 (`record <2026-12-21-routed-extraction.rst>`_)
+left the top at SIGNOFF OPEN on 5.1 ps of setup at SS on ten input port
+paths, the tile's flow timing 39 ps harsher than sign-off on its quadrant
+valid outputs, the top's hold buffers at 7.28% of its cell area, and flat
+timing of both levels at -35.4 ps setup (SS) and -0.5 ps hold (FF). Each
+class was traced to its cause, the fixes were tried side by side on the top
+up to global routing or the end of the flow, and the best set was rebuilt
+and given a whole sign-off run at both levels, the tile first. The figures
+below are from the layouts of commit b867757 unless a row says otherwise.
+
+Causes and fixes
+================
+
+Port budgets on estimated wires
+   Both levels count port budgets from the register nearest the mean clock
+   arrival, which the constraints find when they are read. The routed
+   repair and the final stage read them before the extraction, so the
+   reference was found on estimated wires: 10 ps too kind on the top's
+   input ports and 39 ps too harsh on the tile's ``qprobe_valid`` outputs.
+   Every routed stage of both levels now reads its extraction, then the
+   constraints, then the extraction again for the loads that the
+   constraints set (commits 6e3e3e6 and f27d47e). The tile's flow now reads
+   +4.8 ps where it read -5.6 ps, and the top's repair sees the misses that
+   sign-off sees.
+
+Clock-gate enables placed on ideal clocks
+   The ten misses ended at clock gates (link 2's buffer, slice 7's return
+   gate) and at tiles' probe inputs. A clock gate takes its clock ahead of
+   its registers by the gate and the gated branch (118 ps at SS at link 2's
+   buffer), which ideal clocks leave out, so placement and its repair gave
+   the enables from input ports the time of a register's input. Placement
+   now sets a clock latency of -100 ps on every gate's clock pin (commit
+   ae68a18). The tree stage of the top went from -101.1 ps to -5.2 ps.
+
+The response router in the corner
+   The router registers each quadrant's response and drives all eight tiles.
+   The placer put its registers in the inner corner beside the links, so its
+   bus ran the whole row: the worst path into tile 7 took 14 inverters from
+   x = 220 um to x = 826 um and ended at +8.2 ps at sign-off, moving by tens
+   of picoseconds with each detailed route of its repaired nets. Its cells
+   now stand in a fence in the probe strip 400 to 440 um from the left edge,
+   where the way from the links (475 ps of budget) and the way to the far
+   tiles are about equal (commit ae68a18).
+
+Routing layers for the long nets (tried, not kept)
+   Holding nets longer than 150 um to M4 to M7, and those over 300 um to M6
+   and M7, was tried for the row-wide nets. With the banks' nets included
+   the detailed router spent about ten seconds on each bank output net
+   (their M4 pins stand close along one edge) and the run was stopped. With
+   them left out, global routing read -29.2 ps against -7.7 ps without the
+   layer plan, and the first repair round ended at -11.7 ps against -0.0 ps,
+   so the plan was dropped: the router already chooses layers by
+   resistance for critical nets.
+
+Repair rounds that move long paths
+   The two rounds of the top's routed repair now run in sessions of their
+   own, each reading the extraction of the routes before it, and a round
+   that leaves setup or hold worse than it found them is taken back with its
+   wiring (commit f27d47e; the router's trial commands stand in
+   ``tools/layout_hooks.tcl``). The move of port gates that an earlier
+   trial had made -278 ps was taken out. On the chosen layout both rounds
+   were kept.
+
+Hold padding at tile inputs
+   Port paths into the tiles were padded to 30 ps of hold, set when the
+   flow read hold 26 ps better than sign-off. Since the flow's extraction
+   counts the vias its hold agrees with sign-off's, so the margin is now
+   the general 12 ps plus the 6 ps by which hold inside a block reads worse
+   in flat timing (18 ps, commit f27d47e). The top's hold buffers fell from
+   8,413 cells (7.28%) to 5,575 (5.19%).
+
+The 54 um behind each tile's clock pin
+   The tile's clock pin lies on its bottom edge and its root buffer 54 um
+   inside, on M5. The tile's views take that wire as driven by an ideal
+   edge, while the top drove it with a two-drive delay buffer. On the
+   layout of fdebe09 the pins' arrivals and the views' latency put the
+   tiles' registers at 683.8 to 711.0 ps at SS, and flat timing found them
+   at 745.5 to 806.9 ps. A clock buffer of the tree's own kind now drives each
+   tile's pin, and the delay buffers that level the tiles go in ahead of it
+   (commit b867757). Cross-level skew fell from 93.6 ps to 59.2 ps at SS.
+
+Variants
+========
+
+The top's own timing at each stage (SS setup, worse of SS and FF hold; from
+the routed stage on, on OpenROAD's extraction with via resistances). All
+variants but the first use the tile of commit 6e3e3e6. A and B were judged
+at global routing and at the first repair round. Flat timing is the
+project's ``func`` mode.
+
+=====================  ========  ========  ========  ===========  =============  ==========  ===========  ========
+Variant                tree      global    routed    repair 1     final          flat SS     flat skew    hold
+                       ps        route ps  ps        ps           ps (hold)      setup ps    SS ps        buffers
+=====================  ========  ========  ========  ===========  =============  ==========  ===========  ========
+fdebe09 (before)       -101.1    -131.0    -33.5     -51.6        -0.0 (+6.3)    -35.4       81.9         7.28%
+A: gate lead, router,  -0.0      -29.2     -33.2     -11.7
+layer plan
+B: gate lead, router   -10.9     -7.7      -20.7     -0.0         -0.0 (+5.9)    -40.6       93.6         5.45%
+C: A, tile clock       +0.9      -13.0     -40.9     -28.0
+driver
+D: B, tile clock       -5.2      -17.5     -31.2     -0.0         -0.0 (+8.3)    -16.6       59.2         5.19%
+driver (chosen)
+=====================  ========  ========  ========  ===========  =============  ==========  ===========  ========
+
+The -0.0 ps of every final layout is time borrowed through lockup latch
+71. Global routing of D left 480 gcell edges over their adjusted capacity
+by 483 tracks, all with free tracks (1,203 on the layout of fdebe09).
+
+The first repair round of B, C and D ended in an error of the router after
+the round's database, extraction and figures were saved: the hook that
+keeps a trial called ``end_trial`` without ``-keep``, which the router asks
+for (fixed in commit 878a86c). Each of those rounds was one to keep, so the
+saved database is the one a kept round leaves, and the second round ran
+from it with the hook fixed. A clean rebuild runs the first round again in
+one session.
