@@ -313,6 +313,19 @@ them together must stay under 11,200. Synthesis of the RTL of commit d60364b cou
 places, their age matrix and the input register) 3,583, the four fan-out
 queues 584, and the completion, return-order queue and allocator the rest.
 
+Size of the engine
+------------------
+
+The plan estimated about 37,000 cells a tile and about 330,000 placed cells
+for the engine. At ``MERGE_ENTRIES`` = 56, the top of its range, a tile
+synthesizes to 23,754 cells, and the routed tile holds 32,887 cells once scan,
+the clock tree, repair and hold buffers are in (taps and fill not counted).
+The routed top holds 62,506 cells of its own besides its 8 tiles and 8 banks
+(37,606 from synthesis). The engine therefore places 8 x 32,887 + 62,506 =
+325,602 cells, 1.3% under the estimate, with nothing padded or left out.
+The figures are from the layouts of commit b867757 (the tile's of commit
+6e3e3e6) and their synthesis reports.
+
 Data slots
 ----------
 
