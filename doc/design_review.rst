@@ -52,7 +52,7 @@ First review
      - In-order link buffers block whenever two heads want one bank. A queue model carried 0.75 to 0.78 beats per link per cycle, so the workload ran below the peak and the IR check was made below its load.
      - high
      - Any held beat whose bank is free may be written (0.975 in the model at five places). Reads get at least every other cycle while a line waits. The clean half of the workload uses an opcode without a slot. The run prints the rates it reached, and the IR figure is scaled by any shortfall.
-     - top ``workload`` (``FIGURE peak_probe_pct`` and ``FIGURE peak_beat_pct``, both 100.00 at commit 8578f61), and the sign-off ``ir`` check at the workload's power, which has not run yet
+     - top ``workload`` (``FIGURE peak_probe_pct`` and ``FIGURE peak_beat_pct``, both 100.00 at commit 8578f61), and the sign-off ``ir`` check at the workload's power (passed in the whole runs of both levels, *Runs*)
    * - 7
      - ``core_rst_n`` pulses with probes and beats in the mesh. The credit counter restarts while old credits return, and entry 0, reused after release, is completed by a stale response.
      - high
@@ -67,7 +67,7 @@ First review
      - With ``tap_trst_n`` released through a synchronizer, the TAP is still in reset at the first two TCK edges, so a tester driving TMS from the first edge reads no IDCODE.
      - medium
      - The TAP's flops are reset directly by ``tap_trst_n``, with recovery and removal timed against ``tck``.
-     - top ``jtag`` and ``reset_tap`` (IDCODE and BYPASS from the first TCK edge after release) on RTL, and on the synthesized and final netlists by the sign-off ``gatesim`` check, which needs the final netlist and has not run yet
+     - top ``jtag`` and ``reset_tap`` (IDCODE and BYPASS from the first TCK edge after release) on RTL, on the synthesized and final netlists by the sign-off ``gatesim`` check (passed in the whole runs of the top, *Runs*), and on the final netlists by ``make netsim-top-idcode``
    * - 10
      - Eight packed banks at 1.6 W/mm\ :sup:`2` with point sources at the bumps give about 3% drop for the banks alone, over the top's 2.0% share.
      - medium

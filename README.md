@@ -98,7 +98,7 @@ command at both levels, the flow at full size through detailed routing and the
 final stage at both levels (the tile to its GDS and views), the floorplan
 checks and the committed chain definitions with their self-tests, the router's
 violations and the final slack of both levels against `signoff/pending`, the
-early sign-off of both placed layouts, the scan and reset simulations of both
+early sign-off of both placed layouts, the scan, reset, TAP and BIST simulations of the
 final netlists with their failing cases, and the proof of each level's final
 netlist against the RTL. From a fresh clone it took 66 minutes at commit
 1d2821a. A fresh clone of commit a446b16 passed it (`ci: 14 passed, 0
