@@ -135,6 +135,8 @@ end;
 
 -- environment between two edges: what it places here is in the registers during the next cycle
 
+-- the probe input loads the input register at an edge at which it is empty or allocates, and
+-- a probe in it waits for nothing but a free entry
 rule "probe waits in the input register"
   !winding_down & !input.valid
 ==>
@@ -311,6 +313,8 @@ begin
   end;
 
   -- next state: allocation from the free register
+  cover input.valid & !free.valid & forall i: Entry do entry[i].in_use end
+    "the input register waits with every entry in use";
   allocating := input.valid & free.valid;
   if allocating then
     allocated := free.index;

@@ -46,6 +46,7 @@ type
     dirty_sent: 0..QUADS;
   end;
 
+  -- the tile's probe input as one waiting place, holding a taken probe that has no entry yet
   InputProbe: record
     valid: boolean;
     reserves: boolean;
@@ -99,10 +100,11 @@ type
   BistState: enum { BIST_IDLE, DRAINING, RUNNING };
 
 var
-  -- home slice
+  -- home slice, with its count of probes taken and not yet answered
   line_order: array [Position] of Slot;
   line_count: 0..SLOTS;
   winding_down: boolean;
+  outstanding: 0..ENTRIES + 1;
 
   -- tile
   input: InputProbe;
@@ -125,6 +127,18 @@ var
   duplicate: DuplicateResponse;
   line_out: array [Quad] of LineOut;
   stray: StrayBeat;
+
+function busy_entries(): 0..ENTRIES;
+var count: 0..ENTRIES;
+begin
+  count := 0;
+  for e: Entry do
+    if entry[e].busy then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
 
 function tile_is_idle(): boolean;
 begin
@@ -265,10 +279,11 @@ procedure core_reset(quadrants_too: boolean);
 begin
   undefine line_order;
   line_count := 0;
+  outstanding := 0;
 
   clear_input();
   if MEMORY_TEST then
-    ready := false;
+    ready := true;
     tile_idle := false;
   else
     undefine ready;
@@ -318,6 +333,8 @@ begin
   assert data = (entry[e].has_slot & entry[e].dirty_sent > 0) "wrong data flag";
   assert no_slot_error = (!entry[e].has_slot & entry[e].dirty_sent > 0) "wrong err_data_no_slot";
   assert repeat_error = (entry[e].dirty_sent > 1) "wrong err_data_repeat";
+  assert outstanding > 0 "combined response for a probe that was never taken";
+  outstanding := outstanding - 1;
 
   if data then
     line_order[line_count] := entry[e].slot;
@@ -465,6 +482,7 @@ ruleset reserves: boolean; q: Quad; spread: 0..2; start: boolean do
     clock_edge(true, start, false);
     input.valid := true;
     input.reserves := reserves;
+    outstanding := outstanding + 1;
     for r: Quad do
       input.mask[r] := spread = 2 | (spread = 1 & r = q);
     end;
@@ -726,6 +744,9 @@ invariant "a busy slot belongs to exactly one entry or return command"
          (e1 != e2 & entry[e1].busy & entry[e2].busy & entry[e1].has_slot & entry[e2].has_slot)
            -> entry[e1].slot != entry[e2].slot end end)
   end;
+
+invariant "every taken probe waits or holds an entry, once"
+  outstanding = (input.valid ? 1 : 0) + busy_entries();
 
 invariant "probe credits match the quadrant buffers"
   forall q: Quad do
