@@ -23,13 +23,21 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$out" || exit 1
 
-# copy a model, set its constants and compile the checker
+# copy a model, set its constants and compile the checker; an option such as
+# --deadlock-detection=off goes to rumur
 build() {
   name=$1
   model=$2
   shift 2
+  options=
   cp "$models/$model.m" "$out/$name.m" || return 1
   for setting in "$@"; do
+    case $setting in
+      --*)
+        options="$options $setting"
+        continue
+        ;;
+    esac
     constant=${setting%%=*}
     value=${setting#*=}
     if ! grep -q "^  $constant: " "$out/$name.m"; then
@@ -38,7 +46,8 @@ build() {
     fi
     sed -i "s/^  $constant: .*;/  $constant: $value;/" "$out/$name.m"
   done
-  rumur --quiet --threads 4 --pack-state off --output "$out/$name.c" "$out/$name.m" || return 1
+  # shellcheck disable=SC2086
+  rumur --quiet --threads 4 --pack-state off $options --output "$out/$name.c" "$out/$name.m" || return 1
   cc -O2 -mcx16 -pthread -o "$out/$name" "$out/$name.c" || return 1
 }
 
@@ -83,6 +92,7 @@ run() {
 if [ "$group" = all ] || [ "$group" = regular ]; then
   run messages pass smc_messages
   run merge pass smc_merge
+  run input pass smc_input
 fi
 
 # a variant either ends in the counterexample named here or, marked pass, finds none
@@ -120,6 +130,32 @@ if [ "$group" = all ] || [ "$group" = variants ]; then
     NO_GENERATION_CHECK=true
   run merge-duplicate-any-age "an answer of an earlier allocation was merged" smc_merge \
     DUPLICATE_ANY_AGE=true
+
+  held='invariant "every taken probe is held once, in a place or in the input register" failed'
+  order="a quadrant probe left ahead of an earlier probe for its quadrant"
+  waits='invariant "the input register waits only for a merge entry" failed'
+  run input-leave-without-open "$held" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false LEAVE_WITHOUT_OPEN=true
+  run input-keep-taken-place "$held" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false KEEP_TAKEN_PLACE=true
+  run input-no-blocking "$order" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false NO_BLOCKING=true
+  run input-blocked-by-qualifying-only "$order" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false BLOCKED_BY_QUALIFYING_ONLY=true
+  run input-new-probe-oldest "$order" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false NEW_PROBE_OLDEST=true
+  run input-room-ignores-allocation "$waits" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false ROOM_IGNORES_ALLOCATION=true
+  run input-slot-ignores-reservation "$waits" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false SLOT_IGNORES_RESERVATION=true
+  run input-ready-ignores-arrival "probe taken with every waiting place full" smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false READY_IGNORES_ARRIVAL=true
+  run input-block-on-any-sharer deadlock smc_input \
+    MEMORY_TEST=false RESET_IN_TRAFFIC=false BLOCK_ON_ANY_SHARER=true
+  run input-block-on-any-sharer-liveness 'liveness property "the tile can drain after the home stops" violated' smc_input \
+    PLACES=2 MEMORY_TEST=false RESET_IN_TRAFFIC=false BLOCK_ON_ANY_SHARER=true --deadlock-detection=off
+  run input-idle-two-cycles 'invariant "the memory test runs only with no probe, entry or slot pending" failed' smc_input \
+    RESET_IN_TRAFFIC=false IDLE_CYCLES=2
 fi
 
 if [ $failures -ne 0 ]; then
