@@ -119,8 +119,8 @@ Second review
    * - c
      - With random quadrants, probes waiting in the fan-out queues also hold entries, so the throughput run may stay below 98% at every accepted entry count.
      - high
-     - Up to commit a87ab91 the throughput run gave ``FIGURE link_probe_pct`` 94.76 at N = 56 (seed 1), against 98%, and fewer entries carried no more. From commit 468e825 a probe waits in one of 24 places of the tile without an entry and is allocated only as it moves into the fan-out queues, in per-quadrant order (*Mayon-SMC interface*, section Probes from a home slice). At N = 56 the run gives 99.47 at seed 1 and 98.29 to 99.47 over seeds 1 to 5 (commit 9b5ddf3). The protocol models still describe the earlier in-order input.
-     - top ``throughput`` and the sign-off ``goals`` check; the tile bench for the new ordering rule
+     - Up to commit a87ab91 the throughput run gave ``FIGURE link_probe_pct`` 94.76 at N = 56 (seed 1), against 98%, and fewer entries carried no more. From commit 468e825 a probe waits in one of 24 places of the tile without an entry and is allocated only as it moves into the fan-out queues, in per-quadrant order (*Mayon-SMC interface*, section Probes from a home slice). At N = 56 the run gives 99.47 at seed 1 and 98.29 to 99.47 over seeds 1 to 5 (commit 9b5ddf3). The input model checks the waiting places edge by edge, and the message and merge models take them as one waiting place and as the input register (*Mayon-SMC specification*, section Protocol models).
+     - top ``throughput`` and the sign-off ``goals`` check; the tile bench for the new ordering rule; model ``input`` and its variants
    * - d
      - A new run clears the BIST results while the TAP's synchronized ``done`` is still 1, so the TAP reads cleared results as a finished run.
      - medium

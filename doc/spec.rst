@@ -666,21 +666,28 @@ The requirements leave the following open. The engine behaves as below.
 Protocol models
 ===============
 
-Two Murphi models check the protocol at the smallest sizes at which requests
-collide, and explore every reachable state. ``make model`` runs both, outside
-CI, together with variants that each take out one fix or widen one
-assumption and must end in a counterexample. The runs and the trace of each
-counterexample are described in the models' own document, *Protocol models*.
+Three Murphi models check the protocol at the smallest sizes at which
+requests collide, and explore every reachable state. ``make model`` runs all
+three, outside CI, together with variants that each take out one fix, widen
+one assumption or put one fault into the design, and must end in a
+counterexample. The runs and the trace of each counterexample are described
+in the models' own document, *Protocol models*.
 
 The message model follows the messages between one tile with two merge
 entries and two data slots, the top's data path with one probe credit per
-link, two quadrants and one home slice. Partial responses and beats travel
-independently, so a beat can reach the data path before its partial response
-is merged or after its combined response has left. Repeated responses, beats
-for free slots, core resets and the memory BIST are part of the regular run.
-The model checks that a busy slot belongs to exactly one entry or return,
-that no response of an ended allocation is merged, that no beat is written
-into a slot that another transaction holds, that the data and error flags of
+link, two quadrants and one home slice. The tile's probe input is kept as
+one waiting place. The home may send any probe whenever that place is free,
+so every order of allocation that the 24 places allow is among the runs.
+What more places add (the acceptance rule, the order and the drain of
+several waiting probes) is checked by the input model, and more places would
+take the message model far beyond its time. Partial responses and beats
+travel independently, so a beat can reach the data path before its partial
+response is merged or after its combined response has left. Repeated
+responses, beats for free slots, core resets and the memory BIST are part of
+the regular run. The model checks that every probe taken waits or holds an
+entry, exactly once, until its combined response, that a busy slot belongs
+to exactly one entry or return, that no response of an ended allocation is
+merged, that no beat is written into a slot that another transaction holds, that the data and error flags of
 each combined response match what the quadrants sent, that lines are
 returned complete and in the order of their combined responses, that probe
 credits are conserved, that nothing is in progress while the banks are
@@ -692,20 +699,47 @@ under `Pipeline and latency`_. It checks that an entry is in use and fully
 answered when it is picked, that a completion is picked once, that no answer
 of an ended allocation is merged, that an entry is never freed while a
 quadrant still owes it an answer, and that a complete entry is picked within
-two cycles.
+two cycles. Its input register stands for the probe input, which loads it
+at an edge at which it is empty or allocates.
+
+The input model follows one tile's probe input edge by edge as the RTL builds
+it, with three waiting places and their age bits, the registered ready, the
+input register, the allocator's next free entry and slot, two merge entries,
+two data slots and the fan-out queues of two quadrants, together with the
+hold and drain count of the memory BIST and core resets in traffic. A link
+may take or hold back a queue's output at any edge, and an entry is picked
+at any time after its last quadrant probe has left. The model checks that no
+probe is lost or held twice, that each quadrant receives a slice's probes in
+the order in which they were taken, that a probe in the input register waits
+only for a merge entry and no fan-out queue overflows, that the banks are
+tested only with the tile idle, that the tile cannot deadlock with every
+place and entry taken, and, as a liveness property, that it can always drain
+once the home stops. Rumur checks liveness as "can always reach", so the run
+does not show that a probe is allocated while the home keeps sending. The
+interface allows such a wait, since a probe for a quadrant whose link is
+held back can be passed any number of times by probes for other quadrants.
+Eleven variants each put one fault into the probe input, and each ends in
+its own counterexample. The regular run finds none against the design as
+built.
 
 The models leave out more than one tile, the link arbiters, the link buffers
 and beat credits, the bank scheduler, backpressure on the data return, the
-partial response's error bit and transaction IDs. They assume that a slot's
-reservation reaches the data path before the entry's first quadrant probe
-leaves the engine, which holds because the top registers the slot command
-while the quadrant probe still passes the pre-arbiter and the link output
-register. They also assume that the home takes every line at once.
+partial response's error bit and transaction IDs. The input model leaves out
+the merge, data, generations and probe credits, and sizes above three
+places, two quadrants, two entries and two slots. The message model assumes
+that a slot's reservation reaches the data path before the entry's first
+quadrant probe leaves the engine, which holds because the top registers the
+slot command while the quadrant probe still passes the pre-arbiter and the
+link output register. It also assumes that the home takes every line at
+once.
 
-In the last complete run of ``make model``, as recorded in *Protocol models*,
-both regular runs pass with every cover point reached, the message model in
-9,165,682 states and 212 s and the merge model in 18,746,828 states and
-170 s, on a heavily loaded build machine. Every variant ends as expected.
+In the last complete run of ``make model`` (commit 7f5872f, four threads), as
+recorded in *Protocol models*, the three regular runs pass with every cover
+point reached, the message model in 9,165,682 states and 219 s, the merge
+model in 18,746,828 states and 155 s and the input model in 2,941,102 states
+and 150 s. Every variant ends as expected, and the whole run took 11 minutes
+18 seconds while other jobs kept the build machine's load average between 9
+and 19.
 
 Findings
 --------
@@ -719,7 +753,7 @@ Findings
      - Variants
    * - An entry picked at an edge is registered as complete again at that edge, because the compare of the pick cycle still sees it in use, and is picked twice. Clearing the in-use bit at the pick edge is not enough.
      - The pick edge also takes the entry out of the complete vector (see `Transaction flow`_). An allocator that sees the pick of the same edge would be safe as well.
-     - ``merge-picked-stays-complete`` (found), ``merge-free-sees-pick`` (passes)
+     - ``merge-picked-stays-complete`` (found), ``merge-free-sees-pick`` (passes, at three response ports)
    * - The generation bit covers one reuse. A repeated partial response that arrives after its entry has been allocated twice more is merged into an unrelated probe, and two reuses can take less than ten cycles.
      - The mesh must never repeat a partial response. A copy with the data bit, merged into a probe that holds a slot, would stop the slice's data return at a line that no quadrant sends. That step is reasoning only, because the models' copies carry no data bit.
      - ``messages-duplicate-any-age``, ``merge-duplicate-any-age``

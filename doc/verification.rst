@@ -32,8 +32,8 @@ mutants     the runs catch at least 26 of 30 mutants drawn over all modules
 
 A mutant is caught when a run fails or hangs with it. ``make bench`` runs the
 bench and mutant checks of both levels. The protocol models, which explore
-the messages and the merge pipeline at small sizes, are described in
-*Mayon-SMC specification*, section Protocol models.
+the messages, the merge pipeline and the probe input at small sizes, are
+described in *Mayon-SMC specification*, section Protocol models.
 
 After its long pulses, the core reset run gives eight short ones amid traffic,
 each low at exactly three rising edges of ``core_clk``, the least that

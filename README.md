@@ -106,7 +106,7 @@ the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 `SIGNOFF_ARGS=--record` to record the figures), `make chains` (copies the
 chain definitions that the stitching wrote, to be committed), `make targets` (flat
 timing, skew across levels, summed IR drop and cell mix, with
-`make targets-selftest`), `make model` (the two Murphi protocol models, outside
+`make targets-selftest`), `make model` (the three Murphi protocol models, outside
 CI) and `make pictures`. After a fresh checkout, `make restore-dates` gives
 committed files their commit times, so that a kept build is redone only where
 an input changed.
