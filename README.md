@@ -108,7 +108,7 @@ the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 `SIGNOFF_ARGS=--record` to record the figures), `make chains` (copies the
 chain definitions that the stitching wrote, to be committed), `make targets` (flat
 timing, skew across levels, summed IR drop and cell mix, with
-`make targets-selftest`), `make model` (the two Murphi protocol models, outside
+`make targets-selftest`), `make model` (the three Murphi protocol models, outside
 CI), `make throughput-entries` (the top bench's throughput run at other
 merge entry counts, outside CI, with `make throughput-entries-selftest`),
 `make pictures`, and `make handoff` (the views of both routed levels
