@@ -120,3 +120,69 @@ for (fixed in commit 878a86c). Each of those rounds was one to keep, so the
 saved database is the one a kept round leaves, and the second round ran
 from it with the hook fixed. A clean rebuild runs the first round again in
 one session.
+
+Tile sign-off
+=============
+
+The tile of commit 6e3e3e6 differs from that of fdebe09 only from its
+routed repair on: with the budgets found on extracted wires the repair sized
+115 cells and padded 628 hold ends, and the final stage read +4.8 ps of
+setup and +12.2 ps of hold where it had read -5.6 ps. Its whole run with
+the benches of this record (the ``workload`` run at one tile's share of the
+peak, which now gives the tile's power, and ``last_slot`` of the review):
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS  0.020291 ns, slot_ret_ready to u_return_queue.valid_q
+                      output_setup/func/SS  0.034927 ns, reset_n to qprobe_valid[3]
+                      hold 0.012104 ns (FF)
+   PASS  ir           drop/VDD 0.27486 % (at most 0.4), drop/VSS 0.24871 %
+   PASS  power        7.042 mW on the run test=workload, mode func, corner TT
+   PASS  mutants      all 100 % (30 of 30), control 100 % (20 of 20)
+   PASS  coverage     lines 269 of 269, branches 88 of 88
+   PASS  goals        die_area_um2 8399.7 (at most 8400)
+   SIGNOFF PASS smc_tile: 27 passed; not applicable: frozen, macros, antenna,
+                rebuilt, levels, faults, record
+
+Project checks
+==============
+
+Run on the final layouts of both levels.
+
+.. code-block:: text
+
+   smc_tile setup_wns_ps 4.8 PASS, hold_wns_ps 12.2 PASS, 0 router violations
+   smc_top  setup_wns_ps -0.0 PASS, hold_wns_ps 8.3 PASS, 0 router violations
+   tile  clock_skew_ps 32.49 (SS), 19.85 (FF), limit 60: PASS
+   tile  hold_buffer_area_pct 6.85 (limit 7.0): PASS
+   top   hold_buffer_area_pct 5.19 < 7.0 PASS  5575 hold cells, 452.8 of 8730.6 um2
+   top   slvt_cells_pct 0.00 <= 35.0 PASS  0 of 62506 cells
+   ok   8 smc_tile in one row, channels up to 4.12 um
+   ok   8 chains of 1377 to 1378 cells traced, 11023 scan flops (tile)
+   ok   8 chains of 1369 to 1371 cells traced, 10953 scan flops (top)
+   func  SS  setup_wns_ps  -16.6  >= 0 FAIL  home_probe_data[277] to
+             g_tile[2].u_tile/u_probe_input.g_record[17].expected_q[1]$_DFF_P_/D
+   func  FF  hold_wns_ps     5.4  >= 0 PASS  home_probe_data[917] to
+             g_tile[7].u_tile/u_probe_input.g_record[2].fields_q[21]$_DFF_P_/D
+   func  SS  skew_core_clk_ps  59.2 <= 120 PASS  10906 top registers at 742.0 to
+             780.7 ps, 88192 tile registers at 745.9 to 801.2 ps
+   func  FF  skew_core_clk_ps  53.1 <= 120 PASS
+   FAIL flat timing on the top's 6_final: 3 of 72 rows failed (the setup row
+        in func, capture and bist at SS)
+   netsim: tile scan 8 passed, top scan 72 passed, reset 0 control outputs
+           unknown at both levels, IDCODE and BYPASS 7 checks, BIST from the
+           TAP 12 checks, all on the final netlists: pass
+   equiv: tile and top, RTL to placed and placed to final: EQUIVALENT;
+          the self-test's swapped gate: NOT-EQUIVALENT
+
+Flat timing still misses setup at SS, by 16.6 ps where it missed by
+35.4 ps. In flat timing the port budgets count from a register of tile 7
+(770.8 ps), and the failing path ends in tile 2, whose clock pin the routed
+top tree reaches 66 ps before tile 7's (459.2 ps against 525.2 ps), while
+the tree stage's estimates had put every tile within 12 ps of the top's
+registers. The path itself runs through the top's input buffer and two hold
+buffers (69 ps) and the tile's own two input hold buffers (80 ps). Both
+levels pad that input for hold, each against its own clock, and the fast
+corner's hold on the same pin (tile 7) has 5.4 ps. Levelling the tiles'
+pins on the routed tree, rather than on the estimates of the tree stage, is
+the next step; it was not tried in this record.
