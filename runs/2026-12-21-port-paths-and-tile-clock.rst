@@ -176,13 +176,20 @@ Run on the final layouts of both levels.
           the self-test's swapped gate: NOT-EQUIVALENT
 
 Flat timing still misses setup at SS, by 16.6 ps where it missed by
-35.4 ps. In flat timing the port budgets count from a register of tile 7
-(770.8 ps), and the failing path ends in tile 2, whose clock pin the routed
-top tree reaches 66 ps before tile 7's (459.2 ps against 525.2 ps), while
-the tree stage's estimates had put every tile within 12 ps of the top's
-registers. The path itself runs through the top's input buffer and two hold
-buffers (69 ps) and the tile's own two input hold buffers (80 ps). Both
-levels pad that input for hold, each against its own clock, and the fast
-corner's hold on the same pin (tile 7) has 5.4 ps. Levelling the tiles'
-pins on the routed tree, rather than on the estimates of the tree stage, is
-the next step; it was not tried in this record.
+35.4 ps, on the same pin as the top's own worst path between flops
+(``home_probe_data[277]`` into tile 2, +1.0 ps in the top's sign-off). The
+path runs through the top's input buffer and two hold buffers (69 ps) and
+the tile's own two hold buffers on the pin's trunk (80 ps) before its input
+buffer and three OR gates to waiting place 17. Both levels pad that input
+for hold, each against its own clock, and the same pin's short branch into
+tile 7 sets the fast corner's hold (+5.4 ps flat, +8.3 ps in the top's
+sign-off). In flat timing the port budgets count from a register of tile 7
+at its late arrival (770.8 ps), since the tiles' registers (745.9 to
+801.2 ps at SS) outnumber the top's (742.0 to 780.7 ps) and stand later on
+average; in the top's own timing they count from a top register. The two
+readings therefore differ by about the offset of the two means, and a tree
+that moved the tiles' registers onto the top's mean would move the top's
+own reading down by the same amount rather than lift the flat one. What
+would close the pin is less delay on the trunk: hold padding on the tile's
+short branches after the split, not on the pin. It was not tried in this
+record.
