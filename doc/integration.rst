@@ -63,8 +63,8 @@ Clock arrival at the tiles
 The table gives the mean of the early and late arrival of the rising
 ``core_clk`` edge at each tile's clock pin, measured from the block's
 ``core_clk`` port with an ideal edge there. The figures come from the
-hand-off run of 2026-12-21 (``make handoff`` at commit b7057e5, on the final
-layouts of commit fdebe09), in the sessions that write the top's Liberty
+hand-off run of 2026-12-21 (``make handoff`` on the final layouts of commit
+b867757), in the sessions that write the top's Liberty
 views, one corner each, with the routed extraction. The hand-off's report of
 the clock arrival at the tiles lists the early and late arrivals too, which
 carry the constraints' 5% on-chip variation and lie about 30 ps either side
@@ -73,20 +73,20 @@ of the mean at SS and 20 ps at FF.
 ===========  ========  ========  ========
 Tile         SS (ps)   TT (ps)   FF (ps)
 ===========  ========  ========  ========
-g_tile[0]    485.9     382.6     323.2
-g_tile[1]    490.8     387.2     327.3
-g_tile[2]    481.4     380.8     323.3
-g_tile[3]    471.7     372.3     315.5
-g_tile[4]    463.6     362.5     304.6
-g_tile[5]    466.4     368.2     312.1
-g_tile[6]    475.1     375.8     319.0
-g_tile[7]    479.3     379.3     322.1
+g_tile[0]    493.6     392.6     334.6
+g_tile[1]    472.6     372.1     315.0
+g_tile[2]    482.3     390.5     337.4
+g_tile[3]    474.1     380.3     326.2
+g_tile[4]    489.0     388.5     330.6
+g_tile[5]    487.4     384.6     325.6
+g_tile[6]    479.6     383.2     327.6
+g_tile[7]    484.5     389.8     335.0
 ===========  ========  ========  ========
 
 Inside a tile its registers are reached a mean of 220.2 ps (SS), 157.7 ps
 (TT) and 122.8 ps (FF) after its clock pin, as the tile's own views give.
-The tiles' registers therefore see the edge 683.8 to 711.0 ps after the port
-at SS and 427.4 to 450.1 ps at FF, against a mean of 684.3 ps and 443.2 ps
+The tiles' registers therefore see the edge 692.8 to 713.8 ps after the port
+at SS and 437.8 to 460.2 ps at FF, against a mean of 693.9 ps and 456.2 ps
 at the top's own registers. The port budgets count from the mean arrival at
 the block's registers, so the chip's tree should balance the partners'
 registers with these, reaching them that much later than the block's clock
