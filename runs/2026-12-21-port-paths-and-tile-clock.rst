@@ -191,5 +191,9 @@ readings therefore differ by about the offset of the two means, and a tree
 that moved the tiles' registers onto the top's mean would move the top's
 own reading down by the same amount rather than lift the flat one. What
 would close the pin is less delay on the trunk: hold padding on the tile's
-short branches after the split, not on the pin. It was not tried in this
-record.
+short branches after the split, not on the pin. The tile's repair pads the
+trunk because the tile's own budget gives the input 440 ps, under which the
+long branch keeps over 100 ps of setup; the top delivers the signal at
+449 ps before any clock offset (380 ps of budget and 69 ps of cells), so the
+tile's budgets are to be derived again from what the placed top delivers.
+Neither was tried in this record.
