@@ -197,3 +197,74 @@ long branch keeps over 100 ps of setup; the top delivers the signal at
 449 ps before any clock offset (380 ps of budget and 69 ps of cells), so the
 tile's budgets are to be derived again from what the placed top delivers.
 Neither was tried in this record.
+
+Top sign-off
+============
+
+The whole run started at 22:15 with 12 jobs, after the tile's had passed,
+on the layouts that CI later rebuilt byte for byte from a fresh clone of
+commit c5c77e9.
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed
+           setup/func/SS 0.000000 ns at scan_lockup_71/D (time borrowed
+           through the latch); between flops +0.001012 ns,
+           home_probe_data[277] to g_tile[2].u_tile/probe_data[21]
+           hold 0.008280 ns (FF), home_probe_data[917] to
+           g_tile[7].u_tile/probe_data[21]
+   PASS  power        132.5 mW on the run test=workload; each smc_tile counts
+                      with the 7.042 mW of its own run
+   PASS  ir           VDD 1.40 %, VSS 1.39 % (the solver's logs)
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs, macros, parasitics, electrical, corners, grid, placement, power,
+         mutants, gatesim, rtl, crossings, equiv, coverage, bench (15 of 15),
+         design, structure, size, lock
+   PASS  exceptions, clocks, constrained, sdc
+   PASS  goals        link_rate_vs_entries 0.9947 (at least 0.98), probe and
+                      combine latency 5 cycles (at most 6), die_area_um2
+                      3.6e+05 (at most 3.6e+05)
+   SIGNOFF PASS smc_top: 29 passed; not applicable: frozen, antenna,
+                rebuilt, faults, record
+
+The exception audits ended 13,848 s after the start and the verdict came at
+02:08.
+
+The ten endpoints that missed on the layout of fdebe09, and the response
+router's worst path into tile 7, at SS in func:
+
+===========================================================  ==========  ==========
+Path                                                         fdebe09 ps  b867757 ps
+===========================================================  ==========  ==========
+``quad_data_valid[2]`` into link 2's buffer clock gates      -5.1        +2.2
+``home_probe_data[277]`` into tile 2                         -3.9        +1.0
+``home_ret_ready[7]`` into slice 7's return                  -0.3        +48.4
+``u_resp_router`` into ``g_tile[7].u_tile/presp_data``       +8.2        +62.3
+``u_resp_router`` into ``g_tile[7].u_tile/presp_valid``                  +12.1
+===========================================================  ==========  ==========
+
+The top's drop takes each tile at the 7.042 mW of its ``workload`` run and
+each bank at what its Liberty gives at the workload's activity, which the
+specification found to cover the 2.5 mW per bank at full rate, so no macro
+power is added. ``make ir-sum`` gives the drop of both levels summed at 1.25
+times the peak as (0.275 + 1.401) x 1.25 = 2.09% on VDD and (0.249 +
+1.386) x 1.25 = 2.04% on VSS, against 3%.
+
+Weaknesses and what was not run
+===============================
+
+* One ``make signoff`` from a fresh clone was not run; the whole runs of both
+  levels were made in the working checkout, and CI rebuilt the same layouts
+  from a fresh clone.
+* The top's setup margin between flops is 1.0 ps at SS, on a port path that
+  flat timing reads at -16.6 ps.
+* The first repair round of the chosen layout ended in a router error after
+  its database was saved (see Variants); the same round ran through in CI.
+* The data return relies on each bank holding ``rd_out`` through writes and
+  idle cycles, which the kit's views do not state and no simulation can
+  show broken, since the project's bank model holds it by construction
+  (*Mayon-SMC integration notes*).
+* The top bench's throughput run at 56 entries gives 97.97% with seed 2 in
+  the project's simulator, under the 98% goal; the sign-off command's run
+  gives 99.47% (*Mayon-SMC design review*, review of the waiting places, p3).

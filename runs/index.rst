@@ -23,6 +23,8 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-21  17e9d7e   top      GDS, sign-off    -6.6       0          -7.7       381       0      8,795.8    `Throughput closure <2026-12-21-throughput-closure.rst>`_
 2026-12-21  fdebe09   tile     GDS, sign-off    +24.1      0          +12.1      29        0      6,346.2    `Routed extraction <2026-12-21-routed-extraction.rst>`_
 2026-12-21  fdebe09   top      GDS, sign-off    -5.1       -19.1      +12.0      1,203     0      9,287.9    `Routed extraction <2026-12-21-routed-extraction.rst>`_
+2026-12-21  6e3e3e6   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Port paths and tile clock <2026-12-21-port-paths-and-tile-clock.rst>`_
+2026-12-21  b867757   top      GDS, sign-off    0.0        0          +8.3       483       0      8,730.6    `Port paths and tile clock <2026-12-21-port-paths-and-tile-clock.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -49,3 +51,8 @@ the flow extracts routed layouts as the sign-off command does, and its own
 final timing read -5.6 ps at the tile's quadrant valid outputs and 0.0 ps
 setup (time borrowed at a lockup latch) and +6.3 ps hold at the top. The
 top's TNS is the sum over the ten endpoints that miss.
+
+The 6e3e3e6 and b867757 rows give the sign-off command's slack; the flow's
+own final timing read +4.8 ps at the tile and 0.0 ps setup (time borrowed at
+a lockup latch) and +8.3 ps hold at the top. The top's worst setup between
+flops is +1.0 ps. Both levels gave SIGNOFF PASS.

@@ -14,27 +14,29 @@ control.
 
 ![Routed top: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_routed.png)
 
-The design is **not signed off**. Both levels were rebuilt on the layouts
-of commit fdebe09 and given a whole sign-off run, the tile first
-([record](runs/2026-12-21-routed-extraction.rst)). `smc_tile` gives SIGNOFF
-PASS (setup +24.1 ps, hold +12.1 ps at FF). `smc_top` gives SIGNOFF OPEN:
-28 checks pass (DRC, LVS, routing, drop, the exception audits, levels and
-the goals among them) and slack alone is open.
-Hold passes at the top (+12.0 ps at FF) and setup misses by 5.1 ps at SS
-on ten input port paths, listed in `signoff/pending`. From that commit the
-flow extracts routed layouts as the sign-off command does, counting the
-kit's via resistances, which the router's own extraction left out (on the
-earlier layout the new extraction gave the hold path that had missed
--7.8 ps, against sign-off's -7.7 ps); the flow's final timing still reads
-input port paths about 10 ps too well, since it finds the register that
-their budgets count from on estimated wires. The tile keeps taken probes in 24 waiting places, which meets
-the throughput goal (99.47% against 98% at 56 merge entries). The project's
-own checks miss flat timing of both levels together (setup -35.4 ps at SS,
-hold -0.5 ps at FF, on port paths) and the top's hold buffer share (7.28%
-of cell area against 7%); the flow's own timing of the tile reads -5.6 ps
-on its quadrant valid outputs, where sign-off reads +33.4 ps (listed as
-`flow:smc_tile:slack` for CI). Every miss is in the run records under
-`runs/`.
+Both levels were rebuilt on the layouts of commit b867757 (the tile's repair
+from commit 6e3e3e6) and given a whole sign-off run, the tile first
+([record](runs/2026-12-21-port-paths-and-tile-clock.rst)). `smc_tile` gives
+SIGNOFF PASS (setup +20.3 ps at SS, hold +12.1 ps at FF, 7.04 mW at one
+tile's share of the peak workload). `smc_top` gives SIGNOFF PASS: every
+check passes, slack included (setup 0.0 ps at SS on the time borrowed
+through lockup latch 71 and +1.0 ps between flops, hold +8.3 ps at FF), with
+DRC, LVS, routing, the drop and the exception audits, and 132.5 mW at the
+peak workload. The routed stages of both levels now read their extraction
+before the constraints, as the sign-off command does, so that the flow's
+final timing agrees with sign-off; the top places its clock-gate enables
+with the gates' clock lead and the response router halfway along the tile
+row, and drives each tile's clock pin with a clock buffer. A fresh clone of
+commit c5c77e9 rebuilt both layouts byte for byte in CI.
+
+The design is **not signed off as a whole**: the project's flat timing of
+both levels misses setup by 16.6 ps at SS on one home probe input into
+tile 2 (listed in `signoff/pending`, with its cause in the record), and one
+`make signoff` from a fresh clone has not yet been run. The tile keeps taken
+probes in 24 waiting places, which meets the throughput goal (99.47% against
+98% at 56 merge entries; the goal holds from 55 entries, *Mayon-SMC design
+review*, review of the waiting places). Every miss is in the run records
+under `runs/`.
 
 ## RTL freeze
 
@@ -58,29 +60,29 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 
 ## Targets and results
 
-Figures come from the runs of 2026-12-21 on the layouts of commit fdebe09
-unless a row says otherwise; the record is
-[runs/2026-12-21-routed-extraction.rst](runs/2026-12-21-routed-extraction.rst).
+Figures come from the runs of 2026-12-21 and 22 on the layouts of commit
+b867757 unless a row says otherwise; the record is
+[runs/2026-12-21-port-paths-and-tile-clock.rst](runs/2026-12-21-port-paths-and-tile-clock.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| clock, core | 952 ps at SS | tile: setup +24.1 ps, hold +12.1 ps (FF) | tile whole sign-off |
-| | | top: **setup -5.1 ps (SS; func, capture, bist; 10 input port paths), open**; hold +12.0 ps (FF) | top whole sign-off |
-| | | flat, both levels: **setup -35.4 ps at SS, hold -0.5 ps at FF (misses)** | `make targets` (flat timing) |
+| clock, core | 952 ps at SS | tile: setup +20.3 ps, hold +12.1 ps (FF) | tile whole sign-off |
+| | | top: setup 0.0 ps at SS (lockup latch 71's borrow; +1.0 ps between flops), hold +8.3 ps (FF) | top whole sign-off |
+| | | flat, both levels: **setup -16.6 ps at SS (miss, listed)**, hold +5.4 ps at FF | `make targets` (flat timing) |
 | uncertainty setup / hold | 30 / 8 ps | in every mode's constraints | `constraints/` |
 | port budgets (home, quadrant, AXI, scan, TAP) | 380 / 475 / 860 ps, 4.5 / 16 ns | in the constraints, from the mean clock arrival | both whole sign-off runs |
 | tile utilization | 68% | 68% at floorplan, 78.7% routed | tile flow, tile whole sign-off |
 | channels between tiles | at most 10 um | 4.12 um | `make targets` (top floorplan) |
 | skew within a tile | 60 ps | 32.5 ps SS, 19.8 ps FF between register pins | `make targets` (tile final check) |
-| skew across levels | 120 ps | 81.9 ps SS, 44.4 ps FF at core_clk | `make targets` (flat timing) |
+| skew across levels | 120 ps | 59.2 ps SS, 53.1 ps FF at core_clk | `make targets` (flat timing) |
 | SLVT share | at most 35% of cells | tile 0%, top 0% | `make targets` |
-| hold buffers | under 7% of cell area | tile 6.85%, **top 7.28% (miss)** | `make targets` |
+| hold buffers | under 7% of cell area | tile 6.85%, top 5.19% | `make targets` |
 | chains | within 2%, none over 1,400 flops | tile 1,377 to 1,378; top 1,369 to 1,371 | `make chains-check`, `make targets` |
-| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.26% / 0.24%, top 1.40% / 1.48% (VDD / VSS); summed at 1.25 x peak 2.07% / 2.15% | both whole sign-off runs, `make ir-sum` |
+| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.27% / 0.25%, top 1.40% / 1.39% (VDD / VSS); summed at 1.25 x peak 2.09% / 2.04% | both whole sign-off runs, `make ir-sum` |
 | probe latency | at most 6 cycles | 5 | bench `latency` run |
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
 | throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
-| peak workload carried | probes and beats | 100% and 100% | bench `workload` run |
+| peak workload carried | probes and beats | top 100% and 100%; one tile's share 100% of every per-tile rate | bench `workload` runs |
 | scan shift through all 72 chains | pass | 72 passed on the top's final netlist with the tiles' final netlists | `make netsim-top-scan` |
 | BIST from the TAP on every bank | pass | 8 of 8 banks pass, started by `BIST_CTRL` and read through `BIST_STATUS` on the top's final netlist with the tiles' final netlists | `make netsim-top-bist` |
 | IDCODE and BYPASS through the TAP | 0x1534_3001, 1-bit BYPASS | both as specified on the top's final netlist with the tiles' final netlists | `make netsim-top-idcode` |
@@ -100,10 +102,15 @@ checks and the committed chain definitions with their self-tests, the router's
 violations and the final slack of both levels against `signoff/pending`, the
 early sign-off of both placed layouts, the scan, reset, TAP and BIST simulations of the
 final netlists with their failing cases, and the proof of each level's final
-netlist against the RTL. From a fresh clone it took 66 minutes at commit
-1d2821a. A fresh clone of commit a446b16 passed it (`ci: 14 passed, 0
-failed`) with three threads a step, beside a whole sign-off run of the top.
-Other targets: `make tile` and `make top` (the flow; `make top-gds` routes
+netlist against the RTL. A fresh clone of commit c5c77e9 passed it (`ci: 14
+passed, 0 failed`) in 1 hour 48 minutes with three threads a step, beside a
+whole sign-off run of the top at 12 jobs, and rebuilt both layouts byte for
+byte: the benches and mutants took 27 minutes, coverage 6, both layouts 37,
+the early sign-off of both placed layouts 32, and the netlist simulations and
+proofs 6.
+Other targets: `make signoff` (both levels to their GDS, the whole sign-off
+of the tile and then of the top with `--record`, and every project check,
+ending with one line for each), `make tile` and `make top` (the flow; `make top-gds` routes
 the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 `SIGNOFF_ARGS=--record` to record the figures), `make chains` (copies the
 chain definitions that the stitching wrote, to be committed), `make targets` (flat
