@@ -25,6 +25,8 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-21  fdebe09   top      GDS, sign-off    -5.1       -19.1      +12.0      1,203     0      9,287.9    `Routed extraction <2026-12-21-routed-extraction.rst>`_
 2026-12-21  6e3e3e6   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Port paths and tile clock <2026-12-21-port-paths-and-tile-clock.rst>`_
 2026-12-21  b867757   top      GDS, sign-off    0.0        0          +8.3       483       0      8,730.6    `Port paths and tile clock <2026-12-21-port-paths-and-tile-clock.rst>`_
+2026-12-22  212f1ea+  tile     GDS, slack       +12.1      0          +12.0      n/a       0      6,356.6    `Hold pads after split <2026-12-22-hold-pads-after-split.rst>`_
+2026-12-22  212f1ea+  top      GDS (flow)       +3.7       0          +10.8      n/a       0      9,471.6    `Hold pads after split <2026-12-22-hold-pads-after-split.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -56,3 +58,9 @@ The 6e3e3e6 and b867757 rows give the sign-off command's slack; the flow's
 own final timing read +4.8 ps at the tile and 0.0 ps setup (time borrowed at
 a lockup latch) and +8.3 ps hold at the top. The top's worst setup between
 flops is +1.0 ps. Both levels gave SIGNOFF PASS.
+
+The 212f1ea+ rows are a branch from commit 212f1ea with the record's change,
+not merged. The tile's figures come from the sign-off command's slack check
+alone (the flow's own final timing read -9.5 ps), the top's from the flow's
+own final timing; neither level had a whole sign-off run. That top's hold
+buffers take 7.69% of its cell area, over the 7% limit.
