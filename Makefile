@@ -95,7 +95,7 @@ model:
 	bash model/run.sh
 
 # both levels through detailed routing, and the last netlists proved equal to the RTL
-CI_GROUPS := bench coverage tile tile-check-selftest top chains-check chains-check-selftest top-final route-check route-check-selftest early netsim netsim-cases equiv
+CI_GROUPS := signoff-steps-selftest bench coverage tile tile-check-selftest top chains-check chains-check-selftest top-final route-check route-check-selftest early netsim netsim-cases equiv
 ci: $(CI_GROUPS)
 
 .PHONY: ci-groups
@@ -143,6 +143,28 @@ SIGNOFF_STEPS := layouts tile-signoff top-signoff tile-final-check tile-final-fl
 .PHONY: signoff layouts
 signoff:
 	bash scripts/signoff_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
+
+# The closing tally of make signoff on stub steps: a level at SIGNOFF PASS
+# counts as passed, one at SIGNOFF OPEN and a failing check count as misses.
+SELFTEST_STEPS := build/selftest/signoff-steps
+.PHONY: signoff-steps-selftest selftest-pass-signoff selftest-open-signoff selftest-pass-step selftest-fail-step
+signoff-steps-selftest:
+	rm -rf $(SELFTEST_STEPS)
+	mkdir -p $(SELFTEST_STEPS)
+	bash scripts/signoff_steps.sh $(SELFTEST_STEPS)/good selftest-pass-signoff selftest-pass-step > $(SELFTEST_STEPS)/good.log 2>&1 \
+	  || (cat $(SELFTEST_STEPS)/good.log; false)
+	grep -x 'all 2 steps passed' $(SELFTEST_STEPS)/good.log
+	! bash scripts/signoff_steps.sh $(SELFTEST_STEPS)/bad selftest-pass-signoff selftest-open-signoff selftest-pass-step \
+	  selftest-fail-step > $(SELFTEST_STEPS)/bad.log 2>&1
+	grep -x '2 of 4 steps did not pass' $(SELFTEST_STEPS)/bad.log
+selftest-pass-signoff:
+	@echo 'SIGNOFF PASS stub: 1 passed'
+selftest-open-signoff:
+	@echo 'SIGNOFF OPEN stub (not signed off): 1 failed'; false
+selftest-pass-step:
+	@true
+selftest-fail-step:
+	@false
 
 layouts: $(TILE)/6_final.gds $(TILE)/6_final.spef tile-views tile-spef $(TOP)/6_final.gds
 

@@ -22,7 +22,11 @@ for step in "$@"; do
     *-signoff)
       line=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
       verdict=${line:-"FAIL (no verdict)"}
-      [ "$verdict" = "SIGNOFF PASS" ] || failures=$((failures + 1))
+      # the verdict line goes on with the level and its counts
+      case $verdict in
+        "SIGNOFF PASS" | "SIGNOFF PASS "*) ;;
+        *) failures=$((failures + 1)) ;;
+      esac
       ;;
     *)
       [ $status -eq 0 ] || failures=$((failures + 1))

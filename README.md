@@ -95,7 +95,7 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the benches, mutants, coverage and the lock through the sign-off
+It runs the self-test of `make signoff`'s closing tally, the benches, mutants, coverage and the lock through the sign-off
 command at both levels, the flow at full size through detailed routing and the
 final stage at both levels (the tile to its GDS and views), the floorplan
 checks and the committed chain definitions with their self-tests, the router's
