@@ -63,8 +63,8 @@ Clock arrival at the tiles
 The table gives the mean of the early and late arrival of the rising
 ``core_clk`` edge at each tile's clock pin, measured from the block's
 ``core_clk`` port with an ideal edge there. The figures come from the
-hand-off run of 2026-12-21 (``make handoff`` on the final layouts of commit
-b867757), in the sessions that write the top's Liberty
+release run of 2026-12-22 (``make handoff`` in a fresh clone of commit
+39c8db3, release 1.0), in the sessions that write the top's Liberty
 views, one corner each, with the routed extraction. The hand-off's report of
 the clock arrival at the tiles lists the early and late arrivals too, which
 carry the constraints' 5% on-chip variation and lie about 30 ps either side
@@ -269,27 +269,28 @@ from sign-off.
 Each hand-off SDC is then read alone in a fresh session on the final netlist
 and its extraction, and the worst setup and hold slack at SS and FF must
 equal those of the committed constraints within 0.05 ps, with no warning
-that the committed constraints do not also give. In the hand-off run of
-2026-12-21 every figure was equal, at both levels and in every mode:
+that the committed constraints do not also give. In the release run of
+2026-12-22 every figure was equal, at both levels and in every mode:
 
 =========  =======  ====================  ====================
 Level      Mode     Setup at SS (ps)      Hold at FF (ps)
 =========  =======  ====================  ====================
-smc_tile   func     +4.79                 +12.08
-smc_tile   shift    +4,504.37             +12.08
-smc_tile   capture  +4.79                 +12.08
-smc_top    func     -5.66                 +12.07
-smc_top    shift    +656.11               +12.07
-smc_top    capture  -5.66                 +12.07
-smc_top    bist     -5.66                 +12.07
+smc_tile   func     +4.77                 +12.15
+smc_tile   shift    +4,504.38             +12.15
+smc_tile   capture  +4.77                 +12.15
+smc_top    func     -0.00                 +8.33
+smc_top    shift    +634.05               +8.33
+smc_top    capture  -0.00                 +8.33
+smc_top    bist     -0.00                 +8.33
 =========  =======  ====================  ====================
 
 These are the router's timing of both corners in one session, used only to
-compare the files. The top's setup miss at SS is the miss on input port paths
-that its sign-off leaves open. ``make handoff-selftest`` strips the reference
+compare the files. The top's setup at SS is the time borrowed through lockup
+latch 71, which the sign-off command reads as 0 ns and passes; the tile's
+setup here is the flow's reading, against +20.3 ps at sign-off. ``make handoff-selftest`` strips the reference
 pins from the top's functional SDC, as if it had been written before the
 clock tree, and the check then fails on all four figures (setup at SS
--686.39 ps against -5.66 ps).
+-703.03 ps against -0.00 ps, in the same release run).
 
 Supply pins and bumps
 =====================
@@ -314,8 +315,8 @@ VDD      275 to 875, every 100           25, 75, 125
 
 Sign-off feeds each bump at three points of its strap, at its centre and
 7 um above and below it. The top's static drop was 1.40% on ``VDD`` and
-1.48% on ``VSS`` in its whole sign-off run of 2026-12-21, within the 2.0%
-share of the top.
+1.39% on ``VSS`` in its whole sign-off run of the release run of 2026-12-22,
+within the 2.0% share of the top.
 
 Requirement on the bank macro
 =============================
@@ -388,8 +389,9 @@ gives about 2.9 mW when it is clocked every cycle, against 2.5 mW assumed at
 full rate.
 
 The top's power and static drop take each tile's power from the tile's own
-sign-off run (7.232 mW at TT on the basic test) and each bank's from its
-Liberty view, so the top's figures of 138.6 mW at the bench's workload and
-of its drop are estimates, as is the drop of both levels summed at 1.25 times
-the peak workload (2.07% on ``VDD`` and 2.15% on ``VSS``). Both figures come
-from the whole sign-off runs of 2026-12-21, whose record gives their detail.
+sign-off run (7.042 mW at TT on the ``workload`` test, one tile's share of
+the peak workload) and each bank's from its Liberty view, so the top's
+figures of 132.5 mW at the bench's workload and of its drop are estimates,
+as is the drop of both levels summed at 1.25 times the peak workload (2.09%
+on ``VDD`` and 2.04% on ``VSS``). These figures come from the whole sign-off
+runs of the release run of 2026-12-22, whose record gives their detail.

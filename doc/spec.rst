@@ -698,8 +698,8 @@ carry power from a bump array at 50 um pitch over the whole block, VDD and
 VSS alternating. In sign-off the top's supplies are the bumps' pad footprints
 on the M9 straps. M5 straps stand every 2.7 um, M6 and M7 straps every
 5.4 um and M8 straps every 5 um, alternating between the supplies, which
-keeps the top's static drop under its 2.0% share (1.39% on VDD and 1.37% on
-VSS in the whole sign-off run of 2026-12-21).
+keeps the top's static drop under its 2.0% share (1.40% on VDD and 1.39% on
+VSS in the top's whole sign-off run of release 1.0, 2026-12-22).
 
 Each bank's clock pin is placed about 60 ps ahead of the registers that drive
 its inputs. The 264 inputs of each bank (2,112 in all) need 50 ps of hold at
@@ -786,6 +786,39 @@ select into the input register, from
 run's final layout and SS extraction with the functional constraints, a
 session that gave the same worst slack as the run (+24.1 ps). The same
 session gives the input register's clock gate enable +98.3 ps.
+
+Layouts of release 1.0
+----------------------
+
+Release 1.0 is commit 39c8db3. Its layouts are those of commit b867757, the
+tile's from its routed repair of commit 6e3e3e6 on. The figures below come
+from one ``make signoff`` in a fresh clone of that commit on 2026-12-22
+(*Runs*, Release 1.0), the sign-off command's whole run at each level unless
+a row says otherwise.
+
+==================================  ==========================  ==========================
+Figure                              ``smc_tile``                ``smc_top``
+==================================  ==========================  ==========================
+die                                 79.974 x 105.03 um,         L in 900 x 400 um,
+                                    8,399.7 um2                 360,000 um2 as the box
+synthesized cells                   23,754                      37,606
+routed cells                        32,887                      62,506 of its own, 8 tiles
+                                                                and 8 banks
+worst setup slack, SS               +20.3 ps                    0.0 ps (time borrowed at
+                                                                lockup latch 71), +1.0 ps
+                                                                on the worst other path,
+                                                                an input into tile 2
+worst hold slack, FF                +12.1 ps                    +8.3 ps
+power at the peak workload, TT      7.042 mW (one tile's        132.5 mW
+                                    share)
+static drop, VDD / VSS              0.27% / 0.25%               1.40% / 1.39%
+hold buffers, share of cell area    6.85%                       5.19%
+==================================  ==========================  ==========================
+
+The engine places 325,602 cells (`Size of the engine`_). Flat timing of both
+levels, the project's own check, misses setup by 16.6 ps at SS on
+``home_probe_data[277]`` into tile 2 in the same run, and that miss stands
+open.
 
 Decisions at the edges of the protocol
 ======================================

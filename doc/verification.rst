@@ -295,7 +295,11 @@ Results
 Run on 2026-12-21 on the final netlists of the layouts of commit fdebe09,
 whose chain files match the committed chain definitions, with three threads
 on a shared machine. The times include compiling the netlists and, for a
-case, making its faulty copy.
+case, making its faulty copy. The release run of 2026-12-22 (``make
+signoff`` in a fresh clone of commit 39c8db3, *Runs*, Release 1.0) ran the
+same six targets on the final netlists of the released layouts (commit
+b867757, the tile's from commit 6e3e3e6), with the tiles' final netlists in
+the top, and gave the same results; its times were not taken.
 
 =====================  ======================================================  ======
 Target                 Result                                                  Time

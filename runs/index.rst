@@ -27,6 +27,8 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-21  b867757   top      GDS, sign-off    0.0        0          +8.3       483       0      8,730.6    `Port paths and tile clock <2026-12-21-port-paths-and-tile-clock.rst>`_
 2026-12-22  212f1ea+  tile     GDS, slack       +12.1      0          +12.0      n/a       0      6,356.6    `Hold pads after split <2026-12-22-hold-pads-after-split.rst>`_
 2026-12-22  212f1ea+  top      GDS (flow)       +3.7       0          +10.8      n/a       0      9,471.6    `Hold pads after split <2026-12-22-hold-pads-after-split.rst>`_
+2026-12-22  39c8db3   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Release 1.0 <2026-12-22-release-1.0.rst>`_
+2026-12-22  39c8db3   top      GDS, sign-off    0.0        0          +8.3       483       0      8,730.6    `Release 1.0 <2026-12-22-release-1.0.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -64,3 +66,8 @@ not merged. The tile's figures come from the sign-off command's slack check
 alone (the flow's own final timing read -9.5 ps), the top's from the flow's
 own final timing; neither level had a whole sign-off run. That top's hold
 buffers take 7.69% of its cell area, over the 7% limit.
+
+The 39c8db3 rows are release 1.0: one ``make signoff`` in a fresh clone of
+that commit, whose sign-off figures and layout pictures equal those of the
+6e3e3e6 and b867757 rows, with the sign-off command's slack. Both levels gave SIGNOFF PASS; the project's
+flat timing of both levels missed setup by 16.6 ps at SS.

@@ -14,29 +14,43 @@ control.
 
 ![Routed top: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_routed.png)
 
-Both levels were rebuilt on the layouts of commit b867757 (the tile's repair
-from commit 6e3e3e6) and given a whole sign-off run, the tile first
-([record](runs/2026-12-21-port-paths-and-tile-clock.rst)). `smc_tile` gives
-SIGNOFF PASS (setup +20.3 ps at SS, hold +12.1 ps at FF, 7.04 mW at one
-tile's share of the peak workload). `smc_top` gives SIGNOFF PASS: every
-check passes, slack included (setup 0.0 ps at SS on the time borrowed
-through lockup latch 71 and +1.0 ps between flops, hold +8.3 ps at FF), with
-DRC, LVS, routing, the drop and the exception audits, and 132.5 mW at the
-peak workload. The routed stages of both levels now read their extraction
-before the constraints, as the sign-off command does, so that the flow's
-final timing agrees with sign-off; the top places its clock-gate enables
-with the gates' clock lead and the response router halfway along the tile
-row, and drives each tile's clock pin with a clock buffer. A fresh clone of
-commit c5c77e9 rebuilt both layouts byte for byte in CI.
+## Release 1.0
 
-The design is **not signed off as a whole**: the project's flat timing of
-both levels misses setup by 16.6 ps at SS on one home probe input into
-tile 2 (listed in `signoff/pending`, with its cause in the record), and one
-`make signoff` from a fresh clone has not yet been run. The tile keeps taken
-probes in 24 waiting places, which meets the throughput goal (99.47% against
-98% at 56 merge entries; the goal holds from 55 entries, *Mayon-SMC design
-review*, review of the waiting places). Every miss is in the run records
-under `runs/`.
+Release 1.0 is commit 39c8db3 (tag `v1.0`). One `make signoff` in a fresh
+clone of that commit on 2026-12-22
+([record](runs/2026-12-22-release-1.0.rst)) rebuilt both levels to their
+GDS, ECOs included, ran the sign-off command's whole run at each level, the
+tile first, and then every project check:
+
+| Step | Result |
+| --- | --- |
+| `smc_tile` whole sign-off | SIGNOFF PASS, 27 checks: setup +20.3 ps at SS, hold +12.1 ps at FF, 7.042 mW at one tile's share of the peak workload |
+| `smc_top` whole sign-off | SIGNOFF PASS, 29 checks, DRC, LVS, routing, the drop and the exception audits included: setup 0.0 ps at SS on the time borrowed through lockup latch 71 and +1.0 ps on the worst other path, the input `home_probe_data[277]` into tile 2, hold +8.3 ps at FF, 132.5 mW at the peak workload |
+| project checks | all pass but flat timing: tile and top cell mix, skew, floorplans, chains, summed drop, scan, reset, TAP and BIST simulations of the final netlists, equivalence |
+| flat timing of both levels | **FAIL: setup -16.6 ps at SS** on `home_probe_data[277]` into tile 2, in func, capture and bist; hold +5.4 ps at FF, skew across levels 59.2 ps |
+
+`make handoff` in the same clone built every view of both levels, and each
+mode's stand-alone SDC gave the committed constraints' slack.
+
+**Closed:** both levels at SIGNOFF PASS, every target of the specification
+in the table below but one, the hold buffers under 7% at both levels (tile
+6.85%, top 5.19%), the flow's final timing in step with sign-off, the
+review of the waiting places, the protocol models and the exit simulations
+on the final netlists.
+
+**Open:** flat timing of both levels misses setup by 16.6 ps at SS, where
+the top's own sign-off reads the same port path at +1.0 ps. Three attempts
+at its cause missed it; the row in `signoff/pending` gives the figure and
+what limits it, and the records under `runs/` give each attempt. The
+design is therefore **not signed off as a whole**.
+
+The routed stages of both levels read their extraction before the
+constraints, as the sign-off command does; the top places its clock-gate
+enables with the gates' clock lead and the response router halfway along
+the tile row, and drives each tile's clock pin with a clock buffer. The tile
+keeps taken probes in 24 waiting places, which meets the throughput goal
+(99.47% against 98% at 56 merge entries; the goal holds from 55 entries,
+*Mayon-SMC design review*, review of the waiting places).
 
 ## RTL freeze
 
@@ -60,15 +74,16 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 
 ## Targets and results
 
-Figures come from the runs of 2026-12-21 and 22 on the layouts of commit
-b867757 unless a row says otherwise; the record is
-[runs/2026-12-21-port-paths-and-tile-clock.rst](runs/2026-12-21-port-paths-and-tile-clock.rst).
+Figures come from the release run of 2026-12-22 (`make signoff` in a fresh
+clone of commit 39c8db3, whose layouts are those of commit b867757) unless a
+row says otherwise; the record is
+[runs/2026-12-22-release-1.0.rst](runs/2026-12-22-release-1.0.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | clock, core | 952 ps at SS | tile: setup +20.3 ps, hold +12.1 ps (FF) | tile whole sign-off |
-| | | top: setup 0.0 ps at SS (lockup latch 71's borrow; +1.0 ps between flops), hold +8.3 ps (FF) | top whole sign-off |
-| | | flat, both levels: **setup -16.6 ps at SS (miss, listed)**, hold +5.4 ps at FF | `make targets` (flat timing) |
+| | | top: setup 0.0 ps at SS (lockup latch 71's borrow; +1.0 ps on the worst other path, an input into tile 2), hold +8.3 ps (FF) | top whole sign-off |
+| | | flat, both levels: **setup -16.6 ps at SS (miss, listed)**, hold +5.4 ps at FF | `make signoff` (flat timing) |
 | uncertainty setup / hold | 30 / 8 ps | in every mode's constraints | `constraints/` |
 | port budgets (home, quadrant, AXI, scan, TAP) | 380 / 475 / 860 ps, 4.5 / 16 ns | in the constraints, from the mean clock arrival | both whole sign-off runs |
 | tile utilization | 68% | 68% at floorplan, 78.7% routed | tile flow, tile whole sign-off |
@@ -102,12 +117,11 @@ checks and the committed chain definitions with their self-tests, the router's
 violations and the final slack of both levels against `signoff/pending`, the
 early sign-off of both placed layouts, the scan, reset, TAP and BIST simulations of the
 final netlists with their failing cases, and the proof of each level's final
-netlist against the RTL. A fresh clone of commit c5c77e9 passed it (`ci: 14
-passed, 0 failed`) in 1 hour 48 minutes with three threads a step, beside a
-whole sign-off run of the top at 12 jobs, and rebuilt both layouts byte for
-byte: the benches and mutants took 27 minutes, coverage 6, both layouts 37,
-the early sign-off of both placed layouts 32, and the netlist simulations and
-proofs 6.
+netlist against the RTL. On 2026-12-22 a fresh clone of commit 39c8db3
+passed it (`ci: 15 passed, 0 failed`) with an empty `HOME` in 44 minutes,
+beside the release run's top sign-off at 12 jobs on a 15-core machine; the
+top's bench and mutant runs in the sign-off command took 12 minutes of that
+([record](runs/2026-12-22-release-1.0.rst)).
 Other targets: `make signoff` (both levels to their GDS, the whole sign-off
 of the tile and then of the top with `--record`, and every project check,
 ending with one line for each), `make tile` and `make top` (the flow; `make top-gds` routes
