@@ -39,8 +39,10 @@ module smc_data_path
 
   // link buffers
   logic [QUADS*LINK_BEATS-1:0] held_valid;
-  logic [QUADS*LINK_BEATS*TILE_BITS-1:0] held_tile;
+  logic [QUADS*LINK_BEATS*TILES-1:0] held_bank;
   logic [QUADS*LINK_BEATS-1:0] pick;
+  logic [QUADS-1:0] picked;
+  logic [QUADS*LINK_BEATS-1:0] picked_entry;
   logic [SLOT_BITS-1:0] link_slot [QUADS];
   logic [QUADS-1:0] link_beat;
   logic [BEAT_BITS-1:0] link_data [QUADS];
@@ -56,8 +58,10 @@ module smc_data_path
       .in_data(quad_data_data[BEAT_BITS*q +: BEAT_BITS]),
       .in_tag(quad_data_tag[TAG_BITS*q +: TAG_BITS]),
       .held_valid(held_valid[LINK_BEATS*q +: LINK_BEATS]),
-      .held_tile(held_tile[LINK_BEATS*TILE_BITS*q +: LINK_BEATS*TILE_BITS]),
+      .held_bank(held_bank[LINK_BEATS*TILES*q +: LINK_BEATS*TILES]),
       .pick(pick[LINK_BEATS*q +: LINK_BEATS]),
+      .picked(picked[q]),
+      .picked_entry(picked_entry[LINK_BEATS*q +: LINK_BEATS]),
       .out_slot(link_slot[q]),
       .out_beat(link_beat[q]),
       .out_data(link_data[q]),
@@ -74,9 +78,11 @@ module smc_data_path
     .clk(clk),
     .rst_n(rst_n),
     .held_valid(held_valid),
-    .held_tile(held_tile),
+    .held_bank(held_bank),
+    .picked_entry(picked_entry),
     .bank_blocked(bank_blocked),
     .pick(pick),
+    .picked(picked),
     .bank_link(select)
   );
 
@@ -85,7 +91,6 @@ module smc_data_path
   // come from flops, and the beat reaches its data pins from the link buffer in the write stage
   logic [TILES-1:0] writing;
   logic [TILES-1:0] write_ok;
-  logic [TILES-1:0] line_waiting;
   logic [TILES-1:0] any_reserved;
   logic [TILES-1:0] return_busy;
   logic [TILES-1:0] bank_ce_q;
@@ -119,9 +124,10 @@ module smc_data_path
     assign writing[b] = |select[b];
     assign write_valid = writing[b] & ~bist_owns_banks;
 
-    // a slice with a line ready keeps the pick stage off its bank in the cycle after a write,
-    // which gives its reads at least every other cycle
-    assign bank_blocked[b] = bist_owns_banks | (line_waiting[b] & writing[b]);
+    // writes go first, and a read takes a cycle in which the check stage holds no write
+    // the reserved slots bound the beats that can hold a read off, beats dropped for want of a
+    // slot aside
+    assign bank_blocked[b] = bist_owns_banks;
 
     smc_slot_table u_slots (
       .clk(clk),
@@ -155,7 +161,6 @@ module smc_data_path
       .current_written(current_written),
       .following_index(following_index),
       .following_written(following_written),
-      .line_waiting(line_waiting[b]),
       .bank_free(~writing[b] & ~bist_owns_banks),
       .read(read),
       .read_addr(read_addr),

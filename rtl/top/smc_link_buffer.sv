@@ -11,8 +11,10 @@ module smc_link_buffer
   input  logic [TAG_BITS-1:0] in_tag,
 
   output logic [LINK_BEATS-1:0] held_valid,
-  output logic [LINK_BEATS*TILE_BITS-1:0] held_tile,
+  output logic [LINK_BEATS*TILES-1:0] held_bank,
   input  logic [LINK_BEATS-1:0] pick,
+  input  logic picked,
+  output logic [LINK_BEATS-1:0] picked_entry,
 
   output logic [SLOT_BITS-1:0] out_slot,
   output logic out_beat,
@@ -29,7 +31,7 @@ module smc_link_buffer
   logic [LINK_BEATS-1:0] out_entry_q;
   logic [LINK_BEATS-1:0] write_entry_q;
   logic credit_q;
-  logic [TAG_BITS-1:0] entry_tag [LINK_BEATS];
+  logic [TAG_BITS-TILE_BITS-1:0] entry_tag [LINK_BEATS];
   logic [BEAT_BITS-1:0] entry_data [LINK_BEATS];
 
   // arrival into the lowest free entry
@@ -55,9 +57,18 @@ module smc_link_buffer
     end
   end
 
+  // the tile of each beat is kept decoded, so that the pick stage starts from a bank flop
+  logic [TILES-1:0] in_bank;
+
+  always_comb begin
+    for (int b = 0; b < TILES; b++)
+      in_bank[b] = in_tag[TILE_BITS-1:0] == TILE_BITS'(b);
+  end
+
   for (genvar e = 0; e < LINK_BEATS; e++) begin : g_entry
     logic entry_clk;
-    logic [TAG_BITS-1:0] tag_q;
+    logic [TAG_BITS-TILE_BITS-1:0] tag_q;
+    logic [TILES-1:0] bank_q;
     logic [BEAT_BITS-1:0] data_q;
 
     smc_clock_gate u_gate (
@@ -68,13 +79,14 @@ module smc_link_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      tag_q <= in_tag;
+      tag_q <= in_tag[TAG_BITS-1:TILE_BITS];
+      bank_q <= in_bank;
       data_q <= in_data;
     end
 
     assign entry_tag[e] = tag_q;
     assign entry_data[e] = data_q;
-    assign held_tile[TILE_BITS*e +: TILE_BITS] = tag_q[TILE_BITS-1:0];
+    assign held_bank[TILES*e +: TILES] = bank_q;
   end
 
   assign held_valid = pickable_q;
@@ -91,29 +103,31 @@ module smc_link_buffer
     end else begin
       out_entry_q <= pick;
       write_entry_q <= out_entry_q;
-      credit_q <= (pick != '0) & rst_sync_n;
+      credit_q <= picked & rst_sync_n;
     end
   end
 
-  logic [TAG_BITS-1:0] out_tag;
+  logic [TAG_BITS-TILE_BITS-1:0] out_tag;
 
   always_comb begin
     out_tag = '0;
     out_data = '0;
     for (int e = 0; e < LINK_BEATS; e++) begin
-      out_tag = out_tag | (entry_tag[e] & {TAG_BITS{out_entry_q[e]}});
+      out_tag = out_tag | (entry_tag[e] & {(TAG_BITS-TILE_BITS){out_entry_q[e]}});
       out_data = out_data | (entry_data[e] & {BEAT_BITS{write_entry_q[e]}});
     end
   end
 
-  assign out_slot = out_tag[TILE_BITS +: SLOT_BITS];
-  assign out_beat = out_tag[TAG_BITS-1];
+  assign out_slot = out_tag[SLOT_BITS-1:0];
+  assign out_beat = out_tag[TAG_BITS-TILE_BITS-1];
+  assign picked_entry = out_entry_q;
 
   // every beat that leaves the buffer, written or dropped, returns its credit
   assign credit = credit_q;
   assign empty = occupied_q == '0;
 
   arrival_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (occupied_q != '1));
+  picked_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) picked == (pick != '0));
   single_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~pickable_q) == '0));
 
 endmodule

@@ -14,7 +14,6 @@ module smc_return
   input  logic current_written,
   output logic [SLOT_BITS-1:0] following_index,
   input  logic following_written,
-  output logic line_waiting,
 
   input  logic bank_free,
   output logic read,
@@ -119,14 +118,13 @@ module smc_return
   logic current_open;
 
   // a line is waiting once both of its beats are written
-  // this is kept in a flop so that the pick stage can use it early in the cycle, and both
-  // candidates for the next line are looked up before the late choice between them
+  // this is kept in a flop, and both candidates for the next line are looked up before the late
+  // choice between them
   logic waiting_next;
 
   assign current_index = current_index_q;
   assign following_index = queue_index_q[0];
   assign waiting_next = current_open ? (queue_valid_q[0] & following_written) : (current_valid_q & current_written);
-  assign line_waiting = waiting_q;
 
   assign return_room = ~return_valid_q | home_ready;
   assign move = port_valid_q & return_room;
