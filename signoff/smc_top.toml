@@ -153,7 +153,7 @@ reason = "bist done into a two-flop synchronizer on tck"
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_ctrl.result_fail*", "u_bist_ctrl.tested*"]
-reason = "fail and per-bank done change one core cycle before done rises and are held until the next run, and the tap reads them only under the synchronized done"
+reason = "fail and per-bank done change one core cycle before done rises, or at a core reset, and the tap copies them into a register that follows them only while its synchronized done is low and holds them while it is high, so a capture under done reads a copy taken after they settled (assertion bist_status_consistent)"
 
 [[crossing]]
 scheme = "static"

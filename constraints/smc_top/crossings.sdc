@@ -9,7 +9,8 @@ set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency 952 -from [get_clocks tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
-# bist done into a tck synchronizer, with fail and per-bank done held stable while the tap captures them
-# (assertion bist_results_settled)
+# bist done into a tck synchronizer, with fail and per-bank done copied into a tck register that
+# follows them only while the synchronized done is low, so that a run's end or a core reset never
+# changes a bit that a capture under done takes (assertions bist_results_settled and bist_status_consistent)
 set_max_delay -ignore_clock_latency 952 -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

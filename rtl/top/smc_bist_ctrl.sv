@@ -105,7 +105,8 @@ module smc_bist_ctrl (
   // every bank runs the same sequence, so one flop serves all eight done bits
   assign result_bank_done = {8{tested}};
 
-  // the tap reads these bits under its synchronized done, up to three tck periods late
+  // a new run changes the results only after done has been low for 128 cycles, longer than
+  // the tap's synchronizer takes to pass it on
   // verilator lint_off TICKCOUNT
   bist_results_settled: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ($changed(result_fail) || $changed(tested)) |-> (!result_done && !$past(result_done, 128)));

@@ -91,8 +91,13 @@ module smc_tap (
   end
 
   // bist status from the core clock
-  // done is synchronized and the result bits are qualified by it, because they only change while done is low
+  // done is synchronized, and the result bits are kept in a tck register that follows them while
+  // the synchronized done is low and holds them while it is high
+  // a new run changes them only while done is low, and a core reset clears them while the
+  // synchronized done may still be high for up to three tck periods, which the held copy covers
   logic done_sync;
+  logic [7:0] held_fail;
+  logic [7:0] held_bank_done;
   logic [16:0] status;
 
   smc_sync u_done_sync (
@@ -101,7 +106,14 @@ module smc_tap (
     .q(done_sync)
   );
 
-  assign status = {bist_bank_done & {8{done_sync}}, bist_fail & {8{done_sync}}, done_sync};
+  always_ff @(posedge tck) begin
+    if (!done_sync) begin
+      held_fail <= bist_fail;
+      held_bank_done <= bist_bank_done;
+    end
+  end
+
+  assign status = {held_bank_done & {8{done_sync}}, held_fail & {8{done_sync}}, done_sync};
 
   // data registers
   // idcode and bist status share one shift register, bypass and bist control use its bit 0
@@ -139,5 +151,11 @@ module smc_tap (
       end
     end
   end
+
+  // every run tests all eight banks, so a captured done always comes with all eight bank bits
+  // verilator lint_off SYNCASYNCNET
+  bist_status_consistent: assert property (@(posedge tck) disable iff (trst_n !== 1'b1)
+    ((state == CAPTURE_DR) && (ir == IR_BIST_STATUS) && done_sync) |-> (held_bank_done == 8'hFF));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
