@@ -5,6 +5,7 @@ module smc_axi_regs #(
   input  logic axi_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic core_rst_port_n,
 
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
@@ -134,8 +135,24 @@ module smc_axi_regs #(
     end
   end
 
-  assign s_axi_awready = axi_rst_n && !aw_held && !bvalid;
-  assign s_axi_wready = axi_rst_n && !w_held && !bvalid;
+  // nothing is taken while the core domain is in reset, since the registers behind the slave
+  // would lose the write or read as 0
+  // the reset port has a synchronizer of its own for this, whose first stage runs on core_clk
+  // and whose second is on axi_clk, so that the ready signals come from an axi_clk flop and are
+  // low at every axi_clk edge after the one at which the core's reset acts, until the core runs
+  logic core_seen;
+  logic core_running;
+
+  always_ff @(posedge core_clk) begin
+    core_seen <= core_rst_port_n;
+  end
+
+  always_ff @(posedge axi_clk) begin
+    core_running <= core_seen;
+  end
+
+  assign s_axi_awready = axi_rst_n && core_running && !aw_held && !bvalid;
+  assign s_axi_wready = axi_rst_n && core_running && !w_held && !bvalid;
   assign s_axi_bvalid = axi_rst_n && bvalid;
   assign s_axi_bresp = 2'b00;
 
@@ -192,8 +209,12 @@ module smc_axi_regs #(
     end
   end
 
-  assign s_axi_arready = axi_rst_n && !rvalid;
+  assign s_axi_arready = axi_rst_n && core_running && !rvalid;
   assign s_axi_rvalid = axi_rst_n && rvalid;
   assign s_axi_rresp = 2'b00;
+
+  no_transfer_in_core_reset: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
+    |-> core_rst_n);
 
 endmodule
