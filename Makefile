@@ -95,7 +95,7 @@ model:
 	bash model/run.sh
 
 # both levels through detailed routing, and the last netlists proved equal to the RTL
-CI_GROUPS := signoff-steps-selftest bench coverage tile tile-check-selftest top chains-check chains-check-selftest top-final route-check route-check-selftest early netsim netsim-cases equiv
+CI_GROUPS := signoff-steps-selftest workload-seeds workload-seeds-selftest bench coverage tile tile-check-selftest top chains-check chains-check-selftest top-final route-check route-check-selftest early netsim netsim-cases equiv
 ci: $(CI_GROUPS)
 
 .PHONY: ci-groups

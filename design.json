@@ -46,7 +46,8 @@
     "files": ["tb/smc_ref_model.sv", "tb/smc_top_tb.sv"],
     "inc": [],
     "plusargs": ["+test=workload", "+test=throughput", "+test=latency", "+test=reset_core", "+test=reset_axi",
-                 "+test=reset_tap", "+test=errors", "+test=late_beats", "+test=bist", "+test=jtag"]
+                 "+test=reset_tap", "+test=errors", "+test=late_beats", "+test=bist", "+test=jtag",
+                 "+test=bank_order"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/smc_ref_model.sv",

@@ -322,6 +322,30 @@ module smc_top_tb;
   longint last_activity_edge;
   longint planned_edge;
 
+  // Workload offers. A probe or beat is overdue when it was offered more than its allowance ago
+  // and has not yet reached the engine's ports. Of the window's offers the engine carried their
+  // count less the growth in overdue ones from the window's start to its end, each taken one
+  // allowance later, so a run that keeps within the allowances gives exactly 100%.
+  localparam int PROBE_ALLOWANCE = 96;
+  localparam int BEAT_ALLOWANCE = 224;
+  int offer_pct;
+  int beat_delay_max;
+  longint probe_offer [logic [39:0]];
+  longint beat_offer [logic [39:0]];
+  int beats_owed [logic [39:0]];
+  logic [39:0] line_probe [logic [7:0]];
+  longint offered_probes;
+  longint offered_beats;
+  longint overdue_probes [2];
+  longint overdue_beats [2];
+  longint longest_probe_wait;
+  longint longest_beat_wait;
+
+  // beat and credit edges per link
+  bit link_log_on;
+  longint beat_log [4][$];
+  longint credit_log [4][$];
+
   // partners drive nothing while the core reset port is low
   for (genvar s = 0; s < 8; s++) begin : g_home
     assign home_probe_valid[s] = probe_valid_q[s] & core_rst_n;
@@ -428,8 +452,10 @@ module smc_top_tb;
     int group;
     longint step;
     int quad;
+    int slice;
     bit dirty;
     intent_t plan;
+    probe_t probe;
     case (gen_mode)
       GEN_RANDOM: begin
         for (int s = 0; s < 8; s++)
@@ -442,17 +468,35 @@ module smc_top_tb;
             home_queue[s].push_back(new_probe(s, 4'b0001 << rng.range(0, 3), other_opcode(1'b0), clean_intent()));
       end
       GEN_PEAK: begin
-        // slices 0-3 offer on even cycles and 4-7 on odd ones, the four of a cycle on four
-        // different links, and each link gets a dirty probe every other cycle
-        group = int'((now - gen_start) % 2);
-        step = (now - gen_start) / 2;
-        for (int i = 0; i < 4; i++) begin
-          quad = int'((i + step) % 4);
-          dirty = ((i + step + group) % 2) == 0;
-          plan = clean_intent();
-          if (dirty)
-            plan.dirty_quad = quad;
-          home_queue[4*group + i].push_back(new_probe(4*group + i, 4'b0001 << quad, other_opcode(dirty), plan));
+        // slices 0-3 offer on even edges and 4-7 on odd ones, the four of an edge on four
+        // different links, and every other probe of a slice is dirty, so that each link gets a
+        // dirty probe every other edge. Below the peak each of these probes is offered or left out.
+        if (now >= gen_start) begin
+          group = int'((now - gen_start) % 2);
+          step = (now - gen_start) / 2;
+          for (int i = 0; i < 4; i++) begin
+            slice = 4 * group + i;
+            if (rng.chance(offer_pct)) begin
+              quad = int'((i + step) % 4);
+              dirty = ((i + step + group) % 2) == 0;
+              plan = clean_intent();
+              plan.beat_max = beat_delay_max;
+              if (dirty)
+                plan.dirty_quad = quad;
+              probe = new_probe(slice, 4'b0001 << quad, dirty ? other_opcode(1'b1) : 4'(rng.range(0, 1)), plan);
+              probe_offer[probe.address] = now;
+              if (dirty) begin
+                beat_offer[probe.address] = now;
+                beats_owed[probe.address] = 2;
+              end
+              if (in_window(now)) begin
+                offered_probes++;
+                if (dirty)
+                  offered_beats += 2;
+              end
+              home_queue[slice].push_back(probe);
+            end
+          end
         end
       end
       GEN_STREAM: begin
@@ -1369,26 +1413,142 @@ module smc_top_tb;
 
   // runs
 
+  function automatic longint overdue_probe_count(longint limit);
+    longint count;
+    count = 0;
+    foreach (probe_offer[address])
+      if (probe_offer[address] < limit)
+        count++;
+    return count;
+  endfunction
+
+  function automatic longint overdue_beat_count(longint limit);
+    longint count;
+    count = 0;
+    foreach (beat_offer[address])
+      if (beat_offer[address] < limit)
+        count += beats_owed[address];
+    return count;
+  endfunction
+
+  // workload arrivals and link logs
+  always @(posedge core_clk) begin : carried_monitor
+    qprobe_t qprobe;
+    beat_tag_t tag;
+    logic [7:0] line;
+    logic [39:0] address;
+    if (core_rst_n) begin
+      for (int q = 0; q < 4; q++) begin
+        if (quad_probe_valid[q]) begin
+          qprobe = quad_probe_data[80*q +: 80];
+          if (probe_offer.exists(qprobe.address)) begin
+            if (in_window(probe_offer[qprobe.address]) && cycle - probe_offer[qprobe.address] > longest_probe_wait)
+              longest_probe_wait = cycle - probe_offer[qprobe.address];
+            probe_offer.delete(qprobe.address);
+            if (beat_offer.exists(qprobe.address))
+              line_probe[{qprobe.tile, qprobe.slot}] = qprobe.address;
+          end
+        end
+        if (quad_data_valid[q]) begin
+          tag = quad_data_tag[9*q +: 9];
+          line = {tag.tile, tag.slot};
+          if (line_probe.exists(line)) begin
+            address = line_probe[line];
+            if (in_window(beat_offer[address]) && cycle - beat_offer[address] > longest_beat_wait)
+              longest_beat_wait = cycle - beat_offer[address];
+            beats_owed[address]--;
+            if (beats_owed[address] == 0) begin
+              beats_owed.delete(address);
+              beat_offer.delete(address);
+              line_probe.delete(line);
+            end
+          end
+        end
+        if (link_log_on && quad_data_valid[q])
+          beat_log[q].push_back(cycle);
+        if (link_log_on && quad_data_credit[q])
+          credit_log[q].push_back(cycle);
+      end
+
+      if (cycle == window_start + PROBE_ALLOWANCE)
+        overdue_probes[0] = overdue_probe_count(window_start);
+      if (cycle == window_end + PROBE_ALLOWANCE)
+        overdue_probes[1] = overdue_probe_count(window_end);
+      if (cycle == window_start + BEAT_ALLOWANCE)
+        overdue_beats[0] = overdue_beat_count(window_start);
+      if (cycle == window_end + BEAT_ALLOWANCE)
+        overdue_beats[1] = overdue_beat_count(window_end);
+    end
+  end
+
+  localparam int PEAK_WARM_UP = 400;
+  localparam int PEAK_WINDOW = 2000;
+
+  function automatic int slots_held(int tile);
+    int count;
+    count = 0;
+    for (int k = 0; k < SLOTS; k++)
+      if (!model.slot_free(tile, k))
+        count++;
+    return count;
+  endfunction
+
+  // The peak workload, or a share of it with later beats (+offer_pct, +beat_delay_max). The window
+  // opens once the slots are in steady use, and the traffic goes on through the allowance after it.
   task automatic run_workload();
-    int window;
-    real probe_pct;
-    real beat_pct;
-    window = 2000;
+    string name;
+    int fewest;
+    real mean;
+    int returned [8];
+    longint carried_probes;
+    longint carried_beats;
+
+    offer_pct = 100;
+    beat_delay_max = 1;
+    void'($value$plusargs("offer_pct=%d", offer_pct));
+    void'($value$plusargs("beat_delay_max=%d", beat_delay_max));
+    name = (offer_pct == 100 && beat_delay_max == 1) ? "peak" : $sformatf("load%0d", offer_pct);
     ret_ready_pct = 100;
     credit_delay_min = 1;
-    credit_delay_max = 1;
-    gen_start = cycle + 1;
+    credit_delay_max = 4;
+    step();
+    gen_start = cycle;
+    window_start = cycle + PEAK_WARM_UP;
+    window_end = window_start + PEAK_WINDOW;
     gen_mode = GEN_PEAK;
-    window_start = cycle + 400;
-    window_end = window_start + window;
-    step(400 + window);
+    step(PEAK_WARM_UP);
+
+    // slots are in steady use once every slice has had a line back and so freed its slot
+    fewest = SLOTS;
+    mean = 0.0;
+    returned = '{default: 0};
+    foreach (line_at[handle])
+      returned[taken_slice[handle]]++;
+    for (int t = 0; t < 8; t++) begin
+      if (slots_held(t) < fewest)
+        fewest = slots_held(t);
+      mean += real'(slots_held(t)) / 8.0;
+      if (returned[t] == 0)
+        fail($sformatf("slice %0d had no line back when the window opened, so its slots were still filling", t));
+    end
+    $display("[%0t] window opens at edge %0d with %0d to %0.1f slots held per tile on average", $time,
+             window_start, fewest, mean);
+    $display("FIGURE %s_start_slots %0.1f", name, mean);
+
+    step(PEAK_WINDOW + BEAT_ALLOWANCE);
     gen_mode = GEN_OFF;
     drain();
-    probe_pct = 100.0 * real'(window_probes) / real'(4 * window);
-    beat_pct = 100.0 * real'(window_beats) / real'(4 * window);
-    $display("FIGURE peak_probe_pct %0.2f", probe_pct);
-    $display("FIGURE peak_beat_pct %0.2f", beat_pct);
-    check_registers("after the peak workload");
+    carried_probes = offered_probes - (overdue_probes[1] - overdue_probes[0]);
+    carried_beats = offered_beats - (overdue_beats[1] - overdue_beats[0]);
+    $display("[%0t] window of %0d edges: %0d probes and %0d beats offered, %0d and %0d carried, overdue probes %0d then %0d, beats %0d then %0d",
+             $time, PEAK_WINDOW, offered_probes, offered_beats, carried_probes, carried_beats, overdue_probes[0],
+             overdue_probes[1], overdue_beats[0], overdue_beats[1]);
+    $display("[%0t] longest wait from the offer of a window probe to its quadrant probe %0d edges, and to its last beat %0d",
+             $time, longest_probe_wait, longest_beat_wait);
+    $display("FIGURE %s_probe_pct %0.2f", name, 100.0 * real'(carried_probes) / real'(offered_probes));
+    $display("FIGURE %s_beat_pct %0.2f", name, 100.0 * real'(carried_beats) / real'(offered_beats));
+    $display("FIGURE merge_entries %0d", merge_entries);
+    check_registers("after the workload");
   endtask
 
   task automatic run_throughput();
@@ -1408,6 +1568,283 @@ module smc_top_tb;
     $display("FIGURE link_probe_pct %0.2f", 100.0 * real'(window_probes) / real'(4 * window));
     $display("FIGURE merge_entries %0d", merge_entries);
     check_registers("after the throughput run");
+  endtask
+
+  // bank order and drain rate of the data path
+
+  localparam real DRAIN_RATE_MIN = 0.90;
+  localparam int HELD_LINE_SLACK = 4;
+
+  function automatic void offer_line(int slice, int quad);
+    intent_t plan;
+    plan = clean_intent();
+    plan.manual = 1'b1;
+    home_queue[slice].push_back(new_probe(slice, 4'b0001 << quad, other_opcode(1'b1), plan));
+  endfunction
+
+  // every quadrant probe is answered with data, until no probe is open
+  task automatic answer_with_data();
+    received_t record;
+    presp_t response;
+    longint start;
+    bit open;
+    start = cycle;
+    do begin
+      open = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        while (manual_rx[s].size() != 0) begin
+          record = manual_rx[s].pop_front();
+          response = answer(record);
+          response.data = 1'b1;
+          void'(schedule_resp(record.quad, response, cycle + 2));
+        end
+        if (home_queue[s].size() != 0 || probe_valid_q[s] || model.outstanding(s) != 0)
+          open = 1'b1;
+      end
+      step();
+    end while (open && cycle - start < 2000);
+    if (open)
+      fail("bank order: probes still open 2000 cycles after they were offered");
+  endtask
+
+  function automatic beat_tag_t line_beat(smc_line line, int beat);
+    beat_tag_t tag;
+    tag.tile = 3'(line.tile);
+    tag.slot = 5'(line.slot);
+    tag.beat = 1'(beat);
+    return tag;
+  endfunction
+
+  function automatic void shuffle_beats(ref beat_tag_t tags [$]);
+    beat_tag_t other;
+    int j;
+    for (int i = tags.size() - 1; i > 0; i--) begin
+      j = rng.range(0, i);
+      other = tags[i];
+      tags[i] = tags[j];
+      tags[j] = other;
+    end
+  endfunction
+
+  task automatic start_link_log();
+    for (int q = 0; q < 4; q++) begin
+      beat_log[q].delete();
+      credit_log[q].delete();
+    end
+    link_log_on = 1'b1;
+  endtask
+
+  // edge of the first beat and of the last credit, once every link has its credits back
+  task automatic timed_drain(output longint first, output longint last);
+    for (int q = 0; q < 4; q++)
+      wait_link_empty(q);
+    link_log_on = 1'b0;
+    first = -1;
+    last = -1;
+    for (int q = 0; q < 4; q++) begin
+      if (beat_log[q].size() != 0 && (first < 0 || beat_log[q][0] < first))
+        first = beat_log[q][0];
+      if (credit_log[q].size() != 0 && credit_log[q][$] > last)
+        last = credit_log[q][$];
+    end
+  endtask
+
+  // Slice 7 holds a line for each link and slice 4 three lines, none of them ready to be read.
+  // Beat 0 of each bank-7 line is sampled at edge first, one on each link, and beat 0 of each
+  // bank-4 line on the given link at the three edges after it. Bank 4 is idle, so that link takes
+  // a beat at every edge from first + 2 while the other links take bank 7 in turn. Its credits
+  // are then sampled at first + 3, + 4 and + 5, and all four by first + 6. A fifth bank-7 beat on
+  // the given link, sampled at first - 2, makes that link the last to have used bank 7, since a
+  // link that bank 7 takes first is served in order anyway. Each link takes this part in turn.
+  task automatic bank_order_one_link(int link);
+    smc_line bank7 [$];
+    smc_line bank4 [$];
+    longint first;
+    string seen;
+    int in_time;
+    bit [2:0] every_edge;
+    bit planned;
+
+    for (int q = 0; q < 5; q++)
+      offer_line(7, q % 4);
+    for (int i = 0; i < 3; i++)
+      offer_line(4, link);
+    answer_with_data();
+    for (int q = 0; q < 4; q++)
+      wait_link_empty(q);
+    bank7 = model.return_queue[7];
+    bank4 = model.return_queue[4];
+
+    start_link_log();
+    first = cycle + 4;
+    schedule_beat(link, line_beat(bank7[4], 0), rng.line_half(), first - 2);
+    for (int q = 0; q < 4; q++)
+      schedule_beat(q, line_beat(bank7[q], 0), rng.line_half(), first);
+    for (int i = 0; i < 3; i++)
+      schedule_beat(link, line_beat(bank4[i], 0), rng.line_half(), first + 1 + i);
+    while (cycle <= first + 12)
+      step();
+    link_log_on = 1'b0;
+
+    planned = 1'b1;
+    for (int q = 0; q < 4; q++)
+      planned &= (q == link) ? beat_log[q].size() == 5 && beat_log[q][1] == first && beat_log[q][4] == first + 3
+                             : beat_log[q].size() == 1 && beat_log[q][0] == first;
+    if (!planned)
+      fail($sformatf("bank order, one link: the beats were not sampled at edges %0d to %0d", first, first + 3));
+
+    seen = "";
+    in_time = 0;
+    every_edge = '0;
+    foreach (credit_log[link][i]) begin
+      if (credit_log[link][i] <= first)
+        continue;
+      seen = {seen, $sformatf(" +%0d", credit_log[link][i] - first)};
+      if (credit_log[link][i] <= first + 6)
+        in_time++;
+      if (credit_log[link][i] >= first + 3 && credit_log[link][i] <= first + 5)
+        every_edge[credit_log[link][i] - first - 3] = 1'b1;
+    end
+    $display("[%0t] link %0d: beats sampled from edge %0d, credits at%s", $time, link, first, seen);
+    if (in_time != 4 || every_edge != '1)
+      fail($sformatf("bank order, one link: link %0d's beat credits at%s from edge %0d, expected at +3, +4 and +5 and all four by +6, with bank 4 idle",
+                     link, seen, first));
+
+    for (int q = 0; q < 5; q++)
+      schedule_beat(q % 4, line_beat(bank7[q], 1), rng.line_half(), cycle + 1);
+    for (int i = 0; i < 3; i++)
+      schedule_beat(link, line_beat(bank4[i], 1), rng.line_half(), cycle + 1);
+    drain();
+  endtask
+
+  // Every slot of every slice holds a line and the homes hold home_ret_ready low, so no bank is
+  // read. Each slice's first line in return order comes last, so that no line is ready to be read
+  // before then. The 512 beats go in random order, beat i on link i mod 4, each as soon as a
+  // credit allows.
+  task automatic bank_order_drain_rate();
+    smc_line lines [$];
+    beat_tag_t order [$];
+    beat_tag_t heads [$];
+    longint planned;
+    longint first;
+    longint last;
+    real rate;
+
+    ret_ready_pct = 0;
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < SLOTS; i++)
+        offer_line(s, rng.range(0, 3));
+    answer_with_data();
+    for (int s = 0; s < 8; s++) begin
+      lines = model.return_queue[s];
+      foreach (lines[k])
+        for (int b = 0; b < 2; b++)
+          if (k == 0)
+            heads.push_back(line_beat(lines[k], b));
+          else
+            order.push_back(line_beat(lines[k], b));
+    end
+    shuffle_beats(order);
+    shuffle_beats(heads);
+    foreach (heads[i])
+      order.push_back(heads[i]);
+    for (int q = 0; q < 4; q++)
+      wait_link_empty(q);
+
+    start_link_log();
+    planned = cycle + 2;
+    foreach (order[i])
+      schedule_beat(i % 4, order[i], rng.line_half(), planned);
+    timed_drain(first, last);
+    if (first != planned)
+      fail($sformatf("bank order, drain: first beat sampled at edge %0d, planned for %0d", first, planned));
+    rate = real'(order.size()) / 4.0 / real'(last - first);
+    $display("[%0t] %0d beats on four links from edge %0d, last credit at edge %0d", $time, order.size(), first,
+             last);
+    $display("FIGURE drain_beats_per_link_cycle %0.3f", rate);
+    if (rate < DRAIN_RATE_MIN)
+      fail($sformatf("bank order, drain: %0.3f beats per link per cycle, at least %0.2f expected", rate,
+                     DRAIN_RATE_MIN));
+
+    ret_ready_pct = 100;
+    drain();
+  endtask
+
+  // Tile 2 holds a line in every slot and home 2 holds home_ret_ready low. With its first line in
+  // return order written first, beat 0 of that line waits in the return register and beat 1 on
+  // the read port, so no read can be issued. The other 62 beats then go back to back on one link,
+  // and cycles gives the edges from the first of them to the last credit.
+  task automatic held_line(bit head_first, output longint cycles);
+    smc_line lines [$];
+    beat_tag_t order [$];
+    int link;
+    int beat;
+    longint start;
+    longint planned;
+    longint first;
+    longint last;
+
+    ret_ready_pct = 0;
+    for (int i = 0; i < SLOTS; i++)
+      offer_line(2, rng.range(0, 3));
+    answer_with_data();
+    lines = model.return_queue[2];
+    link = rng.range(0, 3);
+    for (int q = 0; q < 4; q++)
+      wait_link_empty(q);
+
+    if (head_first) begin
+      schedule_beat(link, line_beat(lines[0], 0), rng.line_half(), cycle + 1);
+      schedule_beat(link, line_beat(lines[0], 1), rng.line_half(), cycle + 1);
+      wait_link_empty(link);
+      start = cycle;
+      while (!home_ret_valid[2] && cycle - start < 50)
+        step();
+      if (!home_ret_valid[2])
+        fail("bank order, held line: no return beat within 50 cycles of the line's beats");
+      step(8);
+    end
+
+    for (int k = 1; k < lines.size(); k++) begin
+      beat = rng.range(0, 1);
+      order.push_back(line_beat(lines[k], beat));
+      order.push_back(line_beat(lines[k], 1 - beat));
+    end
+    start_link_log();
+    planned = cycle + 2;
+    foreach (order[i])
+      schedule_beat(link, order[i], rng.line_half(), planned);
+    timed_drain(first, last);
+    if (first != planned)
+      fail($sformatf("bank order, held line: first beat sampled at edge %0d, planned for %0d", first, planned));
+    cycles = last - first;
+    $display("[%0t] %0d beats on link %0d from edge %0d with the held line's beats %s, last credit at edge %0d",
+             $time, order.size(), link, first, head_first ? "first" : "last", last);
+
+    if (!head_first) begin
+      schedule_beat(link, line_beat(lines[0], 0), rng.line_half(), cycle + 1);
+      schedule_beat(link, line_beat(lines[0], 1), rng.line_half(), cycle + 1);
+    end
+    ret_ready_pct = 100;
+    drain();
+  endtask
+
+  task automatic run_bank_order();
+    longint head_first;
+    longint head_last;
+
+    ret_ready_pct = 100;
+    for (int q = 0; q < 4; q++)
+      bank_order_one_link(q);
+    bank_order_drain_rate();
+    held_line(1'b1, head_first);
+    held_line(1'b0, head_last);
+    $display("FIGURE held_line_first_cycles %0d", head_first);
+    $display("FIGURE held_line_last_cycles %0d", head_last);
+    if (head_first > head_last + HELD_LINE_SLACK)
+      fail($sformatf("bank order, held line: %0d cycles for 62 beats behind a line that cannot be read, %0d with that line's beats last",
+                     head_first, head_last));
+    check_registers("after the bank order cases");
   endtask
 
   task automatic run_latency();
@@ -1679,6 +2116,110 @@ module smc_top_tb;
     step(10);
   endtask
 
+  // a request left waiting over a core reset is taken within this many core edges of the release
+  localparam int HELD_REQUEST_EDGES = 16;
+
+  // a request issued 4 to 10 core edges into a core reset of 20 to 60 low edges, whose address and
+  // data must not be taken at Rd, the third core edge after the rise, or earlier
+  task automatic axi_in_core_reset(bit write, logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                                   output logic [31:0] value);
+    int low_edges;
+    int issue_edges;
+    int id;
+    longint release_edge;
+    longint address_edge;
+    longint data_edge;
+    string what;
+    bit ended;
+
+    low_edges = rng.range(20, 60);
+    issue_edges = rng.range(4, 10);
+    release_edge = -1;
+    address_edge = -1;
+    data_edge = -1;
+    what = write ? $sformatf("write to %03h", addr) : $sformatf("read of %03h", addr);
+    ended = 1'b0;
+    value = '0;
+
+    reset_moment();
+    core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (low_edges)
+          @(posedge core_clk);
+        #(period_ns * real'(rng.range(5, 95)) / 100.0);
+        core_rst_n = 1'b1;
+        repeat (CORE_RESET_EDGE)
+          @(posedge core_clk);
+        release_edge = cycle;
+      end
+      begin
+        repeat (issue_edges)
+          @(posedge core_clk);
+        #(period_ns / 4.0);
+        id = axi_push(write, addr, data, strobe);
+        while (!ended) begin
+          @(posedge axi_clk);
+          if (address_edge < 0 && (write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready))
+            address_edge = cycle;
+          if (write && data_edge < 0 && s_axi_wvalid && s_axi_wready)
+            data_edge = cycle;
+          ended = axi_result_ok.exists(id) || (release_edge >= 0 && cycle > release_edge + 400);
+        end
+      end
+    join
+
+    if (!write)
+      data_edge = address_edge;
+    if (!axi_result_ok.exists(id) || !axi_result_ok[id]) begin
+      fail($sformatf("AXI: %s issued during a core reset got no answer, the release edge was %0d", what, release_edge));
+      return;
+    end
+    value = axi_result_data[id];
+    if (address_edge <= release_edge || data_edge <= release_edge)
+      fail($sformatf("AXI: %s taken during a core reset, address at edge %0d and data at %0d, the release edge was %0d",
+                     what, address_edge, data_edge, release_edge));
+    else if (address_edge > release_edge + HELD_REQUEST_EDGES || data_edge > release_edge + HELD_REQUEST_EDGES)
+      fail($sformatf("AXI: %s held over a core reset taken only at edges %0d and %0d, the release edge was %0d",
+                     what, address_edge, data_edge, release_edge));
+  endtask
+
+  // a BIST start, a read and a counter clear, each issued while the core domain is in reset
+  task automatic core_reset_axi_requests();
+    logic [31:0] value;
+    logic [11:0] counter;
+
+    gen_mode = GEN_OFF;
+    drain();
+
+    axi_in_core_reset(1'b1, REG_BIST_CTRL, 32'h1, {3'(rng.range(0, 7)), 1'b1}, value);
+    axi_read(REG_BIST_STATUS, value);
+    if (value !== 32'h0002_0000)
+      fail($sformatf("BIST start written during a core reset: BIST_STATUS %08h after the write, expected a run under way",
+                     value));
+    else
+      bist_wait_done("BIST start written during a core reset");
+
+    // the last run's results stand until the reset clears them
+    axi_in_core_reset(1'b0, REG_BIST_STATUS, '0, 4'hF, value);
+    if (value !== 32'h0)
+      fail($sformatf("BIST_STATUS read during a core reset gave %08h, expected 0 after the release", value));
+
+    // counters that the reset and then the clear bring to 0, and that count again afterwards
+    gen_mode = GEN_RANDOM;
+    step(rng.range(150, 300));
+    gen_mode = GEN_OFF;
+    drain();
+    counter = 12'(REG_CNT_PROBES + 4 * rng.range(0, 4));
+    axi_in_core_reset(1'b1, counter, rng.word(), 4'(rng.range(0, 15)), value);
+    axi_expect(counter, 32'h0, "counter cleared during a core reset");
+    gen_mode = GEN_RANDOM;
+    step(rng.range(150, 300));
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers("after AXI requests during core resets");
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     int read_id;
@@ -1697,15 +2238,21 @@ module smc_top_tb;
       gen_mode = GEN_RANDOM;
       step(rng.range(200, 500));
 
-      // the AXI slave keeps answering while the core domain is in reset
+      // a read issued during the reset waits for the release and sees the cleared results
       fork
         core_reset_pulse(rng.range(12, 24), pulse == 1);
         begin
           step(7);
-          axi_expect(REG_ID, ID_VALUE, "ID during a core reset");
-          axi_expect(REG_CNT_PROBES, 32'h0, "CNT_PROBES during a core reset");
+          read_id = axi_push(1'b0, REG_BIST_STATUS, '0, 4'hF);
+          axi_wait(read_id, value, ok);
+          axi_expect(REG_ID, ID_VALUE, "ID after a core reset");
         end
       join
+      if (!ok || value !== 32'h0)
+        fail($sformatf("BIST_STATUS read during core reset %0d gave %08h", pulse, value));
+      else if (axi_result_core_edge[read_id] <= core_release_edge)
+        fail($sformatf("AXI: read during core reset %0d taken at edge %0d, the release edge was %0d",
+                       pulse, axi_result_core_edge[read_id], core_release_edge));
 
       gen_mode = GEN_RANDOM;
       step(rng.range(200, 400));
@@ -1763,6 +2310,8 @@ module smc_top_tb;
     gen_mode = GEN_OFF;
     drain();
     check_registers("after a core reset during BIST");
+
+    core_reset_axi_requests();
   endtask
 
   bit axi_traffic_on;
@@ -1851,6 +2400,90 @@ module smc_top_tb;
     check_registers("after the AXI resets");
   endtask
 
+  // a BIST_STATUS scan with a core reset of three low edges that acts offset core edges before
+  // the capture, which is the third rising edge of tck after the scan starts
+  task automatic tap_capture_across_core_reset(int offset, output logic [16:0] status,
+                                               output int act_to_capture);
+    realtime capture_time;
+    realtime act_time;
+    realtime seen_capture;
+
+    @(posedge tap_tck);
+    capture_time = $realtime + 6.0 * tck_half_ns;
+    fork
+      jtag_bist_status(status);
+      begin
+        repeat (3)
+          @(posedge tap_tck);
+        seen_capture = $realtime;
+      end
+      begin
+        while (capture_time - $realtime > (real'(offset + CORE_RESET_EDGE) + 0.5) * period_ns)
+          @(posedge core_clk);
+        #(period_ns * real'(rng.range(5, 95)) / 100.0);
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_EDGE)
+          @(posedge core_clk);
+        act_time = $realtime;
+        #(period_ns * real'(rng.range(5, 95)) / 100.0);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    act_to_capture = $rtoi((capture_time - act_time) / period_ns + 0.5);
+    if (seen_capture - capture_time > 0.01 || capture_time - seen_capture > 0.01)
+      fail($sformatf("TAP: capture expected at %0.3f ns came at %0.3f ns", capture_time, seen_capture));
+  endtask
+
+  // each capture reads the last run's results while the synchronized done still shows that run,
+  // or 0 once it shows the reset
+  task automatic tap_status_core_resets();
+    logic [16:0] status;
+    int offset;
+    int act_to_capture;
+
+    gen_mode = GEN_OFF;
+    drain();
+    jtag_select(IR_BIST_STATUS);
+    axi_write(REG_BIST_CTRL, 32'h1);
+    for (int scan = 0; scan < 8; scan++) begin
+      bist_wait_done($sformatf("run %0d before a core reset under a scan", scan));
+
+      // the first run's end is read through the TAP, later ones wait for the synchronizer
+      if (scan == 0) begin
+        jtag_bist_status(status);
+        if (status !== 17'h1_FE01)
+          fail($sformatf("TAP: BIST_STATUS %05h at the end of a run, expected 1fe01", status));
+      end else begin
+        #(6.0 * tck_half_ns);
+      end
+
+      // the next run starts after the release, while the scan shifts out
+      offset = 46 + scan * 35 / 8 + rng.range(0, 3);
+      fork
+        tap_capture_across_core_reset(offset, status, act_to_capture);
+        if (scan < 7) begin
+          @(posedge core_rst_n);
+          repeat (CORE_RESET_EDGE)
+            @(posedge core_clk);
+          step();
+          axi_write(REG_BIST_CTRL, 32'h1);
+        end
+      join
+      $display("[%0t] TAP: BIST_STATUS %05h captured %0d core edges after a core reset acted",
+               $time, status, act_to_capture);
+      if (act_to_capture < 46 || act_to_capture > 80)
+        fail($sformatf("TAP: core reset acted %0d core edges before the capture, outside 46 to 80", act_to_capture));
+      if (status !== 17'h1_FE01 && status !== 17'h0)
+        fail($sformatf("TAP: BIST_STATUS %05h captured %0d core edges after a core reset acted, expected 1fe01 or 0",
+                       status, act_to_capture));
+    end
+
+    step(20);
+    axi_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after core resets under scans");
+    check_registers("after core resets under scans");
+  endtask
+
   task automatic run_reset_tap();
     logic [16:0] status;
     logic [31:0] value;
@@ -1915,6 +2548,8 @@ module smc_top_tb;
     gen_mode = GEN_OFF;
     drain();
     check_registers("after the TAP resets");
+
+    tap_status_core_resets();
   endtask
 
   // error drops
@@ -2875,6 +3510,15 @@ module smc_top_tb;
     window_end = -1;
     window_probes = 0;
     window_beats = 0;
+    offer_pct = 100;
+    beat_delay_max = 1;
+    offered_probes = 0;
+    offered_beats = 0;
+    overdue_probes = '{0, 0};
+    overdue_beats = '{0, 0};
+    longest_probe_wait = 0;
+    longest_beat_wait = 0;
+    link_log_on = 1'b0;
     core_low_edges = 0;
     core_high_edges = 0;
     axi_low_edges = 0;
@@ -2919,6 +3563,7 @@ module smc_top_tb;
     case (test_name)
       "workload": run_workload();
       "throughput": run_throughput();
+      "bank_order": run_bank_order();
       "latency": run_latency();
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();

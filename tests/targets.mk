@@ -132,3 +132,29 @@ throughput-entries:
 throughput-entries-selftest:
 	$(call throughput_runs,$(TARGETS)/selftest/throughput,57,1)
 	! python3 scripts/throughput_table.py $(TARGETS)/selftest/throughput 57 1
+
+# The top bench's workload run at the peak and at 90% of it with beats up to
+# 20 cycles after their responses, over several seeds at the default entry
+# count. The table fails on any run that carried less than it was offered.
+.PHONY: workload-seeds
+WORKLOAD_SEEDS ?= 1 2 3 4
+WORKLOAD_ENTRIES := 56
+WORKLOAD_DIR := $(TARGETS)/workload
+WORKLOAD_FILES := tb/smc_top.f
+WORKLOAD_RUNS := peak load90
+workload_peak :=
+workload_load90 := +offer_pct=90 +beat_delay_max=20
+
+workload-seeds:
+	rm -rf $(WORKLOAD_DIR)
+	$(foreach run,$(WORKLOAD_RUNS),$(foreach seed,$(WORKLOAD_SEEDS),\
+	  $(call rtl_simulation,$(WORKLOAD_FILES),smc_top_tb,+test=workload $(workload_$(run)) +seed=$(seed),$(WORKLOAD_DIR)/$(run)/seed$(seed).log) ;))
+	python3 scripts/workload_table.py $(WORKLOAD_DIR) $(WORKLOAD_ENTRIES) "$(WORKLOAD_RUNS)" "$(WORKLOAD_SEEDS)"
+
+# beats up to 300 cycles after their responses, later than the run allows,
+# so that the table must find the load short of what was offered
+.PHONY: workload-seeds-selftest
+workload-seeds-selftest:
+	rm -rf $(TARGETS)/selftest/workload
+	$(call rtl_simulation,$(WORKLOAD_FILES),smc_top_tb,+test=workload +offer_pct=90 +beat_delay_max=300 +seed=1,$(TARGETS)/selftest/workload/load90/seed1.log)
+	! python3 scripts/workload_table.py $(TARGETS)/selftest/workload $(WORKLOAD_ENTRIES) load90 1
