@@ -36,14 +36,22 @@ module smc_link_buffer
 
   // arrival into the lowest free entry
   // the quadrant sends only against a credit, so a free entry always exists
+  // the lowest free entry of the next cycle is kept in a flop, so that the arriving valid passes
+  // one gate to the entry's clock gate, whose clock is early
   logic [LINK_BEATS-1:0] fill;
+  logic [LINK_BEATS-1:0] occupied_next;
+  logic [LINK_BEATS-1:0] lowest_free_q;
+  logic [LINK_BEATS-1:0] lowest_free_next;
   logic held_seen;
+
+  assign fill = {LINK_BEATS{in_valid & rst_n}} & lowest_free_q;
+  assign occupied_next = (occupied_q & ~out_entry_q) | fill;
 
   always_comb begin
     held_seen = 1'b1;
     for (int e = 0; e < LINK_BEATS; e++) begin
-      fill[e] = in_valid & rst_n & ~occupied_q[e] & held_seen;
-      held_seen = held_seen & occupied_q[e];
+      lowest_free_next[e] = ~occupied_next[e] & held_seen;
+      held_seen = held_seen & occupied_next[e];
     end
   end
 
@@ -51,9 +59,11 @@ module smc_link_buffer
     if (!rst_n) begin
       pickable_q <= '0;
       occupied_q <= '0;
+      lowest_free_q <= LINK_BEATS'(1);
     end else begin
       pickable_q <= (pickable_q & ~pick) | fill;
-      occupied_q <= (occupied_q & ~out_entry_q) | fill;
+      occupied_q <= occupied_next;
+      lowest_free_q <= lowest_free_next;
     end
   end
 
@@ -128,6 +138,8 @@ module smc_link_buffer
 
   arrival_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> (occupied_q != '1));
   picked_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) picked == (pick != '0));
+  lowest_free_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    lowest_free_q == (~occupied_q & (occupied_q + LINK_BEATS'(1))));
   single_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~pickable_q) == '0));
 
 endmodule
