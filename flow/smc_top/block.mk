@@ -44,8 +44,11 @@ $(TOP)/5_route.odb $(TOP)/5_route.def &: $(TOP)/5_grt.odb $(TILE_VIEWS) $(TOP_ST
 $(TOP)/5_eco_1.odb $(TOP)/5_eco_1.def &: $(TOP)/5_route.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl
 	$(call layout,smc_top,eco,5_eco_1,$(TOP_SDC))
 
-$(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_eco_1.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl flow/smc_top/eco_second.tcl
-	$(call layout,smc_top,eco_second,5_eco,$(TOP_SDC))
+$(TOP)/5_eco_2.odb $(TOP)/5_eco_2.def &: $(TOP)/5_eco_1.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl flow/smc_top/eco_second.tcl
+	$(call layout,smc_top,eco_second,5_eco_2,$(TOP_SDC))
+
+$(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_eco_2.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl flow/smc_top/eco_third.tcl
+	$(call layout,smc_top,eco_third,5_eco,$(TOP_SDC))
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
 	$(call layout,smc_top,final,6_final,$(TOP_SDC))

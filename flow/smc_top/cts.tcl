@@ -35,7 +35,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The tree builder's copies of a clock gate share one enable net, which no
+# repair has buffered yet. The setup repair stalls on such a net (one of 14
+# copies reached 643 ps of slew), so the design repair comes first.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}[layout_options hold_repair]
 detailed_placement

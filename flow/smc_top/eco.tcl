@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Two rounds, each in a session of its own that reads the routes of the one
-# before and finds the port budgets' reference register on them.
+# Three rounds, each in a session of its own that reads the routes of the one
+# before and finds the port budgets' reference register on them. On one top
+# the second round still gained 9 ps and left 23 ends short of setup.
 if {![info exists eco_round]} {
   set eco_round 1
 }
-set eco_from [dict get {1 5_route 2 5_eco_1} $eco_round]
-set eco_to [dict get {1 5_eco_1 2 5_eco} $eco_round]
+set eco_from [dict get {1 5_route 2 5_eco_1 3 5_eco_2} $eco_round]
+set eco_to [dict get {1 5_eco_1 2 5_eco_2 3 5_eco} $eco_round]
 top_open $eco_from $timing_corners 1 1
 
 proc eco_drop_wire {net} {
@@ -56,6 +57,108 @@ proc eco_pad_tile_inputs {buffer margin} {
   puts "eco: $padded delay buffers before tile inputs"
 }
 
+# The hold pads put in before routing were sized on the tree's estimates and
+# can outlast their need. On one routed top a path from home_probe_data into a
+# tile missed setup by 110 ps at SS through nine pads and kept 66 ps of hold
+# at FF. A pad on a path that misses setup comes out when the hold slack
+# through it, less its own delay, still leaves the margin.
+proc eco_trim_hold_pads {margin} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+      continue
+    }
+    set out [get_pins -quiet "[$inst getName]/Y"]
+    if {$out eq ""} {
+      continue
+    }
+    set setup [get_property $out slack_max]
+    if {$setup ne "INF" && $setup < 0.0} {
+      lappend candidates [list $setup [$inst getName]]
+    }
+  }
+
+  set trimmed 0
+  foreach item [lsort -real -index 0 $candidates] {
+    set name [lindex $item 1]
+    set inst [[ord::get_db_block] findInst $name]
+    set in_pin [get_pins "$name/A"]
+    set out_pin [get_pins "$name/Y"]
+    set setup [get_property $out_pin slack_max]
+    set hold [get_property $out_pin slack_min]
+    if {$setup eq "INF" || $hold eq "INF" || $setup >= 0.0} {
+      continue
+    }
+    set delay [expr {min([get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise],
+                         [get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall])}]
+    if {$hold - max($delay, 0.0) < $margin} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$out_net getITerms] {
+      if {$iterm ne $output} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    eco_drop_wire $in_net
+    incr trimmed
+  }
+  puts "eco: $trimmed hold pads taken out of paths that miss setup"
+}
+
+# The repairs leave registers in the first flavour, whose clock-to-output at SS
+# is some 45 ps longer than the second's (111 against 67 ps for SDFHx1 on one
+# path of the pick stage). Registers at either end of a path that misses setup
+# take the second flavour, which has the same footprint and pins, where every
+# pin of the register keeps the hold margin.
+proc eco_fast_registers {{hold_margin 12.0}} {
+  set swapped 0
+  set db [ord::get_db]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[catch {get_property $pin instance} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(DFF|SDF)\S+_ASAP7_75t_R$} $master]} {
+        continue
+      }
+      set faster [$db findMaster [regsub {_R$} $master _L]]
+      set held 1
+      foreach iterm [$inst getITerms] {
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set slack [get_property [get_pins $name] slack_min]
+        if {$slack ne "INF" && $slack < $hold_margin} {
+          set held 0
+        }
+      }
+      if {$faster ne "NULL" && $held} {
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped registers on paths that miss setup in the faster flavour"
+}
+
 # Repairs on extracted wires, routed again where cells changed. New and
 # changed nets are timed on their global routes until they are extracted,
 # and the detailed routes of long repaired nets have moved their paths by
@@ -66,6 +169,8 @@ set hold_before [sta::worst_slack -min]
 layout_trial_begin
 
 global_route -start_incremental
+eco_trim_hold_pads $routed_hold_margin
+eco_fast_registers
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
 # Hold is repaired to 12 ps everywhere, which leaves the quadrant data
@@ -92,6 +197,10 @@ if {$worse && [layout_trial_end 1]} {
 } else {
   layout_trial_end 0
 }
+
+# a register's flavour changes no wire, so the routed wires still hold
+eco_fast_registers
+top_save $eco_to
 
 report_hold_cells $build/reports/$eco_to.hold
 report_stage $eco_to
