@@ -51,8 +51,8 @@ First review
    * - 6
      - In-order link buffers block whenever two heads want one bank. A queue model carried 0.75 to 0.78 beats per link per cycle, so the workload ran below the peak and the IR check was made below its load.
      - high
-     - Any held beat whose bank is free may be written (0.975 in the model at five places). Reads get at least every other cycle while a line waits. The clean half of the workload uses an opcode without a slot. The run prints the rates it reached, and the IR figure is scaled by any shortfall.
-     - top ``workload`` (``FIGURE peak_probe_pct`` and ``FIGURE peak_beat_pct``, both 100.00 at commit 8578f61), and the sign-off ``ir`` check at the workload's power (passed in the whole runs of both levels, *Runs*)
+     - Any held beat whose bank is free may be written (0.975 in the model at five places). Writes go before reads, and a read takes a cycle without a write. The clean half of the workload uses an opcode without a slot. The run prints the rates it reached, and the IR figure is scaled by any shortfall.
+     - top ``bank_order`` (``FIGURE drain_beats_per_link_cycle``, 0.94 to 0.96 over seeds 1 to 24 at commit aa1216f), top ``workload`` at the peak and at 90% of it with late beats (``make workload-seeds``, 100% of probes and beats on seeds 1 to 4 at commit aa1216f), and the sign-off ``ir`` check at the workload's power
    * - 7
      - ``core_rst_n`` pulses with probes and beats in the mesh. The credit counter restarts while old credits return, and entry 0, reused after release, is completed by a stale response.
      - high

@@ -112,11 +112,17 @@ Reset              Partners                    At power-up
                    link partners               three rising edges
 ``axi_rst_n``      AXI4-Lite master            low with ``axi_clk`` running for at least
                                                two rising edges
-``tap_trst_n``     tester or chip TAP chain    low, or five ``tck`` cycles with TMS high
+``tap_trst_n``     tester or chip TAP chain    low
 =================  ==========================  ===========================================
 
 The resets are independent and may be applied in any order. The effect of
 each one alone is given in *Mayon-SMC interface*, section Resets.
+
+Five ``tck`` cycles with TMS high can reset the TAP later, but not at
+power-up. Until ``tap_trst_n`` is applied the TAP's flops start in any state,
+and those five cycles can pass Update-DR with ``BIST_CTRL`` selected and 1 in
+its register. That starts a BIST run, which holds every slice's probes for
+about 650 core cycles.
 
 Credits at reset
 ================
@@ -328,8 +334,8 @@ be free when the word arrives. The return register takes the word when it is
 empty or when the home takes its beat at the same edge. While the slice's
 ``home_ret_ready`` is low and the return register is full, the word stays on
 ``rd_out``, for as long as the home holds ready low. Meanwhile no read is
-issued to that bank, but the data path keeps writing arriving beats into it,
-and it has idle cycles. The data return therefore requires the following of
+issued to that bank, but the data path keeps writing arriving beats into it.
+The data return therefore requires the following of
 ``fakeram7_64x256``:
 
 * After a rising ``clk`` edge with ``ce_in`` = 1 and ``we_in`` = 0, ``rd_out``

@@ -507,7 +507,9 @@ Address  Name               Access      Contents
 Unlisted bits read 0. ``CONFIG`` reads 0x0008_0500 plus ``MERGE_ENTRIES``,
 which is 0x0008_0538.
 ``STATUS[0]`` is 1 when every tile reports itself idle (no probe in its
-waiting places or input register, no entry or slot in use, empty queues).
+waiting places or input register, no entry or slot in use, empty queues). It
+lags the ports as the counters do and is exact under the same condition (see
+`Timing of register accesses`_).
 
 ``ERR_STATUS``:
 
@@ -535,7 +537,8 @@ Timing of register accesses
 
 The counters, error bits, ``STATUS`` and the BIST results live in the core
 domain and are read over the related-clock path. A read taken at an
-``axi_clk`` edge *A* returns every register as it stood just before *A*.
+``axi_clk`` edge *A* returns every register as it stood just before *A*. While
+the core domain is in reset the slave takes no read or write (see `Resets`_).
 
 A write acts in the core domain in the core cycle that begins at the edge *B*
 at which ``s_axi_bvalid`` rises. A BIST start reaches the BIST controller at
@@ -586,14 +589,17 @@ A run goes through these steps:
 2. Test. The banks run March C-. The data path leaves them alone, beats that
    arrive wait in the link buffers and no beat credit is returned.
 3. End. The results are updated at the edge that ends the test, and
-   ``done`` rises one cycle later. Probes are taken again from the cycle after
-   the test ends. Beats held in the link buffers are processed as usual and
-   their credits returned. Since no slot was reserved during the test they are
-   dropped, unless a new probe has reserved their slot by the time they are
-   checked. They are stray beats (see `Requirements on the partners`_).
+   ``done`` rises one cycle later. ``home_probe_ready`` rises with ``done``. It
+   is first sampled high again at the 649th to 652nd core edge after the last
+   transfer of the drain at the ``home_`` and ``quad_`` ports, or at the 650th
+   after the start edge when the drain has no transfer. Beats held in the link
+   buffers are processed as usual and their credits returned. Since no slot
+   was reserved during the test they are dropped, unless a new probe has
+   reserved their slot by the time they are checked. They are stray beats (see
+   `Requirements on the partners`_).
 
-The results that a reader sees keep the last run's values while a new run is
-under way, and change only at the end of a run.
+The fail and per-bank done bits keep the last run's values while a new run is
+under way, and change only at its end.
 
 =======================  ==================================================
 Result                   Behaviour
@@ -650,11 +656,13 @@ Bits     Contents
 [16:9]   done per bank
 =======  ===================================================================
 
-Bits [16:1] are captured without synchronization and read 0 when the captured
-``done`` is 0. They hold still from the end of a run, when they change, until
-the end of the next one, so they are consistent whenever the captured
+Bits [16:1] come from a ``tap_tck`` register that follows the results while
+the synchronized ``done`` is 0 and holds them while it is 1. They read 0 when
+the captured ``done`` is 0. The results change only at the end of a run, and a
+core reset clears them, so bits [16:1] are consistent whenever the captured
 ``done`` is 1, even when the synchronized ``done`` is stale because a new run
-has just started.
+has just started or a core reset has just acted. Such a capture reads the last
+run's results.
 
 Resets
 ======
@@ -713,10 +721,12 @@ Reset             Effect
                   (back to eight), the data path (link buffers, slot state,
                   returns), BIST state and results, counters and error bits.
                   Lost probes get no combined response and lost lines are not
-                  returned. The AXI slave keeps running and reads the core
-                  registers as 0 from the edge after *Ed*. A BIST start or
-                  register write that reaches the core during the reset is
-                  lost.
+                  returned. The AXI slave keeps running but takes no read or
+                  write from the first ``axi_clk`` edge after *Ed* until the
+                  core domain has left the reset, when it takes them at the
+                  first or second edge after *Rd* and answers them normally.
+                  A write taken at *Ed* or earlier whose action reaches the
+                  core during the reset is lost.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
                   response. A write whose address and data were both taken at
                   *E1* or earlier still acts in the core domain (a BIST start
@@ -737,10 +747,11 @@ First access after a reset
 A probe offered from the cycle after *Rd* is taken at the first or second
 edge after *Rd*, since nothing else can hold ``home_probe_ready`` low at that
 time. It is handled like any other probe. The entry that it takes may be one
-that was in use before the reset. The generation bits start again at 0, so a
-response from before the reset could not be told from a new one, and only the
-partners' shared reset keeps such responses out (see `Requirements on the
-partners`_).
+that was in use before the reset. The generation bits start again at 0, and
+the first allocation of each entry after a core reset carries generation 1. A
+response from before the reset that carries generation 1 cannot be told
+from a new one, and only the partners' shared reset keeps such responses out
+(see `Requirements on the partners`_).
 
 After ``axi_rst_n`` the slave takes a read or write offered from the cycle
 after *Rd* at the first or second edge after *Rd*, and answers it normally.
@@ -781,11 +792,11 @@ bank, register or control.
    * - beat meeting the reservation of its slot
      - The beat is checked against the slot before the reservation (not reserved), so it is dropped.
    * - two links writing one bank
-     - One write per cycle. Which beat goes first is free, and the other waits in its link buffer.
+     - One write per cycle. Which beat goes first is free, and the other waits in its link buffer. A link whose beat waits takes, in the same cycle, another held beat whose bank is free, if it holds one.
    * - two beats with one slot and beat index
      - The first written is kept and the other is dropped as already written. Which one is first is free.
    * - write and read on one bank
-     - One access per cycle. While a line is ready to be read, reads get at least every other cycle. A read and a write never meet on one word, because a line is read only after both its beats are written.
+     - One access per cycle. Writes go first, and a line ready to be read is read in the cycles in which no beat is written to the bank. The slice's reserved slots bound the beats that can hold a read back. A read and a write never meet on one word, because a line is read only after both its beats are written.
    * - probe credit added at the edge of a send
      - The count is unchanged.
    * - probe taken at the edge at which the BIST hold starts

@@ -114,8 +114,8 @@ data path           per link a buffer of five beats from which any beat whose
                     (reserved, beat 0 written, beat 1 written) behind
                     registers for the tile's slot commands, a two-place queue
                     for the tile's return order, the read sequencer and the
-                    data return register. A bank scheduler gives reads at
-                    least every other cycle while a line waits
+                    data return register. Writes go first, and reads take
+                    the bank's cycles without a write
 banks               eight ``fakeram7_64x256`` macros, each behind ``smc_bank``,
                     which also holds the BIST collar and the bank's comparator.
                     Slot *k* uses words 2k and 2k+1
@@ -362,30 +362,50 @@ model of five places per link with this out-of-order drain carried 0.975 beats
 per link per cycle at the peak, against 0.75 to 0.78 for in-order buffers.
 ``LINK_BEATS`` = 5 is also what the flop budget below allows.
 
+The links take beats in a turn that moves on by one place every cycle. Each
+link in its place takes the first beat, in its own round robin over banks and
+entries, whose bank is neither blocked nor taken by a link ahead of it. A link
+therefore takes nothing only when every bank that its held beats want is
+taken. Writes go before reads, and a read takes a cycle in which the bank
+has no write. A line that waits for its home therefore costs the bank no
+cycle. The reserved slots bound the beats that can hold a read back, since a
+tile reserves no slot once all of its slots are held.
+
+The top testbench's ``bank_order`` run sends 512 beats that meet on the banks,
+with every slot reserved and no read issued, each as soon as a credit allows.
+At commit aa1216f they drain at 0.94 to 0.96 beats per link per
+cycle over seeds 1 to 24, against 0.77 to 0.83 over seeds 1 to 4 for the RTL
+of release 1.0, whose links drained in order under bank conflicts. Tile 2's 62 beats behind a
+line that waits for its home take 63 cycles in both orders (122 cycles before).
+
 Top flop budget
 ---------------
 
 The top's flops are scanned in 8 chains of at most 1,400 flops, so all of
-them together must stay under 11,200. Synthesis counts 11,006, which leaves
-194.
+them together must stay under 11,200. Synthesis counts 11,148, which leaves
+52.
 
 =============================================================  ==========
 Group                                                          Flops
 =============================================================  ==========
-link buffers, 4 links x 5 beats x (256 + 9), with pick and      5,384
-credit state
+link buffers, 4 links x 5 beats x (256 + 14), with pick,        5,504
+free-entry and credit state
 data return, per slice the two-place return-order queue, the    2,488
 read stages and the 256-bit return register
 pre-arbiters, 4 links x 2 x 2 places x 75, with room and        1,240
 pointers
 slot state, 8 slices x (32 slots x 3 + registered commands)     864
 link output registers, credit counters and 2:1 pointers         332
-bank access stage, scheduler and drain flag                     217
+bank access stage, scheduler and drain flag                     221
 counters, error bits and their event sums                       217
 response router, 4 x (1 + 28)                                   116
-AXI slave, BIST, TAP and reset stages                           148
-total                                                           11,006
+AXI slave, BIST, TAP and reset stages                           166
+total                                                           11,148
 =============================================================  ==========
+
+A place keeps its beat's tile as eight bank bits rather than three, and each
+link keeps its lowest free place in a register. These 120 flops keep the pick
+stage and the places' clock-gate enables within the clock.
 
 Six places per link would add about 1,060 flops and break the limit, and the
 return-order queues (1,280 flops) are held in the tiles for the same reason.
@@ -469,10 +489,24 @@ top's straps.
 
 The peak workload is run by the top testbench's workload run, which prints
 the share of the peak probe and beat rates that it reached. A figure below
-one scales the IR result up by its inverse before it is held to the limit. At
-commit 8578f61 the run reaches 100% of both rates. A bank at 2.5 mW over
-33.25 x 46.8 um is 1.6 W/mm\ :sup:`2`, the densest load, so the banks are
-spread apart. The bank's Liberty gives about 2.9 mW when it is clocked every
+one scales the IR result up by its inverse before it is held to the limit.
+In that run each quadrant answers a probe 96 cycles after it takes it and
+returns the probe credit 1 to 4 cycles after the probe. A quadrant that
+answers with data sends each of the line's two beats 0 or 1 cycles after its
+response, chosen at random for each beat. The beats go on the probed
+quadrant's link in the order in which they fall due, each as soon as the
+link holds a beat credit. The window of 2,000 cycles opens once every slice
+has had a line back, when about 27 of each tile's 32 slots are held. At 90%
+of the peak each probe of the peak pattern is offered with probability 0.9,
+and each beat follows its response by 0 to 20 cycles.
+
+``make workload-seeds`` runs both loads over seeds 1 to 4. At commit aa1216f
+every run carries 100% of the offered probes and beats. On the RTL of release
+1.0 the peak is also carried in full, and the 90% load carries 95.4% to 96.3%
+of its probes and 92.8% to 93.9% of its beats.
+
+A bank at 2.5 mW over 33.25 x 46.8 um is 1.6 W/mm\ :sup:`2`, the densest load,
+so the banks are spread apart. The bank's Liberty gives about 2.9 mW when it is clocked every
 cycle, which already covers the 2.5 mW at full rate, so no macro power is
 added on top of it.
 
@@ -560,7 +594,7 @@ port. The two are related, timed together, and their trees are balanced. Core
 registers read by the AXI slave and its write strobes into the core are
 single-cycle related-clock paths. ``tck`` is crossed only through two-flop
 synchronizers: the TAP's BIST start into ``core_clk``, and BIST
-``done`` into ``tck``, which qualifies the result bits captured with it.
+``done`` into ``tck``, which qualifies the TAP's copy of the result bits.
 
 ===========  ===========  =============  ===========================================  =================================
 Mode         ``scan_en``  ``scan_mode``  Clocks                                       Notes
@@ -665,12 +699,14 @@ During the test, March C- runs on all eight banks in parallel:
 That is ten operations per word, 640 cycles. The banks' collars select the
 engine's address and data, and each bank's comparator sets its fail bit on a
 wrong read. The data path leaves the banks alone and returns no beat credits.
-At the end of the test the results are updated, probes are taken again, and
-``done`` rises one cycle later.
+At the end of the test the results are updated, and ``done`` rises one cycle
+later, when probes are taken again.
 
-The results that a reader sees stay those of the last run until the next run
-ends. A TAP capture that sees a stale synchronized ``done`` of 1 just after a
-new start therefore still reads a consistent pass/fail.
+The fail and per-bank done bits stay those of the last run until the next run
+ends, and a core reset clears them. The TAP keeps a ``tck`` copy of them that
+follows them while its synchronized ``done`` is 0 and holds while it is 1. A
+TAP capture that sees a stale synchronized ``done`` of 1 just after a new start
+or a core reset therefore still reads the last run's consistent pass/fail.
 
 Floorplan and clocking
 ======================
@@ -835,7 +871,7 @@ The requirements leave the following open. The engine behaves as below.
      - The tiles are identical hardened blocks with no index input.
    * - The data path keeps writing beats, returning lines and returning beat credits during the BIST drain. Only the test step keeps it off the banks.
      - A reserved slot is freed only by returning its line, so a data path stopped during the drain could never let the drain end.
-   * - Probes are taken again as soon as the test ends, while beats that arrived during the test may still wait in the link buffers.
+   * - Probes are taken again from the edge at which ``done`` rises, one cycle after the test ends, while beats that arrived during the test may still wait in the link buffers.
      - No slot is reserved during the test, so only a quadrant that breaks the protocol sends such a beat. It is dropped unless a new probe has reserved its slot first, and that probe's line is then undefined.
    * - ``err_data_repeat`` is set whenever more than one merged response has its data bit set, whether or not the entry holds a slot.
      - One rule for both cases, and the home sees every repeated data bit.
@@ -850,10 +886,10 @@ The requirements leave the following open. The engine behaves as below.
    * - An Update-DR of the TAP's ``BIST_CTRL`` with 1 raises a start signal for one ``tck`` period, and Capture-DR reads 0.
      - Each update with 1 starts one run. A pulse of 40 ns crosses into ``core_clk`` safely through a two-flop synchronizer and an edge detector.
    * - The TAP's ``BIST_STATUS`` reads the per-bank bits as 0 until the synchronized ``done`` is 1.
-     - The bits are captured without synchronization and are only stable while ``done`` is seen.
+     - The bits come from a ``tck`` copy that is only frozen while ``done`` is seen.
    * - ``tap_tdo`` is 0 outside Shift-IR and Shift-DR.
      - The block has no output enable for it.
-   * - The AXI4-Lite slave takes a write's address and data in either order, acts once it holds both, answers every request with OKAY and reads unmapped addresses as 0. ``BIST_CTRL`` and ``ERR_STATUS`` honour the byte-0 strobe, and any write clears a counter.
+   * - The AXI4-Lite slave takes a write's address and data in either order, acts once it holds both, answers every request with OKAY and reads unmapped addresses as 0. ``BIST_CTRL`` and ``ERR_STATUS`` honour the byte-0 strobe, and any write clears a counter. It takes no request while the core domain is in reset.
      - A small slave that meets the protocol. The clears pass one register stage in the core domain, which keeps the counter adders within the clock.
    * - The home may withdraw a probe's valid before it is taken.
      - The waiting places with a registered ready do not need valid to be held.

@@ -15,9 +15,10 @@ every simulator.
 
 A bench is run once for each plusargs entry in its level's design
 description: seven runs for the tile (``basic``, ``reuse``, ``errors``,
-``slots``, ``last_slot``, ``hold``, ``workload``) and ten for the top
+``slots``, ``last_slot``, ``hold``, ``workload``) and eleven for the top
 (``workload``, ``throughput``, ``latency``, ``reset_core``, ``reset_axi``,
-``reset_tap``, ``errors``, ``late_beats``, ``bist``, ``jtag``). The sign-off
+``reset_tap``, ``errors``, ``late_beats``, ``bist``, ``jtag``,
+``bank_order``). The sign-off
 command builds the benches in Verilator and judges them in three checks. The
 ``workload`` run of each level drives the engine's peak, or one tile's share
 of it (*Mayon-SMC specification*, section Tile power), and gives the
@@ -101,6 +102,61 @@ latency    top    With every credit of a link out, a slice still takes 16
                   places in turn while the other places wait.
 =========  =====  ==============================================================
 
+Data path and resets of the registers
+=====================================
+
+The top's data path takes any held beat whose bank is free and writes before
+it reads (*Mayon-SMC specification*, section Link buffers and beat credits),
+and its registers in the core domain are neither read nor written while that
+domain is in reset (*Mayon-SMC interface*, section Resets). These runs check
+both at the ports. Each check failed on the RTL of release 1.0 at 56 and at 24
+merge entries, in the project's simulator with seeds 1 and 2, and passes on
+the RTL of commit aa1216f.
+
+==========  =====  ==============================================================
+Run         Level  Check
+==========  =====  ==============================================================
+bank_order  top    Slice 7 holds a line for each link and slice 4 three lines on
+                   one link, none ready to be read. Beat 0 of each bank-7 line is
+                   sampled on the four links at one edge and the three bank-4
+                   beats on the chosen link at the next three, after a fifth
+                   bank-7 beat on that link two edges before, so that bank 7
+                   serves that link last. The link's credits must come back
+                   three to five edges after the first, and all four within six.
+                   Each link takes the part in turn.
+bank_order  top    With every slot reserved and every home's ``home_ret_ready``
+                   low, the 512 beats go in random order on four links, each as
+                   soon as a credit allows, with each slice's first line in
+                   return order last. They must drain at 0.90 beats per link per
+                   cycle or more (``drain_beats_per_link_cycle``).
+bank_order  top    Tile 2's 62 other beats go back to back on one link, once
+                   behind its first line in return order, which waits for its
+                   home on the read port and in the return register, and once
+                   before it. The first order may take at most four cycles more
+                   than the second (``held_line_first_cycles``,
+                   ``held_line_last_cycles``).
+reset_tap   top    After a BIST run on an idle engine, eight ``BIST_STATUS``
+                   scans each see a core reset of three low edges that acts 46
+                   to 80 core edges before the Capture-DR. Each capture must
+                   read the last run's 0x1FE01 or 0.
+reset_core  top    A BIST start, a read of ``BIST_STATUS`` and a counter clear
+                   are each issued 4 to 10 core edges into a core reset of 20 to
+                   60 low edges. No address or data may be taken at *Rd* or
+                   earlier, each must be taken within 16 core edges after it,
+                   and each must then act: the run starts and passes, the read
+                   returns the register's value and the counter reads 0.
+==========  =====  ==============================================================
+
+``make workload-seeds`` runs the ``workload`` run at the peak and at 90% of
+it with beats 0 to 20 cycles after their responses (*Mayon-SMC
+specification*, section IR-drop share), over seeds 1 to 4, and fails when a
+run carried less than it was offered. Its self-test, with beats up to 300
+cycles late, must fail. Both are CI groups. The counter clear and the read of
+``reset_core`` cannot tell the mended slave from the old one by their values,
+since the reset leaves the same values, and they fail on the old RTL only
+through the bound on the handshake. No ``reset_tap`` capture has yet read 0:
+across 46 to 80 core edges the synchronized ``done`` still shows the last run.
+
 Mutants that survive
 ====================
 
@@ -121,7 +177,9 @@ Number  Place                            Change
 
 The waiting places of commit d60364b changed the draw. On that RTL the top's
 check catches 28 of 30 mutants over all modules and all 20 from the control
-logic. Its two survivors, numbered 10 and 11 in the new draw, are mutants 11
+logic. On the RTL of commit c395c28, with the bench of commit aa1216f, it
+again catches 28 of 30 and all 20, and its two survivors, numbered 10 and 11,
+are again mutants 11 and 12 above. Its two survivors, numbered 10 and 11 in the new draw, are mutants 11
 and 12 above, and mutant 106 was not drawn. The tile's check catches all 30
 and all 20. Before the runs of section `Probe order and the waiting places`_
 were added, six mutants of the tile's probe input survived at the tile and
