@@ -52,7 +52,7 @@ First review
      - In-order link buffers block whenever two heads want one bank. A queue model carried 0.75 to 0.78 beats per link per cycle, so the workload ran below the peak and the IR check was made below its load.
      - high
      - Any held beat whose bank is free may be written (0.975 in the model at five places). Writes go before reads, and a read takes a cycle without a write. The clean half of the workload uses an opcode without a slot. The run prints the rates it reached, and the IR figure is scaled by any shortfall.
-     - top ``bank_order`` (``FIGURE drain_beats_per_link_cycle``, 0.94 to 0.96 over seeds 1 to 24 at commit aa1216f), top ``workload`` at the peak and at 90% of it with late beats (``make workload-seeds``, 100% of probes and beats on seeds 1 to 4 at commit aa1216f), and the sign-off ``ir`` check at the workload's power
+     - top ``bank_order`` (``FIGURE drain_beats_per_link_cycle``, 0.94 to 0.96 over seeds 1 to 24 at commit aa1216f), top ``workload`` at the peak and at 90% of it with late beats (``make workload-seeds``, 100% of probes and beats on seeds 1 to 4 at commit aa1216f), and the sign-off ``ir`` check at the workload's power (passed in the whole runs of both levels of 2026-12-23, *Runs*)
    * - 7
      - ``core_rst_n`` pulses with probes and beats in the mesh. The credit counter restarts while old credits return, and entry 0, reused after release, is completed by a stale response.
      - high
@@ -76,7 +76,7 @@ First review
    * - 11
      - Link buffers six deep, data return registers and return queues come to 9,696 flops, and the arbiters, router, slot interface, AXI4-Lite and BIST add about 1,550, so one chain exceeds 1,400.
      - medium
-     - All top flops stay under 11,200. The link buffers are five places deep and the return-order queues sit in the tiles. Synthesis of commit 8578f61 counts 11,006.
+     - All top flops stay under 11,200. The link buffers are five places deep and the return-order queues sit in the tiles. Synthesis of commit 8e3856e counts 11,148.
      - the register count that ``make top-synth`` reports, and the chain limits of the floorplan check (``make tile-check`` and ``make top-check``, run by ``make ci``)
    * - 12
      - 2,112 bank input pins each need 50 ps of hold at every corner, about five buffers each, over 700 um\ :sup:`2` against about 5,000 um\ :sup:`2` of top cells, above the 7% limit.

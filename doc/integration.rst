@@ -62,9 +62,9 @@ Clock arrival at the tiles
 
 The table gives the mean of the early and late arrival of the rising
 ``core_clk`` edge at each tile's clock pin, measured from the block's
-``core_clk`` port with an ideal edge there. The figures come from the
-release run of 2026-12-22 (``make handoff`` in a fresh clone of commit
-39c8db3, release 1.0), in the sessions that write the top's Liberty
+``core_clk`` port with an ideal edge there. The figures come from ``make
+handoff`` of 2026-12-23 on the layouts of commit e3debb8 (*Runs*, Repairs
+after release 1.0), in the sessions that write the top's Liberty
 views, one corner each, with the routed extraction. The hand-off's report of
 the clock arrival at the tiles lists the early and late arrivals too, which
 carry the constraints' 5% on-chip variation and lie about 30 ps either side
@@ -73,20 +73,20 @@ of the mean at SS and 20 ps at FF.
 ===========  ========  ========  ========
 Tile         SS (ps)   TT (ps)   FF (ps)
 ===========  ========  ========  ========
-g_tile[0]    493.6     392.6     334.6
-g_tile[1]    472.6     372.1     315.0
-g_tile[2]    482.3     390.5     337.4
-g_tile[3]    474.1     380.3     326.2
-g_tile[4]    489.0     388.5     330.6
-g_tile[5]    487.4     384.6     325.6
-g_tile[6]    479.6     383.2     327.6
-g_tile[7]    484.5     389.8     335.0
+g_tile[0]    488.6     385.1     325.7
+g_tile[1]    471.0     370.1     312.7
+g_tile[2]    480.1     374.9     314.8
+g_tile[3]    474.9     382.2     329.4
+g_tile[4]    480.4     381.7     325.5
+g_tile[5]    484.6     385.6     329.3
+g_tile[6]    474.9     382.8     329.5
+g_tile[7]    479.6     388.8     336.6
 ===========  ========  ========  ========
 
 Inside a tile its registers are reached a mean of 220.2 ps (SS), 157.7 ps
 (TT) and 122.8 ps (FF) after its clock pin, as the tile's own views give.
-The tiles' registers therefore see the edge 692.8 to 713.8 ps after the port
-at SS and 437.8 to 460.2 ps at FF, against a mean of 693.9 ps and 456.2 ps
+The tiles' registers therefore see the edge 691.2 to 708.8 ps after the port
+at SS and 435.5 to 459.4 ps at FF, against a mean of 698.5 ps and 457.4 ps
 at the top's own registers. The port budgets count from the mean arrival at
 the block's registers, so the chip's tree should balance the partners'
 registers with these, reaching them that much later than the block's clock
@@ -144,7 +144,7 @@ Scan
 
 The block has 72 chains, none longer than 1,400 flops, balanced within 2% at
 each level. In the final layouts the tile's chains hold 1,377 to 1,378
-flops and the top's own chains 1,369 to 1,371 cells. Lockup latches are
+flops and the top's own chains 1,384 to 1,386 cells. Lockup latches are
 already placed where a chain crosses from ``core_clk`` to ``axi_clk``. The
 TAP's flops are not scanned, so ``tap_trst_n`` should be held low during scan
 test.
@@ -275,8 +275,9 @@ from sign-off.
 Each hand-off SDC is then read alone in a fresh session on the final netlist
 and its extraction, and the worst setup and hold slack at SS and FF must
 equal those of the committed constraints within 0.05 ps, with no warning
-that the committed constraints do not also give. In the release run of
-2026-12-22 every figure was equal, at both levels and in every mode:
+that the committed constraints do not also give. In ``make handoff`` of
+2026-12-23 on the layouts of commit e3debb8 every figure was equal, at both
+levels and in every mode:
 
 =========  =======  ====================  ====================
 Level      Mode     Setup at SS (ps)      Hold at FF (ps)
@@ -284,19 +285,18 @@ Level      Mode     Setup at SS (ps)      Hold at FF (ps)
 smc_tile   func     +4.77                 +12.15
 smc_tile   shift    +4,504.38             +12.15
 smc_tile   capture  +4.77                 +12.15
-smc_top    func     -0.00                 +8.33
-smc_top    shift    +634.05               +8.33
-smc_top    capture  -0.00                 +8.33
-smc_top    bist     -0.00                 +8.33
+smc_top    func     +0.30                 +6.34
+smc_top    shift    +705.59               +6.34
+smc_top    capture  +0.30                 +6.34
+smc_top    bist     +0.30                 +6.34
 =========  =======  ====================  ====================
 
 These are the router's timing of both corners in one session, used only to
-compare the files. The top's setup at SS is the time borrowed through lockup
-latch 71, which the sign-off command reads as 0 ns and passes; the tile's
-setup here is the flow's reading, against +20.3 ps at sign-off. ``make handoff-selftest`` strips the reference
-pins from the top's functional SDC, as if it had been written before the
-clock tree, and the check then fails on all four figures (setup at SS
--703.03 ps against -0.00 ps, in the same release run).
+compare the files. The tile's setup here is the flow's reading, against
++20.3 ps at sign-off. ``make handoff-selftest`` strips the reference pins
+from the top's functional SDC, as if it had been written before the clock
+tree, and the check then fails on all four figures (setup at SS -714.91 ps
+against +0.30 ps on the same layouts).
 
 Supply pins and bumps
 =====================
@@ -320,9 +320,9 @@ VDD      275 to 875, every 100           25, 75, 125
 =======  ==============================  =================================
 
 Sign-off feeds each bump at three points of its strap, at its centre and
-7 um above and below it. The top's static drop was 1.40% on ``VDD`` and
-1.39% on ``VSS`` in its whole sign-off run of the release run of 2026-12-22,
-within the 2.0% share of the top.
+7 um above and below it. The top's static drop was 1.53% on ``VDD`` and
+1.33% on ``VSS`` in its whole sign-off run of 2026-12-23 on the layouts of
+commit e3debb8, within the 2.0% share of the top.
 
 Requirement on the bank macro
 =============================
@@ -397,7 +397,8 @@ full rate.
 The top's power and static drop take each tile's power from the tile's own
 sign-off run (7.042 mW at TT on the ``workload`` test, one tile's share of
 the peak workload) and each bank's from its Liberty view, so the top's
-figures of 132.5 mW at the bench's workload and of its drop are estimates,
-as is the drop of both levels summed at 1.25 times the peak workload (2.09%
-on ``VDD`` and 2.04% on ``VSS``). These figures come from the whole sign-off
-runs of the release run of 2026-12-22, whose record gives their detail.
+figures of 134.8 mW at the bench's workload and of its drop are estimates,
+as is the drop of both levels summed at 1.25 times the peak workload (2.26%
+on ``VDD`` and 1.98% on ``VSS``). These figures come from the whole sign-off
+runs of 2026-12-23 on the layouts of commit e3debb8, whose record gives their
+detail.

@@ -320,10 +320,10 @@ The plan estimated about 37,000 cells a tile and about 330,000 placed cells
 for the engine. At ``MERGE_ENTRIES`` = 56, the top of its range, a tile
 synthesizes to 23,754 cells, and the routed tile holds 32,887 cells once scan,
 the clock tree, repair and hold buffers are in (taps and fill not counted).
-The routed top holds 62,506 cells of its own besides its 8 tiles and 8 banks
-(37,606 from synthesis). The engine therefore places 8 x 32,887 + 62,506 =
-325,602 cells, 1.3% under the estimate, with nothing padded or left out.
-The figures are from the layouts of commit b867757 (the tile's of commit
+The routed top holds 68,019 cells of its own besides its 8 tiles and 8 banks
+(38,730 from synthesis). The engine therefore places 8 x 32,887 + 68,019 =
+331,115 cells, 0.3% over the estimate, with nothing padded or left out.
+The figures are from the layouts of commit e3debb8 (the tile's of commit
 6e3e3e6) and their synthesis reports.
 
 Data slots
@@ -419,8 +419,8 @@ At N = 56 a tile holds 11,024 flops (section Tile flop budget). The local
 reset stage stays off the chains, so the 8 chains hold 11,023 flops, 1,377 to
 1,378 each, within the 1,400 limit.
 
-Synthesis gives 23,754 cells per tile, 305 of them clock gates, and 37,442
-cells in the top (commit 8578f61). Both are well inside the sign-off size
+Synthesis gives 23,754 cells per tile, 305 of them clock gates, and 38,730
+cells in the top (commit 8e3856e). Both are well inside the sign-off size
 limits, which allow 1.5 times the locked 49,333 and 42,667 cells.
 
 The tile's core is sized from its cell area after the scan flops are swapped
@@ -663,9 +663,9 @@ another (``core_clk`` to ``axi_clk`` in the top) a ``DLLx1`` lockup latch is
 placed, so that shift-mode hold at FF is met across the trees. Every clock
 gate takes ``scan_en`` on its test enable.
 
-On the layouts of commit fdebe09 the tile's chains hold 1,377 to 1,378 flops.
-The top's chains run through the ``core_clk`` flops first and hold 1,369 to
-1,371 cells, with the one lockup latch, from ``core_clk`` into ``axi_clk``, in
+On the layouts of commit e3debb8 the tile's chains hold 1,377 to 1,378 flops.
+The top's chains run through the ``core_clk`` flops first and hold 1,384 to
+1,386 cells, with the one lockup latch, from ``core_clk`` into ``axi_clk``, in
 chain 71.
 
 Memory BIST
@@ -734,8 +734,9 @@ carry power from a bump array at 50 um pitch over the whole block, VDD and
 VSS alternating. In sign-off the top's supplies are the bumps' pad footprints
 on the M9 straps. M5 straps stand every 2.7 um, M6 and M7 straps every
 5.4 um and M8 straps every 5 um, alternating between the supplies, which
-keeps the top's static drop under its 2.0% share (1.40% on VDD and 1.39% on
-VSS in the top's whole sign-off run of release 1.0, 2026-12-22).
+keeps the top's static drop under its 2.0% share (1.53% on VDD and 1.33% on
+VSS in the top's whole sign-off run of 2026-12-23 on the layouts of commit
+e3debb8).
 
 Each bank's clock pin is placed about 60 ps ahead of the registers that drive
 its inputs. The 264 inputs of each bank (2,112 in all) need 50 ps of hold at
@@ -823,38 +824,38 @@ run's final layout and SS extraction with the functional constraints, a
 session that gave the same worst slack as the run (+24.1 ps). The same
 session gives the input register's clock gate enable +98.3 ps.
 
-Layouts of release 1.0
-----------------------
+Layouts after the repairs
+-------------------------
 
-Release 1.0 is commit 39c8db3. Its layouts are those of commit b867757, the
-tile's from its routed repair of commit 6e3e3e6 on. The figures below come
-from one ``make signoff`` in a fresh clone of that commit on 2026-12-22
-(*Runs*, Release 1.0), the sign-off command's whole run at each level unless
-a row says otherwise.
+The layouts of commit e3debb8 hold the repaired pick stage, TAP and AXI4-Lite
+slave. The tile's layout is that of release 1.0 (commit 6e3e3e6 on), since
+only the top's RTL changed. The figures below come from one ``make signoff``
+on those layouts on 2026-12-23 (*Runs*, Repairs after release 1.0), the
+sign-off command's whole run at each level unless a row says otherwise.
 
 ==================================  ==========================  ==========================
 Figure                              ``smc_tile``                ``smc_top``
 ==================================  ==========================  ==========================
 die                                 79.974 x 105.03 um,         L in 900 x 400 um,
                                     8,399.7 um2                 360,000 um2 as the box
-synthesized cells                   23,754                      37,606
-routed cells                        32,887                      62,506 of its own, 8 tiles
+synthesized cells                   23,754                      38,730
+routed cells                        32,887                      68,019 of its own, 8 tiles
                                                                 and 8 banks
-worst setup slack, SS               +20.3 ps                    0.0 ps (time borrowed at
-                                                                lockup latch 71), +1.0 ps
-                                                                on the worst other path,
-                                                                an input into tile 2
-worst hold slack, FF                +12.1 ps                    +8.3 ps
-power at the peak workload, TT      7.042 mW (one tile's        132.5 mW
+worst setup slack, SS               +20.3 ps                    +0.9 ps, the input
+                                                                ``quad_data_data[931]``
+                                                                into link 3
+worst hold slack, FF                +12.1 ps                    +5.5 ps
+power at the peak workload, TT      7.042 mW (one tile's        134.8 mW
                                     share)
-static drop, VDD / VSS              0.27% / 0.25%               1.40% / 1.39%
-hold buffers, share of cell area    6.85%                       5.19%
+static drop, VDD / VSS              0.27% / 0.25%               1.53% / 1.33%
+hold buffers, share of cell area    6.85%                       6.28%
 ==================================  ==========================  ==========================
 
-The engine places 325,602 cells (`Size of the engine`_). Flat timing of both
-levels, the project's own check, misses setup by 16.6 ps at SS on
-``home_probe_data[277]`` into tile 2 in the same run, and that miss stands
-open.
+The engine places 331,115 cells (`Size of the engine`_). Flat timing of both
+levels, the project's own check, misses setup by 18.0 ps at SS on the output
+path from link 3's ``out_q[59]`` to ``quad_probe_data[299]`` and hold by
+1.4 ps at FF on ``home_probe_data[917]`` into tile 7 in the same run, and
+both misses stand open.
 
 Decisions at the edges of the protocol
 ======================================

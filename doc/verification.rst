@@ -357,7 +357,9 @@ case, making its faulty copy. The release run of 2026-12-22 (``make
 signoff`` in a fresh clone of commit 39c8db3, *Runs*, Release 1.0) ran the
 same six targets on the final netlists of the released layouts (commit
 b867757, the tile's from commit 6e3e3e6), with the tiles' final netlists in
-the top, and gave the same results; its times were not taken.
+the top, and gave the same results; its times were not taken. The ``make
+signoff`` of 2026-12-23 ran them again on the layouts of commit e3debb8,
+with the top's chains of 1,384 to 1,386 cells, and gave the same results.
 
 =====================  ======================================================  ======
 Target                 Result                                                  Time

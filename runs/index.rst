@@ -29,6 +29,15 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-22  212f1ea+  top      GDS (flow)       +3.7       0          +10.8      n/a       0      9,471.6    `Hold pads after split <2026-12-22-hold-pads-after-split.rst>`_
 2026-12-22  39c8db3   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Release 1.0 <2026-12-22-release-1.0.rst>`_
 2026-12-22  39c8db3   top      GDS, sign-off    0.0        0          +8.3       483       0      8,730.6    `Release 1.0 <2026-12-22-release-1.0.rst>`_
+2026-12-23  8dde981+  top      GDS (flow)       -87.2      -6,068.3   -17.3      119       0      9,021.5    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  8dde981+  top      GDS (flow)       -34.5      -1,556.0   +4.3       418       0      9,290.9    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  8dde981+  top      GDS (flow)       -110.0     -22,417.9  +4.5       2,351     0      9,450.7    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  8dde981+  top      GDS (flow)       -44.1      -3,246.9   +4.4       2,351     0      9,399.5    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  8dde981+  top      GDS (flow)       -20.6      -96.6      +6.5       2,351     0      9,529.1    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  8dde981+  top      GDS (flow)       -11.2      -32.5      +6.5       2,351     0      9,526.8    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  e3debb8   top      GDS (flow)       +0.3       0          +6.3       793       0      9,329.1    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  e3debb8   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  e3debb8   top      GDS, sign-off    +0.9       0          +5.5       793       0      9,329.1    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -71,3 +80,16 @@ The 39c8db3 rows are release 1.0: one ``make signoff`` in a fresh clone of
 that commit, whose sign-off figures and layout pictures equal those of the
 6e3e3e6 and b867757 rows, with the sign-off command's slack. Both levels gave SIGNOFF PASS; the project's
 flat timing of both levels missed setup by 16.6 ps at SS.
+
+The 2026-12-23 rows lay out the top again after the repairs of the pick
+stage, the TAP's BIST status and the AXI4-Lite slave; the tile's layout is
+that of release 1.0. The 8dde981+ rows are runs 1 to 6 of the record, on
+the working tree between commits 8dde981 and e3debb8, with the flow's own
+final timing, and each was read before the next. Their overflow, and that of
+the e3debb8 row, is the tracks over the adjusted capacity summed over the
+global router's congestion report (442 on the release's layout counted this
+way, against the 483 given above). The e3debb8 sign-off rows come from one
+``make signoff`` on those layouts, with the sign-off command's slack. Both
+levels gave SIGNOFF PASS; the project's flat timing of both levels missed
+setup by 18.0 ps at SS and hold by 1.4 ps at FF.
+

@@ -21,22 +21,26 @@ smc_tile,synth_cells,23754
 smc_tile,timed_endpoints,68273
 smc_tile,wire_length_um,221153
 smc_top,bench_combine_latency_cycles,5
+smc_top,bench_drain_beats_per_link_cycle,0.941
+smc_top,bench_held_line_first_cycles,63
+smc_top,bench_held_line_last_cycles,63
 smc_top,bench_link_probe_pct,99.47
 smc_top,bench_merge_entries,56
 smc_top,bench_peak_beat_pct,100
 smc_top,bench_peak_probe_pct,100
+smc_top,bench_peak_start_slots,27.4
 smc_top,bench_probe_latency_cycles,5
-smc_top,cell_area_um2,8730.59
+smc_top,cell_area_um2,9329.06
 smc_top,core_area_um2,354272
 smc_top,die_area_um2,360000
-smc_top,excepted_endpoints,592
+smc_top,excepted_endpoints,600
 smc_top,exceptions,24
-smc_top,hold_slack_ns,0.00828
+smc_top,hold_slack_ns,0.005499
 smc_top,link_rate_vs_entries,0.9947
 smc_top,max_delays_ns,2.856
 smc_top,period_ns,0.952
-smc_top,power_mw,132.536
-smc_top,setup_slack_ns,0
-smc_top,synth_cells,37606
-smc_top,timed_endpoints,117023
-smc_top,wire_length_um,2.04211e+06
+smc_top,power_mw,134.783
+smc_top,setup_slack_ns,0.000909
+smc_top,synth_cells,38730
+smc_top,timed_endpoints,118227
+smc_top,wire_length_um,2.22097e+06

@@ -14,57 +14,79 @@ control.
 
 ![Routed top: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_routed.png)
 
-## Release 1.0
+## State of the design
 
-Release 1.0 is commit 39c8db3 (tag `v1.0`). One `make signoff` in a fresh
-clone of that commit on 2026-12-22
-([record](runs/2026-12-22-release-1.0.rst)) rebuilt both levels to their
-GDS, ECOs included, ran the sign-off command's whole run at each level, the
-tile first, and then every project check:
+Commit e3debb8 holds the repairs of three faults in the RTL of release 1.0
+(section RTL freeze below) and the top laid out again with them; the tile's
+layout is that of release 1.0. One `make signoff` in the working checkout on
+2026-12-23 ([record](runs/2026-12-23-repairs.rst)) ran the sign-off
+command's whole run at each level, the tile first, and then every project
+check, on the layouts of that commit:
 
 | Step | Result |
 | --- | --- |
 | `smc_tile` whole sign-off | SIGNOFF PASS, 27 checks: setup +20.3 ps at SS, hold +12.1 ps at FF, 7.042 mW at one tile's share of the peak workload |
-| `smc_top` whole sign-off | SIGNOFF PASS, 29 checks, DRC, LVS, routing, the drop and the exception audits included: setup 0.0 ps at SS on the time borrowed through lockup latch 71 and +1.0 ps on the worst other path, the input `home_probe_data[277]` into tile 2, hold +8.3 ps at FF, 132.5 mW at the peak workload |
+| `smc_top` whole sign-off | SIGNOFF PASS, 29 checks, DRC, LVS, routing, the drop and the exception audits included: setup +0.9 ps at SS on the input `quad_data_data[931]` into link 3's first place, hold +5.5 ps at FF on `home_probe_data[917]` into tile 7, 134.8 mW at the peak workload |
 | project checks | all pass but flat timing: tile and top cell mix, skew, floorplans, chains, summed drop, scan, reset, TAP and BIST simulations of the final netlists, equivalence |
-| flat timing of both levels | **FAIL: setup -16.6 ps at SS** on `home_probe_data[277]` into tile 2, in func, capture and bist; hold +5.4 ps at FF, skew across levels 59.2 ps |
+| flat timing of both levels | **FAIL: setup -18.0 ps at SS** on the output path from link 3's `out_q[59]` to `quad_probe_data[299]`, in func, capture and bist, and **hold -1.4 ps at FF** on `home_probe_data[917]` into tile 7, in every mode; skew across levels 61.3 ps |
 
-`make handoff` in the same clone built every view of both levels, and each
-mode's stand-alone SDC gave the committed constraints' slack.
+`make handoff` on the same layouts built every view of both levels, and
+each mode's stand-alone SDC gave the committed constraints' slack (top func
++0.30 ps at SS, +6.34 ps at FF). `make workload-seeds` carries 100% of the
+offered probes and beats at the peak and at 90% of it with late beats, on
+four seeds, and the top bench drains beats that meet on the banks at 0.94 to
+0.96 beats per link per cycle (*Mayon-SMC specification*, sections Link
+buffers and beat credits and IR-drop share).
 
-**Closed:** both levels at SIGNOFF PASS, every target of the specification
-in the table below but one, the hold buffers under 7% at both levels (tile
-6.85%, top 5.19%), the flow's final timing in step with sign-off, the
-review of the waiting places, the protocol models and the exit simulations
-on the final netlists.
+**Closed:** the three faults, each with a test that fails on the release's
+RTL; both levels at SIGNOFF PASS on the repaired design; every target of the
+specification in the table below but one; the hold buffers under 7% at both
+levels (tile 6.85%, top 6.28%); the throughput goal (99.47% against 98% at
+56 merge entries).
 
-**Open:** flat timing of both levels misses setup by 16.6 ps at SS, where
-the top's own sign-off reads the same port path at +1.0 ps. Three attempts
-at its cause missed it; the row in `signoff/pending` gives the figure and
-what limits it, and the records under `runs/` give each attempt. The
-design is therefore **not signed off as a whole**.
+**Open:** flat timing of both levels misses setup by 18.0 ps at SS and hold
+by 1.4 ps at FF, where the top's own sign-off passes both paths. Its port
+budgets count from the register nearest the mean clock arrival of the whole
+engine, a tile register, where the top's sign-off counts from a top
+register. Three attempts on the release's layouts missed it, and the row in
+`signoff/pending` gives the figures. The design is therefore **not signed
+off as a whole**. CI takes 52 minutes against the 30 it aims at.
 
-The routed stages of both levels read their extraction before the
-constraints, as the sign-off command does; the top places its clock-gate
-enables with the gates' clock lead and the response router halfway along
-the tile row, and drives each tile's clock pin with a clock buffer. The tile
-keeps taken probes in 24 waiting places, which meets the throughput goal
-(99.47% against 98% at 56 merge entries; the goal holds from 55 entries,
-*Mayon-SMC design review*, review of the waiting places).
+## Release 1.0
+
+Release 1.0 is commit 39c8db3 (tag `v1.0`). One `make signoff` in a fresh
+clone of that commit on 2026-12-22
+([record](runs/2026-12-22-release-1.0.rst)) gave SIGNOFF PASS at both
+levels and every project check but flat timing (-16.6 ps at SS). Its RTL
+had the three faults that the commits after it mend.
 
 ## RTL freeze
 
-The RTL is frozen at commit d60364b, the last commit that changed `rtl/`.
-It was first frozen at commit 8f3ba20. The first full pass
-([record](runs/2026-12-21-first-full-pass.rst)) then left the throughput
-goal open at every accepted entry count, and commit d60364b answered that
-report: a probe waits in one of 24 places of its tile without a merge entry
-and takes one only as it moves through an input register into the fan-out
-queues, the register keeping the read-out and the allocation in separate
-cycles for timing (*Mayon-SMC design review*, second review, case c;
-*Mayon-SMC specification*, section Merge entries). A change to the
-RTL needs its reason from a report, a review finding or a failing test, and
-CI measures code coverage at both levels. The outline at the freeze, which
+The RTL is frozen at commit 8e3856e, the last commit that changed `rtl/`.
+It was first frozen at commit 8f3ba20, and again at commit d60364b, which
+answered the first full pass's report on the throughput goal
+([record](runs/2026-12-21-first-full-pass.rst)): a probe waits in one of 24
+places of its tile without a merge entry and takes one only as it moves
+through an input register into the fan-out queues (*Mayon-SMC design
+review*, second review, case c; *Mayon-SMC specification*, section Merge
+entries). Commits 2b85951, 0d4df48 and c395c28 mend three faults of the
+release's RTL that directed tests at the top's ports found, and commit
+8e3856e keeps each link buffer's lowest free place in a register for timing
+([record](runs/2026-12-23-repairs.rst)):
+
+- The link buffers drained in order under bank conflicts, and a line waiting
+  for its home kept every other bank cycle. Each link now takes any held
+  beat whose bank is free, and writes go before reads.
+- A TAP capture of `BIST_STATUS` just after a core reset read done with
+  every result cleared. The TAP now holds a copy of the results under its
+  synchronized done.
+- The AXI4-Lite slave took and lost writes to core registers while the core
+  domain was in reset. It now takes no read or write until the core domain
+  has left the reset.
+
+Only the top's RTL changed. A change to the RTL needs its reason from a
+report, a review finding or a failing test, and CI measures code coverage
+at both levels. The outline at the freeze, which
 both sign-off configurations hold as a goal on `die_area_um2`:
 
 | Level | Die | Die area | Core area | Utilization |
@@ -74,30 +96,30 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 
 ## Targets and results
 
-Figures come from the release run of 2026-12-22 (`make signoff` in a fresh
-clone of commit 39c8db3, whose layouts are those of commit b867757) unless a
-row says otherwise; the record is
-[runs/2026-12-22-release-1.0.rst](runs/2026-12-22-release-1.0.rst).
+Figures come from the `make signoff` of 2026-12-23 on the layouts of commit
+e3debb8 unless a row says otherwise; the record is
+[runs/2026-12-23-repairs.rst](runs/2026-12-23-repairs.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | clock, core | 952 ps at SS | tile: setup +20.3 ps, hold +12.1 ps (FF) | tile whole sign-off |
-| | | top: setup 0.0 ps at SS (lockup latch 71's borrow; +1.0 ps on the worst other path, an input into tile 2), hold +8.3 ps (FF) | top whole sign-off |
-| | | flat, both levels: **setup -16.6 ps at SS (miss, listed)**, hold +5.4 ps at FF | `make signoff` (flat timing) |
+| | | top: setup +0.9 ps at SS (the input `quad_data_data[931]` into link 3), hold +5.5 ps (FF) | top whole sign-off |
+| | | flat, both levels: **setup -18.0 ps at SS and hold -1.4 ps at FF (misses, listed)** | `make signoff` (flat timing) |
 | uncertainty setup / hold | 30 / 8 ps | in every mode's constraints | `constraints/` |
 | port budgets (home, quadrant, AXI, scan, TAP) | 380 / 475 / 860 ps, 4.5 / 16 ns | in the constraints, from the mean clock arrival | both whole sign-off runs |
 | tile utilization | 68% | 68% at floorplan, 78.7% routed | tile flow, tile whole sign-off |
 | channels between tiles | at most 10 um | 4.12 um | `make targets` (top floorplan) |
 | skew within a tile | 60 ps | 32.5 ps SS, 19.8 ps FF between register pins | `make targets` (tile final check) |
-| skew across levels | 120 ps | 59.2 ps SS, 53.1 ps FF at core_clk | `make targets` (flat timing) |
+| skew across levels | 120 ps | 61.3 ps SS, 55.6 ps FF at core_clk | `make targets` (flat timing) |
 | SLVT share | at most 35% of cells | tile 0%, top 0% | `make targets` |
-| hold buffers | under 7% of cell area | tile 6.85%, top 5.19% | `make targets` |
-| chains | within 2%, none over 1,400 flops | tile 1,377 to 1,378; top 1,369 to 1,371 | `make chains-check`, `make targets` |
-| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.27% / 0.25%, top 1.40% / 1.39% (VDD / VSS); summed at 1.25 x peak 2.09% / 2.04% | both whole sign-off runs, `make ir-sum` |
+| hold buffers | under 7% of cell area | tile 6.85%, top 6.28% | `make targets` |
+| chains | within 2%, none over 1,400 flops | tile 1,377 to 1,378; top 1,384 to 1,386 | `make chains-check`, `make targets` |
+| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.27% / 0.25%, top 1.53% / 1.33% (VDD / VSS); summed at 1.25 x peak 2.26% / 1.98% | both whole sign-off runs, `make ir-sum` |
 | probe latency | at most 6 cycles | 5 | bench `latency` run |
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
 | throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
-| peak workload carried | probes and beats | top 100% and 100%; one tile's share 100% of every per-tile rate | bench `workload` runs |
+| peak workload carried | probes and beats | top 100% and 100% at the peak and at 90% of it with beats up to 20 cycles late, on seeds 1 to 4; one tile's share 100% of every per-tile rate | `make workload-seeds`, tile bench `workload` run |
+| beats that meet on the banks | any held beat whose bank is free is taken (the bench's bound 0.90 beats per link per cycle) | 0.94 to 0.96 beats per link per cycle over seeds 1 to 24; 0.941 in the sign-off bench | bench `bank_order` run |
 | scan shift through all 72 chains | pass | 72 passed on the top's final netlist with the tiles' final netlists | `make netsim-top-scan` |
 | BIST from the TAP on every bank | pass | 8 of 8 banks pass, started by `BIST_CTRL` and read through `BIST_STATUS` on the top's final netlist with the tiles' final netlists | `make netsim-top-bist` |
 | IDCODE and BYPASS through the TAP | 0x1534_3001, 1-bit BYPASS | both as specified on the top's final netlist with the tiles' final netlists | `make netsim-top-idcode` |
@@ -117,11 +139,11 @@ checks and the committed chain definitions with their self-tests, the router's
 violations and the final slack of both levels against `signoff/pending`, the
 early sign-off of both placed layouts, the scan, reset, TAP and BIST simulations of the
 final netlists with their failing cases, and the proof of each level's final
-netlist against the RTL. On 2026-12-22 a fresh clone of commit 39c8db3
-passed it (`ci: 15 passed, 0 failed`) with an empty `HOME` in 44 minutes,
-beside the release run's top sign-off at 12 jobs on a 15-core machine; the
-top's bench and mutant runs in the sign-off command took 12 minutes of that
-([record](runs/2026-12-22-release-1.0.rst)).
+netlist against the RTL, and `make workload-seeds` with its self-test. On
+2026-12-23 a fresh clone of commit dde7ce8 passed it (`ci: 17 passed, 0
+failed`) with an empty `HOME` in 52 minutes, beside the top's whole
+sign-off at 12 jobs on a 15-core machine, against the 30 minutes it aims at
+([record](runs/2026-12-23-repairs.rst)).
 Other targets: `make signoff` (both levels to their GDS, the whole sign-off
 of the tile and then of the top with `--record`, and every project check,
 ending with one line for each), `make tile` and `make top` (the flow; `make top-gds` routes
@@ -130,7 +152,7 @@ the top), `make tile-signoff` and `make top-signoff` (whole runs; add
 chain definitions that the stitching wrote, to be committed), `make targets` (flat
 timing, skew across levels, summed IR drop and cell mix, with
 `make targets-selftest`), `make model` (the three Murphi protocol models, outside
-CI), `make throughput-entries` (the top bench's throughput run at other
+CI), `make workload-seeds` (the top bench's workload at the peak and at 90% of it with late beats over four seeds, with `make workload-seeds-selftest`), `make throughput-entries` (the top bench's throughput run at other
 merge entry counts, outside CI, with `make throughput-entries-selftest`),
 `make pictures`, and `make handoff` (the views of both routed levels
 for integration, in `build/handoff`, with each mode's SDC checked against
