@@ -694,7 +694,8 @@ moves one edge later.
   can still take the engine's last transfers at *Ed*.
 
 In the scan modes (``scan_mode`` = 1) both synchronized resets are held
-inactive.
+inactive, so ``core_rst_n`` and ``axi_rst_n`` have no effect: the AXI slave's
+hold follows the synchronized core reset and stays released too.
 
 Ready, valid and credit outputs held low in reset:
 
@@ -722,11 +723,16 @@ Reset             Effect
                   returns), BIST state and results, counters and error bits.
                   Lost probes get no combined response and lost lines are not
                   returned. The AXI slave keeps running but takes no read or
-                  write from the first ``axi_clk`` edge after *Ed* until the
-                  core domain has left the reset, when it takes them at the
-                  first or second edge after *Rd* and answers them normally.
-                  A write taken at *Ed* or earlier whose action reaches the
-                  core during the reset is lost.
+                  write after the first ``axi_clk`` edge after the core
+                  domain's *E2* until the core domain has left the reset,
+                  when it takes them at the first or second ``axi_clk`` edge
+                  after *Rd* and answers them normally. That edge after *E2* is *Ed* when *Ed* is an
+                  ``axi_clk`` edge and the core edge after *Ed* otherwise,
+                  since the slave's hold is an ``axi_clk`` register that takes
+                  the synchronizer's output. A write taken at that edge or
+                  earlier whose action reaches the core during the reset is
+                  lost, and a read taken at the edge after *Ed* returns the
+                  register's value from before the reset.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
                   response. A write whose address and data were both taken at
                   *E1* or earlier still acts in the core domain (a BIST start

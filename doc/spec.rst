@@ -382,8 +382,8 @@ Top flop budget
 ---------------
 
 The top's flops are scanned in 8 chains of at most 1,400 flops, so all of
-them together must stay under 11,200. Synthesis counts 11,148, which leaves
-52.
+them together must stay under 11,200. Synthesis counts 11,147, which leaves
+53.
 
 =============================================================  ==========
 Group                                                          Flops
@@ -399,8 +399,8 @@ link output registers, credit counters and 2:1 pointers         332
 bank access stage, scheduler and drain flag                     221
 counters, error bits and their event sums                       217
 response router, 4 x (1 + 28)                                   116
-AXI slave, BIST, TAP and reset stages                           166
-total                                                           11,148
+AXI slave, BIST, TAP and reset stages                           165
+total                                                           11,147
 =============================================================  ==========
 
 A place keeps its beat's tile as eight bank bits rather than three, and each
@@ -626,7 +626,10 @@ one edge ahead of the local stage, so they fall at the same edge with no gate
 behind the flop. A reset therefore takes effect at the third rising edge after
 the port falls in the core domain and at the second in the AXI domain, is
 released after as many edges once the port rises, and no handshake completes
-while the domain is in reset. Synchronizing the assertion as well keeps a
+while the domain is in reset. The AXI slave's hold in a core reset is an
+``axi_clk`` register that takes the synchronized core reset, a timed path
+between the related clocks, so that the raw port still reaches only its
+synchronizer. Synchronizing the assertion as well keeps a
 reset that falls near a clock edge from disturbing flops that feed a live
 related domain. In the scan modes both synchronized resets are held inactive,
 so the chains control every flop.

@@ -47,6 +47,15 @@ and a pulse of two edges, which the interface allowed before, handed them the
 engine's last messages at the third edge, when the engine's reset acts. The
 rule was raised to three edges for the core reset.
 
+In every run the bench checks each AXI4-Lite transfer against the core
+resets of three or more low edges, counting *E1* as the first core edge after
+the fall: none may complete from *E5* while the port is low, or at *R1* to
+*R3*. *E4* is allowed, since it is the first ``axi_clk`` edge after *E2* when
+*E3* is not an ``axi_clk`` edge. The assertion ``no_transfer_in_core_reset``
+in the slave states the same window from the core's reset stage and the
+synchronizer's output. A mutant whose hold took the core's reset stage, one
+core edge later, failed both in three of four seeds of ``reset_core``.
+
 Probe order and the waiting places
 ==================================
 
@@ -145,6 +154,16 @@ reset_core  top    A BIST start, a read of ``BIST_STATUS`` and a counter clear
                    earlier, each must be taken within 16 core edges after it,
                    and each must then act: the run starts and passes, the read
                    returns the register's value and the counter reads 0.
+                   Back-to-back AXI4-Lite reads and writes that change nothing
+                   then run across 16 core resets of 8 to 30 low edges at any
+                   phase of ``axi_clk``, and no transfer may complete at *E5*
+                   or later while the port is low or at *R1* to *R3*. Last, in
+                   capture mode (``scan_mode`` 1, ``scan_en`` 0) a core reset
+                   of 40 low edges must change nothing: a read of
+                   ``CNT_PROBES`` raised at the first ``axi_clk`` edge after
+                   the fall is taken at the next one with the count from
+                   before, two more reads are answered while the port is low,
+                   and ``home_probe_ready`` stays 0xFF.
 ==========  =====  ==============================================================
 
 ``make workload-seeds`` runs the ``workload`` run at the peak and at 90% of

@@ -132,7 +132,7 @@ sources.VSS = [
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset port reaches only two-flop synchronizers, for assertion and release alike: its own, and for core_rst_n a second one whose last stage is on axi_clk and holds the AXI4-Lite slave's ready signals low while the core domain is in reset"
+reason = "each reset port reaches only the first stage of its own two-flop synchronizer, for assertion and release alike; the AXI4-Lite slave's hold in a core reset is an axi_clk register that takes the synchronized core reset, a timed path between the related clocks"
 
 [[crossing]]
 scheme = "other"

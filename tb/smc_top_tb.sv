@@ -145,7 +145,9 @@ module smc_top_tb;
 
   assign scan_in = '0;
   assign scan_en = 1'b0;
-  assign scan_mode = 1'b0;
+
+  // functional mode but in the capture-mode case of the core reset run
+  initial scan_mode = 1'b0;
 
   // run state
   string test_name;
@@ -861,7 +863,7 @@ module smc_top_tb;
         core_low_edges = 0;
       end
     end
-    if (check_now && (home_probe_ready != 0 || home_cresp_valid != 0 || home_ret_valid != 0 ||
+    if (check_now && !scan_mode && (home_probe_ready != 0 || home_cresp_valid != 0 || home_ret_valid != 0 ||
                       quad_probe_valid != 0 || quad_data_credit != 0))
       fail($sformatf("core reset: output high at edge %0d, %0d edges after the fall and %0d after the rise (ready %h cresp %h ret %h qprobe %h credit %h)",
                      cycle, core_low_edges, core_high_edges, home_probe_ready, home_cresp_valid, home_ret_valid,
@@ -887,6 +889,44 @@ module smc_top_tb;
       fail($sformatf("AXI reset: output high at axi edge %0d, %0d edges after the fall and %0d after the rise (aw %b w %b b %b ar %b r %b)",
                      axi_cycle, axi_low_edges, axi_high_edges, s_axi_awready, s_axi_wready, s_axi_bvalid,
                      s_axi_arready, s_axi_rvalid));
+  end
+
+  // background AXI4-Lite traffic on
+  bit axi_traffic_on;
+
+  // AXI4-Lite during a core reset of n >= 3 low edges, counting E1 as the first edge after the fall:
+  // a transfer may come at E1 to E4, E4 being the first axi_clk edge after E2 when E3 is not an
+  // axi_clk edge, and again from the edge after Rd (E(n+3), that is R3). None is taken at E5 to Rd.
+  int core_run_low;
+  int core_last_run;
+  int core_edges_since_fall;
+  bit axi_held_in_core_reset;
+
+  always @(posedge core_clk) begin : core_reset_window
+    if (!core_rst_n) begin
+      if (core_run_low == 0)
+        core_edges_since_fall = 0;
+      core_run_low++;
+      core_edges_since_fall++;
+      axi_held_in_core_reset = core_edges_since_fall >= CORE_RESET_EDGE + 2;
+    end else begin
+      if (core_run_low > 0)
+        core_last_run = core_run_low;
+      core_run_low = 0;
+      core_edges_since_fall++;
+      axi_held_in_core_reset = core_last_run >= CORE_RESET_EDGE && core_edges_since_fall >= CORE_RESET_EDGE + 2 &&
+                               core_edges_since_fall <= core_last_run + CORE_RESET_EDGE;
+    end
+  end
+
+  always @(posedge axi_clk) begin : axi_core_reset_check
+    bit [2:0] taken;
+    taken = {s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready, s_axi_arvalid && s_axi_arready};
+    // the window is that of this edge once the core block has seen it
+    #(period_ns / 8.0);
+    if (taken != 0 && axi_held_in_core_reset && !scan_mode && axi_rst_n)
+      fail($sformatf("AXI: transfer (aw, w, ar %b) at edge E%0d of a core reset of %0d low edges",
+                     taken, core_edges_since_fall, core_run_low > 0 ? core_run_low : core_last_run));
   end
 
   // AXI4-Lite master, one request at a time
@@ -2220,6 +2260,79 @@ module smc_top_tb;
     check_registers("after AXI requests during core resets");
   endtask
 
+  // Capture mode (scan_mode high, scan_en low): both synchronized resets stay released, so a core
+  // reset that falls between two core edges and stays low for 40 of them changes nothing. A read of
+  // CNT_PROBES that the master raises at the first axi_clk edge after the fall is taken at the next
+  // one and answered with the count from before, the probe ready stays high and the counters and
+  // ERR_STATUS keep their values. The partners stay idle and in reset with the port.
+  task automatic core_reset_in_capture();
+    logic [31:0] probes;
+    logic [31:0] lines;
+    logic [31:0] error_bits;
+    logic [31:0] value;
+    int id;
+    int ready_low_edges;
+    bit taken_at_once;
+    bit ok;
+
+    gen_mode = GEN_OFF;
+    drain();
+    axi_ready_pct = 100;
+    axi_read(REG_CNT_PROBES, probes);
+    axi_read(REG_CNT_LINES, lines);
+    axi_read(REG_ERR_STATUS, error_bits);
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    scan_mode = 1'b1;
+    step(4);
+    ready_low_edges = 0;
+    taken_at_once = 1'b0;
+    @(posedge core_clk);
+    #(period_ns * real'(rng.range(5, 95)) / 100.0);
+    core_rst_n = 1'b0;
+    // the master takes the request up at the next axi_clk edge
+    id = axi_push(1'b0, REG_CNT_PROBES, '0, 4'hF);
+    fork
+      begin
+        repeat (40) begin
+          @(posedge core_clk);
+          if (home_probe_ready !== 8'hFF)
+            ready_low_edges++;
+        end
+        reset_moment();
+        core_rst_n = 1'b1;
+      end
+      begin
+        logic [31:0] other;
+        @(posedge axi_clk);
+        @(posedge axi_clk);
+        taken_at_once = s_axi_arvalid && s_axi_arready;
+        axi_wait(id, value, ok);
+        // two more reads, answered while the port is still low
+        axi_read(REG_CNT_LINES, other);
+        if (other !== lines)
+          fail($sformatf("capture mode: CNT_LINES read with core_rst_n low gave %08h, expected %08h", other, lines));
+        axi_read(REG_ERR_STATUS, other);
+        if (other !== error_bits)
+          fail($sformatf("capture mode: ERR_STATUS read with core_rst_n low gave %08h, expected %08h", other, error_bits));
+        if (core_rst_n)
+          fail("capture mode: the reads of CNT_LINES and ERR_STATUS were answered only after core_rst_n rose");
+      end
+    join
+    if (!taken_at_once)
+      fail("capture mode: a read raised at the first axi_clk edge after core_rst_n fell was not taken at the next one");
+    if (!ok || value !== probes)
+      fail($sformatf("capture mode: CNT_PROBES read during a low core_rst_n gave %08h, expected %08h", value, probes));
+    if (ready_low_edges != 0)
+      fail($sformatf("capture mode: home_probe_ready was not FF at %0d of 40 edges with core_rst_n low", ready_low_edges));
+    step(10);
+    axi_expect(REG_CNT_PROBES, probes, "capture mode: CNT_PROBES after core_rst_n rose");
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    scan_mode = 1'b0;
+    step(4);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     int read_id;
@@ -2312,9 +2425,34 @@ module smc_top_tb;
     check_registers("after a core reset during BIST");
 
     core_reset_axi_requests();
-  endtask
 
-  bit axi_traffic_on;
+    // back-to-back AXI4-Lite reads and harmless writes across sixteen core resets that fall at any
+    // phase of axi_clk, so that transfers come close to E4 and right after Rd, each checked against
+    // the window of the core reset
+    gen_mode = GEN_OFF;
+    drain();
+    axi_ready_pct = 100;
+    axi_traffic_on = 1'b1;
+    fork
+      axi_background();
+      begin
+        for (int pulse = 0; pulse < 16; pulse++) begin
+          step(rng.range(20, 60));
+          reset_moment();
+          core_rst_n = 1'b0;
+          step(rng.range(8, 30));
+          reset_moment();
+          core_rst_n = 1'b1;
+        end
+        step(40);
+        axi_traffic_on = 1'b0;
+      end
+    join
+    check_registers("after AXI traffic across core resets");
+
+    // last, since the partners' reset clears the reference model while the engine keeps its state
+    core_reset_in_capture();
+  endtask
 
   // reads everywhere, and writes that change nothing
   task automatic axi_background();

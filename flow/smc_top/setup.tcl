@@ -50,7 +50,7 @@ set bump_pad 16.0
 
 set scan_chains 8
 set first_scan_chain 64
-set scan_excluded {u_core_reset.* u_axi_reset.* u_tap.* u_bist_ctrl.u_tap_sync.stage1* u_axi_regs.core_seen*}
+set scan_excluded {u_core_reset.* u_axi_reset.* u_tap.* u_bist_ctrl.u_tap_sync.stage1*}
 
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -5,7 +5,7 @@ module smc_axi_regs #(
   input  logic axi_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
-  input  logic core_rst_port_n,
+  input  logic core_rst_sync_n,
 
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
@@ -137,18 +137,15 @@ module smc_axi_regs #(
 
   // nothing is taken while the core domain is in reset, since the registers behind the slave
   // would lose the write or read as 0
-  // the reset port has a synchronizer of its own for this, whose first stage runs on core_clk
-  // and whose second is on axi_clk, so that the ready signals come from an axi_clk flop and are
-  // low at every axi_clk edge after the one at which the core's reset acts, until the core runs
-  logic core_seen;
+  // The hold follows the core reset synchronizer's output, which scan_mode holds released, through
+  // one axi_clk flop. The clocks are related, so that path is timed like any other, and the raw
+  // port reaches nothing but its synchronizer. The flop falls at the first axi_clk edge after the
+  // synchronizer's output falls (E2), which is Ed or the core edge after it, and rises at the first
+  // axi_clk edge after R2, so transfers resume at the first or second axi_clk edge after Rd.
   logic core_running;
 
-  always_ff @(posedge core_clk) begin
-    core_seen <= core_rst_port_n;
-  end
-
   always_ff @(posedge axi_clk) begin
-    core_running <= core_seen;
+    core_running <= core_rst_sync_n;
   end
 
   assign s_axi_awready = axi_rst_n && core_running && !aw_held && !bvalid;
@@ -213,8 +210,10 @@ module smc_axi_regs #(
   assign s_axi_rvalid = axi_rst_n && rvalid;
   assign s_axi_rresp = 2'b00;
 
+  // a transfer needs the core's reset stage released, or the synchronizer's output still high at
+  // the axi_clk edge before: at most one axi_clk edge after Ed takes one, and none at Rd or earlier
   no_transfer_in_core_reset: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
-    |-> core_rst_n);
+    |-> core_rst_n || $past(core_rst_sync_n));
 
 endmodule

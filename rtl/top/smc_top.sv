@@ -320,7 +320,7 @@ module smc_top
     .axi_rst_n(axi_rst_sync_n),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
-    .core_rst_port_n(core_rst_n),
+    .core_rst_sync_n(core_rst_sync_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
