@@ -335,7 +335,12 @@ cycle, half of them dirty) each tile reserves 0.25 slots per cycle. A slot is
 held for the round trip, the engine's own cycles (L = 9) and the return of
 the line (about 9 cycles more), which needs 0.25 x (96 + 9 + 9) = 28.5 slots
 on average. 32 slots leave three for uneven load, and the workload runs of
-both testbenches reach 100% of the peak rates with them.
+both testbenches reach 100% of the peak rates with them, with the probes that
+ask for data placed as in section `IR-drop share`_. The figures hold for that
+placement only. When those probes bunch, at the peak or at 90% of it with
+late beats, a tile's slots run out and its probes wait at its input, since a
+line leaves only behind the earlier lines of its slice, and the load is not
+carried in full.
 
 Probe credits
 -------------
@@ -490,7 +495,11 @@ top's straps.
 The peak workload is run by the top testbench's workload run, which prints
 the share of the peak probe and beat rates that it reached. A figure below
 one scales the IR result up by its inverse before it is held to the limit.
-In that run each quadrant answers a probe 96 cycles after it takes it and
+In that run slices 0 to 3 offer probes on even edges and slices 4 to 7 on odd
+ones, the four of an edge each to another quadrant. The probes to links 0 and
+2 on the edges of slices 0 to 3, and to links 1 and 3 on those of slices 4 to
+7, ask for data, so that each link gets one every other edge. Each quadrant
+answers a probe 96 cycles after it takes it and
 returns the probe credit 1 to 4 cycles after the probe. A quadrant that
 answers with data sends each of the line's two beats 0 or 1 cycles after its
 response, chosen at random for each beat. The beats go on the probed
@@ -501,7 +510,11 @@ of the peak each probe of the peak pattern is offered with probability 0.9,
 and each beat follows its response by 0 to 20 cycles.
 
 ``make workload-seeds`` runs both loads over seeds 1 to 4. At commit aa1216f
-every run carries 100% of the offered probes and beats. On the RTL of release
+every run carries 100% of the offered probes and beats. These figures hold for
+the placement of the probes that ask for data given above. When such probes
+bunch, at the peak or at 90% of it with late beats, the slots run out and the
+load is not carried in full, since a line waits behind the earlier lines of
+its slice (section `Data slots`_). On the RTL of release
 1.0 the peak is also carried in full, and the 90% load carries 95.4% to 96.3%
 of its probes and 92.8% to 93.9% of its beats.
 

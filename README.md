@@ -34,7 +34,11 @@ check, on the layouts of that commit:
 each mode's stand-alone SDC gave the committed constraints' slack (top func
 +0.30 ps at SS, +6.34 ps at FF). `make workload-seeds` carries 100% of the
 offered probes and beats at the peak and at 90% of it with late beats, on
-four seeds, and the top bench drains beats that meet on the banks at 0.94 to
+four seeds, with the probes that ask for data placed regularly: those to
+links 0 and 2 on the edges of slices 0 to 3 and those to links 1 and 3 on
+the edges of slices 4 to 7. When such probes bunch, the slots run out and
+the load is not carried in full, since a line waits behind the earlier lines
+of its slice. The top bench drains beats that meet on the banks at 0.94 to
 0.96 beats per link per cycle (*Mayon-SMC specification*, sections Link
 buffers and beat credits and IR-drop share).
 
@@ -118,7 +122,7 @@ e3debb8 unless a row says otherwise; the record is
 | probe latency | at most 6 cycles | 5 | bench `latency` run |
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
 | throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
-| peak workload carried | probes and beats | top 100% and 100% at the peak and at 90% of it with beats up to 20 cycles late, on seeds 1 to 4; one tile's share 100% of every per-tile rate | `make workload-seeds`, tile bench `workload` run |
+| peak workload carried | probes and beats | top 100% and 100% at the peak and at 90% of it with beats up to 20 cycles late, on seeds 1 to 4, with the probes that ask for data on links 0 and 2 at the edges of slices 0 to 3 and on links 1 and 3 at those of slices 4 to 7; where they bunch, the slots run out and the load is not carried in full; one tile's share 100% of every per-tile rate | `make workload-seeds`, tile bench `workload` run |
 | beats that meet on the banks | any held beat whose bank is free is taken (the bench's bound 0.90 beats per link per cycle) | 0.94 to 0.96 beats per link per cycle over seeds 1 to 24; 0.941 in the sign-off bench | bench `bank_order` run |
 | scan shift through all 72 chains | pass | 72 passed on the top's final netlist with the tiles' final netlists | `make netsim-top-scan` |
 | BIST from the TAP on every bank | pass | 8 of 8 banks pass, started by `BIST_CTRL` and read through `BIST_STATUS` on the top's final netlist with the tiles' final netlists | `make netsim-top-bist` |
