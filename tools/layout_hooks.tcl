@@ -17,6 +17,13 @@ proc layout_options {step} {
   }
 }
 
+# What a percent of the period is worth in cell area to the repairs. The
+# router's default (1.2) suits a block whose area counts; its guide gives 10
+# to 30 where the core has room and cell area does not count.
+proc layout_repair_pricing {area_per_period} {
+  set_opt_config -area_per_period $area_per_period
+}
+
 # Estimates of wires before extraction follow the kit's extraction rules.
 proc layout_estimate_rules {rules} {
   set_extraction_rules_file $rules
