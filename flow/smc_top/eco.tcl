@@ -159,6 +159,172 @@ proc eco_fast_registers {{hold_margin 12.0}} {
   puts "eco: $swapped registers on paths that miss setup in the faster flavour"
 }
 
+# Flat timing of both levels counts the port budgets from a register near
+# the mean of the whole engine, which lies in a tile, where the top's own
+# timing counts them from a top register. An output path then keeps less of
+# its common clock path in flat timing: on the layout of commit e3debb8 the
+# path from link 3's out_q[59] to quad_probe_data[299] kept 43 ps here and
+# missed by 18 ps there. A register that drives an output port with less
+# than the margin takes the second flavour, where every pin of the register
+# keeps the hold margin.
+proc eco_fast_output_registers {margin {hold_margin 12.0}} {
+  set swapped 0
+  set db [ord::get_db]
+  foreach port [get_ports -quiet * -filter "direction == output"] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "INF" || $slack >= $margin} {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay max -to $port -group_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[catch {get_property $start instance} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(DFF|SDF)\S+_ASAP7_75t_R$} $master]} {
+        continue
+      }
+      set faster [$db findMaster [regsub {_R$} $master _L]]
+      set held 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set hold [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+        if {$hold ne "INF" && $hold < $hold_margin} {
+          set held 0
+        }
+      }
+      if {$faster ne "NULL" && $held} {
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped registers before output ports in the faster flavour"
+}
+
+# The same shift costs an input path into a tile hold at FF: flat timing read
+# 7.7 ps less than the top's own on home_probe_data[917] into tile 7 on the
+# layout of commit e3debb8, where setup at SS had only 3 ps left for a pad.
+# A tile input short of the hold target that eco_pad_tile_inputs left for
+# want of setup therefore gets its port buffers in the second flavour first,
+# whose delay grows less from FF to SS than the first's (about 1.9 times
+# against 2.5 for BUFx2), and then delay buffers, one at a time, each kept
+# only while setup keeps its floor.
+proc eco_buffer_chain {pin} {
+  set chain {}
+  set net [get_nets -quiet -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x\S+_ASAP7_75t_R$} $master]} {
+      break
+    }
+    lappend chain [get_full_name $cell]
+    set input [get_pins -quiet "[get_full_name $cell]/A"]
+    if {$input eq ""} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $input]
+  }
+  return $chain
+}
+
+proc eco_remove_pad {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no delay buffer named $name to take out"
+  }
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  eco_drop_wire $in_net
+}
+
+proc eco_widen_tile_inputs {buffer target setup_floor} {
+  set db [ord::get_db]
+  set short {}
+  foreach tile [top_macros smc_tile] {
+    foreach iterm [$tile getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$tile getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold ne "INF" && $hold < $target} {
+        lappend short [list $iterm $pin]
+      }
+    }
+  }
+  set swapped 0
+  set padded 0
+  foreach item $short {
+    set pin [lindex $item 1]
+    foreach name [eco_buffer_chain $pin] {
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set faster [$db findMaster [regsub {_R$} [[$inst getMaster] getName] _L]]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        incr swapped
+      }
+    }
+  }
+  estimate_parasitics -placement
+  foreach item $short {
+    lassign $item iterm pin
+    set label [regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]
+    for {set pad 0} {$pad < 3} {incr pad} {
+      set hold [get_property $pin slack_min]
+      if {$hold eq "INF" || $hold >= $target} {
+        break
+      }
+      eco_drop_wire [$iterm getNet]
+      set created [insert_buffer -buffer_cell $buffer -load_pins [list $pin] \
+        -buffer_name hold_widen_${::eco_round}_${pad}_$label -net_name ${label}_widen_${::eco_round}_$pad]
+      # the buffer's name as the database holds it
+      if {[catch {get_full_name $created} name]} {
+        set name [$created getName]
+      }
+      estimate_parasitics -placement
+      set setup [get_property $pin slack_max]
+      if {$setup eq "INF" || $setup < $setup_floor} {
+        eco_remove_pad $name
+        estimate_parasitics -placement
+        break
+      }
+      incr padded
+    }
+  }
+  puts "eco: [llength $short] tile inputs short of $target ps of hold, $swapped port buffers in the faster flavour, $padded delay buffers"
+}
+
 # Repairs on extracted wires, routed again where cells changed. New and
 # changed nets are timed on their global routes until they are extracted,
 # and the detailed routes of long repaired nets have moved their paths by
@@ -178,6 +344,8 @@ repair_timing -setup -setup_margin $routed_setup_margin
 # tiles.
 repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
 eco_pad_tile_inputs $delay_buffer $routed_hold_margin
+eco_fast_output_registers $flat_output_margin
+eco_widen_tile_inputs $delay_buffer $flat_hold_target $flat_setup_floor
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build/reports/$eco_to.drc -verbose 1

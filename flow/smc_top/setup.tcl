@@ -13,6 +13,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     return {}
   }
   proc layout_estimate_rules {rules} {}
+  proc layout_repair_pricing {area_per_period} {}
   proc layout_trial_begin {} {}
   proc layout_trial_end {undo} {
     return 0
@@ -70,6 +71,23 @@ set hold_margin 5
 set routed_setup_margin 10
 set routed_hold_margin 18
 
+# Flat timing of both levels reads the port budgets from a register in a
+# tile (eco.tcl says why), which on the layout of commit e3debb8 cost output
+# paths up to 61 ps of setup and input paths into the tiles 7.7 ps of hold.
+# Registers before output ports with less than the output margin take the
+# faster flavour, and tile inputs short of the hold target are widened as
+# long as setup keeps its floor.
+set flat_output_margin 70
+set flat_hold_target 12
+set flat_setup_floor 4
+
+# The top's core has about ten times its cell area free, so cell area counts
+# for little against the period. At the router's default price, the setup
+# repair after the tree on the first layout of the AXI4-Lite hold mend took
+# back its buffering steps at -104 ps, as gaining less than the area they
+# cost, and left the tree at -88 ps.
+set area_per_period 20
+
 # setup and hold are repaired at both ends of the kit's range once the tree stands
 set timing_corners {SS FF}
 
@@ -102,6 +120,7 @@ proc top_open {stage {corners SS} {tree_built 0} {extracted 0}} {
   read_db $::build/$stage.odb
   kit_settings
   layout_estimate_rules $::kit_dir/rcx_patterns.rules
+  layout_repair_pricing $::area_per_period
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 
   if {$extracted} {
