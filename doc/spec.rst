@@ -844,7 +844,10 @@ Layouts after the repairs
 -------------------------
 
 The layouts of commit e3debb8 hold the repaired pick stage, TAP and AXI4-Lite
-slave. The tile's layout is that of release 1.0 (commit 6e3e3e6 on), since
+slave, with the slave's hold before commit fc8534c took it from the
+synchronized core reset. The top laid out with the RTL of commit fc8534c
+misses setup by 64.0 ps at SS in its flow and has no sign-off (*Runs*, The
+AXI4-Lite slave's core-reset hold in capture mode, and flat timing). The tile's layout is that of release 1.0 (commit 6e3e3e6 on), since
 only the top's RTL changed. The figures below come from one ``make signoff``
 on those layouts on 2026-12-23 (*Runs*, Repairs after release 1.0), the
 sign-off command's whole run at each level unless a row says otherwise.

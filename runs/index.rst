@@ -38,6 +38,9 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-23  e3debb8   top      GDS (flow)       +0.3       0          +6.3       793       0      9,329.1    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
 2026-12-23  e3debb8   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
 2026-12-23  e3debb8   top      GDS, sign-off    +0.9       0          +5.5       793       0      9,329.1    `Repairs after release 1.0 <2026-12-23-repairs.rst>`_
+2026-12-23  fc8534c   top      GDS (flow)       -90.1      -4,457.4   +0.8       n/a       0      n/a        `The AXI4-Lite slave's hold <2026-12-23-axi-hold-mend.rst>`_
+2026-12-23  708822e+  top      GDS (flow)       -72.1      -22,414.4  +1.2       n/a       0      n/a        `The AXI4-Lite slave's hold <2026-12-23-axi-hold-mend.rst>`_
+2026-12-23  708822e   top      GDS (flow)       -64.0      -1,026.8   +2.8       2,254     0      9,939.4    `The AXI4-Lite slave's hold <2026-12-23-axi-hold-mend.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -93,3 +96,9 @@ way, against the 483 given above). The e3debb8 sign-off rows come from one
 levels gave SIGNOFF PASS; the project's flat timing of both levels missed
 setup by 18.0 ps at SS and hold by 1.4 ps at FF.
 
+The later 2026-12-23 rows lay out the top with the AXI4-Lite slave's hold
+taken from the synchronized core reset: runs A, C and E of that record, with
+the flow's own final timing (run C, with the link output regions, on the
+working tree of commit 708822e). The layouts of runs A and C were
+overwritten before their overflow and area were read. No sign-off was run on
+these layouts.

@@ -12,49 +12,55 @@ top level (`smc_top`) with the quadrant links, a 256-bit data path into eight
 64 x 256 SRAM banks, March C- memory BIST, an IEEE 1149.1 TAP and AXI4-Lite
 control.
 
-![Routed top: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_routed.png)
+![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_hold_mend.png)
 
 ## State of the design
 
-Commit e3debb8 holds the repairs of three faults in the RTL of release 1.0
-(section RTL freeze below) and the top laid out again with them; the tile's
-layout is that of release 1.0. One `make signoff` in the working checkout on
-2026-12-23 ([record](runs/2026-12-23-repairs.rst)) ran the sign-off
-command's whole run at each level, the tile first, and then every project
-check, on the layouts of that commit:
+Commit fc8534c takes the AXI4-Lite slave's hold in a core reset from the
+synchronized core reset, so that the scan modes release it and `core_rst_n`
+reaches only its synchronizer; the documents state the hold's window. The
+top was laid out again with it on 2026-12-23
+([record](runs/2026-12-23-axi-hold-mend.rst)); the tile's layout is that of
+release 1.0.
+
+**The top's layout of the current RTL misses setup by 64.0 ps at SS** in the
+flow's own timing (TNS -1,026.8 ps, hold +2.8 ps), on input paths into the
+return registers' clock-gate enables. Removing one flop moved the placement,
+and five runs did not bring it back. **No sign-off was run on this layout,
+and the design is not signed off.** Project checks on it:
 
 | Step | Result |
 | --- | --- |
-| `smc_tile` whole sign-off | SIGNOFF PASS, 27 checks: setup +20.3 ps at SS, hold +12.1 ps at FF, 7.042 mW at one tile's share of the peak workload |
-| `smc_top` whole sign-off | SIGNOFF PASS, 29 checks, DRC, LVS, routing, the drop and the exception audits included: setup +0.9 ps at SS on the input `quad_data_data[931]` into link 3's first place, hold +5.5 ps at FF on `home_probe_data[917]` into tile 7, 134.8 mW at the peak workload |
-| project checks | all pass but flat timing: tile and top cell mix, skew, floorplans, chains, summed drop, scan, reset, TAP and BIST simulations of the final netlists, equivalence |
-| flat timing of both levels | **FAIL: setup -18.0 ps at SS** on the output path from link 3's `out_q[59]` to `quad_probe_data[299]`, in func, capture and bist, and **hold -1.4 ps at FF** on `home_probe_data[917]` into tile 7, in every mode; skew across levels 61.3 ps |
+| sign-off command's slack and electrical groups, top | **slack FAIL: setup -61.6 ps at SS** in func, capture and bist (45 ends miss, 837.7 ps in all), hold +2.9 ps; electrical PASS, 25 of 25 |
+| flat timing of both levels | hold met at FF in every mode (+2.1 ps); **setup -73.2 ps at SS** in func, capture and bist, on the top's own miss; skew across levels 68.3 ps |
+| sign-off command's bench group, top | PASS, 16 of 16 items, with the capture-mode case of `reset_core` |
+| routed rounds, chains | no router violation; the flow's setup miss listed in `signoff/pending`; 8 chains of 1,384 to 1,386 cells |
 
-`make handoff` on the same layouts built every view of both levels, and
-each mode's stand-alone SDC gave the committed constraints' slack (top func
-+0.30 ps at SS, +6.34 ps at FF). `make workload-seeds` carries 100% of the
-offered probes and beats at the peak and at 90% of it with late beats, on
-four seeds, with the probes that ask for data placed regularly: those to
-links 0 and 2 on the edges of slices 0 to 3 and those to links 1 and 3 on
-the edges of slices 4 to 7. When such probes bunch, the slots run out and
-the load is not carried in full, since a line waits behind the earlier lines
-of its slice. The top bench drains beats that meet on the banks at 0.94 to
-0.96 beats per link per cycle (*Mayon-SMC specification*, sections Link
-buffers and beat credits and IR-drop share).
+The last sign-off, of the layouts of commit e3debb8 (whose RTL still had
+the second synchronizer), gave SIGNOFF PASS at both levels: tile setup
++20.3 ps and hold +12.1 ps, top setup +0.9 ps and hold +5.5 ps, 134.8 mW;
+flat timing missed setup by 18.0 ps and hold by 1.4 ps
+([record](runs/2026-12-23-repairs.rst)). The rows of the table of targets
+below that come from layouts are from that sign-off.
 
-**Closed:** the three faults, each with a test that fails on the release's
-RTL; both levels at SIGNOFF PASS on the repaired design; every target of the
-specification in the table below but one; the hold buffers under 7% at both
-levels (tile 6.85%, top 6.28%); the throughput goal (99.47% against 98% at
-56 merge entries).
+`make workload-seeds` carries 100% of the offered probes and beats at the
+peak and at 90% of it with late beats, on four seeds, with the probes that
+ask for data placed regularly: those to links 0 and 2 on the edges of
+slices 0 to 3 and those to links 1 and 3 on the edges of slices 4 to 7. When
+such probes bunch, the slots run out and the load is not carried in full,
+since a line waits behind the earlier lines of its slice. The top bench
+drains beats that meet on the banks at 0.94 to 0.96 beats per link per cycle
+(*Mayon-SMC specification*, sections Link buffers and beat credits and
+IR-drop share).
 
-**Open:** flat timing of both levels misses setup by 18.0 ps at SS and hold
-by 1.4 ps at FF, where the top's own sign-off passes both paths. Its port
-budgets count from the register nearest the mean clock arrival of the whole
-engine, a tile register, where the top's sign-off counts from a top
-register. Three attempts on the release's layouts missed it, and the row in
-`signoff/pending` gives the figures. The design is therefore **not signed
-off as a whole**. CI takes 52 minutes against the 30 it aims at.
+**Closed:** the capture-mode fault of the slave's hold, with a test that
+fails on the RTL of b302e66; flat hold at FF on the new layout.
+
+**Open:** the top's setup on the current RTL (-64.0 ps in the flow, -73.2 ps
+in flat timing), and with it both levels' sign-off and `make signoff`; the
+slave can take one transfer at the core edge after *Ed* when *Ed* is not an
+`axi_clk` edge (*Mayon-SMC interface*, section Resets). CI takes about 52
+minutes against the 30 it aims at.
 
 ## Release 1.0
 
@@ -66,7 +72,7 @@ had the three faults that the commits after it mend.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8e3856e, the last commit that changed `rtl/`.
+The RTL is frozen at commit fc8534c, the last commit that changed `rtl/`.
 It was first frozen at commit 8f3ba20, and again at commit d60364b, which
 answered the first full pass's report on the throughput goal
 ([record](runs/2026-12-21-first-full-pass.rst)): a probe waits in one of 24
@@ -88,6 +94,10 @@ release's RTL that directed tests at the top's ports found, and commit
   domain was in reset. It now takes no read or write until the core domain
   has left the reset.
 
+Commit fc8534c then takes the slave's hold from the synchronized core reset
+rather than a second synchronizer of the port, which the scan modes did not
+release ([record](runs/2026-12-23-axi-hold-mend.rst)).
+
 Only the top's RTL changed. A change to the RTL needs its reason from a
 report, a review finding or a failing test, and CI measures code coverage
 at both levels. The outline at the freeze, which
@@ -102,7 +112,10 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 
 Figures come from the `make signoff` of 2026-12-23 on the layouts of commit
 e3debb8 unless a row says otherwise; the record is
-[runs/2026-12-23-repairs.rst](runs/2026-12-23-repairs.rst).
+[runs/2026-12-23-repairs.rst](runs/2026-12-23-repairs.rst). Those layouts
+hold the RTL before commit fc8534c; the current RTL's top misses setup by
+64.0 ps in its flow and has no sign-off
+([record](runs/2026-12-23-axi-hold-mend.rst)).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
