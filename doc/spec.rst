@@ -772,7 +772,10 @@ and fast corners.
 A clock gate takes its clock ahead of its registers by the gate and the
 gated branch, about 100 ps at SS. Placement and its repair run on ideal
 clocks, so they give each gate's clock pin a latency of -100 ps, and the
-enables that come from input ports are placed short.
+enables that come from input ports are placed short. A slice's return
+register takes its gate's enable from the read port's valid register alone,
+and the home's ``home_ret_ready`` selects between the new word and the held
+one at the register's inputs, so that this input reaches no clock gate.
 
 Skew is held to 60 ps within a tile and 120 ps across the levels.
 

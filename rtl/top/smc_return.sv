@@ -188,17 +188,22 @@ module smc_return
     free_index_q <= return_slot_q;
   end
 
+  // The gate opens for every cycle with a word on the read port, an enable from a register, and
+  // the home's ready only selects between the new word and the held one at the registers' inputs.
+  // The gate's clock runs ahead of its registers by the gated branch, so an enable that depended on
+  // the input port would have that much less of the cycle than the registers' own inputs.
   logic return_clk;
 
   smc_clock_gate u_return_gate (
     .clk(clk),
-    .enable(move),
+    .enable(port_valid_q),
     .test_enable(scan_en),
     .gated_clk(return_clk)
   );
 
   always_ff @(posedge return_clk) begin
-    return_data_q <= bank_rdata;
+    if (move)
+      return_data_q <= bank_rdata;
   end
 
   // the return register's valid takes the synchronizer's output and drives the port without a
