@@ -42,6 +42,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin {*}[layout_options hold_repair]
+top_bypass_hold_pads $hold_margin
 detailed_placement
 check_placement
 

@@ -344,6 +344,7 @@ repair_timing -setup -setup_margin $routed_setup_margin
 # tiles.
 repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
 eco_pad_tile_inputs $delay_buffer $routed_hold_margin
+top_bypass_hold_pads $routed_hold_margin
 eco_fast_output_registers $flat_output_margin
 eco_widen_tile_inputs $delay_buffer $flat_hold_target $flat_setup_floor
 detailed_placement

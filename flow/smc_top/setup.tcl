@@ -211,3 +211,84 @@ proc top_vertical_track_step {} {
 proc layer_level_of {name} {
   [[ord::get_db_tech] findLayer $name] getRoutingLevel
 }
+
+# Hold repair pads a net where it leaves the driver, so that every load takes
+# the pad, also a load that misses setup and has hold to spare. On the first
+# routed layout of the return registers' new gates, input ports kept two or
+# three pads (70 to 95 ps at SS) ahead of link buffer clock-gate enables that
+# missed setup by up to 30 ps and met hold by far more, since a gate's clock
+# runs ahead of its registers. A load that misses setup and keeps the margin
+# of hold without the pad is moved to the pad's input, pad by pad back along a
+# chain, and a pad left without loads is taken out.
+proc top_bypass_hold_pads {margin} {
+  set moved 0
+  set removed 0
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set moved_now 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![string match hold* $name] || [$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+        continue
+      }
+      set in_pin [get_pins -quiet "$name/A"]
+      set out_pin [get_pins -quiet "$name/Y"]
+      if {$in_pin eq "" || $out_pin eq ""} {
+        continue
+      }
+      set setup [get_property $out_pin slack_max]
+      if {$setup eq "INF" || $setup >= 0.0} {
+        continue
+      }
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      set in_net [$input getNet]
+      set out_net [$output getNet]
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+        continue
+      }
+      set delay [expr {min([get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise],
+                           [get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall])}]
+      set bypass {}
+      foreach iterm [$out_net getITerms] {
+        if {$iterm eq $output} {
+          continue
+        }
+        set load [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$load eq ""} {
+          continue
+        }
+        set load_setup [get_property $load slack_max]
+        set load_hold [get_property $load slack_min]
+        if {$load_setup ne "INF" && $load_setup < 0.0 && $load_hold ne "INF" && $load_hold - max($delay, 0.0) >= $margin} {
+          lappend bypass $iterm
+        }
+      }
+      if {[llength $bypass] == 0} {
+        continue
+      }
+      foreach iterm $bypass {
+        $iterm disconnect
+        $iterm connect $in_net
+        incr moved
+        incr moved_now
+      }
+      if {[$in_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$in_net getWire]
+      }
+      if {[$out_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$out_net getWire]
+      }
+      if {[llength [$out_net getITerms]] == 1} {
+        $input disconnect
+        $output disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr removed
+      }
+    }
+    if {$moved_now == 0} {
+      break
+    }
+  }
+  puts "top: $moved loads moved ahead of hold pads on paths that miss setup, $removed pads taken out"
+}
