@@ -11,6 +11,10 @@ proc layout_options {step} {
       # pad only the ends that miss the margin
       return [list -hold_missed_only]
     }
+    late_setup_repair {
+      # steps that change a few cells at a time, each timed
+      return [list -few_cells]
+    }
     default {
       return {}
     }
