@@ -78,6 +78,15 @@ set routed_hold_margin 18
 # faster flavour, and tile inputs short of the hold target are widened as
 # long as setup keeps its floor.
 set flat_output_margin 70
+# Ends that the extracted wires put under this much hold at the start of a
+# routed round get a delay buffer there, ahead of the repairs on estimates.
+set missed_hold_target 4
+# A tile input that the round leaves short of this setup gives up hold down
+# to the floor, which covers flat timing's reading of tile-input hold (1.9 to
+# 2.0 ps under the top's on the first routed layout of the return registers'
+# new gates) with 1 ps to spare.
+set tile_input_setup_target 2
+set tile_input_hold_floor 3
 set flat_hold_target 12
 set flat_setup_floor 4
 
