@@ -848,11 +848,13 @@ Layouts after the repairs
 
 The layouts of commit e3debb8 hold the repaired pick stage, TAP and AXI4-Lite
 slave, with the slave's hold before commit fc8534c took it from the
-synchronized core reset. The top laid out with the RTL of commit fc8534c
-misses setup by 64.0 ps at SS in its flow and has no sign-off (*Runs*, The
-AXI4-Lite slave's core-reset hold in capture mode, and flat timing). The tile's layout is that of release 1.0 (commit 6e3e3e6 on), since
+synchronized core reset and the return registers' gates before commit
+fd79eee gave them an enable from a register. The top laid out with the RTL
+of commit fd79eee misses setup by 3.8 ps at SS in the sign-off command's
+whole run, on one tile input (*Runs*, The return registers' clock-gate
+enables, and the top's routed rounds). The tile's layout is that of release 1.0 (commit 6e3e3e6 on), since
 only the top's RTL changed. The figures below come from one ``make signoff``
-on those layouts on 2026-12-23 (*Runs*, Repairs after release 1.0), the
+on the layouts of commit e3debb8 on 2026-12-23 (*Runs*, Repairs after release 1.0), the
 sign-off command's whole run at each level unless a row says otherwise.
 
 ==================================  ==========================  ==========================

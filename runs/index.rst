@@ -41,6 +41,9 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-23  fc8534c   top      GDS (flow)       -90.1      -4,457.4   +0.8       n/a       0      n/a        `The AXI4-Lite slave's hold <2026-12-23-axi-hold-mend.rst>`_
 2026-12-23  708822e+  top      GDS (flow)       -72.1      -22,414.4  +1.2       n/a       0      n/a        `The AXI4-Lite slave's hold <2026-12-23-axi-hold-mend.rst>`_
 2026-12-23  708822e   top      GDS (flow)       -64.0      -1,026.8   +2.8       2,254     0      9,939.4    `The AXI4-Lite slave's hold <2026-12-23-axi-hold-mend.rst>`_
+2026-12-23  3d2cfc0   top      GDS (flow)       -7.6       -31.7      -6.0       n/a       0      n/a        `Return gate enables <2026-12-23-return-gate-enables.rst>`_
+2026-12-23  fab015a   top      GDS (flow)       -4.0       -6.1       +0.2       1,699     0      9,956.9    `Return gate enables <2026-12-23-return-gate-enables.rst>`_
+2026-12-23  fab015a   top      GDS, sign-off    -3.8       -6.0       +0.3       1,699     0      9,956.9    `Return gate enables <2026-12-23-return-gate-enables.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -102,3 +105,9 @@ the flow's own final timing (run C, with the link output regions, on the
 working tree of commit 708822e). The layouts of runs A and C were
 overwritten before their overflow and area were read. No sign-off was run on
 these layouts.
+
+The 3d2cfc0 and fab015a rows lay out the top with the return registers'
+new gate enables: runs F and J of that record. The fab015a sign-off row
+gives the sign-off command's slack from one ``make signoff``; its TNS is the
+sum over the two ends that miss. The tile's layout and sign-off stayed those
+of release 1.0 (SIGNOFF PASS again in that run).

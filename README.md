@@ -12,36 +12,34 @@ top level (`smc_top`) with the quadrant links, a 256-bit data path into eight
 64 x 256 SRAM banks, March C- memory BIST, an IEEE 1149.1 TAP and AXI4-Lite
 control.
 
-![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_hold_mend.png)
+![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_return_gates.png)
 
 ## State of the design
 
 Commit fc8534c takes the AXI4-Lite slave's hold in a core reset from the
 synchronized core reset, so that the scan modes release it and `core_rst_n`
-reaches only its synchronizer; the documents state the hold's window. The
-top was laid out again with it on 2026-12-23
-([record](runs/2026-12-23-axi-hold-mend.rst)); the tile's layout is that of
-release 1.0.
-
-**The top's layout of the current RTL misses setup by 64.0 ps at SS** in the
-flow's own timing (TNS -1,026.8 ps, hold +2.8 ps), on input paths into the
-return registers' clock-gate enables. Removing one flop moved the placement,
-and five runs did not bring it back. **No sign-off was run on this layout,
-and the design is not signed off.** Project checks on it:
+reaches only its synchronizer; the documents state the hold's window.
+Commit fd79eee gives each slice's return-register clock gate the read
+port's valid register as its enable, so that `home_ret_ready` reaches no
+clock gate, and commits 3d2cfc0 and 8aa9379 change the top's routed rounds.
+The top was laid out again with them; the tile's layout is that of release
+1.0. One `make signoff` in the working checkout on 2026-12-23
+([record](runs/2026-12-23-return-gate-enables.rst)) ran the sign-off
+command's whole run at each level, the tile first, and then every project
+check, on the layouts of commit fab015a:
 
 | Step | Result |
 | --- | --- |
-| sign-off command's slack and electrical groups, top | **slack FAIL: setup -61.6 ps at SS** in func, capture and bist (45 ends miss, 837.7 ps in all), hold +2.9 ps; electrical PASS, 25 of 25 |
-| flat timing of both levels | hold met at FF in every mode (+2.1 ps); **setup -73.2 ps at SS** in func, capture and bist, on the top's own miss; skew across levels 68.3 ps |
-| sign-off command's bench group, top | PASS, 16 of 16 items, with the capture-mode case of `reset_core` |
-| routed rounds, chains | no router violation; the flow's setup miss listed in `signoff/pending`; 8 chains of 1,384 to 1,386 cells |
+| `smc_tile` whole sign-off | SIGNOFF PASS, 27 checks: setup +20.3 ps at SS, hold +12.1 ps at FF, 7.042 mW (the release's layout) |
+| `smc_top` whole sign-off | **SIGNOFF OPEN, slack: setup -3.8 ps at SS** in func, capture and bist (2 ends, 6.0 ps in all) on `home_probe_data[661]` into tile 5's `probe_data[21]`; hold +0.3 ps at FF; the other 28 checks pass, DRC, LVS, routing, the drop and the exception audits included; 138.0 mW at the peak workload |
+| flat timing of both levels | **FAIL: setup -13.1 ps at SS** (tile 5's `probe_data[21]`, func, capture and bist) and **hold -0.8 ps at FF** (`home_probe_data[917]` into tile 7's waiting place 2, every mode); skew across levels 63.5 ps |
+| other project checks | pass: tile and top cell mix, skew, floorplans, chains, summed drop (VDD 2.24%, VSS 2.40% against 3%), scan, reset, TAP and BIST simulations of the final netlists, equivalence |
 
-The last sign-off, of the layouts of commit e3debb8 (whose RTL still had
-the second synchronizer), gave SIGNOFF PASS at both levels: tile setup
-+20.3 ps and hold +12.1 ps, top setup +0.9 ps and hold +5.5 ps, 134.8 mW;
-flat timing missed setup by 18.0 ps and hold by 1.4 ps
-([record](runs/2026-12-23-repairs.rst)). The rows of the table of targets
-below that come from layouts are from that sign-off.
+**The design is not signed off.** The top misses setup by 3.8 ps at SS on
+one tile input, `home_probe_data[661]` into tile 5's `probe_data[21]`.
+That pin has a long and a short path inside the tile, and its window between
+setup at SS and hold at FF (which flat timing reads 2 ps lower than the top
+does) has room for only a few picoseconds on tiles 5 and 7.
 
 `make workload-seeds` carries 100% of the offered probes and beats at the
 peak and at 90% of it with late beats, on four seeds, with the probes that
@@ -54,13 +52,15 @@ drains beats that meet on the banks at 0.94 to 0.96 beats per link per cycle
 IR-drop share).
 
 **Closed:** the capture-mode fault of the slave's hold, with a test that
-fails on the RTL of b302e66; flat hold at FF on the new layout.
+fails on the RTL of b302e66; the top's setup on the return registers' gate
+enables (from -64.0 ps to met) and every sign-off check of the top but
+slack; flat setup within the release's -16.6 ps.
 
-**Open:** the top's setup on the current RTL (-64.0 ps in the flow, -73.2 ps
-in flat timing), and with it both levels' sign-off and `make signoff`; the
-slave can take one transfer at the core edge after *Ed* when *Ed* is not an
-`axi_clk` edge (*Mayon-SMC interface*, section Resets). CI takes about 52
-minutes against the 30 it aims at.
+**Open:** the top's setup miss above and flat hold at FF on tile 7's
+`probe_data[21]`, both on the tile inputs' narrow window
+(`signoff/pending`). The slave can take one transfer at the core edge after
+*Ed* when *Ed* is not an `axi_clk` edge (*Mayon-SMC interface*, section
+Resets). CI takes about 53 minutes against the 30 it aims at.
 
 ## Release 1.0
 
@@ -72,7 +72,7 @@ had the three faults that the commits after it mend.
 
 ## RTL freeze
 
-The RTL is frozen at commit fc8534c, the last commit that changed `rtl/`.
+The RTL is frozen at commit fd79eee, the last commit that changed `rtl/`.
 It was first frozen at commit 8f3ba20, and again at commit d60364b, which
 answered the first full pass's report on the throughput goal
 ([record](runs/2026-12-21-first-full-pass.rst)): a probe waits in one of 24
@@ -96,7 +96,10 @@ release's RTL that directed tests at the top's ports found, and commit
 
 Commit fc8534c then takes the slave's hold from the synchronized core reset
 rather than a second synchronizer of the port, which the scan modes did not
-release ([record](runs/2026-12-23-axi-hold-mend.rst)).
+release ([record](runs/2026-12-23-axi-hold-mend.rst)), and commit fd79eee
+gives the return registers' clock gates an enable from a register, for
+timing; the registers take the same words at the same edges
+([record](runs/2026-12-23-return-gate-enables.rst)).
 
 Only the top's RTL changed. A change to the RTL needs its reason from a
 report, a review finding or a failing test, and CI measures code coverage
@@ -113,9 +116,9 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 Figures come from the `make signoff` of 2026-12-23 on the layouts of commit
 e3debb8 unless a row says otherwise; the record is
 [runs/2026-12-23-repairs.rst](runs/2026-12-23-repairs.rst). Those layouts
-hold the RTL before commit fc8534c; the current RTL's top misses setup by
-64.0 ps in its flow and has no sign-off
-([record](runs/2026-12-23-axi-hold-mend.rst)).
+hold the RTL before commits fc8534c and fd79eee. The current RTL's layouts
+(commit fab015a) give the figures of the table above
+([record](runs/2026-12-23-return-gate-enables.rst)).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
