@@ -18,53 +18,18 @@ proc at_most {name value limit {where ""}} {
   figure $name [format %.1f $value] "<= $limit" [expr {$value <= $limit ? "PASS" : "FAIL"}] $where
 }
 
-# The top is linked with the routed tile's own netlist in place of its
-# view, from Liberty alone. Fill and taps have no timing, so they get empty
-# modules of their own, and any other cell that no library defines stops the
-# run: a black box would cut every path through it.
-set netlists [list $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST)]
 if {[lsearch -glob $::env(FLAT_LIBS) *_${corner}_*] < 0} {
   puts "FAIL flat timing $mode $corner: no library of the corner $corner"
   exit 1
 }
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-set physical {}
-foreach netlist $netlists {
-  read_verilog $netlist
-  set in [open $netlist]
-  foreach {line name} [regexp -all -inline -line {^\s*((?:FILLER|TAPCELL|DECAP)\w*)\s} [read $in]] {
-    lappend physical $name
-  }
-  close $in
-}
-set stub [file rootname $::env(FLAT_RESULTS)].physical.v
-set out [open $stub w]
-foreach name [lsort -unique $physical] {
-  puts $out "module $name ();\nendmodule"
-}
-close $out
-read_verilog $stub
-link_design -no_black_boxes smc_top
-if {[llength [get_cells -quiet *]] == 0} {
-  puts "FAIL flat timing $mode $corner: the engine did not link"
+source [file join [file dirname [info script]] flat_link.tcl]
+if {[catch {flat_link $::env(FLAT_LIBS) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST) \
+    [file rootname $::env(FLAT_RESULTS)].physical.v $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF) \
+    $::env(FLAT_SDC)} tiles]} {
+  puts "FAIL flat timing $mode $corner: $tiles"
   exit 1
 }
-
-# each level's own parasitics, the tile's once for every instance
-read_spef $::env(FLAT_TOP_SPEF)
-set tiles [get_cells -quiet * -filter "ref_name == smc_tile"]
-foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-}
 figure tile_instances [llength $tiles] "== $tile_count" [expr {[llength $tiles] == $tile_count ? "PASS" : "FAIL"}]
-
-# The port budgets count from the mean arrival of the built tree, which the
-# constraints find only with clock_tree_built set before they are read.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
 
 # Every loaded net must carry parasitics, or the paths through it are
 # optimistic. A driver with no load (an unread input) or a constant one (a

@@ -50,7 +50,22 @@ $(TOP)/5_eco_2.odb $(TOP)/5_eco_2.def &: $(TOP)/5_eco_1.odb $(TILE_VIEWS) $(TOP_
 $(TOP)/5_eco.odb $(TOP)/5_eco.def &: $(TOP)/5_eco_2.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/eco.tcl flow/smc_top/eco_third.tcl
 	$(call layout,smc_top,eco_third,5_eco,$(TOP_SDC))
 
-$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_eco.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
+# Flat timing of both levels at each tile input of the last routed round
+# (whose netlist and extraction come with its database), one corner a
+# session, for the window stage
+TOP_WINDOW_SDC_FILES := $(addprefix constraints/smc_top/,func.sdc clocks.sdc ports.sdc crossings.sdc)
+$(TOP)/window/flat_%.tsv: $(TOP)/5_eco.odb $(TILE)/6_final.v $(TILE)/6_final.spef $(TOP_WINDOW_SDC_FILES) \
+    flow/smc_top/window_flat.tcl scripts/flat_link.tcl
+	$(call layout_session,flow/smc_top/window_flat.tcl,$(TOP)/window/flat_$*.log,\
+	  WINDOW_CORNER=$* WINDOW_RESULTS=$@ WINDOW_LIBS="$(call liberty,$*) $(RAM_LIB)" \
+	  WINDOW_TILE_NETLIST=$(TILE)/6_final.v WINDOW_TILE_SPEF=$(TILE)/6_final.spef \
+	  WINDOW_TOP_NETLIST=$(TOP)/5_eco.v WINDOW_TOP_SPEF=$(TOP)/5_eco.spef WINDOW_SDC=constraints/smc_top/func.sdc)
+
+$(TOP)/5_window.odb $(TOP)/5_window.def $(TOP)/5_window.spef &: $(TOP)/5_eco.odb $(TOP)/window/flat_SS.tsv $(TOP)/window/flat_FF.tsv \
+    $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/window.tcl
+	$(call layout,smc_top,window,5_window,$(TOP_SDC))
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_window.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
 	$(call layout,smc_top,final,6_final,$(TOP_SDC))
 
 # The stream takes the routed tile's own stream for each tile. The kit ships

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-top_open 5_eco $timing_corners 1 1
+top_open 5_window $timing_corners 1 1
 
 # Every gap in the rows is filled and the taps kept. Wide gaps take
 # decoupling cells, which keeps the count of fill cells on this sparse L
