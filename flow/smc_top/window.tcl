@@ -201,6 +201,8 @@ close $out
 top_save 5_window
 file copy -force $build/5_eco.spef $build/5_window.spef
 file copy -force $build/reports/5_eco.drc $build/reports/5_window.drc
+# a copy keeps its source's date, which make would take for a stale stage
+file mtime $build/5_window.spef [clock seconds]
 foreach side {max min} {
   foreach path [find_timing_paths -path_delay $side -group_path_count 3 -endpoint_path_count 1] {
     puts [format "window: %s %.1f ps, %s to %s" $side [get_property $path slack] \
