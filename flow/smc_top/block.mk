@@ -68,6 +68,15 @@ $(TOP)/5_window.odb $(TOP)/5_window.def $(TOP)/5_window.spef &: $(TOP)/5_eco.odb
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef &: $(TOP)/5_window.odb $(TILE_VIEWS) $(TOP_STAGE_FLOW) flow/smc_top/final.tcl
 	$(call layout,smc_top,final,6_final,$(TOP_SDC))
 
+# Trials on the routed top, outside the build and CI: each script under
+# flow/smc_top/trials/ names the commit whose last routed round it ran on and
+# what it gave there. make top-trial TRIAL=name runs one on this checkout's
+# last routed round.
+.PHONY: top-trial
+top-trial: $(TOP)/5_eco.odb
+	test -n "$(TRIAL)" && test -e flow/smc_top/trials/$(TRIAL).tcl
+	$(call layout,smc_top,trials/$(TRIAL),5_trial_$(TRIAL),$(TOP_SDC))
+
 # The stream takes the routed tile's own stream for each tile. The kit ships
 # no layout of the bank macro, which stays an empty cell.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(TILE)/6_final.gds flow/common/stream.py
