@@ -320,10 +320,10 @@ The plan estimated about 37,000 cells a tile and about 330,000 placed cells
 for the engine. At ``MERGE_ENTRIES`` = 56, the top of its range, a tile
 synthesizes to 23,754 cells, and the routed tile holds 32,887 cells once scan,
 the clock tree, repair and hold buffers are in (taps and fill not counted).
-The routed top holds 68,019 cells of its own besides its 8 tiles and 8 banks
-(38,730 from synthesis). The engine therefore places 8 x 32,887 + 68,019 =
-331,115 cells, 0.3% over the estimate, with nothing padded or left out.
-The figures are from the layouts of commit e3debb8 (the tile's of commit
+The routed top holds 73,574 cells of its own besides its 8 tiles and 8 banks
+(40,904 from synthesis). The engine therefore places 8 x 32,887 + 73,574 =
+336,670 cells, 2.0% over the estimate, with nothing padded or left out.
+The figures are from the layouts of commit c5e099a (the tile's of commit
 6e3e3e6) and their synthesis reports.
 
 Data slots
@@ -846,15 +846,15 @@ session gives the input register's clock gate enable +98.3 ps.
 Layouts after the repairs
 -------------------------
 
-The layouts of commit e3debb8 hold the repaired pick stage, TAP and AXI4-Lite
-slave, with the slave's hold before commit fc8534c took it from the
-synchronized core reset and the return registers' gates before commit
-fd79eee gave them an enable from a register. The top laid out with the RTL
-of commit fd79eee misses setup by 3.8 ps at SS in the sign-off command's
-whole run, on one tile input (*Runs*, The return registers' clock-gate
-enables, and the top's routed rounds). The tile's layout is that of release 1.0 (commit 6e3e3e6 on), since
-only the top's RTL changed. The figures below come from one ``make signoff``
-on the layouts of commit e3debb8 on 2026-12-23 (*Runs*, Repairs after release 1.0), the
+The layouts of commit c5e099a hold the repaired pick stage, TAP and
+AXI4-Lite slave, the slave's hold from the synchronized core reset and the
+return registers' gates with an enable from a register. After the top's
+routed rounds, a stage judges each tile input's window between setup at SS
+and hold at FF on flat timing of both levels and changes flavours of the
+buffers that drive the pin (*Runs*, The tile inputs' window on flat timing,
+and link 2's enables). The tile's layout is that of release 1.0 (commit
+6e3e3e6 on), since only the top's RTL changed. The figures below come from
+one ``make signoff`` on the layouts of commit c5e099a on 2026-12-23, the
 sign-off command's whole run at each level unless a row says otherwise.
 
 ==================================  ==========================  ==========================
@@ -862,24 +862,26 @@ Figure                              ``smc_tile``                ``smc_top``
 ==================================  ==========================  ==========================
 die                                 79.974 x 105.03 um,         L in 900 x 400 um,
                                     8,399.7 um2                 360,000 um2 as the box
-synthesized cells                   23,754                      38,730
-routed cells                        32,887                      68,019 of its own, 8 tiles
+synthesized cells                   23,754                      40,904
+routed cells                        32,887                      73,574 of its own, 8 tiles
                                                                 and 8 banks
-worst setup slack, SS               +20.3 ps                    +0.9 ps, the input
-                                                                ``quad_data_data[931]``
-                                                                into link 3
-worst hold slack, FF                +12.1 ps                    +5.5 ps
-power at the peak workload, TT      7.042 mW (one tile's        134.8 mW
+worst setup slack, SS               +20.3 ps                    -2.1 ps, the input
+                                                                ``quad_data_valid[2]``
+                                                                into link 2's place 4
+                                                                clock-gate enable
+worst hold slack, FF                +12.1 ps                    +1.7 ps
+power at the peak workload, TT      7.042 mW (one tile's        138.0 mW
                                     share)
-static drop, VDD / VSS              0.27% / 0.25%               1.53% / 1.33%
-hold buffers, share of cell area    6.85%                       6.28%
+static drop, VDD / VSS              0.27% / 0.25%               1.52% / 1.67%
+hold buffers, share of cell area    6.85%                       6.37%
 ==================================  ==========================  ==========================
 
-The engine places 331,115 cells (`Size of the engine`_). Flat timing of both
-levels, the project's own check, misses setup by 18.0 ps at SS on the output
-path from link 3's ``out_q[59]`` to ``quad_probe_data[299]`` and hold by
-1.4 ps at FF on ``home_probe_data[917]`` into tile 7 in the same run, and
-both misses stand open.
+The engine places 336,670 cells. The top misses setup by 2.1 ps at SS on
+one end: the enable's gate clock runs 208 ps ahead of the port budget's
+reference, and every cell of the path is in the faster flavour at its
+largest allowed drive. Flat timing of both levels, the project's own check,
+misses setup by 9.4 ps at SS on the same enable and meets hold at FF
+(+0.6 ps) in the same run. Both setup misses stand open.
 
 Decisions at the edges of the protocol
 ======================================

@@ -44,6 +44,9 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-23  3d2cfc0   top      GDS (flow)       -7.6       -31.7      -6.0       n/a       0      n/a        `Return gate enables <2026-12-23-return-gate-enables.rst>`_
 2026-12-23  fab015a   top      GDS (flow)       -4.0       -6.1       +0.2       1,699     0      9,956.9    `Return gate enables <2026-12-23-return-gate-enables.rst>`_
 2026-12-23  fab015a   top      GDS, sign-off    -3.8       -6.0       +0.3       1,699     0      9,956.9    `Return gate enables <2026-12-23-return-gate-enables.rst>`_
+2026-12-23  c5e099a   top      GDS (flow)       -2.2       -2.2       +1.6       1,699     0      9,956.9    `Tile input window <2026-12-23-tile-input-window.rst>`_
+2026-12-23  c5e099a   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Tile input window <2026-12-23-tile-input-window.rst>`_
+2026-12-23  c5e099a   top      GDS, sign-off    -2.1       -2.1       +1.7       1,699     0      9,956.9    `Tile input window <2026-12-23-tile-input-window.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -111,3 +114,10 @@ new gate enables: runs F and J of that record. The fab015a sign-off row
 gives the sign-off command's slack from one ``make signoff``; its TNS is the
 sum over the two ends that miss. The tile's layout and sign-off stayed those
 of release 1.0 (SIGNOFF PASS again in that run).
+
+The c5e099a rows rebuild both levels from synthesis in a new checkout; the
+top's routed rounds gave fab015a's layout again, and the window stage after
+them changed two buffers' flavour. The sign-off row gives the sign-off
+command's slack from one ``make signoff``; the tile's row is release 1.0's
+layout, signed off again in that run. Overflow is summed over
+``5_grt.congestion`` as in the fab015a rows.

@@ -12,7 +12,7 @@ top level (`smc_top`) with the quadrant links, a 256-bit data path into eight
 64 x 256 SRAM banks, March C- memory BIST, an IEEE 1149.1 TAP and AXI4-Lite
 control.
 
-![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_return_gates.png)
+![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_window.png)
 
 ## State of the design
 
@@ -21,25 +21,34 @@ synchronized core reset, so that the scan modes release it and `core_rst_n`
 reaches only its synchronizer; the documents state the hold's window.
 Commit fd79eee gives each slice's return-register clock gate the read
 port's valid register as its enable, so that `home_ret_ready` reaches no
-clock gate, and commits 3d2cfc0 and 8aa9379 change the top's routed rounds.
-The top was laid out again with them; the tile's layout is that of release
-1.0. One `make signoff` in the working checkout on 2026-12-23
-([record](runs/2026-12-23-return-gate-enables.rst)) ran the sign-off
+clock gate. Commits 3d2cfc0 and 8aa9379 change the top's routed rounds, and
+commit 44fe287 adds a stage after them that judges each tile input's window
+between setup at SS and hold at FF on flat timing of both levels and
+changes flavours of the buffers that drive the pin. The top was laid out
+again with them; the tile's layout is that of release 1.0. One
+`make signoff` in the working checkout on 2026-12-23
+([record](runs/2026-12-23-tile-input-window.rst)) ran the sign-off
 command's whole run at each level, the tile first, and then every project
-check, on the layouts of commit fab015a:
+check, on the layouts of commit c5e099a:
 
 | Step | Result |
 | --- | --- |
 | `smc_tile` whole sign-off | SIGNOFF PASS, 27 checks: setup +20.3 ps at SS, hold +12.1 ps at FF, 7.042 mW (the release's layout) |
-| `smc_top` whole sign-off | **SIGNOFF OPEN, slack: setup -3.8 ps at SS** in func, capture and bist (2 ends, 6.0 ps in all) on `home_probe_data[661]` into tile 5's `probe_data[21]`; hold +0.3 ps at FF; the other 28 checks pass, DRC, LVS, routing, the drop and the exception audits included; 138.0 mW at the peak workload |
-| flat timing of both levels | **FAIL: setup -13.1 ps at SS** (tile 5's `probe_data[21]`, func, capture and bist) and **hold -0.8 ps at FF** (`home_probe_data[917]` into tile 7's waiting place 2, every mode); skew across levels 63.5 ps |
+| `smc_top` whole sign-off | **SIGNOFF OPEN, slack: setup -2.1 ps at SS** in func, capture and bist (1 end) on `quad_data_valid[2]` into link 2's place 4 clock-gate enable; hold +1.7 ps at FF; the other 28 checks pass, DRC, LVS, routing, the drop and the exception audits included; 138.0 mW at the peak workload |
+| flat timing of both levels | **FAIL: setup -9.4 ps at SS** (the same enable, func, capture and bist), within the release's -16.6 ps; hold met, +0.6 ps at FF in every mode; skew across levels 63.5 ps |
 | other project checks | pass: tile and top cell mix, skew, floorplans, chains, summed drop (VDD 2.24%, VSS 2.40% against 3%), scan, reset, TAP and BIST simulations of the final netlists, equivalence |
 
-**The design is not signed off.** The top misses setup by 3.8 ps at SS on
-one tile input, `home_probe_data[661]` into tile 5's `probe_data[21]`.
-That pin has a long and a short path inside the tile, and its window between
-setup at SS and hold at FF (which flat timing reads 2 ps lower than the top
-does) has room for only a few picoseconds on tiles 5 and 7.
+**The design is not signed off.** The top misses setup by 2.1 ps at SS on
+one end, the enable of link 2's place 4 clock gate from `quad_data_valid[2]`.
+The gate's clock runs 208 ps ahead of the port budget's reference, and every
+cell of the path is in the faster flavour at its largest allowed drive. Four
+trials on the routed top did not mend it (scripts under
+`flow/smc_top/trials/`, outside the build and CI, each run on the layout of
+commit c5e099a with `make top-trial TRIAL=name`); one met the top's own
+timing but moved flat timing's reference register and took the quadrant
+outputs' flat setup to -20.6 ps. An enable from a register, as the return
+gates have, would take the port out of the path; that is a change to the
+RTL that was not made.
 
 `make workload-seeds` carries 100% of the offered probes and beats at the
 peak and at 90% of it with late beats, on four seeds, with the probes that
@@ -53,14 +62,15 @@ IR-drop share).
 
 **Closed:** the capture-mode fault of the slave's hold, with a test that
 fails on the RTL of b302e66; the top's setup on the return registers' gate
-enables (from -64.0 ps to met) and every sign-off check of the top but
-slack; flat setup within the release's -16.6 ps.
+enables (from -64.0 ps to met) and on the tile inputs' window (tile 5's
+`probe_data[21]` from -3.8 ps to met); flat hold at FF (from -0.8 ps to
++0.6 ps); flat setup within the release's -16.6 ps; every sign-off check of
+the top but slack.
 
-**Open:** the top's setup miss above and flat hold at FF on tile 7's
-`probe_data[21]`, both on the tile inputs' narrow window
+**Open:** the top's setup miss above, and flat setup on the same enable
 (`signoff/pending`). The slave can take one transfer at the core edge after
 *Ed* when *Ed* is not an `axi_clk` edge (*Mayon-SMC interface*, section
-Resets). CI takes about 53 minutes against the 30 it aims at.
+Resets). CI takes about 53 to 72 minutes against the 30 it aims at.
 
 ## Release 1.0
 
@@ -114,27 +124,24 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 ## Targets and results
 
 Figures come from the `make signoff` of 2026-12-23 on the layouts of commit
-e3debb8 unless a row says otherwise; the record is
-[runs/2026-12-23-repairs.rst](runs/2026-12-23-repairs.rst). Those layouts
-hold the RTL before commits fc8534c and fd79eee. The current RTL's layouts
-(commit fab015a) give the figures of the table above
-([record](runs/2026-12-23-return-gate-enables.rst)).
+c5e099a unless a row says otherwise; the record is
+[runs/2026-12-23-tile-input-window.rst](runs/2026-12-23-tile-input-window.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | clock, core | 952 ps at SS | tile: setup +20.3 ps, hold +12.1 ps (FF) | tile whole sign-off |
-| | | top: setup +0.9 ps at SS (the input `quad_data_data[931]` into link 3), hold +5.5 ps (FF) | top whole sign-off |
-| | | flat, both levels: **setup -18.0 ps at SS and hold -1.4 ps at FF (misses, listed)** | `make signoff` (flat timing) |
+| | | top: **setup -2.1 ps at SS** (`quad_data_valid[2]` into link 2's place 4 clock-gate enable; miss, listed), hold +1.7 ps (FF) | top whole sign-off |
+| | | flat, both levels: **setup -9.4 ps at SS** (the same enable; miss, listed), hold +0.6 ps at FF | `make signoff` (flat timing) |
 | uncertainty setup / hold | 30 / 8 ps | in every mode's constraints | `constraints/` |
 | port budgets (home, quadrant, AXI, scan, TAP) | 380 / 475 / 860 ps, 4.5 / 16 ns | in the constraints, from the mean clock arrival | both whole sign-off runs |
 | tile utilization | 68% | 68% at floorplan, 78.7% routed | tile flow, tile whole sign-off |
 | channels between tiles | at most 10 um | 4.12 um | `make targets` (top floorplan) |
 | skew within a tile | 60 ps | 32.5 ps SS, 19.8 ps FF between register pins | `make targets` (tile final check) |
-| skew across levels | 120 ps | 61.3 ps SS, 55.6 ps FF at core_clk | `make targets` (flat timing) |
+| skew across levels | 120 ps | 63.5 ps SS, 56.2 ps FF at core_clk | `make targets` (flat timing) |
 | SLVT share | at most 35% of cells | tile 0%, top 0% | `make targets` |
-| hold buffers | under 7% of cell area | tile 6.85%, top 6.28% | `make targets` |
+| hold buffers | under 7% of cell area | tile 6.85%, top 6.37% | `make targets` |
 | chains | within 2%, none over 1,400 flops | tile 1,377 to 1,378; top 1,384 to 1,386 | `make chains-check`, `make targets` |
-| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.27% / 0.25%, top 1.53% / 1.33% (VDD / VSS); summed at 1.25 x peak 2.26% / 1.98% | both whole sign-off runs, `make ir-sum` |
+| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.28% / 0.25%, top 1.52% / 1.67% (VDD / VSS); summed at 1.25 x peak 2.24% / 2.40% | both whole sign-off runs, `make ir-sum` |
 | probe latency | at most 6 cycles | 5 | bench `latency` run |
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
 | throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
@@ -160,10 +167,10 @@ violations and the final slack of both levels against `signoff/pending`, the
 early sign-off of both placed layouts, the scan, reset, TAP and BIST simulations of the
 final netlists with their failing cases, and the proof of each level's final
 netlist against the RTL, and `make workload-seeds` with its self-test. On
-2026-12-23 a fresh clone of commit dde7ce8 passed it (`ci: 17 passed, 0
-failed`) with an empty `HOME` in 52 minutes, beside the top's whole
-sign-off at 12 jobs on a 15-core machine, against the 30 minutes it aims at
-([record](runs/2026-12-23-repairs.rst)).
+2026-12-23 a fresh clone of commit c5e099a passed it (`ci: 17 passed, 0
+failed`) with an empty `HOME` in 72 minutes, beside the whole `make
+signoff` at 12 jobs on a 15-core machine, against the 30 minutes it aims at
+([record](runs/2026-12-23-tile-input-window.rst)).
 Other targets: `make signoff` (both levels to their GDS, the whole sign-off
 of the tile and then of the top with `--record`, and every project check,
 ending with one line for each), `make tile` and `make top` (the flow; `make top-gds` routes
