@@ -5,6 +5,7 @@
     "rtl/common/smc_clock_gate.sv",
     "rtl/common/smc_sync.sv",
     "rtl/common/smc_reset_sync.sv",
+    "rtl/common/smc_core_reset_sync.sv",
     "rtl/common/smc_bank.sv",
     "rtl/tile/smc_prefix_or.sv",
     "rtl/tile/smc_probe_input.sv",

@@ -671,15 +671,17 @@ Core and AXI domains
 --------------------
 
 ``core_rst_n`` and ``axi_rst_n`` each pass through a two-flop synchronizer on
-their own clock, for both assertion and release. The core domain registers the
+their own clock, for both assertion and release. The core reset's synchronizer
+has a second chain for the AXI4-Lite slave's hold, whose first stage is on
+``core_clk`` and whose last is on ``axi_clk``. The core domain registers the
 synchronized reset once more, inside each tile and in the top's core logic,
 because the synchronizer's output cannot reach the far tiles and their output
 gates within one cycle. Let *E1*, *E2* and *E3* be the first three rising edges
 of the domain's clock after the port falls, and *R1*, *R2* and *R3* those after
 it rises. The reset acts at *Ed* and is released at *Rd*, which are *E3* and
 *R3* in the core domain and *E2* and *R2* in the AXI domain. When the port
-meets the synchronizer's setup time, the following holds. Otherwise every step
-moves one edge later.
+meets the setup time of the synchronizer's first stages, the following holds.
+Otherwise every step moves one edge later.
 
 * From *Ed* every ready, valid and credit output of the domain is low, so no
   transfer completes at any edge after *Ed*. The domain's state is cleared at
@@ -694,8 +696,8 @@ moves one edge later.
   can still take the engine's last transfers at *Ed*.
 
 In the scan modes (``scan_mode`` = 1) both synchronized resets are held
-inactive, so ``core_rst_n`` and ``axi_rst_n`` have no effect: the AXI slave's
-hold follows the synchronized core reset and stays released too.
+inactive, so ``core_rst_n`` and ``axi_rst_n`` have no effect. The AXI slave's
+hold stays released too.
 
 Ready, valid and credit outputs held low in reset:
 
@@ -723,16 +725,11 @@ Reset             Effect
                   returns), BIST state and results, counters and error bits.
                   Lost probes get no combined response and lost lines are not
                   returned. The AXI slave keeps running but takes no read or
-                  write after the first ``axi_clk`` edge after the core
-                  domain's *E2* until the core domain has left the reset,
-                  when it takes them at the first or second ``axi_clk`` edge
-                  after *Rd* and answers them normally. That edge after *E2* is *Ed* when *Ed* is an
-                  ``axi_clk`` edge and the core edge after *Ed* otherwise,
-                  since the slave's hold is an ``axi_clk`` register that takes
-                  the synchronizer's output. A write taken at that edge or
-                  earlier whose action reaches the core during the reset is
-                  lost, and a read taken at the edge after *Ed* returns the
-                  register's value from before the reset.
+                  write from the first ``axi_clk`` edge after *Ed* until the
+                  core domain has left the reset, when it takes them at the
+                  first or second ``axi_clk`` edge after *Rd* and answers them
+                  normally. A write taken at *Ed* or earlier whose action
+                  reaches the core during the reset is lost.
 ``axi_rst_n``     the AXI4-Lite slave only. A transaction in progress gets no
                   response. A write whose address and data were both taken at
                   *E1* or earlier still acts in the core domain (a BIST start

@@ -127,12 +127,14 @@ AXI4-Lite slave     register file on ``axi_clk``
 counters            event counters and sticky error bits on ``core_clk``, so
                     that no one-cycle core event can fall between two
                     ``axi_clk`` edges
-clock and reset     a reset synchronizer per domain, and wrappers for the
-                    two-flop synchronizer and the clock gate
+clock and reset     a reset synchronizer per domain, the core one with a
+                    second chain for the AXI4-Lite slave's hold, and wrappers
+                    for the two-flop synchronizer and the clock gate
 ==================  =============================================================
 
 Every SRAM, clock gate and synchronizer is instantiated through its wrapper
-(``smc_bank``, ``smc_clock_gate``, ``smc_sync``, ``smc_reset_sync``).
+(``smc_bank``, ``smc_clock_gate``, ``smc_sync``, ``smc_reset_sync``,
+``smc_core_reset_sync``).
 
 Pipeline and latency
 ====================
@@ -387,8 +389,8 @@ Top flop budget
 ---------------
 
 The top's flops are scanned in 8 chains of at most 1,400 flops, so all of
-them together must stay under 11,200. Synthesis counts 11,147, which leaves
-53.
+them together must stay under 11,200. Synthesis counts 11,148, which leaves
+52.
 
 =============================================================  ==========
 Group                                                          Flops
@@ -404,13 +406,14 @@ link output registers, credit counters and 2:1 pointers         332
 bank access stage, scheduler and drain flag                     221
 counters, error bits and their event sums                       217
 response router, 4 x (1 + 28)                                   116
-AXI slave, BIST, TAP and reset stages                           165
-total                                                           11,147
+AXI slave, BIST, TAP and reset stages                           166
+total                                                           11,148
 =============================================================  ==========
 
 A place keeps its beat's tile as eight bank bits rather than three, and each
-link keeps its lowest free place in a register. These 120 flops keep the pick
-stage and the places' clock-gate enables within the clock.
+link keeps its lowest free place in a register, which is also the enable of
+that place's clock gate. These 120 flops keep the pick stage and the places'
+clock-gate enables within the clock.
 
 Six places per link would add about 1,060 flops and break the limit, and the
 return-order queues (1,280 flops) are held in the tiles for the same reason.
@@ -639,10 +642,13 @@ one edge ahead of the local stage, so they fall at the same edge with no gate
 behind the flop. A reset therefore takes effect at the third rising edge after
 the port falls in the core domain and at the second in the AXI domain, is
 released after as many edges once the port rises, and no handshake completes
-while the domain is in reset. The AXI slave's hold in a core reset is an
-``axi_clk`` register that takes the synchronized core reset, a timed path
-between the related clocks, so that the raw port still reaches only its
-synchronizer. Synchronizing the assertion as well keeps a
+while the domain is in reset. The AXI slave's hold in a core reset comes
+from a second chain of the core reset's synchronizer, whose first stage takes
+the port on ``core_clk`` and whose last is an ``axi_clk`` flop. It falls at
+the first ``axi_clk`` edge after *E1*, which is never later than the core's
+third edge, and it is released at the first ``axi_clk`` edge after *R1*, so
+that the slave takes nothing after the core domain's reset acts and nothing
+before it is released. Synchronizing the assertion as well keeps a
 reset that falls near a clock edge from disturbing flops that feed a live
 related domain. In the scan modes both synchronized resets are held inactive,
 so the chains control every flop.
@@ -741,8 +747,12 @@ router and link buffers fill the corner. The response router's registers
 are the exception. They drive all eight tiles, and their inputs come from the
 links with 475 ps of budget, so they stand in a fence in the probe strip 400
 to 440 um from the left edge, where the way from the links and the way to the
-far tiles are about equal. AXI4-Lite, the TAP, the scan ports and the BIST
-sit in the left arm above the links.
+far tiles are about equal. The output registers of links 2 and 3 stand in a
+region at the right edge of the left arm, between banks 0 and 2, about
+170 um from their ports and 50 um from the tile row, so that the wire from
+the tiles is shared between the paths into them and the 475 ps of the port
+budget. AXI4-Lite, the TAP, the scan ports and the BIST sit in the left arm
+above the links.
 
 Tiles route M1 to M6, with their supply pins on M6. The top routes signals up
 to M7, which is vertical and the only layer that crosses a tile. M8 and M9
@@ -771,11 +781,22 @@ and fast corners.
 
 A clock gate takes its clock ahead of its registers by the gate and the
 gated branch, about 100 ps at SS. Placement and its repair run on ideal
-clocks, so they give each gate's clock pin a latency of -100 ps, and the
-enables that come from input ports are placed short. A slice's return
-register takes its gate's enable from the read port's valid register alone,
-and the home's ``home_ret_ready`` selects between the new word and the held
-one at the register's inputs, so that this input reaches no clock gate.
+clocks, so they give each gate's clock pin a latency of -100 ps. No input
+port reaches a clock gate's enable, since the gate's early clock would take
+that much of the port's budget. A slice's return register takes its gate's
+enable from the read port's valid register alone, and the home's
+``home_ret_ready`` selects between the new word and the held one at the
+register's inputs. A link buffer's place opens its gate in every cycle in
+which it is the link's lowest free place, from the register that keeps that
+place, and takes whatever the link carries. Only an arriving beat
+(``quad_data_valid``) makes the place occupied, so the places hold the same
+beats as before.
+
+The top's clock nets are globally routed alone, before its other nets. The
+strip under the tile row is full of horizontal wiring between the tiles and
+the left arm, and routed together with it, two nets of one tree took two and
+a half times their span and put one side of the tree 250 ps behind the
+other.
 
 Skew is held to 60 ps within a tile and 120 ps across the levels.
 

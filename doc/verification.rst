@@ -49,12 +49,11 @@ rule was raised to three edges for the core reset.
 
 In every run the bench checks each AXI4-Lite transfer against the core
 resets of three or more low edges, counting *E1* as the first core edge after
-the fall: none may complete from *E5* while the port is low, or at *R1* to
-*R3*. *E4* is allowed, since it is the first ``axi_clk`` edge after *E2* when
-*E3* is not an ``axi_clk`` edge. The assertion ``no_transfer_in_core_reset``
-in the slave states the same window from the core's reset stage and the
-synchronizer's output. A mutant whose hold took the core's reset stage, one
-core edge later, failed both in three of four seeds of ``reset_core``.
+the fall. None may complete at *E4* or later while the port is low, or at *R1*
+to *R3*, so the slave takes nothing after *Ed* in either phase of ``axi_clk``.
+The assertion ``no_transfer_in_core_reset`` in the slave states the same rule
+from the core's reset stage. A hold cut to the chain's first stage, which
+took requests at *R2* and *R3*, failed both with seed 1.
 
 Probe order and the waiting places
 ==================================
@@ -154,9 +153,18 @@ reset_core  top    A BIST start, a read of ``BIST_STATUS`` and a counter clear
                    earlier, each must be taken within 16 core edges after it,
                    and each must then act: the run starts and passes, the read
                    returns the register's value and the counter reads 0.
+                   A BIST start, a clear of ``CNT_PROBES`` and a read of it
+                   are then each raised amid light traffic just after the last
+                   ``axi_clk`` edge at or before *Ed* of a core reset of 20 to
+                   60 low edges. That edge is *E2* when *E3* is not an
+                   ``axi_clk`` edge, and *E3* in a second round. Each must be
+                   taken at the first or second ``axi_clk`` edge after *Rd*,
+                   the run must start and pass, and the counter must read 0
+                   after the clear and in the read. A clear lost in the reset
+                   would leave the same 0, so it is judged by its edges alone.
                    Back-to-back AXI4-Lite reads and writes that change nothing
                    then run across 16 core resets of 8 to 30 low edges at any
-                   phase of ``axi_clk``, and no transfer may complete at *E5*
+                   phase of ``axi_clk``, and no transfer may complete at *E4*
                    or later while the port is low or at *R1* to *R3*. Last, in
                    capture mode (``scan_mode`` 1, ``scan_en`` 0) a core reset
                    of 40 low edges must change nothing: a read of
@@ -170,11 +178,12 @@ reset_core  top    A BIST start, a read of ``BIST_STATUS`` and a counter clear
 it with beats 0 to 20 cycles after their responses (*Mayon-SMC
 specification*, section IR-drop share), over seeds 1 to 4, and fails when a
 run carried less than it was offered. Its self-test, with beats up to 300
-cycles late, must fail. Both are CI groups. The counter clear and the read of
-``reset_core`` cannot tell the mended slave from the old one by their values,
-since the reset leaves the same values, and they fail on the old RTL only
-through the bound on the handshake. No ``reset_tap`` capture has yet read 0:
-across 46 to 80 core edges the synchronized ``done`` still shows the last run.
+cycles late, must fail. Both are CI groups. The first counter clear and the
+read of ``BIST_STATUS`` in ``reset_core`` cannot tell the mended slave from
+the old one by their values, since the reset leaves the same values, and they
+fail on the old RTL only through the bound on the handshake. No ``reset_tap``
+capture has yet read 0: across 46 to 80 core edges the synchronized ``done``
+still shows the last run.
 
 Mutants that survive
 ====================

@@ -132,7 +132,7 @@ sources.VSS = [
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func", "bist"]
-reason = "each reset port reaches only the first stage of its own two-flop synchronizer, for assertion and release alike; the AXI4-Lite slave's hold in a core reset is an axi_clk register that takes the synchronized core reset, a timed path between the related clocks"
+reason = "each reset port reaches only the first stage of its own two-flop synchronizer, for assertion and release alike; the core reset's synchronizer has a second chain for the AXI4-Lite slave's hold, whose first stage is on core_clk and whose last on axi_clk, a timed path between the related clocks"
 
 [[crossing]]
 scheme = "other"

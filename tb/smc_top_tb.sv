@@ -895,8 +895,8 @@ module smc_top_tb;
   bit axi_traffic_on;
 
   // AXI4-Lite during a core reset of n >= 3 low edges, counting E1 as the first edge after the fall:
-  // a transfer may come at E1 to E4, E4 being the first axi_clk edge after E2 when E3 is not an
-  // axi_clk edge, and again from the edge after Rd (E(n+3), that is R3). None is taken at E5 to Rd.
+  // a transfer may come at E1 to Ed (E3) and again from the edge after Rd (E(n+3), that is R3), and
+  // none at E4 to Rd. E4 is the first axi_clk edge after E2 when E3 is not an axi_clk edge.
   int core_run_low;
   int core_last_run;
   int core_edges_since_fall;
@@ -908,13 +908,13 @@ module smc_top_tb;
         core_edges_since_fall = 0;
       core_run_low++;
       core_edges_since_fall++;
-      axi_held_in_core_reset = core_edges_since_fall >= CORE_RESET_EDGE + 2;
+      axi_held_in_core_reset = core_edges_since_fall > CORE_RESET_EDGE;
     end else begin
       if (core_run_low > 0)
         core_last_run = core_run_low;
       core_run_low = 0;
       core_edges_since_fall++;
-      axi_held_in_core_reset = core_last_run >= CORE_RESET_EDGE && core_edges_since_fall >= CORE_RESET_EDGE + 2 &&
+      axi_held_in_core_reset = core_last_run >= CORE_RESET_EDGE && core_edges_since_fall > CORE_RESET_EDGE &&
                                core_edges_since_fall <= core_last_run + CORE_RESET_EDGE;
     end
   end
@@ -924,9 +924,14 @@ module smc_top_tb;
     taken = {s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready, s_axi_arvalid && s_axi_arready};
     // the window is that of this edge once the core block has seen it
     #(period_ns / 8.0);
-    if (taken != 0 && axi_held_in_core_reset && !scan_mode && axi_rst_n)
-      fail($sformatf("AXI: transfer (aw, w, ar %b) at edge E%0d of a core reset of %0d low edges",
-                     taken, core_edges_since_fall, core_run_low > 0 ? core_run_low : core_last_run));
+    if (taken != 0 && axi_held_in_core_reset && !scan_mode && axi_rst_n) begin
+      if (core_run_low > 0)
+        fail($sformatf("AXI: transfer (aw, w, ar %b) at E%0d of a core reset still low, edge %0d",
+                       taken, core_edges_since_fall, cycle - 1));
+      else
+        fail($sformatf("AXI: transfer (aw, w, ar %b) at R%0d of a core reset of %0d low edges, edge %0d",
+                       taken, core_edges_since_fall - core_last_run, core_last_run, cycle - 1));
+    end
   end
 
   // AXI4-Lite master, one request at a time
@@ -2260,6 +2265,159 @@ module smc_top_tb;
     check_registers("after AXI requests during core resets");
   endtask
 
+  function automatic string core_reset_edge_name(longint at_edge, longint first_low_edge, longint first_high_edge);
+    if (at_edge < 0)
+      return "no edge";
+    if (first_high_edge < 0 || at_edge < first_high_edge)
+      return $sformatf("E%0d", at_edge - first_low_edge + 1);
+    return $sformatf("R%0d", at_edge - first_high_edge + 1);
+  endfunction
+
+  // A request raised just after the last axi_clk edge at or before Ed, over a core reset of 20 to 60
+  // low edges, must wait for the first or second axi_clk edge after Rd. That edge is E2 when E3 is
+  // not an axi_clk edge and E3 otherwise. A request raised before E3 in the second phase meets the
+  // slave still open at E3, where the interface lets it be taken and lost, so it is raised at E3.
+  task automatic axi_held_over_core_reset(bit ed_on_axi, bit write, logic [11:0] addr, logic [31:0] data,
+                                          logic [3:0] strobe, output logic [31:0] value);
+    int low_edges;
+    int raise_at;
+    int id;
+    real fall_offset;
+    longint first_low_edge;
+    longint first_high_edge;
+    longint release_edge;
+    longint raise_edge;
+    longint address_edge;
+    longint data_edge;
+    string what;
+    bit ended;
+
+    low_edges = rng.range(20, 60);
+    raise_at = ed_on_axi ? CORE_RESET_EDGE : CORE_RESET_EDGE - 1;
+    first_low_edge = -1;
+    first_high_edge = -1;
+    release_edge = -1;
+    raise_edge = -1;
+    address_edge = -1;
+    data_edge = -1;
+    what = write ? $sformatf("write to %03h", addr) : $sformatf("read of %03h", addr);
+    ended = 1'b0;
+    value = '0;
+    if (axi_state != AXI_IDLE || axi_requests.size() != 0)
+      fail($sformatf("AXI: %s over a core reset started with a transaction outstanding", what));
+
+    // fall after an axi_clk edge when E2 is to be one, after the core edge between otherwise
+    fall_offset = rng.chance(30) ? 0.001 : period_ns * real'(rng.range(5, 95)) / 100.0;
+    @(posedge axi_clk);
+    #(period_ns * real'(ed_on_axi) + fall_offset);
+    core_rst_n = 1'b0;
+    gen_mode = GEN_OFF;
+
+    fork
+      begin
+        @(posedge core_clk);
+        first_low_edge = cycle;
+        repeat (low_edges - 2)
+          @(posedge core_clk);
+        reset_moment();
+        core_rst_n = 1'b1;
+        @(posedge core_clk);
+        first_high_edge = cycle;
+        repeat (CORE_RESET_EDGE - 1)
+          @(posedge core_clk);
+        release_edge = cycle;
+      end
+      begin
+        // the master takes the request up at the next axi_clk edge
+        if (ed_on_axi) begin
+          @(posedge axi_clk);
+          #(period_ns / 4.0);
+        end
+        id = axi_push(write, addr, data, strobe);
+        @(posedge axi_clk);
+        raise_edge = cycle;
+        #(period_ns / 4.0);
+        if (raise_edge != first_low_edge + raise_at - 1)
+          fail($sformatf("AXI: %s meant to be raised at E%0d of a core reset was raised at %s", what, raise_at,
+                         core_reset_edge_name(raise_edge, first_low_edge, first_high_edge)));
+        if (write ? !(s_axi_awvalid && s_axi_wvalid) : !s_axi_arvalid)
+          fail($sformatf("AXI: %s not raised just after E%0d of a core reset", what, raise_at));
+        while (!ended) begin
+          @(posedge axi_clk);
+          if (address_edge < 0 && (write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready))
+            address_edge = cycle;
+          if (write && data_edge < 0 && s_axi_wvalid && s_axi_wready)
+            data_edge = cycle;
+          ended = axi_result_ok.exists(id) || (release_edge >= 0 && cycle > release_edge + 400);
+        end
+      end
+    join
+
+    if (!write)
+      data_edge = address_edge;
+    if (!axi_result_ok.exists(id) || !axi_result_ok[id]) begin
+      fail($sformatf("AXI: %s raised just after E%0d of a core reset of %0d low edges got no answer", what, raise_at,
+                     low_edges));
+      return;
+    end
+    value = axi_result_data[id];
+
+    // the two axi_clk edges within four core edges after Rd are the first and second after it
+    if (address_edge <= release_edge || data_edge <= release_edge ||
+        address_edge > release_edge + 4 || data_edge > release_edge + 4)
+      fail($sformatf("AXI: %s raised just after E%0d of a core reset of %0d low edges: %s, expected the first or second axi_clk edge after R%0d",
+                     what, raise_at, low_edges,
+                     write ? $sformatf("address taken at %s and data at %s",
+                                       core_reset_edge_name(address_edge, first_low_edge, first_high_edge),
+                                       core_reset_edge_name(data_edge, first_low_edge, first_high_edge))
+                           : $sformatf("taken at %s", core_reset_edge_name(address_edge, first_low_edge, first_high_edge)),
+                     CORE_RESET_EDGE));
+  endtask
+
+  // a BIST start, a counter clear and a counter read, each held over a core reset amid light traffic
+  task automatic core_reset_held_requests(bit ed_on_axi);
+    logic [31:0] value;
+    string phase;
+    longint probes_before;
+
+    phase = ed_on_axi ? "E3 on axi_clk" : "E2 and E4 on axi_clk";
+    axi_ready_pct = 100;
+    axi_skew_max = 0;
+    axi_address_late = 1'b0;
+    axi_data_late = 1'b0;
+    set_traffic(15, 30, 30, 20, 20);
+
+    gen_mode = GEN_RANDOM;
+    step(rng.range(40, 80));
+    axi_held_over_core_reset(ed_on_axi, 1'b1, REG_BIST_CTRL, 32'h1, 4'h1, value);
+    axi_read(REG_BIST_STATUS, value);
+    if (value !== 32'h0002_0000)
+      fail($sformatf("BIST start held over a core reset (%s): BIST_STATUS %08h after the write, expected a run under way",
+                     phase, value));
+    else
+      bist_wait_done($sformatf("BIST start held over a core reset (%s)", phase));
+
+    gen_mode = GEN_RANDOM;
+    step(rng.range(80, 160));
+    axi_held_over_core_reset(ed_on_axi, 1'b1, REG_CNT_PROBES, rng.word(), 4'(rng.range(0, 15)), value);
+    axi_expect(REG_CNT_PROBES, 32'h0, $sformatf("CNT_PROBES cleared over a core reset (%s)", phase));
+
+    gen_mode = GEN_RANDOM;
+    step(rng.range(80, 160));
+    probes_before = model.probes;
+    axi_held_over_core_reset(ed_on_axi, 1'b0, REG_CNT_PROBES, '0, 4'hF, value);
+    if (value !== 32'h0)
+      fail($sformatf("CNT_PROBES read over a core reset (%s) gave %08h, expected 0 after the release (%0d probes before the fall)",
+                     phase, value, probes_before));
+
+    set_traffic(60, 50, 60, 40, 40);
+    gen_mode = GEN_RANDOM;
+    step(rng.range(100, 200));
+    gen_mode = GEN_OFF;
+    drain();
+    check_registers($sformatf("after requests held over core resets (%s)", phase));
+  endtask
+
   // Capture mode (scan_mode high, scan_en low): both synchronized resets stay released, so a core
   // reset that falls between two core edges and stays low for 40 of them changes nothing. A read of
   // CNT_PROBES that the master raises at the first axi_clk edge after the fall is taken at the next
@@ -2425,9 +2583,11 @@ module smc_top_tb;
     check_registers("after a core reset during BIST");
 
     core_reset_axi_requests();
+    core_reset_held_requests(1'b0);
+    core_reset_held_requests(1'b1);
 
     // back-to-back AXI4-Lite reads and harmless writes across sixteen core resets that fall at any
-    // phase of axi_clk, so that transfers come close to E4 and right after Rd, each checked against
+    // phase of axi_clk, so that transfers come close to Ed and right after Rd, each checked against
     // the window of the core reset
     gen_mode = GEN_OFF;
     drain();
@@ -3730,7 +3890,7 @@ module smc_top_tb;
   initial begin
     watchdog_us = 15.0;
     #1;
-    if (test_name == "jtag" || test_name == "bist" || test_name == "reset_tap")
+    if (test_name == "jtag" || test_name == "bist" || test_name == "reset_tap" || test_name == "reset_core")
       watchdog_us = 50.0;
     #(watchdog_us * 1000.0 - 1.0);
     $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us, test_name);

@@ -5,7 +5,7 @@ module smc_axi_regs #(
   input  logic axi_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
-  input  logic core_rst_sync_n,
+  input  logic core_hold_n,
 
   input  logic s_axi_awvalid,
   output logic s_axi_awready,
@@ -137,19 +137,13 @@ module smc_axi_regs #(
 
   // nothing is taken while the core domain is in reset, since the registers behind the slave
   // would lose the write or read as 0
-  // The hold follows the core reset synchronizer's output, which scan_mode holds released, through
-  // one axi_clk flop. The clocks are related, so that path is timed like any other, and the raw
-  // port reaches nothing but its synchronizer. The flop falls at the first axi_clk edge after the
-  // synchronizer's output falls (E2), which is Ed or the core edge after it, and rises at the first
-  // axi_clk edge after R2, so transfers resume at the first or second axi_clk edge after Rd.
-  logic core_running;
-
-  always_ff @(posedge axi_clk) begin
-    core_running <= core_rst_sync_n;
-  end
-
-  assign s_axi_awready = axi_rst_n && core_running && !aw_held && !bvalid;
-  assign s_axi_wready = axi_rst_n && core_running && !w_held && !bvalid;
+  // The hold is the last stage of the core reset synchronizer's chain for the slave, an axi_clk
+  // flop that scan_mode holds released. It falls at the first axi_clk edge after the chain's first
+  // stage has taken the port's fall (E1), which is E2 or E3, so no transfer completes at an
+  // axi_clk edge after Ed (E3). It rises at the first axi_clk edge after R1, so transfers resume
+  // at the first axi_clk edge after Rd (R3).
+  assign s_axi_awready = axi_rst_n && core_hold_n && !aw_held && !bvalid;
+  assign s_axi_wready = axi_rst_n && core_hold_n && !w_held && !bvalid;
   assign s_axi_bvalid = axi_rst_n && bvalid;
   assign s_axi_bresp = 2'b00;
 
@@ -206,14 +200,13 @@ module smc_axi_regs #(
     end
   end
 
-  assign s_axi_arready = axi_rst_n && core_running && !rvalid;
+  assign s_axi_arready = axi_rst_n && core_hold_n && !rvalid;
   assign s_axi_rvalid = axi_rst_n && rvalid;
   assign s_axi_rresp = 2'b00;
 
-  // a transfer needs the core's reset stage released, or the synchronizer's output still high at
-  // the axi_clk edge before: at most one axi_clk edge after Ed takes one, and none at Rd or earlier
+  // a transfer needs the core's reset stage released: none completes after Ed, or at Rd or earlier
   no_transfer_in_core_reset: assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) || (s_axi_arvalid && s_axi_arready))
-    |-> core_rst_n || $past(core_rst_sync_n));
+    |-> core_rst_n);
 
 endmodule

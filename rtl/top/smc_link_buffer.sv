@@ -36,8 +36,8 @@ module smc_link_buffer
 
   // arrival into the lowest free entry
   // the quadrant sends only against a credit, so a free entry always exists
-  // the lowest free entry of the next cycle is kept in a flop, so that the arriving valid passes
-  // one gate to the entry's clock gate, whose clock is early
+  // the lowest free entry of the next cycle is kept in a flop, which is also the enable of that
+  // entry's clock gate
   logic [LINK_BEATS-1:0] fill;
   logic [LINK_BEATS-1:0] occupied_next;
   logic [LINK_BEATS-1:0] lowest_free_q;
@@ -81,9 +81,17 @@ module smc_link_buffer
     logic [TILES-1:0] bank_q;
     logic [BEAT_BITS-1:0] data_q;
 
+    // The gate opens in every cycle in which the entry is the lowest free one, an enable from a
+    // register, and the entry then takes whatever the link carries. An arriving beat would be
+    // stored at that edge too, and only an arriving beat makes the entry occupied and pickable. A
+    // held entry is not free, and a picked one becomes free in its write stage, whose last edge
+    // is the one at which the bank takes the beat, so the entry holds the same beats as with a
+    // gate that opened on arrivals alone. The gate's clock runs ahead of its registers by the
+    // gated branch, so an enable that depended on quad_data_valid would have that much less of the
+    // cycle than the registers' own inputs.
     smc_clock_gate u_gate (
       .clk(clk),
-      .enable(fill[e]),
+      .enable(lowest_free_q[e]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -140,6 +148,8 @@ module smc_link_buffer
   picked_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) picked == (pick != '0));
   lowest_free_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lowest_free_q == (~occupied_q & (occupied_q + LINK_BEATS'(1))));
+  held_entry_closed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((pickable_q | out_entry_q) & lowest_free_q) == '0);
   single_pick: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((pick & (pick - LINK_BEATS'(1))) == '0) && ((pick & ~pickable_q) == '0));
 
 endmodule

@@ -59,13 +59,16 @@ module smc_top
 
   // resets
   logic core_rst_sync_n;
+  logic core_axi_hold_n;
   logic axi_rst_sync_n;
 
-  smc_reset_sync u_core_reset (
-    .clk(core_clk),
+  smc_core_reset_sync u_core_reset (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
     .rst_port_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_rst_sync_n)
+    .rst_n(core_rst_sync_n),
+    .axi_hold_n(core_axi_hold_n)
   );
 
   // local reset stage of the top's own core logic, matching the stage inside each tile,
@@ -320,7 +323,7 @@ module smc_top
     .axi_rst_n(axi_rst_sync_n),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
-    .core_rst_sync_n(core_rst_sync_n),
+    .core_hold_n(core_axi_hold_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr),
