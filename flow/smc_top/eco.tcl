@@ -599,7 +599,15 @@ foreach side {max min} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
-set worse [expr {$setup_after < min($setup_before, 0.0) - 0.5 || $hold_after < min($hold_before, 0.0) - 0.5}]
+# Before the last round a round is judged by the worse of the two, since the
+# next round pads the ends that miss hold first: on the first routed layout
+# of the places' register enables, round 2 took setup from -57.7 to -31.9 ps
+# and hold from -4.0 to -5.9 ps, and round 3 then ended at -23.0 and +1.2 ps.
+if {$eco_round < 3} {
+  set worse [expr {min($setup_after, $hold_after) < min($setup_before, $hold_before, 0.0) - 0.5}]
+} else {
+  set worse [expr {$setup_after < min($setup_before, 0.0) - 0.5 || $hold_after < min($hold_before, 0.0) - 0.5}]
+}
 if {$worse && [layout_trial_end 1]} {
   puts "eco: round $eco_round taken back"
   top_save $eco_to

@@ -4,8 +4,8 @@ top_open 2_floorplan
 
 # A clock gate takes its clock ahead of the registers behind it, by the gate
 # and the gated branch (118 ps at SS at link 2's buffer on the layout of
-# commit fdebe09). Ideal clocks leave that out, so the gates' enables from
-# input ports are placed and repaired with the lead.
+# commit fdebe09). Ideal clocks leave that out, so the gates' enables are
+# placed and repaired with the lead.
 set gate_lead 100
 set gate_clocks [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "direction == input && name == CLK"]
 set_clock_latency -$gate_lead $gate_clocks
@@ -30,6 +30,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "place: [llength [$router_group getInsts]] cells of the response router in $router_box"
+
+# Links 2 and 3 leave by the left edge, some 330 um from the tiles' row. The
+# placer put their output registers under the tiles, where the clock leaves
+# run 70 to 110 ps behind the port budgets' reference, and after the routed
+# rounds 88 outputs still missed by up to 22.9 ps with 120 to 400 ps of
+# setup to spare at the registers' own inputs. They stand at the right edge
+# of the left arm, between banks 0 and 2, which moves part of the wire into
+# the paths from the pre-arbiters. Beside the ports, that path missed by 72 ps.
+set out_box {176.0 60.0 214.0 90.0}
+set out_region [odb::dbRegion_create $block link_out]
+$out_region setRegionType INCLUSIVE
+lassign [lmap value $out_box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+odb::dbBox_create $out_region $x0 $y0 $x1 $y1
+set out_group [odb::dbGroup_create $out_region link_out]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_link\\?\[[23]\\?\]\.u_link_arbiter\.out_q} [$inst getName]]} {
+    $out_group addInst $inst
+  }
+}
+puts "place: [llength [$out_group getInsts]] output registers of links 2 and 3 in $out_box"
 
 global_placement -timing_driven -density 0.7
 
