@@ -1,5 +1,6 @@
-# Flat timing of both levels at one corner, read at every tile input: the
-# worst setup and hold slack of the paths through each input into its tile,
+# Flat timing of both levels at one corner, read at every tile input and at
+# the data pins of the top's registers: the worst setup and hold slack of the
+# paths through each input into its tile, and into each register,
 # for the top's window stage (window.tcl), which compares them with the
 # top's own timing at the same pins. One corner a session, as the project's
 # flat timing runs, so that each reading is the one that check makes.
@@ -38,6 +39,20 @@ foreach tile $tiles {
     puts $out [join $fields \t]
     incr rows
   }
+}
+# and at the data pins of the top's own registers, under the tile name "top"
+foreach pin [all_registers -edge_triggered -data_pins] {
+  set name [get_full_name $pin]
+  if {[string match *u_tile/* $name]} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $setup] || abs($setup) > 1e9 || ![string is double -strict $hold] || abs($hold) > 1e9} {
+    continue
+  }
+  puts $out [join [list $corner top $name [format %.2f $setup] [format %.2f $hold]] \t]
+  incr rows
 }
 close $out
 if {$rows == 0} {
