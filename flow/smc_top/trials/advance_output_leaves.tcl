@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 
-# Trial, outside the build, on the routed top of commit 1498c0f (its 5_eco
-# stage): each clock leaf buffer that clocks a register into an output port
-# that misses setup takes its input from one level further up the tree, so
+# Trial, outside the build, on the routed top of the flow of commit 63407cd
+# without its region for the output registers of links 2 and 3 (its 5_eco
+# stage, with flow/smc_top/place.tcl of commit 5c73eff): each clock leaf
+# buffer that clocks a register into an output port that misses setup takes
+# its input from one level further up the tree, so
 # that its registers are clocked one buffer earlier, where every register on
 # the leaf keeps 60 ps of setup at its inputs. On that layout 20 of 22 such
 # leaves moved, and the top went from -22.9 ps of setup and +1.2 ps of hold
