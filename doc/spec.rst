@@ -322,10 +322,10 @@ The plan estimated about 37,000 cells a tile and about 330,000 placed cells
 for the engine. At ``MERGE_ENTRIES`` = 56, the top of its range, a tile
 synthesizes to 23,754 cells, and the routed tile holds 32,887 cells once scan,
 the clock tree, repair and hold buffers are in (taps and fill not counted).
-The routed top holds 73,574 cells of its own besides its 8 tiles and 8 banks
-(40,904 from synthesis). The engine therefore places 8 x 32,887 + 73,574 =
-336,670 cells, 2.0% over the estimate, with nothing padded or left out.
-The figures are from the layouts of commit c5e099a (the tile's of commit
+The routed top holds 71,961 cells of its own besides its 8 tiles and 8 banks
+(41,044 from synthesis). The engine therefore places 8 x 32,887 + 71,961 =
+335,057 cells, 1.5% over the estimate, with nothing padded or left out.
+The figures are from the layouts of commit 562c04a (the tile's of commit
 6e3e3e6) and their synthesis reports.
 
 Data slots
@@ -800,6 +800,20 @@ other.
 
 Skew is held to 60 ps within a tile and 120 ps across the levels.
 
+Port budgets count from the mean clock arrival at the registers. The top's
+own timing sees the tiles through their views, so its mean is that of the
+top's registers; flat timing of both levels takes in the tiles' registers,
+which are clocked later, and so counts every input port's budget about
+21 ps later at SS (from 718.5 to 739.6 ps on the layout of commit f44822f).
+After the routed rounds, a window stage reads flat timing at every tile
+input and at the data pins of the top's registers. Within three bounds, the
+top's own setup, the top's own hold of 3 ps and flat hold of 1 ps, it raises
+flat setup towards met: by the drive and flavour of the buffers that drive a
+tile input alone, and by the faster flavour for a register and the cells of
+its worst path. The tiles' ``probe_data[21]`` are the narrowest windows: the
+input has a long path inside the tile and a short one, so the top pads it
+for hold at FF and its flat setup at SS takes the pads' delay.
+
 First placement
 ---------------
 
@@ -867,42 +881,41 @@ session gives the input register's clock gate enable +98.3 ps.
 Layouts after the repairs
 -------------------------
 
-The layouts of commit c5e099a hold the repaired pick stage, TAP and
-AXI4-Lite slave, the slave's hold from the synchronized core reset and the
-return registers' gates with an enable from a register. After the top's
-routed rounds, a stage judges each tile input's window between setup at SS
-and hold at FF on flat timing of both levels and changes flavours of the
-buffers that drive the pin (*Runs*, The tile inputs' window on flat timing,
-and link 2's enables). The tile's layout is that of release 1.0 (commit
-6e3e3e6 on), since only the top's RTL changed. The figures below come from
-one ``make signoff`` on the layouts of commit c5e099a on 2026-12-23, the
-sign-off command's whole run at each level unless a row says otherwise.
+The layouts of commit 562c04a hold the repaired pick stage, TAP and
+AXI4-Lite slave, the slave's hold from its own chain of the core reset
+synchronizer, and clock gates whose enables all come from registers. The
+top's clock nets are routed before its other nets, and the output registers
+of links 2 and 3 stand in their region. After the top's routed rounds, the
+window stage raises flat setup at the tile inputs and the top's register
+inputs within the top's own timing and flat hold (section Floorplan and
+clocking, and *Runs*, The places' register enables, the slave's hold
+chain, clock routing and flat windows). The tile's layout is that of
+release 1.0 (commit 6e3e3e6 on), since only the top's RTL changed. The
+figures below come from one ``make signoff`` on 2026-12-24, the sign-off
+command's whole run at each level.
 
 ==================================  ==========================  ==========================
 Figure                              ``smc_tile``                ``smc_top``
 ==================================  ==========================  ==========================
 die                                 79.974 x 105.03 um,         L in 900 x 400 um,
                                     8,399.7 um2                 360,000 um2 as the box
-synthesized cells                   23,754                      40,904
-routed cells                        32,887                      73,574 of its own, 8 tiles
+synthesized cells                   23,754                      41,044
+routed cells                        32,887                      71,961 of its own, 8 tiles
                                                                 and 8 banks
-worst setup slack, SS               +20.3 ps                    -2.1 ps, the input
-                                                                ``quad_data_valid[2]``
-                                                                into link 2's place 4
-                                                                clock-gate enable
-worst hold slack, FF                +12.1 ps                    +1.7 ps
-power at the peak workload, TT      7.042 mW (one tile's        138.0 mW
+worst setup slack, SS               +20.3 ps                    0.0 ps at the scan lockup
+                                                                latch, which borrows; the
+                                                                next end +11.2 ps
+worst hold slack, FF                +12.1 ps                    +5.0 ps
+power at the peak workload, TT      7.042 mW (one tile's        136.4 mW
                                     share)
-static drop, VDD / VSS              0.27% / 0.25%               1.52% / 1.67%
-hold buffers, share of cell area    6.85%                       6.37%
+static drop, VDD / VSS              0.27% / 0.25%               1.54% / 1.72%
+hold buffers, share of cell area    6.85%                       6.00%
 ==================================  ==========================  ==========================
 
-The engine places 336,670 cells. The top misses setup by 2.1 ps at SS on
-one end: the enable's gate clock runs 208 ps ahead of the port budget's
-reference, and every cell of the path is in the faster flavour at its
-largest allowed drive. Flat timing of both levels, the project's own check,
-misses setup by 9.4 ps at SS on the same enable and meets hold at FF
-(+0.6 ps) in the same run. Both setup misses stand open.
+Both levels give SIGNOFF PASS. Flat timing of both levels, the project's own
+check, misses setup by 7.6 ps at SS on tile 3's ``probe_data[21]`` from
+``home_probe_data[405]`` and meets hold at FF (+5.0 ps) in the same run.
+The setup miss stands open.
 
 Decisions at the edges of the protocol
 ======================================

@@ -47,6 +47,13 @@ Date        Commit    Level    Stage reached    WNS ps     TNS ps     Hold ps   
 2026-12-23  c5e099a   top      GDS (flow)       -2.2       -2.2       +1.6       1,699     0      9,956.9    `Tile input window <2026-12-23-tile-input-window.rst>`_
 2026-12-23  c5e099a   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Tile input window <2026-12-23-tile-input-window.rst>`_
 2026-12-23  c5e099a   top      GDS, sign-off    -2.1       -2.1       +1.7       1,699     0      9,956.9    `Tile input window <2026-12-23-tile-input-window.rst>`_
+2026-12-24  47cc10c+  top      routed round 1   -175.9     -72,764.5  -1.0       8,323     n/a    n/a        `Register enables <2026-12-24-register-enables.rst>`_
+2026-12-24  63407cd-  top      GDS (flow)       -22.9      -1,279.3   +1.2       3,570     0      9,853.2    `Register enables <2026-12-24-register-enables.rst>`_
+2026-12-24  f44822f   top      GDS (flow)       -0.0       0          +6.6       1,473     0      10,058.8   `Register enables <2026-12-24-register-enables.rst>`_
+2026-12-24  f44822f   top      GDS, sign-off    0.0        0          +8.5       1,473     0      10,058.8   `Register enables <2026-12-24-register-enables.rst>`_
+2026-12-24  562c04a   top      GDS (flow)       -0.0       0          +3.3       1,473     0      10,058.8   `Register enables <2026-12-24-register-enables.rst>`_
+2026-12-24  562c04a   tile     GDS, sign-off    +20.3      0          +12.1      29        0      6,346.0    `Register enables <2026-12-24-register-enables.rst>`_
+2026-12-24  562c04a   top      GDS, sign-off    0.0        0          +5.0       1,473     0      10,058.8   `Register enables <2026-12-24-register-enables.rst>`_
 ==========  ========  =======  ===============  =========  =========  =========  ========  =====  =========  ==========================================
 
 The tile's sign-off row gives the sign-off command's figures (the flow's own
@@ -121,3 +128,18 @@ them changed two buffers' flavour. The sign-off row gives the sign-off
 command's slack from one ``make signoff``; the tile's row is release 1.0's
 layout, signed off again in that run. Overflow is summed over
 ``5_grt.congestion`` as in the fab015a rows.
+
+The 2026-12-24 rows lay out the top with the link buffer places' register
+enables and the slave's hold chain. The 47cc10c+ row is the flow of commit
+47cc10c on that RTL before it was committed, stopped in its second routed
+round. The 63407cd- row is the flow of commit 63407cd without its region for
+the output registers of links 2 and 3, and the first f44822f row adds the
+region; its -0.0 ps is the scan path into the lockup latch, which borrows,
+and the next end keeps +8.7 ps. These three ran in the working checkout
+before the commits were made, with the same RTL and scripts, and ``make
+layouts`` in an empty build at commit f44822f gave the same figures. The
+f44822f sign-off row is the top's whole run among the steps of a ``make
+signoff`` on that layout in the working checkout (its 0.0 ps is the same
+latch path). The 562c04a rows come from the window stage that reads the
+top's register inputs and changes drives, and from one ``make signoff`` in
+the working checkout, the tile's row being release 1.0's layout.

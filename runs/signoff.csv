@@ -30,17 +30,17 @@ smc_top,bench_peak_beat_pct,100
 smc_top,bench_peak_probe_pct,100
 smc_top,bench_peak_start_slots,27.4
 smc_top,bench_probe_latency_cycles,5
-smc_top,cell_area_um2,9956.94
+smc_top,cell_area_um2,10058.8
 smc_top,core_area_um2,354272
 smc_top,die_area_um2,360000
-smc_top,excepted_endpoints,592
+smc_top,excepted_endpoints,600
 smc_top,exceptions,24
-smc_top,hold_slack_ns,0.001689
+smc_top,hold_slack_ns,0.005032
 smc_top,link_rate_vs_entries,0.9947
 smc_top,max_delays_ns,2.856
 smc_top,period_ns,0.952
-smc_top,power_mw,137.991
-smc_top,setup_slack_ns,-0.002124
-smc_top,synth_cells,40904
-smc_top,timed_endpoints,118117
-smc_top,wire_length_um,2.26682e+06
+smc_top,power_mw,136.407
+smc_top,setup_slack_ns,0
+smc_top,synth_cells,41044
+smc_top,timed_endpoints,118239
+smc_top,wire_length_um,2.1474e+06

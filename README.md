@@ -12,43 +12,41 @@ top level (`smc_top`) with the quadrant links, a 256-bit data path into eight
 64 x 256 SRAM banks, March C- memory BIST, an IEEE 1149.1 TAP and AXI4-Lite
 control.
 
-![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_window.png)
+![Routed top of the current RTL: the L outline with the tile row along the notch edge and the banks in the left arm](runs/images/smc_top_flat_window.png)
 
 ## State of the design
 
-Commit fc8534c takes the AXI4-Lite slave's hold in a core reset from the
-synchronized core reset, so that the scan modes release it and `core_rst_n`
-reaches only its synchronizer; the documents state the hold's window.
-Commit fd79eee gives each slice's return-register clock gate the read
-port's valid register as its enable, so that `home_ret_ready` reaches no
-clock gate. Commits 3d2cfc0 and 8aa9379 change the top's routed rounds, and
-commit 44fe287 adds a stage after them that judges each tile input's window
-between setup at SS and hold at FF on flat timing of both levels and
-changes flavours of the buffers that drive the pin. The top was laid out
-again with them; the tile's layout is that of release 1.0. One
-`make signoff` in the working checkout on 2026-12-23
-([record](runs/2026-12-23-tile-input-window.rst)) ran the sign-off
-command's whole run at each level, the tile first, and then every project
-check, on the layouts of commit c5e099a:
+Commit 5c73eff gives each link buffer place's clock gate the link's lowest
+free place register as its enable, so that no input port of the top reaches
+a clock-gate enable, and holds the AXI4-Lite slave from a second chain of
+the core reset synchronizer, so that the slave takes no read or write at
+any `axi_clk` edge after *Ed*. Commit 63407cd routes the top's clock nets
+before its other nets, judges the routed rounds before the last by the
+worse of setup and hold, and places the output registers of links 2 and 3
+in a region. Commit 562c04a lets the window stage after the routed rounds
+change the drive of the buffers before a tile input and put the top's
+registers short of flat setup, with their worst paths, in the faster
+flavour. The top was laid out again; the tile's layout is that of release
+1.0. One `make signoff` in the working checkout on 2026-12-24
+([record](runs/2026-12-24-register-enables.rst)), with an empty build
+folder rebuilt at commit 562c04a, ran the sign-off command's whole run at
+each level, the tile first, and then every project check:
 
 | Step | Result |
 | --- | --- |
 | `smc_tile` whole sign-off | SIGNOFF PASS, 27 checks: setup +20.3 ps at SS, hold +12.1 ps at FF, 7.042 mW (the release's layout) |
-| `smc_top` whole sign-off | **SIGNOFF OPEN, slack: setup -2.1 ps at SS** in func, capture and bist (1 end) on `quad_data_valid[2]` into link 2's place 4 clock-gate enable; hold +1.7 ps at FF; the other 28 checks pass, DRC, LVS, routing, the drop and the exception audits included; 138.0 mW at the peak workload |
-| flat timing of both levels | **FAIL: setup -9.4 ps at SS** (the same enable, func, capture and bist), within the release's -16.6 ps; hold met, +0.6 ps at FF in every mode; skew across levels 63.5 ps |
-| other project checks | pass: tile and top cell mix, skew, floorplans, chains, summed drop (VDD 2.24%, VSS 2.40% against 3%), scan, reset, TAP and BIST simulations of the final netlists, equivalence |
+| `smc_top` whole sign-off | **SIGNOFF PASS**, 29 checks: setup 0.0 ps at SS on the scan path into the lockup latch, which borrows, and +11.2 ps on the next end; hold +5.0 ps at FF; DRC, LVS, routing, the drop and the exception audits included; 136.4 mW at the peak workload |
+| flat timing of both levels | **FAIL: setup -7.6 ps at SS** in func, capture and bist on `home_probe_data[405]` into tile 3's `probe_data[21]` (TNS -53.5 ps), within the -9.4 ps of the layouts of c5e099a; hold met, +5.0 ps at FF in every mode; skew across levels 74.8 ps |
+| other project checks | pass: tile and top cell mix, skew, floorplans, chains, summed drop (VDD 2.27%, VSS 2.46% against 3%), scan, reset, TAP and BIST simulations of the final netlists, equivalence |
 
-**The design is not signed off.** The top misses setup by 2.1 ps at SS on
-one end, the enable of link 2's place 4 clock gate from `quad_data_valid[2]`.
-The gate's clock runs 208 ps ahead of the port budget's reference, and every
-cell of the path is in the faster flavour at its largest allowed drive. Four
-trials on the routed top did not mend it (scripts under
-`flow/smc_top/trials/`, outside the build and CI, each run on the layout of
-commit c5e099a with `make top-trial TRIAL=name`); one met the top's own
-timing but moved flat timing's reference register and took the quadrant
-outputs' flat setup to -20.6 ps. An enable from a register, as the return
-gates have, would take the port out of the path; that is a change to the
-RTL that was not made.
+**The design is not signed off.** Both levels give SIGNOFF PASS, but the
+project's flat timing of both levels misses setup by 7.6 ps at SS
+(`signoff/pending`). Flat timing counts the port budgets from the mean
+clock arrival of the top's and the tiles' registers, about 21 ps later than
+the top's own timing does. The 25 ends that miss are 23 behind the tiles'
+`probe_data[21]` on tiles 2 to 5, whose short path inside the tile makes the
+top pad them for hold at FF, and two response router registers at -2.9 and
+-0.9 ps, whose paths are all in the faster flavour.
 
 `make workload-seeds` carries 100% of the offered probes and beats at the
 peak and at 90% of it with late beats, on four seeds, with the probes that
@@ -60,17 +58,27 @@ drains beats that meet on the banks at 0.94 to 0.96 beats per link per cycle
 (*Mayon-SMC specification*, sections Link buffers and beat credits and
 IR-drop share).
 
-**Closed:** the capture-mode fault of the slave's hold, with a test that
-fails on the RTL of b302e66; the top's setup on the return registers' gate
-enables (from -64.0 ps to met) and on the tile inputs' window (tile 5's
-`probe_data[21]` from -3.8 ps to met); flat hold at FF (from -0.8 ps to
-+0.6 ps); flat setup within the release's -16.6 ps; every sign-off check of
-the top but slack.
+**Closed:** the slave's transfer at the core edge after *Ed*, with a test
+that fails on the RTL of commit 47cc10c; the clock-gate enables from input
+ports (link 2's place 4 enable, -2.1 ps on the layouts of c5e099a, is no
+longer a path), with the top's own sign-off at SIGNOFF PASS; the clock
+tree's detours round the strip under the tiles' row; flat hold at FF; flat
+setup from -9.4 ps (c5e099a) and -14.4 ps (f44822f) to -7.6 ps.
 
-**Open:** the top's setup miss above, and flat setup on the same enable
-(`signoff/pending`). The slave can take one transfer at the core edge after
-*Ed* when *Ed* is not an `axi_clk` edge (*Mayon-SMC interface*, section
-Resets). CI takes about 53 to 72 minutes against the 30 it aims at.
+**Open:** flat setup above. The top's margins are thin (hold +5.0 ps, setup
++11.2 ps after the latch). The slave's hold chain and the core's chain have
+first stages of their own, so a fall of `core_rst_n` between their sampling
+windows can leave the hold one core edge late (*Mayon-SMC interface*,
+section Resets, states the rule for a port that meets both first stages'
+setup time). CI takes about 47 to 72 minutes against the 30 it aims at.
+
+Scripts of trials that the flow does not use stand under
+`flow/smc_top/trials/`, outside the build and CI, each run with
+`make top-trial TRIAL=name` on a last routed round: `merge_and_inverter`,
+`move_repeater`, `bypass_inverter_pair` and `slower_clock_buffer` on that of
+commit 47cc10c (the layouts of c5e099a, whose link 2 enables they were
+written for), and `advance_output_leaves` on that of commit 63407cd with
+`flow/smc_top/place.tcl` of commit 5c73eff.
 
 ## Release 1.0
 
@@ -82,7 +90,7 @@ had the three faults that the commits after it mend.
 
 ## RTL freeze
 
-The RTL is frozen at commit fd79eee, the last commit that changed `rtl/`.
+The RTL is frozen at commit 5c73eff, the last commit that changed `rtl/`.
 It was first frozen at commit 8f3ba20, and again at commit d60364b, which
 answered the first full pass's report on the throughput goal
 ([record](runs/2026-12-21-first-full-pass.rst)): a probe waits in one of 24
@@ -109,7 +117,12 @@ rather than a second synchronizer of the port, which the scan modes did not
 release ([record](runs/2026-12-23-axi-hold-mend.rst)), and commit fd79eee
 gives the return registers' clock gates an enable from a register, for
 timing; the registers take the same words at the same edges
-([record](runs/2026-12-23-return-gate-enables.rst)).
+([record](runs/2026-12-23-return-gate-enables.rst)). Commit 5c73eff gives
+the link buffer places' clock gates an enable from a register in the same
+way, and holds the slave from a chain of the core reset synchronizer whose
+last stage is on `axi_clk`, since the hold of fc8534c let the slave take a
+transfer one core edge after *Ed*
+([record](runs/2026-12-24-register-enables.rst)).
 
 Only the top's RTL changed. A change to the RTL needs its reason from a
 report, a review finding or a failing test, and CI measures code coverage
@@ -123,25 +136,25 @@ both sign-off configurations hold as a goal on `die_area_um2`:
 
 ## Targets and results
 
-Figures come from the `make signoff` of 2026-12-23 on the layouts of commit
-c5e099a unless a row says otherwise; the record is
-[runs/2026-12-23-tile-input-window.rst](runs/2026-12-23-tile-input-window.rst).
+Figures come from the `make signoff` of 2026-12-24 on the layouts of
+commit 562c04a unless a row says otherwise; the record is
+[runs/2026-12-24-register-enables.rst](runs/2026-12-24-register-enables.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | clock, core | 952 ps at SS | tile: setup +20.3 ps, hold +12.1 ps (FF) | tile whole sign-off |
-| | | top: **setup -2.1 ps at SS** (`quad_data_valid[2]` into link 2's place 4 clock-gate enable; miss, listed), hold +1.7 ps (FF) | top whole sign-off |
-| | | flat, both levels: **setup -9.4 ps at SS** (the same enable; miss, listed), hold +0.6 ps at FF | `make signoff` (flat timing) |
+| | | top: setup 0.0 ps at SS at the scan lockup latch, which borrows, +11.2 ps on the next end; hold +5.0 ps (FF) | top whole sign-off |
+| | | flat, both levels: **setup -7.6 ps at SS** (tile 3's `probe_data[21]`; miss, listed), hold +5.0 ps at FF | `make signoff` (flat timing) |
 | uncertainty setup / hold | 30 / 8 ps | in every mode's constraints | `constraints/` |
 | port budgets (home, quadrant, AXI, scan, TAP) | 380 / 475 / 860 ps, 4.5 / 16 ns | in the constraints, from the mean clock arrival | both whole sign-off runs |
 | tile utilization | 68% | 68% at floorplan, 78.7% routed | tile flow, tile whole sign-off |
 | channels between tiles | at most 10 um | 4.12 um | `make targets` (top floorplan) |
 | skew within a tile | 60 ps | 32.5 ps SS, 19.8 ps FF between register pins | `make targets` (tile final check) |
-| skew across levels | 120 ps | 63.5 ps SS, 56.2 ps FF at core_clk | `make targets` (flat timing) |
+| skew across levels | 120 ps | 74.8 ps SS, 36.0 ps FF at core_clk | `make targets` (flat timing) |
 | SLVT share | at most 35% of cells | tile 0%, top 0% | `make targets` |
-| hold buffers | under 7% of cell area | tile 6.85%, top 6.37% | `make targets` |
+| hold buffers | under 7% of cell area | tile 6.85%, top 6.00% | `make targets` |
 | chains | within 2%, none over 1,400 flops | tile 1,377 to 1,378; top 1,384 to 1,386 | `make chains-check`, `make targets` |
-| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.28% / 0.25%, top 1.52% / 1.67% (VDD / VSS); summed at 1.25 x peak 2.24% / 2.40% | both whole sign-off runs, `make ir-sum` |
+| static IR at 1.25 x peak | 3% per rail, 0.4% tile + 2.0% top at peak | tile 0.28% / 0.25%, top 1.54% / 1.72% (VDD / VSS); summed at 1.25 x peak 2.27% / 2.46% | both whole sign-off runs, `make ir-sum` |
 | probe latency | at most 6 cycles | 5 | bench `latency` run |
 | combine latency | at most 6 cycles | 5 | bench `latency` run |
 | throughput, random quadrants | 98% of min(1, N/48) | 99.47% at N = 56 | bench `throughput` run |
@@ -169,8 +182,10 @@ final netlists with their failing cases, and the proof of each level's final
 netlist against the RTL, and `make workload-seeds` with its self-test. On
 2026-12-23 a fresh clone of commit c5e099a passed it (`ci: 17 passed, 0
 failed`) with an empty `HOME` in 72 minutes, beside the whole `make
-signoff` at 12 jobs on a 15-core machine, against the 30 minutes it aims at
-([record](runs/2026-12-23-tile-input-window.rst)).
+signoff` at 12 jobs on a 15-core machine, and on 2026-12-24 a fresh clone of
+commit 87b4b8e passed it in 47 minutes beside the top's sign-off run,
+against the 30 minutes it aims at
+([record](runs/2026-12-24-register-enables.rst)).
 Other targets: `make signoff` (both levels to their GDS, the whole sign-off
 of the tile and then of the top with `--record`, and every project check,
 ending with one line for each), `make tile` and `make top` (the flow; `make top-gds` routes
